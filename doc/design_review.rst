@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and a
+second reading added four cases. Each row gives the failing case, its
+severity, the fix now in the specification (or the reason for none) and
+the test or run that covers it. Bench runs are named by their plusargs
+(``signoff run`` names them the same way).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The stream sends codeword order, so a beat is bytes 4k to 4k+3 of
+       one codeword. Reading it as one byte of four codewords gives wrong
+       parity everywhere, and a beat's four rows would sit in one
+       single-port macro.
+     - serious
+     - Raw phase writes each beat into four macros through the map rotated
+       by row. The encode phase reads rows back for ``P`` encoders. Drain
+       reads rotate the lanes back. The stream order does not depend on
+       ``P``.
+     - bench ``test=stalls`` (cluster ``distinct`` and random stalls),
+       every recorded frame compared with the model; the model's own
+       check that the mapped buffer drains to the frames for ``P`` = 2, 4
+       and 8; fill time printed by ``test=workload``
+   * - DR-2
+     - The last DC bit of frame 123 needs block 0 of the next cluster, read
+       about 10 to 16 cycles ahead of the output, so a cluster committed
+       just before the end could not be used, and a stop left the last DC
+       bit undefined.
+     - serious
+     - Continue or end is decided in the first output cycle of frame 123.
+       The last decisions of a recording use the windows that end with
+       its closing cycle. Each recording starts with RDS 0 and level 0.
+     - bench ``test=decision`` (commit swept across the decision edge,
+       stop, underrun), compared bit for bit with the model
+   * - DR-3
+     - With ``fab_rst_n`` released through a synchronizer, an AHB write in
+       the first cycle after the fabric's own reset completed with OKAY and
+       was dropped.
+     - serious
+     - ``fab_rst_n`` is the bus reset, released synchronously and used
+       directly in the fabric domain, timed with the 5.5 ns input budget.
+     - bench ``test=ahb`` (write and read in the first cycle after
+       release, alone and with ``ch_rst_n``); recovery and removal slack in
+       sign-off
+   * - DR-4
+     - On ``ch_rst_n`` alone, ``s_axis_tready`` fell late and beats were
+       taken while the channel side was in reset. On ``fab_rst_n`` alone the
+       write pointer jumped and the channel side could pop entries never
+       written.
+     - serious
+     - Both FIFO halves, ``s_axis_tready`` and the fill logic are reset by
+       either reset, each in its own domain, and ``s_axis_tready`` rises
+       only after both domains are released.
+     - bench ``test=resets`` (each reset alone and both, at the minimum
+       length, at every offset of a pointer transfer)
+   * - DR-5
+     - Clock slew judged at the typical corner reaches 0.69 ns at the slow
+       corner, over the macros' 0.595 ns ``A_CLK`` limit.
+     - serious
+     - The tree is built for the slow corner, with leaf nets short enough
+       for 150 ps at typical.
+     - sign-off ``electrical`` and ``clocks``; the clock report script at
+       each corner (after clock tree synthesis)
+   * - DR-6
+     - At ``P`` = 8 the first plan's encoders idled behind the stream.
+     - serious
+     - ``P`` sets the encode phase, so a larger ``P`` shortens the fill. ``P``
+       is set at the first synthesis to the value whose count comes
+       nearest 32,000 cells.
+     - first-synthesis run record in ``runs/`` with the counts at 2, 4 and 8
+   * - DR-7
+     - Minor: enable wires of 1.6 to 2.3 mm, the missing fast_1p32V_m40C
+       macro view, macro input hold of 1.0 to 1.4 ns, the read path of
+       1.5 ns, the 2:1 ratio applying to the die.
+     - minor
+     - Repeaters in the corridor, the m55C macro view at the fast corner,
+       channel registers, 0.2 ns macro clock lead, the die held to 2:1.
+     - placed timing of the six enables; sign-off corners, hold and
+       clocks; the floorplan check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Summing blocks ``n`` and ``n + 1`` gives one block of lookahead, since
+       the bit after block ``n + 1`` changes only its last channel bits. With
+       a sum of +6 and blocks of 9 and 15, the plan picks -3 and ends at
+       +12, where two blocks of lookahead reach 0.
+     - serious
+     - The choice of ``d[j]`` takes the RDS at the end of segment ``j + 1``,
+       through block ``n + 2``, over both values of ``d[j + 1]``. Ties and the
+       shortened windows at the end are defined.
+     - model check that the literal and incremental decisions agree; every
+       bench run compares the output with the model
+   * - R2-2
+     - A reset asserted asynchronously in the other domain clears
+       ``s_axis_tready`` inside the buffer manager's setup window, and can
+       set the committed flag without switching the fill bank.
+     - serious
+     - Each reset reaches the other domain through a two-stage
+       synchronizer, asserted and released there. ``s_axis_tready`` falls
+       from a ``fab_clk`` register.
+     - bench ``test=resets``; sign-off ``crossings`` (reset crossings listed
+       as synchronizers)
+   * - R2-3
+     - An early ``tlast`` already marks the boundary, yet realigning after
+       the next ``tlast`` threw away the following good cluster, also after
+       a ``ch_rst_n`` reset in mid-cluster.
+     - serious
+     - After an early ``tlast`` the next beat is beat 0. Only a missing
+       ``tlast`` skips through the next one.
+     - bench ``test=framing`` and ``test=resets``
+   * - R2-4
+     - After an underrun the output restarted by itself at a displaced disc
+       position, and the fate of committed clusters after a stop was open.
+     - serious
+     - After an underrun the record bit must be cleared and set again. A
+       stop keeps committed clusters. ``COMMAND.DISCARD`` drops them and
+       realigns the input.
+     - bench ``test=decision`` and ``test=framing``

@@ -1,0 +1,394 @@
+percale-enc integration notes
+=============================
+
+percale_enc is delivered as one flat hard block in IHP SG13G2, with about
+32,000 standard cells and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs.
+It runs on two asynchronous clocks, takes clusters from the buffer manager
+on AXI4-Stream, is controlled over AHB-Lite and drives the write-strategy
+unit on its east edge. The ports and registers are described in
+*percale-enc ports and registers*, and the behaviour in the *percale-enc
+specification*. These notes give what you need to place, power, clock and
+time the block in the chip.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 40 24
+
+   * - Clock
+     - Frequency
+     - Source
+     - Pin
+   * - ``ch_clk``
+     - 115 MHz (8.695 ns)
+     - channel PLL divider, 1,380 Mb/s divided by 12
+     - west edge, middle
+   * - ``fab_clk``
+     - 100 MHz (10 ns)
+     - fabric clock
+     - west edge, middle
+   * - shift
+     - 25 MHz (40 ns)
+     - tester, on both clock pins
+     - as above
+
+The two functional clocks are asynchronous. Every path between them runs
+through the block's synchronizers and is bounded inside the block, so the
+chip needs no phase relation between them.
+
+``ch_clk`` is a divided clock. Bring the same divider output, or a phase of
+it, to the block's pin and to the write-strategy unit. A second divider
+would leave the two ends of the channel interface on clocks that no
+constraint relates.
+
+Stream rate
+~~~~~~~~~~~
+
+For recording without an underrun, the next cluster must be committed
+before the decision point of the draining one. A bank becomes free when
+its drain ends, so filling has about 123 frames of 137 cycles, 16,850
+``ch_clk`` cycles, for the stream, the encode phase and the BIS phase
+together. The phase lengths are those in section *Sizing parameter* of the
+specification. What is left sets the least average rate at which the
+buffer manager must deliver the 3,501 beats of a cluster. These figures are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - ``P``
+     - Encode and BIS phases
+     - Left for the stream
+     - Least average rate
+   * - 2
+     - about 8,340 cycles
+     - about 74 us
+     - about 47 million beats/s
+   * - 4
+     - about 4,370 cycles
+     - about 108 us
+     - about 32 million beats/s
+   * - 8
+     - about 2,380 cycles
+     - about 126 us
+     - about 28 million beats/s
+
+Resets
+------
+
+``fab_rst_n`` is the fabric's bus reset. Assert it asynchronously and
+release it synchronously to ``fab_clk``. Its release is timed for recovery
+and removal against the 5.5 ns input budget. ``ch_rst_n`` is synchronized
+inside the block and can be asserted and released at any time. Each reset
+must last at least the minimum length in section *Resets* of the
+specification, and both clocks must run throughout it. The two resets need
+no order between them.
+
+After power-up, bring the block into use as follows:
+
+#. Release both resets, in either order.
+#. With ``CTRL.RECORD`` clear, wait until ``STATUS.CHANNEL_RESET`` and
+   ``STATUS.WAIT_RESTART`` both read 0.
+#. Set ``IRQ_ENABLE``, then ``CTRL.RECORD``, and start the stream.
+
+After a ``ch_rst_n`` reset alone, clear ``CTRL.RECORD`` and repeat steps 2
+and 3. With ``test_mode`` high the reset synchronizers pass the reset pins
+straight through.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the routed block, running the flow
+first where it is out of date, and places them in ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 48
+
+   * - View
+     - File
+     - Content
+   * - Layout
+     - ``percale_enc.gds``
+     - routed block, with the standard-cell and SRAM layouts merged
+   * - Abstract
+     - ``percale_enc.lef``
+     - outline, pins, routing blockages on Metal1 to Metal5, supply pins on
+       TopMetal1 and TopMetal2
+   * - Timing, slow
+     - ``percale_enc_slow.lib``
+     - slow_1p08V_125C
+   * - Timing, typical
+     - ``percale_enc_typ.lib``
+     - typ_1p20V_25C
+   * - Timing, fast
+     - ``percale_enc_fast.lib``
+     - fast_1p32V_m40C, with the SRAMs' fast_1p32V_m55C view
+   * - Netlist
+     - ``percale_enc.v``
+     - routed netlist with the scan chains stitched
+   * - Parasitics
+     - ``percale_enc_slow.spef``, ``percale_enc_typ.spef``,
+       ``percale_enc_fast.spef``
+     - extracted with maximum, typical and minimum RC
+   * - Constraints
+     - ``percale_enc_func.sdc``, ``percale_enc_shift.sdc``
+     - the block's constraints in the func and shift modes
+
+Use the Liberty views for hierarchical timing at the chip. For flat timing
+across the boundary, read the netlist with the SPEF of the same corner.
+
+Outline and pins
+----------------
+
+The die is a 2:1 rectangle with its long side east-west. It is sized at RTL
+freeze so that the standard cells (without fill and decap) and the eight
+macros fill 56% of the core, which is the die less the ring margin on each
+side. Before synthesis the core was estimated at about 2,540 x 1,270 um.
+The LEF gives the final outline and the position and layer of every pin.
+
+Inside, the west strip holds the fabric logic and the encoders, the eight
+macros fill the middle in two banks on either side of a clock corridor,
+and the east strip holds the frame builder and the modulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Edge
+     - Position
+     - Ports
+   * - west
+     - upper third
+     - ``ahb_*``, ``irq``
+   * - west
+     - middle
+     - ``ch_clk``, ``fab_clk``, ``ch_rst_n``, ``fab_rst_n``
+   * - west
+     - lower third
+     - ``s_axis_*``
+   * - east
+     - middle
+     - ``chan_bits``, ``chan_frame``, ``chan_valid``
+   * - south
+     - along the edge
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+Power
+-----
+
+The block has one supply domain, ``VDD`` and ``VSS``. The SRAMs' ``VDD!``
+and ``VDDARRAY!`` pins are on ``VDD`` and their ``VSS!`` pins on ``VSS``.
+The block's ring and straps on TopMetal1 and TopMetal2 are part of the
+chip grid, which owns those layers. Connect the chip grid to them at the
+positions in the LEF, and add no other shapes on those layers over the
+block. Inside, Metal1 rails feed the cells, and Metal5 straps over the
+macros cross the macros' Metal4 supply pins.
+
+Where a TopMetal2 line wider than 5 um runs beside another for more than
+50 um, keep 5 um between them (the kit's TM2.bR). This holds between the
+chip's straps and the block's too.
+
+Static IR drop is limited to 3% per rail over the whole path from the
+chip's supply to the cells. The block and the levels above it share that
+budget, because their drops add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 32 32
+
+   * - Rail
+     - Whole path
+     - Inside the block
+     - Left for the chip grid
+   * - ``VDD``
+     - 3%
+     - to be measured
+     - 3% less the block's drop
+   * - ``VSS``
+     - 3%
+     - to be measured
+     - 3% less the block's drop
+
+The block's figure is its own static drop, from its TopMetal1 and
+TopMetal2 straps to the cells. Its power at typ_1p20V_25C, with the
+activity of the sustained workload, is also to be measured.
+
+Routing layers
+--------------
+
+Signals inside the block use Metal1 to Metal5, and its pins lie on these
+layers. TopMetal1 and TopMetal2 carry only the supply. The LEF blocks
+Metal1 to Metal5 over the whole outline, so chip signals must go around the
+block and none may cross it.
+
+Port timing
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 24 20 18
+
+   * - Ports
+     - Clock
+     - Budget (ns)
+     - Driver assumed
+     - Load assumed
+   * - ``s_axis_*``
+     - ``fab_clk``
+     - 4.5 in, 4.5 out
+     - ``sg13g2_buf_4``
+     - 20 fF
+   * - ``ahb_*``
+     - ``fab_clk``
+     - 5.5 in, 5.0 out
+     - ``sg13g2_buf_4``
+     - 20 fF
+   * - ``irq``
+     - ``fab_clk``
+     - 5.0 out
+     -
+     - 20 fF
+   * - ``fab_rst_n``
+     - ``fab_clk``
+     - 5.5 in
+     - ``sg13g2_buf_4``
+     -
+   * - ``chan_*``
+     - ``ch_clk``
+     - 3.3 out
+     -
+     - 10 fF
+   * - ``ch_rst_n``, ``ch_clk``, ``fab_clk``
+     -
+     -
+     - ``sg13g2_buf_4``
+     -
+   * - every port, in shift
+     - shift
+     - 10 in, 10 out
+     - ``sg13g2_buf_4``
+     - 10 fF
+
+Drive every input, the clocks included, at least as strongly as
+``sg13g2_buf_4``, and keep the load on each output within the figure given.
+A budget is the delay outside the block, counted from the mean arrival of
+the clock at the block's port registers and not from its clock pin. The
+minimum is 0 ns in every case, so the far end's hold time is for the chip
+to meet.
+
+The block's own clock latency therefore matters at the chip. ``ch_clk``
+reaches every register and SRAM clock pin in at most 2.7 ns, and the
+Liberty views give the measured figure for both clocks. Balance the chip's
+tree so that the registers at the far end of each interface are clocked at
+the same time as the block's port registers, or take the difference out of
+the budget.
+
+Clock gates and trunk
+---------------------
+
+``ch_clk`` runs as a trunk from its pin east along the long axis, on Metal5,
+in the corridor between the two banks, with its buffers placed in the
+corridor. It feeds six regional clock gates (``sg13g2_slgcp_1``), and a leaf
+tree hangs below each gate. Only the sequencer, the synchronizers and the
+channel half of the input FIFO run on the free clock. The gate enables come
+from registers in the block, and the test enables are on ``scan_en``, so
+every gate passes the clock in shift. ``fab_clk`` has an ordinary tree in the
+west strip, without gates. From outside, each clock pin is a single load.
+
+The trunk is planned to reach the gate clock pins at about 1.0 ns at the
+slow corner, and their arrivals are held within 150 ps of one another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 24 24
+
+   * - Gate
+     - Region
+     - Location (um)
+     - Arrival, slow (ns)
+   * - ``u_cg_ldc``
+     - input and LDC encoder, west strip
+     - to be measured
+     - to be measured
+   * - ``u_cg_bis``
+     - BIS encoder, west strip
+     - to be measured
+     - to be measured
+   * - ``u_cg_bank0``
+     - buffer bank 0, corridor
+     - to be measured
+     - to be measured
+   * - ``u_cg_bank1``
+     - buffer bank 1, corridor
+     - to be measured
+     - to be measured
+   * - ``u_cg_frame``
+     - frame builder, east strip
+     - to be measured
+     - to be measured
+   * - ``u_cg_mod``
+     - modulator, east strip
+     - to be measured
+     - to be measured
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 40 24
+
+   * - Chains
+     - Clock pin
+     - Ports
+     - Length
+   * - 0 to 7
+     - ``ch_clk``
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - to be measured
+   * - 8 and 9
+     - ``fab_clk``
+     - ``scan_in[9:8]``, ``scan_out[9:8]``
+     - to be measured
+
+The chains are stitched by location, and none crosses clocks or ends on a
+synchronizer's first stage. To shift, drive ``scan_en`` and ``test_mode``
+high and both clock pins at 25 MHz. The two clock pins can share one tester
+clock, because no chain crosses between them. Hold ``ch_rst_n`` and
+``fab_rst_n`` high while shifting, because ``test_mode`` passes them straight
+to every register. In functional operation tie ``scan_en`` and
+``test_mode`` low. The block's constraints cover functional operation and
+shift, not capture at speed.
+
+Write-strategy unit
+-------------------
+
+The write-strategy unit sits against the middle of the east edge and takes
+``chan_bits``, ``chan_frame`` and ``chan_valid`` straight from registers
+there. The 10 fF load and 3.3 ns budget leave room for a short wire and the
+unit's input setup, nothing more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Signal
+     - What the unit does with it
+   * - ``chan_valid``
+     - Records while it is high. It falls at once on ``ch_rst_n``, in the
+       middle of a frame, so take a fall as the end of a recording whether
+       or not a closing cycle came first.
+   * - ``chan_bits``
+     - Serializes the 12 bits with ``chan_bits[11]`` first. They are NRZI
+       levels and need no further coding. They are 0 between recordings.
+   * - ``chan_frame``
+     - Marks the first sync cycle of each frame, for frame alignment.
+
+Clock the unit's input registers with ``ch_clk`` from the same divider
+output as the block. Its data arrive in every cycle of a recording, with no
+way to stall them. The sequence of frames and the closing cycle are
+described in *percale-enc ports and registers*, section *Channel output*.
