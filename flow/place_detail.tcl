@@ -1,0 +1,25 @@
+# percale_enc detailed placement
+
+source [file join [file dirname [info script]] config.tcl]
+
+open_stage $build_dir/scan_stitch.odb
+read_sdc $sdc_func
+
+# Check the constraints with the chains stitched
+check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+
+# Repair the scan nets, then legalize
+estimate_parasitics -placement
+repair_design
+run_hook repair_ports
+detailed_placement
+check_placement -verbose
+puts "place: legal"
+
+report_stage place_detail
+
+# Save the checkpoint, the DEF for sign-off and the netlist for the proof
+write_db $build_dir/place_detail.odb
+write_def $build_dir/place_detail.def
+write_verilog $build_dir/place_detail.v
+puts "place: detail done"
