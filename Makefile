@@ -7,7 +7,7 @@ SHELL := bash
 
 TOP := percale_enc
 BUILD_DIR := build/$(TOP)
-PARAMETERS := PARALLEL_CODEWORDS=4
+PARAMETERS := PARALLEL_CODEWORDS=8
 DESIGN_JSON := design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -25,7 +25,7 @@ SDC_HELPER_DIR := /opt/signoff
 
 include tools/tools.mk
 
-LAYOUT_STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail cts route final
+LAYOUT_STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail cts route eco final
 FLOW_SETTINGS := flow/config.tcl constraints/func.sdc tools/tools.mk $(wildcard tools/hooks/*.tcl)
 
 .PHONY: all synth $(LAYOUT_STAGES) signoff ci ci-lock equiv early check-floorplan check-floorplan-bad check-flow-faults FORCE
@@ -49,7 +49,8 @@ INPUTS.scan_stitch = flow/scan_stitch.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/place_gl
 INPUTS.place_detail = flow/place_detail.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/scan_stitch.inputs
 INPUTS.cts = flow/cts.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/place_detail.inputs
 INPUTS.route = flow/route.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/cts.inputs
-INPUTS.final = flow/final.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/route.inputs
+INPUTS.eco = flow/eco.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/route.inputs
+INPUTS.final = flow/final.tcl flow/stream.py $(FLOW_SETTINGS) $(BUILD_DIR)/eco.inputs
 
 $(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/synth.inputs
 $(BUILD_DIR)/scan_swap.inputs: $(BUILD_DIR)/floorplan.inputs
@@ -59,7 +60,8 @@ $(BUILD_DIR)/scan_stitch.inputs: $(BUILD_DIR)/place_global.inputs
 $(BUILD_DIR)/place_detail.inputs: $(BUILD_DIR)/scan_stitch.inputs
 $(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/place_detail.inputs
 $(BUILD_DIR)/route.inputs: $(BUILD_DIR)/cts.inputs
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/route.inputs
+$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/route.inputs
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/eco.inputs
 
 # Synthesis
 synth: $(BUILD_DIR)/synth/synth.v
@@ -79,6 +81,7 @@ scan_stitch: $(BUILD_DIR)/scan_stitch.odb
 place_detail: $(BUILD_DIR)/place_detail.odb
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 
 $(BUILD_DIR)/floorplan.odb: $(BUILD_DIR)/floorplan.inputs $(BUILD_DIR)/synth/synth.v
@@ -89,7 +92,8 @@ $(BUILD_DIR)/scan_stitch.odb: $(BUILD_DIR)/scan_stitch.inputs $(BUILD_DIR)/place
 $(BUILD_DIR)/place_detail.odb: $(BUILD_DIR)/place_detail.inputs $(BUILD_DIR)/scan_stitch.odb
 $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/cts.inputs $(BUILD_DIR)/place_detail.odb
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/route.inputs $(BUILD_DIR)/cts.odb
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs $(BUILD_DIR)/route.odb
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs $(BUILD_DIR)/eco.odb
 
 $(addprefix $(BUILD_DIR)/,$(addsuffix .odb,$(LAYOUT_STAGES))): $(BUILD_DIR)/%.odb:
 	@test -f flow/$*.tcl || { echo "$*: flow/$*.tcl is not written yet"; exit 1; }
@@ -136,7 +140,7 @@ early: $(BUILD_DIR)/place_detail.odb
 
 # Function checks
 ci-lock:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/$(TOP).function
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).function
 
 # Everything that CI runs
 ci: check-tools ci-lock place_detail equiv early check-floorplan check-floorplan-bad check-flow-faults

@@ -232,7 +232,7 @@ another:
 #. Raw phase. Each LDC beat is written at once into the bank.
 #. Encode phase. The rows of each group of ``P`` codewords are read back,
    one row a cycle, into ``P`` RS(248,216) encoders in lockstep, and their
-   32 parity rows are written.
+   32 parity rows are written with a ``P``-byte mask.
 #. BIS phase. The 45 BIS beats are encoded by one RS(62,30) encoder, one
    byte a cycle, and the 372 BIS bytes are written.
 
@@ -364,12 +364,18 @@ Sizing parameter
 
 ``PARALLEL_CODEWORDS`` (``P``) is the number of LDC codewords encoded in
 lockstep. It takes the values 2, 4 and 8, since ``P`` must divide the 8
-codewords of one macro row. The encode phase takes 64 x 248 / ``P`` cycles
-(7,936 at 2, 3,968 at 4 and 1,984 at 8). With the raw phase (3,456 beats,
-about 3,980 cycles of ``ch_clk`` at the stream's pace) and the BIS phase
-(about 400 cycles), a cluster fills in about 8,350 cycles at ``P`` = 4 and
-12,320 at ``P`` = 2, against a drain of 124 x 137 = 16,988 cycles. ``P``
-changes only the encode phase and the number of encoders.
+codewords of one macro row. Each group of ``P`` codewords takes 253 cycles:
+216 row reads, 5 cycles while the last read leaves the three-cycle read
+path (reads and writes share the bank's one port), and 32 parity writes.
+The encode phase therefore takes 64 x 253 / ``P`` cycles (8,096 at 2, 4,048
+at 4 and 2,024 at 8). With the raw phase (3,456 beats, about 3,960 cycles
+of ``ch_clk`` at the stream's full pace) and the BIS phase with its commit
+(about 380 cycles), a cluster fills in about 6,360 cycles at ``P`` = 8,
+8,390 at 4 and 12,440 at 2, against a drain of 124 x 137 = 16,988 cycles.
+``P`` changes only the encode phase and the number of encoders.
+
+``P`` is 8. Synthesis gave 21,331 cells at 2, 23,595 at 4 and 30,190 at 8
+(run 1 in ``runs/``), and 8 is the value nearest the planned 32,000 cells.
 
 Implementation
 --------------

@@ -1,7 +1,7 @@
 // percale-enc write channel
 
 module percale_enc #(
-  parameter int PARALLEL_CODEWORDS = 4
+  parameter int PARALLEL_CODEWORDS = 8
 ) (
   input  logic        ch_clk,
   input  logic        fab_clk,

@@ -2,9 +2,9 @@ include = "signoff/percale_enc.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/percale_enc/synth/percale_enc.v"
-def = "build/percale_enc/final/percale_enc.def"
-gds = "build/percale_enc/final/percale_enc.gds"
+synth = "build/percale_enc/synth/synth.v"
+def = "build/percale_enc/final.def"
+gds = "build/percale_enc/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -24,3 +24,53 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the layout, and the RTL ties scan_out low"
+
+# The layout carries TopMetal vias that only the kit's own technology LEF defines
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"]
+
+# Scan ports in functional mode: the tester holds scan_en low, but scan_out
+# still leaves from a functional register and scan_in still lands on one.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["ch_rst_n"]
+modes = ["func"]
+reason = "the channel reset pin reaches only the channel reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["ch_rst_n"]
+modes = ["shift"]
+reason = "test_mode passes the reset pin straight through, so scan controls every reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["fab_rst_n", "u_ch_reset_sync.stage2_q"]
+reason = "each domain's reset reaches the other one through a two-stage synchronizer, asserted and released there"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_stream_in.write_gray", "u_stream_in.read_gray", "u_stream_in.channel_ready"]
+reason = "FIFO pointers are Gray coded; channel_ready is a level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_stream_in.entry"]
+reason = "FIFO words are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.record", "u_regs.discard_toggle"]
+reason = "record bit is a level and DISCARD a toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.recording", "u_sequencer.committed", "u_sequencer.filling", "u_sequencer.wait_restart", "u_sequencer.underrun_toggle", "u_sequencer.stopped_toggle", "u_sequencer.recorded_toggle", "u_sequencer.missing_tlast_toggle", "u_sequencer.committed_toggle", "u_sequencer.early_tlast_count"]
+reason = "status levels, event toggles and a two-bit Gray count of early tlast events"
