@@ -30,7 +30,7 @@ PNR_OPTIONS := -threads $(TOOL_THREADS) -no_init -no_splash -exit
 # A constraint that matches nothing, or a gap that check_setup finds, fails the stage.
 define layout
 	BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) HOOK_DIR=$(abspath tools/hooks) NETLIST=$(abspath $(BUILD_DIR)/synth/synth.v) \
-	$(PNR) $(PNR_OPTIONS) flow/$(1).tcl 2>&1 | tee $(BUILD_DIR)/$(1).log | grep --line-buffered -E "^(floorplan|pdn|scan|place|\[ERROR|Error)"
+	$(PNR) $(PNR_OPTIONS) flow/$(1).tcl 2>&1 | tee $(BUILD_DIR)/$(1).log | grep --line-buffered -E "^(floorplan|pdn|scan|place|cts|route|final|eco|\[ERROR|Error)"
 	! grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing)|^Warning: There (is|are) [0-9]+ " $(BUILD_DIR)/$(1).log
 endef
 
@@ -62,3 +62,7 @@ check-tools:
 	@for tool in $(SYNTH) $(PNR) $(EQUIV) $(SIM) signoff; do \
 	    command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
 	    echo "check-tools: $$($$tool --version 2>&1 | head -1)"; done
+
+# Simulations of the sign-off scripts
+# A script adds its testbench's top module and a file list (-f FILE).
+SIMULATE := $(SIM) sim -nospecify --threads $(TOOL_THREADS) --top
