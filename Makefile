@@ -149,3 +149,110 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
 
 FORCE:
+
+# Own sign-off scripts
+# Each covers a target that the sign-off command does not measure, and each has a bad case that must fail.
+CHECK_DIR = $(BUILD_DIR)/checks
+PYTHON_EXE ?= python3
+CHECK_NETLIST ?= $(BUILD_DIR)/place_detail.v
+SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
+CLOCK_DB ?= $(BUILD_DIR)/final.odb
+CLOCK_PLAN ?= doc/trunk_plan.rst
+CLOCK_CORNERS := slow typ fast
+CLOCK_MODES := func shift
+TM2_LAYOUTS ?= $(BUILD_DIR)/final/$(TOP).gds $(BUILD_DIR)/final/$(TOP).def
+KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+SIM_MODELS = --kit $(KIT) --sram $(SRAM) --clock-gate-model tb/sg13g2_slgcp_1.sv
+CLOCK_REPORT = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) $(PNR) $(PNR_OPTIONS) scripts/clock_report.tcl
+
+# Files that the flow writes beside its checkpoints
+$(BUILD_DIR)/place_detail.v $(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/place_detail.odb
+$(BUILD_DIR)/final/$(TOP).gds $(BUILD_DIR)/final/$(TOP).def $(BUILD_DIR)/final/$(TOP).v: $(BUILD_DIR)/final.odb
+
+.PHONY: scan-shift scan-shift-bad xcheck xcheck-netlist xcheck-bad clock-report clock-report-bad check-tm2 check-tm2-bad own-checks own-checks-bad
+
+own-checks: scan-shift xcheck xcheck-netlist clock-report check-tm2
+own-checks-bad: scan-shift-bad xcheck-bad clock-report-bad check-tm2-bad
+
+# Scan shift through every chain
+scan-shift: $(CHECK_NETLIST) $(SCAN_CHAINS)
+	SIMULATE="$(SIMULATE)" python3 scripts/scan_shift_sim.py --netlist $(CHECK_NETLIST) --chains $(SCAN_CHAINS) \
+	    $(SIM_MODELS) --work $(CHECK_DIR)/scan_shift
+
+# One chain cut and one shortened must fail, and no other
+SCAN_BAD = $(CHECK_DIR)/cases/scan_chain_bad
+
+scan-shift-bad: $(CHECK_NETLIST) $(SCAN_CHAINS)
+	mkdir -p $(CHECK_DIR)/cases
+	python3 tests/cases/scan_chain_bad.py $(CHECK_NETLIST) $(SCAN_CHAINS) $(SCAN_BAD).v $(SCAN_BAD).expected
+	if SIMULATE="$(SIMULATE)" python3 scripts/scan_shift_sim.py --netlist $(SCAN_BAD).v --chains $(SCAN_CHAINS) \
+	    $(SIM_MODELS) --work $(SCAN_BAD) | tee $(SCAN_BAD).log; then echo "scan-shift-bad: the broken chains passed"; exit 1; fi
+	while read -r chain; do grep -q "^FAIL  $$chain " $(SCAN_BAD).log \
+	    || { echo "scan-shift-bad: not caught: $$chain"; exit 1; }; done < $(SCAN_BAD).expected
+	test $$(grep -c "^FAIL  chain" $(SCAN_BAD).log) -eq $$(wc -l < $(SCAN_BAD).expected) \
+	    || { echo "scan-shift-bad: a chain that was not broken failed"; exit 1; }
+	echo "scan-shift-bad: exactly the broken chains failed"
+
+# Control outputs known after reset, from unknown registers
+xcheck:
+	SIMULATE="$(SIMULATE)" python3 scripts/xcheck.py --rtl rtl $(SIM_MODELS) --work $(CHECK_DIR)/xcheck
+
+xcheck-netlist: $(CHECK_NETLIST)
+	SIMULATE="$(SIMULATE)" python3 scripts/xcheck.py --netlist $(CHECK_NETLIST) $(SIM_MODELS) --work $(CHECK_DIR)/xcheck_netlist
+
+# A register without its reset must fail
+XCHECK_BAD = $(CHECK_DIR)/cases/xcheck_no_reset
+
+xcheck-bad:
+	rm -rf $(XCHECK_BAD) && mkdir -p $(XCHECK_BAD)
+	cp -r rtl $(XCHECK_BAD)/rtl
+	patch -p1 -d $(XCHECK_BAD) < tests/cases/xcheck_no_reset.patch
+	if SIMULATE="$(SIMULATE)" python3 scripts/xcheck.py --rtl $(XCHECK_BAD)/rtl $(SIM_MODELS) --work $(XCHECK_BAD)/sim \
+	    | tee $(XCHECK_BAD).log; then echo "xcheck-bad: the case passed"; exit 1; fi
+	grep -q "^FAIL  chan_valid:" $(XCHECK_BAD).log || { echo "xcheck-bad: not caught: chan_valid"; exit 1; }
+	echo "xcheck-bad: the register without reset was caught"
+
+# Clock tree targets in both modes at every corner, and the trunk plan from the slow corner
+clock-report: $(CLOCK_DB)
+	mkdir -p $(CHECK_DIR)/clock
+	failed=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	    plan=; if [ $$corner.$$mode = slow.func ]; then plan=$(abspath $(CLOCK_PLAN)); fi; \
+	    log=$(CHECK_DIR)/clock/$$mode.$$corner.log; \
+	    CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_PLAN=$$plan $(CLOCK_REPORT) > $$log 2>&1 || failed=1; \
+	    grep -E "^(clock:|PASS|FAIL|      )" $$log || true; \
+	done; done; \
+	if [ $$failed = 1 ]; then echo "clock-report: FAIL"; exit 1; fi; \
+	echo "clock-report: PASS in both modes at every corner"
+
+# expect_clock_miss CASE DB SDC TEXT: the case must fail, on TEXT among others
+define expect_clock_miss
+	if CLOCK_DB=$(abspath $(2)) CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_SDC=$(3) $(CLOCK_REPORT) > $(CHECK_DIR)/cases/$(1).log 2>&1; \
+	    then echo "clock-report-bad: $(1) passed"; exit 1; fi
+	grep -F "FAIL  $(4)" $(CHECK_DIR)/cases/$(1).log || { echo "clock-report-bad: $(1) not caught: $(4)"; exit 1; }
+endef
+
+clock-report-bad: $(CLOCK_DB)
+	mkdir -p $(CHECK_DIR)/cases
+	CASE_DB=$(abspath $(CLOCK_DB)) CASE_OUT=$(abspath $(CHECK_DIR)/cases/clock_gate_moved.odb) \
+	    $(PNR) $(PNR_OPTIONS) tests/cases/clock_gate_moved.tcl > $(CHECK_DIR)/cases/clock_gate_moved_edit.log 2>&1
+	$(call expect_clock_miss,clock_gate_moved,$(CHECK_DIR)/cases/clock_gate_moved.odb,,gate clock pins within)
+	$(call expect_clock_miss,clock_slew_tight,$(CLOCK_DB),tests/cases/clock_slew_tight.sdc,ch_clk tree slew)
+	$(call expect_clock_miss,clock_enable_exception,$(CLOCK_DB),tests/cases/clock_enable_exception.sdc,u_cg_mod: a multicycle path covers)
+	grep -F "FAIL  u_cg_bis: enable" $(CHECK_DIR)/cases/clock_enable_exception.log
+	grep -F "FAIL  u_cg_ldc: a path delay covers" $(CHECK_DIR)/cases/clock_enable_exception.log
+	echo "clock-report-bad: every planted fault was caught"
+
+# TopMetal2 wide-line spacing on the final GDS and the grid's DEF
+check-tm2: $(TM2_LAYOUTS)
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TM2_LAYOUTS) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --map $(KIT_LAYER_MAP)
+
+# Two wide lines 3 um apart must fail, and the lines that keep the rule must not
+TM2_BAD = $(CHECK_DIR)/cases/tm2_parallel
+
+check-tm2-bad:
+	mkdir -p $(CHECK_DIR)/cases
+	$(PYTHON_EXE) tests/cases/tm2_parallel.py $(TM2_BAD).gds $(TM2_BAD).expected
+	if $(PYTHON_EXE) scripts/check_tm2_spacing.py $(TM2_BAD).gds | tee $(TM2_BAD).log; then echo "check-tm2-bad: the case passed"; exit 1; fi
+	grep -q "^tm2: FAIL, $$(cat $(TM2_BAD).expected) wide-line spacings" $(TM2_BAD).log \
+	    || { echo "check-tm2-bad: expected $$(cat $(TM2_BAD).expected) spacing faults"; exit 1; }
+	echo "check-tm2-bad: exactly the planted faults were caught"

@@ -64,9 +64,48 @@ set synchronizer_first_stage {*stage1_q*}
 set place_density 0.62
 set place_seed 1
 set signal_layers Metal1-Metal5
-set clock_layers Metal3-Metal5
+set clock_layers Metal4-Metal5
 set wire_rc_signal_layer Metal3
 set wire_rc_clock_layer Metal5
+
+# Clock tree
+# The trunk buffers are spaced for the slow corner's slew on a double-width Metal5 wire.
+set clock_regions {ldc bis bank0 bank1 frame mod}
+set clock_gate_cell sg13g2_slgcp_1
+set trunk_buffer_cell sg13g2_buf_16
+set bank_padding_cell sg13g2_buf_16
+set trunk_stage_length 640.0
+set trunk_pin_offset 10.0
+set gate_mouth_offset 20.0
+set trunk_rule trunk_double
+set trunk_rule_layers Metal4:Metal5
+set leaf_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_fanout 8
+set leaf_cluster_diameter 60.0
+set leaf_max_slew 0.2
+set leaf_padding_cell sg13g2_buf_4
+set leaf_padding_step 0.08
+set leaf_padding_rounds 12
+set macro_root_cell sg13g2_buf_16
+set macro_leaf_cell sg13g2_buf_8
+set macro_root_choices {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set macro_leaf_choices {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set macro_clock_lead 0.2
+set gate_spread_limit 0.15
+set setup_margin 0.0
+# The SRAM inputs need about 1.0 to 1.4 ns of hold at the slow corner, so hold is repaired with margin.
+set hold_margin 0.1
+
+# Routing
+# Metal2 and Metal3 keep most of their room for pin access, which speeds up the detailed route.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode_cell sg13g2_antennanp
+set antenna_ratio_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Final views
+set python_exe [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
+set picture_width 1200
 
 # Open a stage: kit, corners and the previous checkpoint
 proc open_stage {checkpoint} {
@@ -100,8 +139,9 @@ proc run_hook {name} {
 }
 
 # Print slack, area and utilization, and write the worst paths
-proc report_stage {stage} {
+proc report_stage {stage {parasitics -placement}} {
     global build_dir
+    set prefix [lindex [split $stage _] 0]
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set cell_area 0.0
@@ -117,13 +157,107 @@ proc report_stage {stage} {
     }
     set core [$block getCoreArea]
     set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-    estimate_parasitics -placement
-    set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts [format "place: %s cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
-        $stage $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
-    puts [format "place: %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns (ideal clocks)" $stage $wns $tns $hold]
+    if {$parasitics ne ""} {
+        estimate_parasitics $parasitics
+    }
+    set clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated" : "ideal"}]
+    puts [format "%s: %s cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+        $prefix $stage $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+    if {$clocks eq "ideal"} {
+        set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+        set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        puts [format "%s: %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns (ideal clocks)" $prefix $stage $wns $tns $hold]
+    } else {
+        foreach corner [dict keys $::corner_libs] {
+            set scene [sta::find_scene $corner]
+            set figures {}
+            foreach {check min_max} {setup max hold min} {
+                lappend figures $check \
+                    [sta::time_sta_ui [sta::worst_slack_scene $scene $min_max]] \
+                    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $min_max]]
+            }
+            puts [format "%s: %s %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns (propagated clocks)" \
+                $prefix $stage $corner {*}[lrange $figures 1 2] {*}[lrange $figures 4 5]]
+        }
+    }
     report_checks -path_delay max -group_path_count 50 -format end > $build_dir/$stage.timing.rpt
+    report_checks -path_delay min -group_path_count 50 -format end > $build_dir/$stage.hold.rpt
     report_checks -path_delay max -group_path_count 5 > $build_dir/$stage.paths.rpt
+}
+
+# Follow a clock net down through buffers and list the clock pins at its ends
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL"} {
+            lappend sinks {*}[clock_sinks [$output getNet]]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Mean, least and greatest late arrival at a list of pins, in ns
+proc late_arrivals {iterms} {
+    set values [lmap iterm $iterms {get_property [sta::db_to_sta_pin $iterm] arrival_max_rise}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    return [list $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+# Print the channel clock's insertion delay, skew, gate spread and SRAM lead, and the share of gated flops
+proc report_clock_tree {stage} {
+    global clock_regions clock_gate_cell build_dir
+    set prefix [lindex [split $stage _] 0]
+    set block [ord::get_db_block]
+    set gate_pins {}
+    set flops {}
+    set macros {}
+    set gated 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+            lappend gate_pins [$inst findITerm CLK]
+            foreach iterm [clock_sinks [[$inst findITerm GCLK] getNet]] {
+                if {[[[$iterm getInst] getMaster] isBlock]} {
+                    lappend macros $iterm
+                } else {
+                    lappend flops $iterm
+                    incr gated
+                }
+            }
+        }
+    }
+    set free {}
+    foreach iterm [clock_sinks [[$block findBTerm ch_clk] getNet]] {
+        if {[[[$iterm getInst] getMaster] getName] ne $clock_gate_cell} {
+            lappend free $iterm
+        }
+    }
+    lassign [late_arrivals [concat $flops $free]] flop_mean flop_min flop_max
+    lassign [late_arrivals $macros] macro_mean macro_min macro_max
+    lassign [late_arrivals $gate_pins] gate_mean gate_min gate_max
+    set insertion [expr {max($flop_max, $macro_max)}]
+    set skew [expr {$insertion - min($flop_min, $macro_min)}]
+    puts [format "%s: ch_clk insertion %.3f ns, skew %.3f ns with SRAMs, %.3f ns among flops (slow, late)" \
+        $prefix $insertion $skew [expr {$flop_max - $flop_min}]]
+    puts [format "%s: ch_clk gate pins %.3f to %.3f ns, spread %.3f ns; SRAMs %.3f to %.3f ns, %.3f ns ahead of the flops' mean" \
+        $prefix $gate_min $gate_max [expr {$gate_max - $gate_min}] $macro_min $macro_max [expr {$flop_mean - $macro_mean}]]
+    puts [format "%s: ch_clk %d of %d flops behind a gate (%.1f%%)" \
+        $prefix $gated [expr {$gated + [llength $free]}] [expr {100.0 * $gated / ($gated + [llength $free])}]]
+    set report [open $build_dir/$stage.clock.rpt w]
+    foreach iterm [concat $gate_pins $macros] {
+        set pin [sta::db_to_sta_pin $iterm]
+        puts $report [format "%-50s %.3f %.3f" [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+    close $report
+    foreach corner [dict keys $::corner_libs] {
+        report_clock_latency -scenes $corner >> $build_dir/$stage.clock.rpt
+        report_clock_skew -scenes $corner >> $build_dir/$stage.clock.rpt
+    }
 }
