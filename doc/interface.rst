@@ -438,7 +438,7 @@ though ``STATUS`` follows the channel domain.
      - 4
      - ``WAIT_RESTART``
      - RO
-     - 1
+     - 0
      - The channel side is disarmed (by an underrun or by ``ch_rst_n``) and
        has not yet seen the record bit clear
    * -
@@ -494,12 +494,12 @@ though ``STATUS`` follows the channel domain.
 The counters wrap at 16 bits. Each counts at the same time as its event
 sets its ``IRQ_STATUS`` bit, whether the bit is enabled or already set.
 ``STATUS`` bits and events from the channel domain arrive with the delay
-given in section *Registers*. While ``fab_rst_n`` is asserted and for that
-delay after it, ``STATUS`` reads 0x30, and it then shows the channel state,
-for example banks that were committed before the reset. The two set bits
-keep software from taking a channel domain that is still in reset for a
-ready one. ``WAIT_RESTART`` and ``CHANNEL_RESET`` both read 1 while the
-channel domain is in reset.
+given in section *Registers*. While ``fab_rst_n`` is asserted and for two
+``fab_clk`` cycles after it, ``STATUS`` reads 0x20: ``CHANNEL_RESET`` is set, so
+that software does not take a channel domain whose state has not yet
+arrived for a ready one. It then shows the channel state, for example
+banks that were committed before the reset. ``WAIT_RESTART`` and
+``CHANNEL_RESET`` both read 1 while the channel domain is in reset.
 
 Interrupt
 ~~~~~~~~~

@@ -25,16 +25,16 @@ RS(62,30), 15,872 + 372 = 16,244 bytes after encoding. Its 13,824 LDC data
 bytes and 180 BIS information bytes arrive on the stream as 3,501 beats in
 codeword order:
 
-=============  ====================================================================
-Beats          Content
-=============  ====================================================================
-0 to 3,455     LDC data. Beat ``b`` holds bytes ``4k`` to ``4k+3`` of codeword
-               ``c = b / 54``, with ``k = b mod 54``. Byte ``4k+i`` is in lane ``i``
-               (``s_axis_tdata[8i+7:8i]``).
-3,456 to 3,500 BIS information. Lane ``i`` of beat ``3456 + j`` holds byte ``t = 4j + i``
-               of the 180-byte sequence, which is byte ``t mod 30`` of BIS
-               codeword ``t / 30``.
-=============  ====================================================================
+===============  ==================================================================
+Beats            Content
+===============  ==================================================================
+0 to 3,455       LDC data. Beat ``b`` holds bytes ``4k`` to ``4k+3`` of codeword
+                 ``c = b / 54``, with ``k = b mod 54``. Byte ``4k+i`` is in lane ``i``
+                 (``s_axis_tdata[8i+7:8i]``).
+3,456 to 3,500   BIS information. Lane ``i`` of beat ``3456 + j`` holds byte ``t = 4j + i``
+                 of the 180-byte sequence, which is byte ``t mod 30`` of BIS
+                 codeword ``t / 30``.
+===============  ==================================================================
 
 ``s_axis_tlast`` is set on beat 3,500 and on no other beat. The order does
 not depend on the sizing parameter.
@@ -411,7 +411,7 @@ stream input       fab_clk, ch_clk    AXI4-Stream subordinate, 16 x 33-bit
                                       asynchronous FIFO
 LDC encoder        ch_clk (ldc)       raw and encode phases, ``P`` RS(248,216) encoders
 BIS encoder        ch_clk (bis)       BIS phase, one RS(62,30) encoder
-cluster sequencer  ch_clk              bank states, recording state, decisions,
+cluster sequencer  ch_clk             bank states, recording state, decisions,
                                       the six gate enables
 transpose buffer   ch_clk (bank0/1)   two banks of four macros, write and capture
                                       registers at the macro pins
@@ -431,6 +431,104 @@ and the 256-bit word reaches the frame builder (and ``P`` bytes of it the LDC
 encoder) in a later, full cycle. Write data, masks, addresses and enables
 are registered in the bank's pin channel and drive the macro pins from
 there. ``A_BIST_*`` are tied off and ``A_DLY`` is tied to 1.
+
+Floorplan
+~~~~~~~~~
+
+The die is a 2:1 rectangle, long side east-west. Its outline is frozen on
+the cell area of the routed design at RTL freeze, so that standard cells
+(fill and decap aside) and the eight macros fill 56% of the core:
+
+=====================================  =======================
+Quantity                               Value
+=====================================  =======================
+Routed standard-cell area              772,524 um2
+Macro area (8 x 784.48 x 191.34 um)    1,200,819 um2
+Core at 56%                            3,523,827 um2
+Core margin (ring)                     30 um on each side
+Die                                    2,745.0 x 1,372.5 um
+Core                                   2,684.6 x 1,311.7 um
+=====================================  =======================
+
+The die height ``H`` solves (2H - 60)(H - 60) = 3,523,827 um2. The cell area
+comes from the routed database of run 4 (``runs/``), and the flow reads it
+from ``flow/config.tcl``.
+
+The macro block is two columns of 784.48 um with a 40 um slot between
+them, 1,609 um wide, centred east-west, which leaves a west and an east
+strip of about 538 um each. Bank 0 takes the north half and bank 1 the
+south half. In each bank the upper row is placed N (pins down) and the
+lower row FS (pins up), so that both rows face the bank's pin channel. The
+outer rows are flush with the core's north and south edges, and a 40 um
+corridor separates the banks' backs. The core height less four macro rows
+and the corridor leaves 506.3 um, so each pin channel is 253.2 um high.
+
+=================  ==========================================================
+Region             Contents
+=================  ==========================================================
+west strip         register file (north), stream FIFO (south), LDC and BIS
+                   encoders, sequencer
+pin channel 0, 1   each bank's channel and capture registers
+corridor           the clock trunk, its buffers and the bank gates only
+column slot        each bank's clock branch from the corridor to its channel
+east strip         frame builder and modulator, output registers at the middle
+                   of the east edge
+=================  ==========================================================
+
+Pins are placed by side: ``ch_clk`` at the middle of the west edge, the AHB
+ports and ``irq`` in the west's upper third, the stream in its lower third,
+``fab_clk`` and the resets on the west, the channel outputs in the middle of
+the east edge, and the scan and test pins on the south edge.
+
+The grid is a ring and straps on TopMetal1 and TopMetal2, Metal1 rails
+along the rows, and Metal5 straps over the macros that cross their Metal4
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. Every TopMetal2 line is 4.8 um wide,
+under the 5 um width from which the kit's TM2.bR spacing applies. Signals
+use Metal1 to Metal5.
+
+Clock plan
+~~~~~~~~~~
+
+``ch_clk`` runs as a planned trunk from its pin along the corridor's centre
+line to the column slot, where it splits into a west and an east arm of
+equal length that end at the corridor's mouths. The trunk is routed on
+Metal4 and Metal5 with double width and double spacing, with
+``sg13g2_buf_16`` stages placed by script about every 640 um, the spacing
+that keeps the slow corner's slew within the tree's limit.
+
+==================================  ============================================
+Gate                                Place
+==================================  ============================================
+``u_cg_ldc``, ``u_cg_bis``          west mouth of the corridor
+``u_cg_bank0``, ``u_cg_bank1``      corridor at the column slot, behind padding
+                                    buffers, each on its bank's side
+``u_cg_frame``, ``u_cg_mod``        east mouth of the corridor
+==================================  ============================================
+
+Every gate is the same number of buffer stages from the pin, so their
+clock pins arrive within 150 ps of one another. A leaf tree hangs below
+each gate (fanout at most 8, slew at most 0.2 ns), and the faster trees are
+padded at their root to the slowest, so that every region's flops see the
+same latency. Each bank's four SRAM clock pins hang on a small branch of
+their own, sized so that they lead the bank's flops by about 0.2 ns, which
+helps both the SRAM input hold and the read path. The free flops (the
+sequencer, the synchronizers and the FIFO's channel half) take their own
+tap at the west mouth. ``fab_clk`` gets an ordinary tree in the west strip.
+``doc/trunk_plan.rst`` lists each gate's location and measured arrival.
+
+=================================  ==========  ================================
+Latency (slow corner)              Planned     Limit
+=================================  ==========  ================================
+pin to gate clock pins             about 0.7   spread within 150 ps
+gate to flops (leaf trees)         about 1.6
+insertion to flops and SRAMs       about 2.5   2.7 ns, skew within 0.6 ns
+=================================  ==========  ================================
+
+Each gate's enable comes from a sequencer register at full latency into a
+gate clocked at trunk latency, so the enable loses about 1.8 ns of its
+cycle to that gap. The enables of ``u_cg_frame`` and ``u_cg_mod`` also cross
+the macro block, but still keep several nanoseconds of slack. No timing
+exception covers any enable.
 
 Clocks, modes and constraints
 -----------------------------

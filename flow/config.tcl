@@ -23,6 +23,7 @@ set sdc_func $project_dir/constraints/func.sdc
 
 # Floorplan
 set target_utilization 0.56
+set routed_cell_area 772524.0
 set die_aspect 2.0
 set core_margin 30.0
 set macro_count 8

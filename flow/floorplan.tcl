@@ -33,6 +33,11 @@ puts "floorplan: $cell_area um2 of standard cells, $macro_area um2 of macros"
 
 # Size the die
 # The core is the die less the ring margin, so solve (aH - 2m)(H - 2m) = area for the die height H.
+# The outline is frozen on the routed design's cell area, fill and decap aside, once it is known.
+if {$routed_cell_area > 0} {
+    puts "floorplan: sized on the routed cell area of $routed_cell_area um2"
+    set cell_area $routed_cell_area
+}
 set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
 set a $die_aspect
 set m $core_margin
