@@ -160,14 +160,14 @@ CLOCK_DB ?= $(BUILD_DIR)/final.odb
 CLOCK_PLAN ?= doc/trunk_plan.rst
 CLOCK_CORNERS := slow typ fast
 CLOCK_MODES := func shift
-TM2_LAYOUTS ?= $(BUILD_DIR)/final/$(TOP).gds $(BUILD_DIR)/final/$(TOP).def
+TM2_LAYOUTS ?= $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def
 KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 SIM_MODELS = --kit $(KIT) --sram $(SRAM) --clock-gate-model tb/sg13g2_slgcp_1.sv
 CLOCK_REPORT = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) $(PNR) $(PNR_OPTIONS) scripts/clock_report.tcl
 
 # Files that the flow writes beside its checkpoints
 $(BUILD_DIR)/place_detail.v $(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/place_detail.odb
-$(BUILD_DIR)/final/$(TOP).gds $(BUILD_DIR)/final/$(TOP).def $(BUILD_DIR)/final/$(TOP).v: $(BUILD_DIR)/final.odb
+$(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
 
 .PHONY: scan-shift scan-shift-bad xcheck xcheck-netlist xcheck-bad clock-report clock-report-bad check-tm2 check-tm2-bad own-checks own-checks-bad
 

@@ -1,0 +1,318 @@
+# ch_clk tree report
+
+source [file join [file dirname [info script]] .. flow config.tcl]
+
+set mode $::env(CLOCK_MODE)
+set corner $::env(CLOCK_CORNER)
+set checkpoint $::env(CLOCK_DB)
+set sdc_file $project_dir/constraints/$mode.sdc
+if {[info exists ::env(CLOCK_SDC)] && $::env(CLOCK_SDC) ne ""} {
+    set sdc_file $::env(CLOCK_SDC)
+}
+
+# Targets
+set insertion_limit 2.7
+set skew_limit 0.6
+set gate_spread_limit 0.150
+set gated_share_limit 0.90
+set regional_gates {u_cg_ldc u_cg_bis u_cg_bank0 u_cg_bank1 u_cg_frame u_cg_mod}
+
+# Read one corner's libraries
+# Pin properties give the extremes over all loaded corners, so each run loads exactly one.
+set corner_files [dict create \
+    slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
+    typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
+    fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
+lassign [dict get $corner_files $corner] cell_view sram_view
+read_liberty $pdk_dir/sg13g2_stdcell/lib/$cell_view.lib
+read_liberty $pdk_dir/sg13g2_sram/lib/${sram_master}_$sram_view.lib
+read_db $checkpoint
+puts "clock: $mode mode, $cell_view, $checkpoint"
+
+# Record clock-path slew limits as the constraints set them
+# A limit on a clock without -clock_path or -data_path covers its clock network too.
+set clock_slew_limits [dict create]
+proc note_slew_limit {command_string operation} {
+    set words [lrange $command_string 1 end]
+    if {"-data_path" in $words && "-clock_path" ni $words} {
+        return
+    }
+    foreach object [lindex $words end] {
+        if {![catch {get_property $object period}]} {
+            dict set ::clock_slew_limits [get_name $object] [lindex $words end-1]
+        }
+    }
+}
+trace add execution set_max_transition enter note_slew_limit
+
+# Read constraints with the tree propagated
+set ::clock_tree_built 1
+read_sdc $sdc_file
+trace remove execution set_max_transition enter note_slew_limit
+
+# Estimate parasitics from the global routes, or from placement where there are none
+set_wire_rc -signal -layer $wire_rc_signal_layer
+set_wire_rc -clock -layer $wire_rc_clock_layer
+set source "global routes"
+if {[catch {estimate_parasitics -global_routing}]} {
+    set source placement
+    estimate_parasitics -placement
+}
+puts "clock: parasitics estimated from $source, so these figures are estimates"
+
+set failures 0
+
+proc judge {passed text} {
+    if {$passed} {
+        puts "PASS  $text"
+    } else {
+        puts "FAIL  $text"
+        incr ::failures
+    }
+}
+
+# Walk the tree from a clock port
+# Each register or macro clock pin is a sink, tagged with the last clock gate above it.
+# Every pin passed on the way is kept for the slew check.
+proc load_pins {pin} {
+    return [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+}
+
+proc walk_tree {port} {
+    set tree_pins {}
+    set sinks [dict create]
+    set seen [dict create]
+    set queue {}
+    foreach pin [load_pins $port] {
+        lappend queue [list $pin ""]
+    }
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item pin gate
+        if {[dict exists $seen $pin]} {
+            continue
+        }
+        dict set seen $pin 1
+        set inst [get_property $pin instance]
+        lappend tree_pins $pin
+        if {[get_property $inst is_clock_gate]} {
+            set gate [get_full_name $inst]
+        } elseif {[get_property $pin is_register_clock]} {
+            dict set sinks $pin $gate
+            continue
+        } elseif {[get_property $inst is_sequential] || [get_property $inst is_memory] || [get_property $inst is_macro]} {
+            puts "clock: [get_full_name $port] reaches data pin [get_full_name $pin]"
+            incr ::failures
+            continue
+        }
+        foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+            lappend tree_pins $output
+            foreach load [load_pins $output] {
+                lappend queue [list $load $gate]
+            }
+        }
+    }
+    return [list $tree_pins $sinks]
+}
+
+lassign [walk_tree [get_ports ch_clk]] tree_pins sinks
+lassign [walk_tree [get_ports fab_clk]] fab_tree_pins fab_sinks
+
+# Check that the walk found every register that the timer clocks from ch_clk
+set missed 0
+foreach pin [all_registers -clock ch_clk -clock_pins] {
+    if {![dict exists $sinks $pin]} {
+        incr missed
+    }
+}
+judge [expr {$missed == 0}] "tree walk: [dict size $sinks] ch_clk clock pins reached, $missed registers missed"
+
+# Insertion delay and skew over flops and macros
+set late_max -1e9
+set late_min 1e9
+set early_min 1e9
+set flops 0
+set gated 0
+dict for {pin gate} $sinks {
+    set name [get_full_name $pin]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {$late > $late_max} {
+        set late_max $late
+        set latest $name
+    }
+    if {$late < $late_min} {
+        set late_min $late
+        set earliest $name
+    }
+    set early_min [expr {min($early_min, $early)}]
+    set inst [get_property $pin instance]
+    if {![get_property $inst is_memory] && ![get_property $inst is_macro]} {
+        incr flops
+        if {[lsearch -exact $regional_gates [lindex [split $gate .] 0]] >= 0} {
+            incr gated
+        }
+    }
+}
+judge [expr {$late_max <= $insertion_limit}] [format "insertion delay %.3f ns (limit %.1f) at %s" $late_max $insertion_limit $latest]
+
+# Skew is the spread of late arrivals. Late against early arrival would count the derate on the shared trunk,
+# which path timing removes again, so that figure is printed for information only.
+set skew [expr {$late_max - $late_min}]
+judge [expr {$skew <= $skew_limit}] [format "skew %.3f ns (limit %.1f), earliest %s at %.3f ns" $skew $skew_limit $earliest $late_min]
+puts [format "      late minus early arrival %.3f ns" [expr {$late_max - $early_min}]]
+
+# Share of flops behind a regional gate
+set share [expr {$flops ? double($gated) / $flops : 0.0}]
+judge [expr {$share >= $gated_share_limit}] [format "gated share %.1f%% (limit %.0f%%), %d of %d ch_clk flops" \
+    [expr {100 * $share}] [expr {100 * $gated_share_limit}] $gated $flops]
+
+# Regional gates: clock arrival and enable timing
+set gate_rows {}
+set arrivals {}
+foreach region $regional_gates {
+    set cells [get_cells -quiet $region.*]
+    set gate_cell ""
+    foreach cell $cells {
+        if {[get_property $cell is_clock_gate]} {
+            set gate_cell $cell
+        }
+    }
+    if {$gate_cell eq ""} {
+        judge 0 "$region: no clock gate found"
+        continue
+    }
+    set name [get_full_name $gate_cell]
+    set clock_pin [get_pins $name/CLK]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    lappend arrivals $arrival
+    set behind [llength [lsearch -all -exact [dict values $sinks] $name]]
+
+    # Time the enable, and check that it is a plain single-cycle check
+    set enable [get_pins $name/GATE]
+    set setup [find_timing_paths -to $enable -path_delay max]
+    set hold [find_timing_paths -to $enable -path_delay min]
+    if {[llength $setup] != 1 || [llength $hold] != 1} {
+        judge 0 "$region: enable $name/GATE has no timed path, so an exception or a gap covers it"
+        continue
+    }
+    set period [get_property [$setup target_clk] period]
+    set exception ""
+    if {![$setup is_check] || ![$hold is_check] || [$setup is_path_delay] || [$hold is_path_delay]} {
+        set exception "a path delay"
+    } elseif {abs([$setup target_clk_time] * 1e9 - $period) > 0.001 || abs([$hold target_clk_time]) > 1e-12} {
+        set exception "a multicycle path"
+    }
+    if {$exception eq ""} {
+        judge 1 "$region: no exception on $name/GATE"
+    } else {
+        judge 0 "$region: $exception covers $name/GATE"
+    }
+    set slack [get_property $setup slack]
+    judge [expr {$slack >= 0}] [format "%s: enable setup slack %.3f ns, gate clock at %.3f ns" $region $slack $arrival]
+
+    set location [[sta::sta_to_db_inst $gate_cell] getLocation]
+    lappend gate_rows [list $region $name {*}$location $arrival [get_property $clock_pin arrival_min_rise] $behind]
+}
+
+# Spread of the gate clock pins
+if {[llength $arrivals] == [llength $regional_gates]} {
+    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    judge [expr {$spread <= $gate_spread_limit}] [format "gate clock pins within %.0f ps (limit %.0f)" \
+        [expr {1000 * $spread}] [expr {1000 * $gate_spread_limit}]]
+}
+
+# Slew on the clock tree
+foreach {clock pins} [list ch_clk $tree_pins fab_clk $fab_tree_pins] {
+    set worst 0.0
+    set worst_pin ""
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    if {![dict exists $clock_slew_limits $clock]} {
+        puts [format "      %s tree: worst slew %.3f ns at %s, %d pins, no clock-path limit in %s" \
+            $clock $worst $worst_pin [llength $pins] [file tail $sdc_file]]
+        continue
+    }
+    set limit [dict get $clock_slew_limits $clock]
+    set over 0
+    foreach pin $pins {
+        if {[get_property $pin slew_max] > $limit} {
+            incr over
+        }
+    }
+    judge [expr {$over == 0}] [format "%s tree slew: %d of %d pins over %.3f ns, worst %.3f ns at %s" \
+        $clock $over [llength $pins] $limit $worst $worst_pin]
+}
+
+# Write the trunk plan from the slow corner
+# The trunk buffers are those between the ch_clk port and the gates' clock pins.
+if {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) ne ""} {
+    set trunk_rows {}
+    set listed [dict create]
+    foreach row $gate_rows {
+        set pin [get_pins [lindex $row 1]/CLK]
+        while {[set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]] ne ""} {
+            set inst [get_property $driver instance]
+            set name [get_full_name $inst]
+            if {![dict exists $listed $name]} {
+                dict set listed $name 1
+                lappend trunk_rows [list $name [get_property $inst ref_name] {*}[[sta::sta_to_db_inst $inst] getLocation]]
+            }
+            set pin [lindex [get_pins -of_objects $inst -filter "direction == input"] 0]
+        }
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set plan [open $::env(CLOCK_PLAN) w]
+    puts $plan "Clock trunk plan"
+    puts $plan "================"
+    puts $plan ""
+    puts $plan "This file is generated by ``scripts/clock_report.tcl`` (``make clock-report``). Do not edit it by hand."
+    puts $plan ""
+    puts $plan "ch_clk enters at the west pin and runs east along the trunk to the six regional clock gates,"
+    puts $plan "and a leaf tree hangs below each gate. The figures below are read from ``[file tail $checkpoint]``"
+    puts $plan "at $cell_view in $mode mode, with parasitics estimated from $source and 5% OCV."
+    puts $plan "Locations are the lower left corners of the cells in microns. Arrivals are the late and"
+    puts $plan "early arrival of the clock at each gate's clock pin."
+    puts $plan ""
+    puts $plan "Regional clock gates"
+    puts $plan "--------------------"
+    puts $plan ""
+    set rule "============  ========  ========  ==========  ===========  =========="
+    puts $plan $rule
+    puts $plan "Gate          x (um)    y (um)    late (ns)   early (ns)   clock pins"
+    puts $plan $rule
+    foreach row $gate_rows {
+        lassign $row region name x y late early behind
+        puts $plan [format "%-12s  %8.2f  %8.2f  %10.3f  %11.3f  %10d" \
+            $region [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $late $early $behind]
+    }
+    puts $plan $rule
+    puts $plan ""
+    puts $plan "Trunk buffers"
+    puts $plan "-------------"
+    puts $plan ""
+    puts $plan "These are the buffers between the ch_clk pin and the gates' clock pins, from west to east."
+    puts $plan ""
+    set rule "==================================  ================  ========  ========"
+    puts $plan $rule
+    puts $plan "Instance                            Cell              x (um)    y (um)"
+    puts $plan $rule
+    foreach row [lsort -integer -index 2 $trunk_rows] {
+        lassign $row name cell x y
+        puts $plan [format "%-34s  %-16s  %8.2f  %8.2f" $name $cell [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    puts $plan $rule
+    close $plan
+    puts "clock: trunk plan written to $::env(CLOCK_PLAN), [llength $trunk_rows] trunk buffers"
+}
+
+if {$failures} {
+    puts "clock: FAIL, $failures misses in $mode mode at $cell_view"
+    exit 1
+}
+puts "clock: PASS in $mode mode at $cell_view"

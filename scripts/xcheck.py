@@ -1,0 +1,87 @@
+#!/usr/bin/env python3
+# Unknown control outputs after reset
+
+import argparse
+import os
+import re
+import shlex
+import sys
+from pathlib import Path
+
+# Keep the shared helpers from leaving a bytecode folder in the checkout
+sys.dont_write_bytecode = True
+from scan_shift_sim import run_simulation, write_cells  # noqa: E402
+
+OUTPUTS = ["s_axis_tready", "ahb_hreadyout", "ahb_hresp", "irq", "chan_valid", "chan_frame"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Four-state simulation of the design from unknown registers.")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--rtl", help="folder of the RTL, one module a file")
+    source.add_argument("--netlist", help="flat netlist of the design")
+    parser.add_argument("--kit", required=True, help="the kit's libs.ref folder")
+    parser.add_argument("--sram", required=True, help="SRAM master name")
+    parser.add_argument("--clock-gate-model", required=True)
+    parser.add_argument("--testbench", default=str(Path(__file__).with_name("xcheck_tb.sv")))
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+
+    simulate = os.environ.get("SIMULATE", "")
+    if not simulate:
+        sys.exit("xcheck: FAIL, SIMULATE names no simulator command")
+    design = Path(args.rtl or args.netlist)
+    if args.rtl and not (design / "percale_enc.sv").is_file():
+        sys.exit(f"xcheck: FAIL, {design} holds no percale_enc.sv")
+    for path in (args.clock_gate_model, args.testbench) + ((args.netlist,) if args.netlist else ()):
+        if not Path(path).is_file():
+            sys.exit(f"xcheck: FAIL, {path} is missing")
+
+    # Write the file list
+    work = Path(args.work)
+    work.mkdir(parents=True, exist_ok=True)
+    sram = Path(args.kit) / "sg13g2_sram/verilog"
+    lines = [str(sram / f"{args.sram}.v"), str(sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+             str(Path(args.clock_gate_model).resolve()), str(Path(args.testbench).resolve())]
+    if args.rtl:
+        lines += [f"-y {design.resolve()}", "+libext+.sv"]
+    else:
+        netlist = design.read_text()
+        write_cells(args.kit, set(re.findall(r"^\s*(sg13g2_\w+)\s", netlist, re.M)), work)
+        lines += [str((work / "cells.v").resolve()), str(Path(args.kit) / "sg13g2_stdcell/verilog/sg13g2_udp.v"),
+                  str((work / "flops.v").resolve()), str(design.resolve())]
+    (work / "files.f").write_text("\n".join(lines) + "\n")
+
+    # Simulate from unknown registers
+    print(f"xcheck: simulating {design} from unknown registers, both resets at their minimum length")
+    command = shlex.split(simulate) + ["xcheck_tb", "-f", str((work / "files.f").resolve())]
+    output, elapsed = run_simulation("xcheck", command, work, ("resets:", "checked"), "XCHECK DONE")
+
+    # Judge each control output
+    if not any(line.startswith("XCHECK start s_axis_tready unknown") for line in output):
+        sys.exit("xcheck: FAIL, registers did not start unknown, so the run cannot show an unknown output")
+    results = {}
+    for line in output:
+        found = re.match(r"XCHECK (\w+) clock (\w+) cycles (\d+) unknown (\d+) first (\S+)", line)
+        if found:
+            results[found.group(1)] = found.groups()[1:]
+    failed = 0
+    for name in OUTPUTS:
+        if name not in results:
+            print(f"FAIL  {name}: no result")
+            failed += 1
+            continue
+        clock, cycles, unknown, first = results[name]
+        if int(unknown) or int(cycles) == 0:
+            print(f"FAIL  {name}: unknown in {unknown} of {cycles} {clock} cycles, first at {first} ns")
+            failed += 1
+        else:
+            print(f"PASS  {name}: known in all {cycles} {clock} cycles")
+    verdict = "FAIL" if failed else "PASS"
+    print(f"xcheck: {verdict}, {len(OUTPUTS) - failed} of {len(OUTPUTS)} control outputs known after reset "
+          f"({elapsed:.0f} s)")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
