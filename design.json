@@ -70,7 +70,8 @@
       "+test=framing +seed=7",
       "+test=decision +seed=8",
       "+test=stop +seed=9",
-      "+test=rds +seed=10"
+      "+test=rds +seed=10",
+      "+test=phases +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

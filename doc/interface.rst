@@ -652,8 +652,10 @@ a channel event can take either of the outcomes given below.
        beat is dropped, because the cluster's ``s_axis_tlast`` has been
        taken.
    * - ``COMMAND.DISCARD`` during a cluster's encode or BIS phase
-     - The cluster is dropped. No beat is dropped, because its
-       ``s_axis_tlast`` has been taken.
+     - The cluster is dropped. If the fill logic has not yet taken the
+       cluster's ``s_axis_tlast`` (the encode phase, and the BIS phase up
+       to its last beat), beats are dropped up to and including it, with
+       no framing event. Once that beat is taken, no beat is dropped.
    * - ``COMMAND.DISCARD`` while the channel domain is in reset
      - No effect.
    * - Record bit changing at the decision point

@@ -316,7 +316,9 @@ Registers keep their values, but the channel side is disarmed, so a
 recording needs the record bit cleared and set again.
 
 ``s_axis_tready`` rises only when both domains are out of reset, so no beat is
-taken while the logic behind the port is in reset. After either reset the
+taken while the logic behind the port is in reset. After ``ch_rst_n`` is
+released, the channel domain leaves reset at the second ``ch_clk`` edge, and
+``s_axis_tready`` does not rise before the third ``fab_clk`` edge after that. After either reset the
 next beat taken is treated as beat 0 of a cluster. A buffer manager that was
 mid-cluster then sends a short cluster, which ends as ``EARLY_TLAST`` and
 realigns the input.
