@@ -29,8 +29,9 @@ First review
        by row. The encode phase reads rows back for ``P`` encoders. Drain
        reads rotate the lanes back. The stream order does not depend on
        ``P``.
-     - bench ``test=stalls`` (cluster ``distinct`` and random stalls),
-       every recorded frame compared with the model; the model's own
+     - bench ``test=stalls`` (random stalls, then cluster ``distinct``,
+       whose bytes carry their codeword and their row modulo 4), every
+       recorded frame compared with the model; the model's own
        check that the mapped buffer drains to the frames for ``P`` = 2, 4
        and 8; fill time printed by ``test=workload``
    * - DR-2
@@ -43,7 +44,8 @@ First review
        The last decisions of a recording use the windows that end with
        its closing cycle. Each recording starts with RDS 0 and level 0.
      - bench ``test=decision`` (commit swept across the decision edge,
-       stop, underrun), compared bit for bit with the model
+       with an underrun on one side) and ``test=stop`` (stop, underrun and
+       restart), compared bit for bit with the model
    * - DR-3
      - With ``fab_rst_n`` released through a synchronizer, an AHB write in
        the first cycle after the fabric's own reset completed with OKAY and
@@ -51,7 +53,7 @@ First review
      - serious
      - ``fab_rst_n`` is the bus reset, released synchronously and used
        directly in the fabric domain, timed with the 5.5 ns input budget.
-     - bench ``test=ahb`` (write and read in the first cycle after
+     - bench ``test=registers`` (write and read in the first cycle after
        release, alone and with ``ch_rst_n``); recovery and removal slack in
        sign-off
    * - DR-4
@@ -63,16 +65,18 @@ First review
      - Both FIFO halves, ``s_axis_tready`` and the fill logic are reset by
        either reset, each in its own domain, and ``s_axis_tready`` rises
        only after both domains are released.
-     - bench ``test=resets`` (each reset alone and both, at the minimum
-       length, at every offset of a pointer transfer)
+     - bench ``test=reset_ch``, ``test=reset_fab`` and ``test=reset_both``
+       (each reset alone and both, at the minimum length, at offsets
+       across a pointer transfer) and ``test=phases`` (``fab_rst_n`` in the
+       encode and BIS phases)
    * - DR-5
      - Clock slew judged at the typical corner reaches 0.69 ns at the slow
        corner, over the macros' 0.595 ns ``A_CLK`` limit.
      - serious
      - The tree is built for the slow corner, with leaf nets short enough
        for 150 ps at typical.
-     - sign-off ``electrical`` and ``clocks``; the clock report script at
-       each corner (after clock tree synthesis)
+     - sign-off ``electrical`` and ``clocks``; ``make clock-report`` at the
+       slow, typical and fast corners in both modes
    * - DR-6
      - At ``P`` = 8 the first plan's encoders idled behind the stream.
      - serious
@@ -121,8 +125,8 @@ Second review
      - Each reset reaches the other domain through a two-stage
        synchronizer, asserted and released there. ``s_axis_tready`` falls
        from a ``fab_clk`` register.
-     - bench ``test=resets``; sign-off ``crossings`` (reset crossings listed
-       as synchronizers)
+     - bench ``test=reset_ch``, ``test=reset_fab``, ``test=reset_both``;
+       sign-off ``crossings`` (reset crossings listed as synchronizers)
    * - R2-3
      - An early ``tlast`` already marks the boundary, yet realigning after
        the next ``tlast`` threw away the following good cluster, also after
@@ -130,7 +134,7 @@ Second review
      - serious
      - After an early ``tlast`` the next beat is beat 0. Only a missing
        ``tlast`` skips through the next one.
-     - bench ``test=framing`` and ``test=resets``
+     - bench ``test=framing``, ``test=reset_ch`` and ``test=phases``
    * - R2-4
      - After an underrun the output restarted by itself at a displaced disc
        position, and the fate of committed clusters after a stop was open.
@@ -138,4 +142,4 @@ Second review
      - After an underrun the record bit must be cleared and set again. A
        stop keeps committed clusters. ``COMMAND.DISCARD`` drops them and
        realigns the input.
-     - bench ``test=decision`` and ``test=framing``
+     - bench ``test=stop``, ``test=framing`` and ``test=phases``

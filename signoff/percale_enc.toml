@@ -1,6 +1,9 @@
 include = "signoff/percale_enc.limits.toml"
 design = "design.json"
 
+# Proofs that a mutant changes no output need more than the default time on this design
+patience = 3
+
 [files]
 synth = "build/percale_enc/synth/synth.v"
 def = "build/percale_enc/final.def"
