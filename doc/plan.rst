@@ -563,3 +563,11 @@ scan ports (shift)          10 ns       shift clock
 Scan uses ten chains, eight on ``ch_clk`` and two on ``fab_clk``, stitched by
 location, so that no chain crosses clocks or ends on a synchronizer's
 first stage.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 74f826b, whose change set
+``PARALLEL_CODEWORDS`` to 8. From then on an RTL change needs a reason from
+a report, a review or a failing test, and the outline stays as derived in
+the Floorplan section.
