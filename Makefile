@@ -146,7 +146,7 @@ ci-lock:
 ci: check-tools ci-lock place_detail equiv early check-floorplan check-floorplan-bad check-flow-faults
 
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
 
 FORCE:
 

@@ -16,6 +16,7 @@ set corner_libs [dict create \
     fast [list $pdk_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                $pdk_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]]
 set site CoreSite
+set rcx_rules [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
 set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2}
 
 # Constraints
@@ -64,6 +65,26 @@ set synchronizer_first_stage {*stage1_q*}
 # Placement
 set place_density 0.62
 set place_seed 1
+
+# Placement regions by unit, as the data flow places them
+# Registers keep their module's name, so each unit is found by its registers, and its unnamed logic by what it
+# connects to. The bank registers sit in their own pin channel, the input, encoders and control in the west strip, and the
+# frame builder and modulator in the east strip.
+set placement_regions {
+    west  {u_stream_in.* u_ldc.* u_bis.* u_regs.* u_sequencer.* u_ch_reset_sync.* u_fab_reset_to_ch.* u_ch_reset_to_fab.*}
+    bank0 {u_buffer.u_bank0.*}
+    bank1 {u_buffer.u_bank1.*}
+    east  {u_frame_builder.* u_modulator.*}
+}
+set port_regions {
+    west {ahb_* s_axis_* irq fab_* ch_rst_n}
+    east {chan_*}
+}
+set label_fanout_limit 32
+set region_margin 4.0
+# Room kept free at the clock pin and the corridor mouths, where the trunk, the arm ends and the gates are placed
+set trunk_keepout_width 60.0
+set trunk_keepout_height 40.0
 set signal_layers Metal1-Metal5
 set clock_layers Metal4-Metal5
 set wire_rc_signal_layer Metal3
@@ -75,6 +96,8 @@ set clock_regions {ldc bis bank0 bank1 frame mod}
 set clock_gate_cell sg13g2_slgcp_1
 set trunk_buffer_cell sg13g2_buf_16
 set bank_padding_cell sg13g2_buf_16
+set bank_root_offset 10.0
+set bank_padding_room 24.0
 set trunk_stage_length 640.0
 set trunk_pin_offset 10.0
 set gate_mouth_offset 20.0
@@ -97,12 +120,30 @@ set setup_margin 0.0
 # The SRAM inputs need about 1.0 to 1.4 ns of hold at the slow corner, so hold is repaired with margin.
 set hold_margin 0.1
 
+# Ports
+# Every port that switches gets a buffer of its own, and the buffers stay through later repairs.
+# The clock ports feed their trees and the ports held by case analysis are left to the port repair hook.
+set port_buffer_cell sg13g2_buf_4
+set port_buffer_loads {sg13g2_buf_* sg13g2_dlygate* sg13g2_antennanp}
+set case_ports {scan_en test_mode}
+set unbuffered_ports [concat {ch_clk fab_clk} $case_ports]
+
 # Routing
 # Metal2 and Metal3 keep most of their room for pin access, which speeds up the detailed route.
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_diode_cell sg13g2_antennanp
 set antenna_ratio_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Routed repair
+# The kit's extraction rules are nominal. Sign-off takes the slow corner's wire capacitance 12% up and the fast
+# corner's 12% down, so the repair reads its extracted wires the same way.
+set corner_capacitance_scale [dict create slow 1.12 fast 0.88]
+set eco_rounds 4
+# New nets are timed on estimates until the next extraction, so limits are repaired with a margin.
+set eco_limit_margin 10
+# Hold into the SRAMs is also read on the estimated clock wires until then, so the routed hold keeps some margin.
+set eco_hold_margin 0.05
 
 # Final views
 set python_exe [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
@@ -127,8 +168,20 @@ proc open_stage {checkpoint} {
         set_routing_layers -signal $signal_layers -clock $clock_layers
         set_wire_rc -signal -layer $wire_rc_signal_layer
         set_wire_rc -clock -layer $wire_rc_clock_layer
+        run_hook estimates
     }
     set_dont_use $dont_use
+}
+
+# Read the sizes that the floorplan stage wrote
+proc read_floorplan_sizes {} {
+    set sizes [dict create]
+    set summary [open $::build_dir/floorplan.txt]
+    foreach {key value} [read $summary] {
+        dict set sizes $key $value
+    }
+    close $summary
+    return $sizes
 }
 
 # Run the router's own steps for a stage, where the tool set gives any
@@ -137,6 +190,91 @@ proc run_hook {name} {
         puts "hook: $name"
         uplevel #0 [list source $::env(HOOK_DIR)/$name.tcl]
     }
+}
+
+# Extract the routed wires and give each corner its own scaled copy
+proc read_extracted_parasitics {stem} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $stem.spef
+    set file [open $stem.spef]
+    set text [read $file]
+    close $file
+    dict for {corner scale} $::corner_capacitance_scale {
+        if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+            error "$stem.spef gives capacitance in another unit"
+        }
+        set file [open $stem.$corner.spef w]
+        puts -nonewline $file $scaled
+        close $file
+        read_spef -corner $corner $stem.$corner.spef
+    }
+}
+
+# Put a buffer between each switching port and the logic behind it
+# The buffer is kept from later repairs, and a new one waits at its port for the
+# next legalization.
+proc buffer_lone_ports {stage} {
+    global port_buffer_cell port_buffer_loads unbuffered_ports
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set added {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set net [$bterm getNet]
+        if {$name in $unbuffered_ports || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set loads {}
+        set driver ""
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal]} {
+                set driver [$master getName]
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads [$master getName]
+            }
+        }
+        set buffered 1
+        foreach master [expr {[$bterm getIoType] eq "INPUT" ? $loads : [list $driver]}] {
+            set known 0
+            foreach pattern $port_buffer_loads {
+                set known [expr {$known || [string match $pattern $master]}]
+            }
+            set buffered [expr {$buffered && $known}]
+        }
+        set others [lsearch -all -inline -not -exact $loads $::antenna_diode_cell]
+        set alone [expr {$buffered && ([$bterm getIoType] eq "INPUT" || [llength $others] == 0)}]
+        if {$alone} {
+            continue
+        }
+
+        # Split the logic off the port's net through a new buffer
+        # The port keeps its net, whose name the netlist gives to the port itself.
+        set base [regsub -all {[][]} $name _]
+        set logic_net [odb::dbNet_create $block port_${base}_${stage}]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $logic_net
+        }
+        set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] port_buffer_${base}_${stage}]
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $logic_net
+        } else {
+            [$buffer findITerm A] connect $logic_net
+            [$buffer findITerm X] connect $net
+        }
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+        set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        lappend added $name
+    }
+    puts "[lindex [split $stage _] 0]: [llength $added] ports buffered alone[expr {[llength $added] ? ": [join $added {, }]" : ""}]"
+    return [llength $added]
 }
 
 # Print slack, area and utilization, and write the worst paths

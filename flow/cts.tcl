@@ -176,6 +176,29 @@ dict for {region place} $gate_places {
     puts [format "cts: %s at %.1f %.1f on the %s arm" [$gate getName] $x $y $arm]
 }
 
+# Drive each bank tree from a root buffer beside its gate
+# The corridor and the slot take no leaf buffers, so without it the small gate cell drives the wire through the
+# slot into the channel alone, and the bank trees come out the slowest.
+set bank_roots [dict create]
+foreach region {bank0 bank1} {
+    set gate [dict get $gates $region]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set tree_pins {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend tree_pins $iterm
+        }
+    }
+    set root [trunk_buffer clock_${region}_root $bank_padding_cell $gated_net]
+    set root_net [[$root findITerm X] getNet]
+    foreach iterm $tree_pins {
+        move_clock_pin $iterm $root_net
+    }
+    lassign [dict get $gate_places $region] arm x y
+    place_at $block $dbu $root [expr {$x + $bank_root_offset}] $y
+    dict set bank_roots $region $root_net
+}
+
 # Give the free registers their own tap at the west mouth
 set free_tap [trunk_buffer clock_free $trunk_buffer_cell [dict get $arm_ends west]]
 place_at $block $dbu $free_tap [expr {$west_x - 24}] $below
@@ -191,10 +214,11 @@ puts "cts: $free_count free registers on their own tap"
 
 # Release the corridor for the trunk's own cells
 # The corridor blockage is cut into pieces around each trunk cell that stands in it, so that nothing else is placed there.
+# The holes at the bank gates are wider, so that their padding buffers are legalized beside them and not in the channels.
 set corridor_blockage ""
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {abs([$box yMin] - $corridor_y0 * $dbu) < 1 && abs([$box yMax] - $corridor_y1 * $dbu) < 1} {
+    if {![$blockage isSoft] && abs([$box yMin] - $corridor_y0 * $dbu) < 1 && abs([$box yMax] - $corridor_y1 * $dbu) < 1} {
         set corridor_blockage $blockage
     }
 }
@@ -206,12 +230,16 @@ lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] blockage_x0 block
 odb::dbBlockage_destroy $corridor_blockage
 set cuts [list $blockage_x0 $blockage_x1]
 set holes {}
+set bank_gates [list [dict get $gates bank0] [dict get $gates bank1]]
 foreach inst $trunk_cells {
     set cell_box [$inst getBBox]
-    if {[$cell_box xMax] > $blockage_x0 && [$cell_box xMin] < $blockage_x1
+    set room [expr {$inst in $bank_gates ? round($bank_padding_room * $dbu) : 0}]
+    set x0 [expr {[$cell_box xMin] - $room}]
+    set x1 [expr {[$cell_box xMax] + $room}]
+    if {$x1 > $blockage_x0 && $x0 < $blockage_x1
         && [$cell_box yMax] > $blockage_y0 && [$cell_box yMin] < $blockage_y1} {
-        lappend holes [list [$cell_box xMin] [$cell_box yMin] [$cell_box xMax] [$cell_box yMax]]
-        lappend cuts [expr {max([$cell_box xMin], $blockage_x0)}] [expr {min([$cell_box xMax], $blockage_x1)}]
+        lappend holes [list $x0 [$cell_box yMin] $x1 [$cell_box yMax]]
+        lappend cuts [expr {max($x0, $blockage_x0)}] [expr {min($x1, $blockage_x1)}]
     }
 }
 set cuts [lsort -integer -unique $cuts]
@@ -252,7 +280,11 @@ foreach net [concat [list $clock_net] $trunk_nets] {
 # The tree builder is kept from delaying whole trees for hold, because the trees are padded to one latency below.
 set leaf_nets [list [$free_net getName] fab_clk]
 dict for {region gate} $gates {
-    lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
+    if {[dict exists $bank_roots $region]} {
+        lappend leaf_nets [[dict get $bank_roots $region] getName]
+    } else {
+        lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
+    }
 }
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $leaf_buffers -sink_clustering_size $leaf_fanout \
     -sink_clustering_max_diameter $leaf_cluster_diameter -max_slew $leaf_max_slew -no_tree_balance
@@ -262,7 +294,8 @@ puts "cts: leaf trees built"
 
 # Pad the faster leaf trees at their root
 # Each tree is measured from its gate's clock pin, and buffers are added at the gate output until it is within one
-# padding step of the slowest tree, so that the flops of every region see the same latency.
+# padding step of the slowest tree, so that the flops of every region see the same latency. The aim stays at the
+# slowest tree as first built, because one padding buffer is longer than the step and a moving aim climbs.
 set tap_pins [dict create free [$free_tap findITerm A]]
 dict for {region gate} $gates {
     dict set tap_pins $region [$gate findITerm CLK]
@@ -279,9 +312,12 @@ for {set round 0} {$round < $leaf_padding_rounds} {incr round} {
         dict set delays $region [expr {$mean - $tap}]
     }
     set slowest [tcl::mathfunc::max {*}[dict values $delays]]
+    if {$round == 0} {
+        set padding_aim $slowest
+    }
     set padded 0
     dict for {region delay} $delays {
-        if {$slowest - $delay > $leaf_padding_step} {
+        if {$padding_aim - $delay > $leaf_padding_step} {
             set output [dict get $tap_outputs $region]
             set inst [$output getInst]
             lassign [$inst getLocation] x y
@@ -292,7 +328,7 @@ for {set round 0} {$round < $leaf_padding_rounds} {incr round} {
         }
     }
     estimate_parasitics -placement
-    puts "cts: padding round $round, [llength [dict keys $delays]] trees from [format %.3f [tcl::mathfunc::min {*}[dict values $delays]]] to [format %.3f $slowest] ns, $padded padded"
+    puts "cts: padding round $round, [llength [dict keys $delays]] trees from [format %.3f [tcl::mathfunc::min {*}[dict values $delays]]] to [format %.3f $slowest] ns, aim [format %.3f $padding_aim] ns, $padded padded"
     if {!$padded} {
         break
     }
@@ -429,12 +465,16 @@ report_clock_tree cts_built
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_lone_ports cts
 detailed_placement
 check_placement -verbose
 run_hook repair_ports
 estimate_parasitics -placement
 report_clock_tree cts
 report_stage cts
+
+# Tie the supplies of the cells made here
+global_connect
 
 write_db $build_dir/cts.odb
 write_def $build_dir/cts.def

@@ -7,54 +7,59 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 estimate_parasitics -global_routing
 
-# Time the extracted wires where a sign-off run has left them
-# The estimate from the global routes misses the detours that long nets take through the column slot,
-# so the last repair is judged on the extracted parasitics of each corner when ECO_PARASITICS names their folder.
-if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
-    foreach corner [dict keys $corner_libs] {
-        set spef [lindex [glob $::env(ECO_PARASITICS)/${corner}_*.spef] 0]
-        read_spef -corner $corner $spef
-        puts "eco: $corner parasitics from $spef"
-    }
-}
-
-# Count what the route left
+# Count what the routed design misses
 proc routed_misses {} {
     set misses [dict create]
     foreach corner [dict keys $::corner_libs] {
         set scene [sta::find_scene $corner]
-        dict set misses setup_$corner [expr {[sta::worst_slack_scene $scene max] < 0}]
-        dict set misses hold_$corner [expr {[sta::worst_slack_scene $scene min] < 0}]
+        dict set misses setup_$corner [expr {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < 0}]
+        dict set misses hold_$corner [expr {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $::eco_hold_margin}]
     }
+
+    # Count the limits with the test controls free too
+    # Case analysis leaves their nets' slews and loads unchecked, but the nets switch between the modes.
+    # Reading the constraints again puts the case analysis back.
+    unset_case_analysis [get_ports $::case_ports]
     dict set misses slew [sta::max_slew_violation_count]
     dict set misses capacitance [sta::max_capacitance_violation_count]
     dict set misses fanout [sta::max_fanout_violation_count]
+    report_check_types -violators -max_slew -max_capacitance -max_fanout > $::build_dir/eco_limits.rpt
+    read_sdc $::sdc_func
     return $misses
 }
-set misses [routed_misses]
-puts "eco: before, [join [lmap {name count} $misses {format "%s %d" $name $count}] {, }]"
-report_check_types -violators -max_slew -max_capacitance -max_fanout > $build_dir/eco_limits_before.rpt
 
-# Repair on the routed database where anything misses
-# Fill is taken out and put back, because new cells need its sites, and only the nets that changed are routed again.
-if {[tcl::mathop::+ {*}[dict values $misses]] > 0} {
+# Repair on extracted wires in rounds
+# The global-route estimate misses the detours that long nets take through the column slot, so every round reads
+# the extracted wires, repairs what misses on them and routes the changed nets again, until a round finds nothing.
+# Fill is taken out and put back, because new cells need its sites.
+for {set round 1} {1} {incr round} {
+    read_extracted_parasitics $build_dir/eco_$round
+    set misses [routed_misses]
+    puts "eco: round $round, extracted, [join [lmap {name count} $misses {format "%s %d" $name $count}] {, }]"
+    file rename -force $build_dir/eco_limits.rpt $build_dir/eco_limits_$round.rpt
+    if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
+        puts "eco: nothing left to repair"
+        break
+    }
+    if {$round > $eco_rounds} {
+        puts "eco: misses left after $eco_rounds rounds"
+        break
+    }
     remove_fillers
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
+    run_hook repair_ports
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
+    buffer_lone_ports eco_$round
     detailed_placement
     global_route -end_incremental
     repair_antennas $antenna_diode_cell -ratio_margin $antenna_ratio_margin
     filler_placement $fill_cells
+    global_connect
     check_placement -verbose
     detailed_route -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
-        -output_drc $build_dir/eco_drc.rpt -verbose 1
-    estimate_parasitics -global_routing
-    set misses [routed_misses]
-    puts "eco: after, [join [lmap {name count} $misses {format "%s %d" $name $count}] {, }]"
-} else {
-    puts "eco: nothing to repair"
+        -output_drc $build_dir/eco_drc_$round.rpt -verbose 1
 }
 
 # Check the result
@@ -64,7 +69,6 @@ set violations [regexp -all -line {^violation type} [read $report]]
 close $report
 set antennas [check_antennas -report_file $build_dir/eco_antennas.rpt]
 puts "eco: $violations router violations, $antennas antenna violations"
-report_check_types -violators -max_slew -max_capacitance -max_fanout > $build_dir/eco_limits.rpt
 report_clock_tree eco
 report_stage eco ""
 

@@ -12,6 +12,9 @@ set antennas [check_antennas]
 set wiring [check_wiring]
 puts "final: $antennas antenna violations, $wiring wiring faults"
 
+# Tie every supply pin, late cells' included
+global_connect
+
 # Write the netlist, the DEF and the checkpoint
 write_verilog $build_dir/final.v
 write_def $build_dir/final.def

@@ -77,3 +77,9 @@ reason = "record bit is a level and DISCARD a toggle"
 scheme = "synchroniser"
 from = ["u_sequencer.recording", "u_sequencer.committed", "u_sequencer.filling", "u_sequencer.wait_restart", "u_sequencer.underrun_toggle", "u_sequencer.stopped_toggle", "u_sequencer.recorded_toggle", "u_sequencer.missing_tlast_toggle", "u_sequencer.committed_toggle", "u_sequencer.early_tlast_count"]
 reason = "status levels, event toggles and a two-bit Gray count of early tlast events"
+
+# Inputs that the register file does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the AHB-Lite subordinate treats SEQ like NONSEQ, ignores burst and protection attributes, and has no register field above bit 5"
