@@ -30,7 +30,9 @@ set core_margin 30.0
 set macro_count 8
 set macro_slot 40.0
 set macro_corridor 40.0
-set macro_halo 2.0
+# The halo keeps the n-well of the cells beside an SRAM 1.8 um from the SRAM's own (the kit's NW.b1), which
+# 2 um missed on rows whose top falls just under the halo.
+set macro_halo 2.5
 set west_strip_share 0.5
 set pin_layer_east_west Metal3
 set pin_layer_south Metal2
