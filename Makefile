@@ -147,6 +147,7 @@ ci: check-tools ci-lock place_detail equiv early check-floorplan check-floorplan
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
+	$(MAKE) own-checks
 
 FORCE:
 
@@ -256,3 +257,8 @@ check-tm2-bad:
 	grep -q "^tm2: FAIL, $$(cat $(TM2_BAD).expected) wide-line spacings" $(TM2_BAD).log \
 	    || { echo "check-tm2-bad: expected $$(cat $(TM2_BAD).expected) spacing faults"; exit 1; }
 	echo "check-tm2-bad: exactly the planted faults were caught"
+
+# Layout picture for the README, drawn by the final stage
+.PHONY: picture
+picture: $(BUILD_DIR)/final.odb
+	cp $(BUILD_DIR)/final.png doc/images/percale_enc_layout.png

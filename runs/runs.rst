@@ -18,9 +18,15 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 5    ``r05_first_route_p8``      GDS           -0.411 sgn    -2.894    +0.119 sgn  none      0      n/a
 6    ``r06_trunk_stages``        GDS           -0.103 sgn    -0.132    +0.119 sgn  none      0      n/a
 7    ``r07_eco_on_extraction``   ECO, GDS      +0.177 sgn    0         +0.149 sgn  none      0      772,524
+8    ``r08_regions...``          ECO, GDS      +0.987 ext    0         +0.128 ext  none      0      773,471
+9    ``r09_bank_roots``          ECO, GDS      +0.420 ext    0         +0.031 ext  none      0      763,728
+10   ``r10_first_signoff``       sign-off      +1.102 sgn    0         +0.142 sgn  none      2      773,049
+11   ``r11_second_signoff``      sign-off      +0.915 sgn    0         +0.120 sgn  none      0      775,669
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
-``est`` marks the flow's own estimate and ``sgn`` sign-off's figure on its
-extracted parasitics. Slack is in ns. Overflow is global-route overflow
+``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and
+``sgn`` sign-off's figure on its extracted parasitics. Run 8's record is
+``r08_regions_and_extraction``. DRC counts are the router's own check up to
+run 9 and the kit's deck from run 10 on. Slack is in ns. Overflow is global-route overflow
 against the real tracks, and DRC is the router's own check. The synthesis
 area of run 2 is at ``P`` = 4, the others at ``P`` = 8.
