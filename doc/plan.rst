@@ -181,7 +181,12 @@ The output carries NRZI levels: level ``L[t] = L[t-1] xor NRZ[t]``, with
 earliest of the 12 bits of a cycle. The running digital sum (RDS) adds +1
 for each bit at level 1 and -1 for each bit at level 0, over syncs, data
 and the closing cycle, from the first bit of a recording. It is held as a
-16-bit two's-complement number that saturates at -32,768 and +32,767.
+16-bit two's-complement number that saturates at -32,768 and +32,767 when
+it is updated at the end of each segment (below). The DC control keeps it
+far from those bounds: the largest magnitude in any recording that the
+reference model has made is 41, so where the saturation acts (per bit in
+the model, per segment in the design) makes no difference that a
+recording can show.
 
 Because the code preserves parity, changing a DC bit usually inverts the
 level of every later bit apart from the few channel bits around the DC bit
