@@ -262,3 +262,18 @@ check-tm2-bad:
 .PHONY: picture
 picture: $(BUILD_DIR)/final.odb
 	cp $(BUILD_DIR)/final.png doc/images/percale_enc_layout.png
+
+# Hand-off views for chip integration: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := slow typ fast
+
+.PHONY: handoff
+handoff: $(BUILD_DIR)/final.odb
+	mkdir -p $(HANDOFF_DIR)
+	for corner in $(HANDOFF_CORNERS); do \
+	    BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) HOOK_DIR=$(abspath tools/hooks) \
+	    HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_CORNER=$$corner \
+	    $(PNR) $(PNR_OPTIONS) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	    grep "^handoff:" $(HANDOFF_DIR)/$$corner.log; done
+	ls $(HANDOFF_DIR)

@@ -206,16 +206,16 @@ budget, because their drops add.
      - Left for the chip grid
    * - ``VDD``
      - 3%
-     - to be measured
-     - 3% less the block's drop
+     - 0.068% (0.82 mV)
+     - 2.93%
    * - ``VSS``
      - 3%
-     - to be measured
-     - 3% less the block's drop
+     - 0.069% (0.83 mV)
+     - 2.93%
 
-The block's figure is its own static drop, from its TopMetal1 and
-TopMetal2 straps to the cells. Its power at typ_1p20V_25C, with the
-activity of the sustained workload, is also to be measured.
+The block's figure is its own static drop, from its TopMetal2 pins to the
+cells, measured by sign-off at typ_1p20V_25C with the activity of the
+sustained workload, where the block draws 42.3 mW (run 11 in ``runs/``).
 
 Routing layers
 --------------
@@ -299,8 +299,10 @@ from registers in the block, and the test enables are on ``scan_en``, so
 every gate passes the clock in shift. ``fab_clk`` has an ordinary tree in the
 west strip, without gates. From outside, each clock pin is a single load.
 
-The trunk is planned to reach the gate clock pins at about 1.0 ns at the
-slow corner, and their arrivals are held within 150 ps of one another.
+The trunk reaches the gate clock pins at about 0.8 ns at the slow corner,
+and their arrivals are held within 150 ps of one another. The table gives
+each gate's place and late arrival from the routed layout with the flow's
+wire estimates (``doc/trunk_plan.rst``, written by ``make clock-report``).
 
 .. list-table::
    :header-rows: 1
@@ -312,28 +314,28 @@ slow corner, and their arrivals are held within 150 ps of one another.
      - Arrival, slow (ns)
    * - ``u_cg_ldc``
      - input and LDC encoder, west strip
-     - to be measured
-     - to be measured
+     - 536.16, 687.96
+     - 0.842
    * - ``u_cg_bis``
      - BIS encoder, west strip
-     - to be measured
-     - to be measured
+     - 536.16, 676.62
+     - 0.842
    * - ``u_cg_bank0``
      - buffer bank 0, corridor
-     - to be measured
-     - to be measured
+     - 1,372.80, 699.30
+     - 0.799
    * - ``u_cg_bank1``
      - buffer bank 1, corridor
-     - to be measured
-     - to be measured
+     - 1,372.80, 676.62
+     - 0.799
    * - ``u_cg_frame``
      - frame builder, east strip
-     - to be measured
-     - to be measured
+     - 2,209.44, 691.74
+     - 0.830
    * - ``u_cg_mod``
      - modulator, east strip
-     - to be measured
-     - to be measured
+     - 2,209.44, 680.40
+     - 0.830
 
 Scan
 ----
@@ -349,11 +351,11 @@ Scan
    * - 0 to 7
      - ``ch_clk``
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - to be measured
+     - 816 or 817 registers
    * - 8 and 9
      - ``fab_clk``
      - ``scan_in[9:8]``, ``scan_out[9:8]``
-     - to be measured
+     - 351 and 350 registers
 
 The chains are stitched by location, and none crosses clocks or ends on a
 synchronizer's first stage. To shift, drive ``scan_en`` and ``test_mode``
