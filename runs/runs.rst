@@ -22,6 +22,7 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 9    ``r09_bank_roots``          ECO, GDS      +0.420 ext    0         +0.031 ext  none      0      763,728
 10   ``r10_first_signoff``       sign-off      +1.102 sgn    0         +0.142 sgn  none      2      773,049
 11   ``r11_second_signoff``      sign-off      +0.915 sgn    0         +0.120 sgn  none      0      775,669
+12   ``r12_recorded_signoff``    sign-off      +0.915 sgn    0         +0.120 sgn  none      0      775,669
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
 ``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and
