@@ -165,6 +165,7 @@ TM2_LAYOUTS ?= $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def
 KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 SIM_MODELS = --kit $(KIT) --sram $(SRAM) --clock-gate-model tb/sg13g2_slgcp_1.sv
 CLOCK_REPORT = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) $(PNR) $(PNR_OPTIONS) scripts/clock_report.tcl
+CLOCK_EXTRACT = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) $(PNR) $(PNR_OPTIONS) scripts/clock_extract.tcl
 
 # Files that the flow writes beside its checkpoints
 $(BUILD_DIR)/place_detail.v $(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/place_detail.odb
@@ -213,34 +214,59 @@ xcheck-bad:
 	grep -q "^FAIL  chan_valid:" $(XCHECK_BAD).log || { echo "xcheck-bad: not caught: chan_valid"; exit 1; }
 	echo "xcheck-bad: the register without reset was caught"
 
-# Clock tree targets in both modes at every corner, and the trunk plan from the slow corner
+# extract_clock_parasitics DB CORNER SPEF: extract the wires of DB at CORNER into SPEF, and leave no SPEF where that fails
+extract_clock_parasitics = CLOCK_DB=$(abspath $(1)) CLOCK_CORNER=$(2) CLOCK_SPEF=$(3) $(CLOCK_EXTRACT) > $(3).log 2>&1 \
+    || { tail -5 $(3).log; rm -f $(3); }; grep "^clock:" $(3).log || true
+
+CLOCK_SPEF_DIR = $(abspath $(CHECK_DIR)/clock)
+
+# Clock tree targets in both modes at every corner, on parasitics extracted from the final layout,
+# and the trunk plan from the slow corner
 clock-report: $(CLOCK_DB)
 	mkdir -p $(CHECK_DIR)/clock
-	failed=0; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
-	    plan=; if [ $$corner.$$mode = slow.func ]; then plan=$(abspath $(CLOCK_PLAN)); fi; \
-	    log=$(CHECK_DIR)/clock/$$mode.$$corner.log; \
-	    CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_PLAN=$$plan $(CLOCK_REPORT) > $$log 2>&1 || failed=1; \
-	    grep -E "^(clock:|PASS|FAIL|      )" $$log || true; \
-	done; done; \
+	failed=0; for corner in $(CLOCK_CORNERS); do \
+	    spef=$(CLOCK_SPEF_DIR)/$(TOP)_$$corner.spef; \
+	    $(call extract_clock_parasitics,$(CLOCK_DB),$$corner,$$spef); \
+	    for mode in $(CLOCK_MODES); do \
+	        plan=; if [ $$corner.$$mode = slow.func ]; then plan=$(abspath $(CLOCK_PLAN)); fi; \
+	        log=$(CHECK_DIR)/clock/$$mode.$$corner.log; \
+	        CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$$spef CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_PLAN=$$plan \
+	            $(CLOCK_REPORT) > $$log 2>&1 || failed=1; \
+	        grep -E "^(clock:|PASS|FAIL|      |Error)" $$log || true; \
+	        grep -q "^clock: PASS" $$log || failed=1; \
+	    done; done; \
 	if [ $$failed = 1 ]; then echo "clock-report: FAIL"; exit 1; fi; \
-	echo "clock-report: PASS in both modes at every corner"
+	echo "clock-report: PASS in both modes at every corner, on extracted parasitics"
 
-# expect_clock_miss CASE DB SDC TEXT: the case must fail, on TEXT among others
+# expect_clock_miss CASE DB SPEF SDC TEXT: the case must fail, on TEXT among others
 define expect_clock_miss
-	if CLOCK_DB=$(abspath $(2)) CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_SDC=$(3) $(CLOCK_REPORT) > $(CHECK_DIR)/cases/$(1).log 2>&1; \
-	    then echo "clock-report-bad: $(1) passed"; exit 1; fi
-	grep -F "FAIL  $(4)" $(CHECK_DIR)/cases/$(1).log || { echo "clock-report-bad: $(1) not caught: $(4)"; exit 1; }
+	if CLOCK_DB=$(abspath $(2)) CLOCK_SPEF=$(3) CLOCK_MODE=func CLOCK_CORNER=slow CLOCK_SDC=$(4) \
+	    $(CLOCK_REPORT) > $(CHECK_DIR)/cases/$(1).log 2>&1; then echo "clock-report-bad: $(1) passed"; exit 1; fi
+	grep -F "FAIL  $(5)" $(CHECK_DIR)/cases/$(1).log || { echo "clock-report-bad: $(1) not caught: $(5)"; exit 1; }
 endef
+
+CLOCK_CASES = $(abspath $(CHECK_DIR)/cases)
 
 clock-report-bad: $(CLOCK_DB)
 	mkdir -p $(CHECK_DIR)/cases
-	CASE_DB=$(abspath $(CLOCK_DB)) CASE_OUT=$(abspath $(CHECK_DIR)/cases/clock_gate_moved.odb) \
-	    $(PNR) $(PNR_OPTIONS) tests/cases/clock_gate_moved.tcl > $(CHECK_DIR)/cases/clock_gate_moved_edit.log 2>&1
-	$(call expect_clock_miss,clock_gate_moved,$(CHECK_DIR)/cases/clock_gate_moved.odb,,gate clock pins within)
-	$(call expect_clock_miss,clock_slew_tight,$(CLOCK_DB),tests/cases/clock_slew_tight.sdc,ch_clk tree slew)
-	$(call expect_clock_miss,clock_enable_exception,$(CLOCK_DB),tests/cases/clock_enable_exception.sdc,u_cg_mod: a multicycle path covers)
+	$(call extract_clock_parasitics,$(CLOCK_DB),slow,$(CLOCK_CASES)/clock_slow.spef)
+	BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) CASE_DB=$(abspath $(CLOCK_DB)) CASE_OUT=$(CLOCK_CASES)/clock_gate_moved.odb \
+	    $(PNR) $(PNR_OPTIONS) tests/cases/clock_gate_moved.tcl > $(CHECK_DIR)/cases/clock_gate_moved_edit.log 2>&1 \
+	    || { tail -20 $(CHECK_DIR)/cases/clock_gate_moved_edit.log; exit 1; }
+	grep "^case:" $(CHECK_DIR)/cases/clock_gate_moved_edit.log
+	$(call extract_clock_parasitics,$(CLOCK_CASES)/clock_gate_moved.odb,slow,$(CLOCK_CASES)/clock_gate_moved.spef)
+	$(call expect_clock_miss,clock_gate_moved,$(CLOCK_CASES)/clock_gate_moved.odb,$(CLOCK_CASES)/clock_gate_moved.spef,,gate clock pins within)
+	$(call expect_clock_miss,clock_slew_tight,$(CLOCK_DB),$(CLOCK_CASES)/clock_slow.spef,tests/cases/clock_slew_tight.sdc,ch_clk tree slew)
+	$(call expect_clock_miss,clock_enable_exception,$(CLOCK_DB),$(CLOCK_CASES)/clock_slow.spef,tests/cases/clock_enable_exception.sdc,u_cg_mod: a multicycle path covers)
 	grep -F "FAIL  u_cg_bis: enable" $(CHECK_DIR)/cases/clock_enable_exception.log
 	grep -F "FAIL  u_cg_ldc: a path delay covers" $(CHECK_DIR)/cases/clock_enable_exception.log
+	rm -f $(CLOCK_CASES)/clock_missing.spef
+	$(call expect_clock_miss,clock_spef_missing,$(CLOCK_DB),$(CLOCK_CASES)/clock_missing.spef,,parasitics: no SPEF)
+	: > $(CLOCK_CASES)/clock_empty.spef
+	$(call expect_clock_miss,clock_spef_empty,$(CLOCK_DB),$(CLOCK_CASES)/clock_empty.spef,,parasitics: $(CLOCK_CASES)/clock_empty.spef is empty)
+	python3 tests/cases/clock_spef_trunk_cut.py $(CLOCK_CASES)/clock_slow.spef $(CLOCK_CASES)/clock_trunk_cut.spef \
+	    $(CLOCK_CASES)/clock_trunk_cut.expected
+	$(call expect_clock_miss,clock_spef_trunk_cut,$(CLOCK_DB),$(CLOCK_CASES)/clock_trunk_cut.spef,,parasitics: $$(cat $(CLOCK_CASES)/clock_trunk_cut.expected) drivers without)
 	echo "clock-report-bad: every planted fault was caught"
 
 # TopMetal2 wide-line spacing on the final GDS and the grid's DEF

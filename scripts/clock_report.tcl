@@ -5,10 +5,12 @@ source [file join [file dirname [info script]] .. flow config.tcl]
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set checkpoint $::env(CLOCK_DB)
+set spef_file $::env(CLOCK_SPEF)
 set sdc_file $project_dir/constraints/$mode.sdc
 if {[info exists ::env(CLOCK_SDC)] && $::env(CLOCK_SDC) ne ""} {
     set sdc_file $::env(CLOCK_SDC)
 }
+set started [clock milliseconds]
 
 # Targets
 set insertion_limit 2.7
@@ -16,6 +18,24 @@ set skew_limit 0.6
 set gate_spread_limit 0.150
 set gated_share_limit 0.90
 set regional_gates {u_cg_ldc u_cg_bis u_cg_bank0 u_cg_bank1 u_cg_frame u_cg_mod}
+
+set failures 0
+
+proc judge {passed text} {
+    if {$passed} {
+        puts "PASS  $text"
+    } else {
+        puts "FAIL  $text"
+        incr ::failures
+    }
+}
+
+# Stop at once where the parasitics or the tree cannot be used
+proc give_up {text} {
+    judge 0 $text
+    puts "clock: FAIL in $::mode mode at $::cell_view, stopped before the figures"
+    exit 1
+}
 
 # Read one corner's libraries
 # Pin properties give the extremes over all loaded corners, so each run loads exactly one.
@@ -50,26 +70,41 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 trace remove execution set_max_transition enter note_slew_limit
 
-# Estimate parasitics from the global routes, or from placement where there are none
-set_wire_rc -signal -layer $wire_rc_signal_layer
-set_wire_rc -clock -layer $wire_rc_clock_layer
-set source "global routes"
-if {[catch {estimate_parasitics -global_routing}]} {
-    set source placement
-    estimate_parasitics -placement
+# Check the SPEF before reading it
+# Nothing is estimated here, so a net that the file lacks would be timed with no wire at all.
+if {![file isfile $spef_file]} {
+    give_up "parasitics: no SPEF at $spef_file"
 }
-puts "clock: parasitics estimated from $source, so these figures are estimates"
-
-set failures 0
-
-proc judge {passed text} {
-    if {$passed} {
-        puts "PASS  $text"
-    } else {
-        puts "FAIL  $text"
-        incr ::failures
-    }
+if {[file size $spef_file] == 0} {
+    give_up "parasitics: $spef_file is empty"
 }
+if {[file mtime $spef_file] < [file mtime $checkpoint]} {
+    give_up "parasitics: $spef_file is older than $checkpoint"
+}
+set file [open $spef_file]
+set header [read $file 4096]
+close $file
+if {![regexp -line {^\*DESIGN "([^"]*)"} $header -> spef_design] || $spef_design ne $design} {
+    give_up "parasitics: $spef_file has no *DESIGN \"$design\" line in its header"
+}
+if {![regexp -line {^\*C_UNIT ([0-9.]+) PF$} $header -> capacitance_unit]} {
+    give_up "parasitics: $spef_file has no *C_UNIT line in picofarads in its header"
+}
+
+# Read the extracted parasitics and count the drivers that they miss
+if {[catch {read_spef $spef_file} message]} {
+    give_up "parasitics: read_spef $spef_file: $message"
+}
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    give_up "parasitics: unparsed annotation report: [string trim $annotation]"
+}
+puts "clock: parasitics extracted, read from $spef_file (*C_UNIT $capacitance_unit PF)"
+judge [expr {$unannotated == 0 && $partial == 0}] \
+    "parasitics: $unannotated drivers without and $partial with partial parasitics in [file tail $spef_file]"
 
 # Walk the tree from a clock port
 # Each register or macro clock pin is a sink, tagged with the last clock gate above it.
@@ -125,7 +160,25 @@ foreach pin [all_registers -clock ch_clk -clock_pins] {
         incr missed
     }
 }
-judge [expr {$missed == 0}] "tree walk: [dict size $sinks] ch_clk clock pins reached, $missed registers missed"
+
+# Count the SRAM clock pins among them
+set macros 0
+set macros_reached 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        incr macros
+        foreach pin [get_pins -of_objects [sta::db_to_sta_inst $inst]] {
+            if {[get_property $pin is_register_clock] && [dict exists $sinks $pin]} {
+                incr macros_reached
+            }
+        }
+    }
+}
+judge [expr {$missed == 0 && $macros_reached == $macros}] \
+    "tree walk: [dict size $sinks] ch_clk clock pins reached, $missed registers missed, $macros_reached of $macros SRAMs reached"
+if {[dict size $sinks] == 0} {
+    give_up "tree walk: ch_clk reaches no clock pin"
+}
 
 # Insertion delay and skew over flops and macros
 set late_max -1e9
@@ -224,6 +277,10 @@ if {[llength $arrivals] == [llength $regional_gates]} {
 
 # Slew on the clock tree
 foreach {clock pins} [list ch_clk $tree_pins fab_clk $fab_tree_pins] {
+    if {[llength $pins] == 0} {
+        judge 0 "$clock tree: no pins to read the slew at"
+        continue
+    }
     set worst 0.0
     set worst_pin ""
     foreach pin $pins {
@@ -274,10 +331,14 @@ if {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) ne ""} {
     puts $plan "This file is generated by ``scripts/clock_report.tcl`` (``make clock-report``). Do not edit it by hand."
     puts $plan ""
     puts $plan "ch_clk enters at the west pin and runs east along the trunk to the six regional clock gates,"
-    puts $plan "and a leaf tree hangs below each gate. The figures below are read from ``[file tail $checkpoint]``"
-    puts $plan "at $cell_view in $mode mode, with parasitics estimated from $source and 5% OCV."
+    puts $plan "and a leaf tree hangs below each gate. The figures below are timed on ``[file tail $checkpoint]``"
+    puts $plan "with the parasitics extracted from its routed wires by the kit's rules, wire capacitance scaled"
+    puts $plan "by $capacitance_unit (``[file tail $spef_file]``), at $cell_view in $mode mode with 5% OCV."
     puts $plan "Locations are the lower left corners of the cells in microns. Arrivals are the late and"
     puts $plan "early arrival of the clock at each gate's clock pin."
+    if {[info exists spread]} {
+        puts $plan [format "The late arrivals lie within %.0f ps of one another." [expr {1000 * $spread}]]
+    }
     puts $plan ""
     puts $plan "Regional clock gates"
     puts $plan "--------------------"
@@ -311,8 +372,9 @@ if {[info exists ::env(CLOCK_PLAN)] && $::env(CLOCK_PLAN) ne ""} {
     puts "clock: trunk plan written to $::env(CLOCK_PLAN), [llength $trunk_rows] trunk buffers"
 }
 
+set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
 if {$failures} {
-    puts "clock: FAIL, $failures misses in $mode mode at $cell_view"
+    puts [format "clock: FAIL, %d misses in %s mode at %s, %.0f s" $failures $mode $cell_view $seconds]
     exit 1
 }
-puts "clock: PASS in $mode mode at $cell_view"
+puts [format "clock: PASS in %s mode at %s, %.0f s" $mode $cell_view $seconds]
