@@ -284,6 +284,15 @@ check-tm2-bad:
 	    || { echo "check-tm2-bad: expected $$(cat $(TM2_BAD).expected) spacing faults"; exit 1; }
 	echo "check-tm2-bad: exactly the planted faults were caught"
 
+# Figures for a sign-off run's record: worst paths and the cells that the flow added
+RECORD_RUN ?= build/signoff/$(TOP)
+
+.PHONY: record-figures
+record-figures: $(BUILD_DIR)/final.def
+	python3 scripts/worst_paths.py $(RECORD_RUN)
+	python3 scripts/added_cells.py --synth $(BUILD_DIR)/synth/synth.v --def $(BUILD_DIR)/final.def \
+	    --lef $(CELL_LEF) --lef $(SRAM_LEF)
+
 # Layout picture for the README, drawn by the final stage
 .PHONY: picture
 picture: $(BUILD_DIR)/final.odb
