@@ -21,7 +21,10 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the RTL
-set rtl_options [list -top $::env(SYNTH_TOP)]
+# Name the bits of unpacked arrays over the whole array, element 0 in the top bits, as the sign-off
+# RTL reader does. Named by element, flag_q[0] of a one-bit array [0:7] would meet the reader's
+# flag_q[0], which is element 7, and the RTL check would compare the wrong registers.
+set rtl_options [list -top $::env(SYNTH_TOP) -arrays bits]
 foreach parameter $::env(SYNTH_PARAMETERS) {
     lappend rtl_options -parameter $parameter
 }
