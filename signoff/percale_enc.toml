@@ -83,8 +83,3 @@ reason = "status levels, event toggles and a two-bit Gray count of early tlast e
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the AHB-Lite subordinate treats SEQ like NONSEQ, ignores burst and protection attributes, and has no register field above bit 5"
-
-# Registers that synthesis merged or renamed
-[[retimed]]
-registers = ["u_modulator.*"]
-reason = "synthesis shares and renames registers of the modulator's candidate and decision pipeline, so they have no partner by name; the equivalence proof of the placed netlist against the RTL (make equiv) covers them"
