@@ -279,6 +279,63 @@ proc buffer_lone_ports {stage} {
     return [llength $added]
 }
 
+# Remove combinational cells whose outputs drive nothing
+# Repair can leave a buffer or gate behind whose loads it moved elsewhere. Such a cell has no
+# wire to extract and serves no function. Registers, gates, ties and macros stay, since they
+# keep their names for the RTL check.
+proc remove_unloaded_cells {stage} {
+    set block [ord::get_db_block]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isFiller] || [$inst isDoNotTouch]
+                || [regexp {_(s?df|dl[hl]|s?lgcp|tie|antenna|fill|decap)} [$master getName]]} {
+                continue
+            }
+            set outputs 0
+            set loads 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                incr outputs
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                incr loads [llength [$net getBTerms]]
+                foreach other [$net getITerms] {
+                    if {[$other isInputSignal]} {
+                        incr loads
+                    }
+                }
+            }
+            if {$outputs == 0 || $loads > 0} {
+                continue
+            }
+            set nets {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+            puts "$stage: removing [$inst getName] ([$master getName]), which drives nothing"
+            odb::dbInst_destroy $inst
+            foreach net $nets {
+                if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            incr removed
+            set found 1
+        }
+    }
+    puts "$stage: $removed cells that drove nothing removed"
+}
+
 # Print slack, area and utilization, and write the worst paths
 proc report_stage {stage {parasitics -placement}} {
     global build_dir

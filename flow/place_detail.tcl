@@ -12,6 +12,7 @@ check_setup -unconstrained_endpoints -multiple_clock -no_clock -loops -generated
 estimate_parasitics -placement
 repair_design
 run_hook repair_ports
+remove_unloaded_cells place
 
 # Buffer the scan ports that the chains joined, and any port that the repairs left bare
 buffer_lone_ports place_detail
