@@ -363,7 +363,11 @@ Offset  Name                Access  Fields
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE`` from a register. An event and a
 write of 1 to the same ``IRQ_STATUS`` bit in one cycle leave the bit set.
 Status bits and events cross from the channel domain through two-stage
-synchronizers, so they appear three to four ``fab_clk`` cycles late. The
+synchronizers, so they appear three to four ``fab_clk`` cycles late. A
+``STATUS`` read shows the channel state of three to four ``fab_clk`` cycles
+before the edge that ends its data phase. The channel domain counts as in
+reset from ``ch_rst_n`` falling until the second ``ch_clk`` edge after it
+rises. The
 counters wrap at 16 bits and are cleared only by ``fab_rst_n``.
 
 Sizing parameter

@@ -24,6 +24,7 @@ RECORDINGS = [
     ("single6", ["rand6"]),
     ("single7", ["rand7"]),
     ("pair67", ["rand6", "rand7"]),
+    ("rows", ["rows"]),
 ]
 
 
@@ -46,6 +47,7 @@ def main():
     # Build the clusters
     clusters = {"rand%d" % seed: model.random_cluster(seed) for seed in range(8)}
     clusters["distinct"] = model.distinct_cluster()
+    clusters["rows"] = model.rows_cluster()
 
     # Pick the pattern with the largest RDS excursion
     best = None

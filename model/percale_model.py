@@ -742,6 +742,12 @@ def distinct_cluster():
     return beats_from_data(ldc_data, bis_info)
 
 
+def rows_cluster():
+    ldc_data = [[r for r in range(LDC_K)] for c in range(LDC_CODEWORDS)]
+    bis_info = [(255 - 5 * t) % 256 for t in range(BIS_INFO_BYTES)]
+    return beats_from_data(ldc_data, bis_info)
+
+
 def pattern_cluster(pattern):
     ldc_data = [[pattern[(LDC_K * c + r) % len(pattern)] for r in range(LDC_K)]
                 for c in range(LDC_CODEWORDS)]

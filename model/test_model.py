@@ -506,7 +506,7 @@ def case_files():
     import make_cases
 
     frames = {}
-    for name in ["rand%d" % seed for seed in range(8)] + ["distinct", "rds"]:
+    for name in ["rand%d" % seed for seed in range(8)] + ["distinct", "rows", "rds"]:
         words = read_hex("cluster_%s.hex" % name, 9)
         expect(len(words) == 3501, "cluster_%s.hex has %d lines" % (name, len(words)))
         beats = [(word & 0xFFFFFFFF, word >> 32) for word in words]
@@ -514,6 +514,8 @@ def case_files():
             expect(beats == model.random_cluster(int(name[4:])), "cluster_%s.hex differs from the model" % name)
         if name == "distinct":
             expect(beats == model.distinct_cluster(), "cluster_distinct.hex differs from the model")
+        if name == "rows":
+            expect(beats == model.rows_cluster(), "cluster_rows.hex differs from the model")
         frames[name] = model.cluster_frames(beats)
 
     for name, members in make_cases.RECORDINGS:
