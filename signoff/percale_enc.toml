@@ -1,7 +1,7 @@
 include = "signoff/percale_enc.limits.toml"
 design = "design.json"
 
-# Proofs that a mutant changes no output need more than the default time on this design
+# Three times the default time-outs for a block of this size; the mutant proofs keep a fixed limit
 patience = 3
 
 [files]
