@@ -145,9 +145,13 @@ ci-lock:
 # Everything that CI runs
 ci: check-tools ci-lock place_detail equiv early check-floorplan check-floorplan-bad check-flow-faults
 
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_OPTIONS ?=
+
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --out build/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/$(TOP)
 	$(MAKE) own-checks
+	$(MAKE) record-figures
 
 FORCE:
 
