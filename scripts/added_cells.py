@@ -10,7 +10,7 @@ from collections import Counter
 KINDS = [
     ("clock tree", re.compile(r"^(clkbuf_|clock_)")),
     ("hold repair", re.compile(r"^hold\d")),
-    ("setup repair", re.compile(r"^(rebuffer|split|gate_clone|clone)\d")),
+    ("setup repair", re.compile(r"^(rebuffer|split|gate_clone|clone|remap)\d")),
     ("slew repair", re.compile(r"^load_slew\d")),
     ("capacitance repair", re.compile(r"^max_cap\d")),
     ("fanout repair", re.compile(r"^fanout\d")),
