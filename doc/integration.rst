@@ -1,8 +1,8 @@
 percale-enc integration notes
 =============================
 
-percale_enc is delivered as one flat hard block in IHP SG13G2, with about
-32,000 standard cells and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs.
+percale_enc is delivered as one flat hard block in IHP SG13G2, with 29,793
+synthesized standard cells (run 15 in ``runs/``) and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs.
 It runs on two asynchronous clocks, takes clusters from the buffer manager
 on AXI4-Stream, is controlled over AHB-Lite and drives the write-strategy
 unit on its east edge. The ports and registers are described in
@@ -206,16 +206,17 @@ budget, because their drops add.
      - Left for the chip grid
    * - ``VDD``
      - 3%
-     - 0.068% (0.82 mV)
-     - 2.93%
+     - 0.052% (0.63 mV)
+     - 2.95%
    * - ``VSS``
      - 3%
-     - 0.069% (0.83 mV)
-     - 2.93%
+     - 0.079% (0.95 mV)
+     - 2.92%
 
 The block's figure is its own static drop, from its TopMetal2 pins to the
 cells, measured by sign-off at typ_1p20V_25C with the activity of the
-sustained workload, where the block draws 42.3 mW (run 11 in ``runs/``).
+sustained workload, where the block draws 42.5 mW (run 15 in ``runs/``,
+layout of commit eb463f0).
 
 Routing layers
 --------------
@@ -299,10 +300,11 @@ from registers in the block, and the test enables are on ``scan_en``, so
 every gate passes the clock in shift. ``fab_clk`` has an ordinary tree in the
 west strip, without gates. From outside, each clock pin is a single load.
 
-The trunk reaches the gate clock pins at about 0.8 ns at the slow corner,
+The trunk reaches the gate clock pins at about 0.85 ns at the slow corner,
 and their arrivals are held within 150 ps of one another. The table gives
-each gate's place and late arrival from the routed layout with the flow's
-wire estimates (``doc/trunk_plan.rst``, written by ``make clock-report``).
+each gate's place and late arrival on the routed layout, timed with the
+parasitics extracted from its wires by the kit's rules (``doc/trunk_plan.rst``,
+written by ``make clock-report`` in run 15).
 
 .. list-table::
    :header-rows: 1
@@ -315,27 +317,27 @@ wire estimates (``doc/trunk_plan.rst``, written by ``make clock-report``).
    * - ``u_cg_ldc``
      - input and LDC encoder, west strip
      - 536.16, 687.96
-     - 0.842
+     - 0.883
    * - ``u_cg_bis``
      - BIS encoder, west strip
      - 536.16, 676.62
-     - 0.842
+     - 0.883
    * - ``u_cg_bank0``
      - buffer bank 0, corridor
      - 1,372.80, 699.30
-     - 0.799
+     - 0.839
    * - ``u_cg_bank1``
      - buffer bank 1, corridor
      - 1,372.80, 676.62
-     - 0.799
+     - 0.839
    * - ``u_cg_frame``
      - frame builder, east strip
      - 2,209.44, 691.74
-     - 0.830
+     - 0.883
    * - ``u_cg_mod``
      - modulator, east strip
-     - 2,209.44, 680.40
-     - 0.830
+     - 2,208.96, 680.40
+     - 0.883
 
 Scan
 ----

@@ -387,6 +387,8 @@ of ``ch_clk`` at the stream's full pace) and the BIS phase with its commit
 
 ``P`` is 8. Synthesis gave 21,331 cells at 2, 23,595 at 4 and 30,190 at 8
 (run 1 in ``runs/``), and 8 is the value nearest the planned 32,000 cells.
+Since run 13 synthesis names array bits as the RTL check reads them, and
+it gives 29,793 cells at 8 (run 15).
 
 Implementation
 --------------
@@ -462,7 +464,7 @@ Core                                   2,684.6 x 1,311.7 um
 =====================================  =======================
 
 The die height ``H`` solves (2H - 60)(H - 60) = 3,523,827 um2. The cell area
-comes from the routed database of run 4 (``runs/``), and the flow reads it
+comes from the routed database of run 7 (``runs/``), and the flow reads it
 from ``flow/config.tcl``.
 
 The macro block is two columns of 784.48 um with a 40 um slot between

@@ -23,11 +23,19 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 10   ``r10_first_signoff``       sign-off      +1.102 sgn    0         +0.142 sgn  none      2      773,049
 11   ``r11_second_signoff``      sign-off      +0.915 sgn    0         +0.120 sgn  none      0      775,669
 12   ``r12_recorded_signoff``    sign-off      +0.915 sgn    0         +0.120 sgn  none      0      775,669
+13   ``r13_register_...``        sign-off      +1.168 sgn    0         +0.146 sgn  n/a       n/a    772,871
+14   ``r14_mutant_survivors``    bench         n/a           n/a       n/a         n/a       n/a    n/a
+15   ``r15_clean_signoff``       sign-off      +1.131 sgn    0         +0.103 sgn  n/a       0      772,633
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
 ``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and
-``sgn`` sign-off's figure on its extracted parasitics. Run 8's record is
-``r08_regions_and_extraction``. DRC counts are the router's own check up to
-run 9 and the kit's deck from run 10 on. Slack is in ns. Overflow is global-route overflow
-against the real tracks, and DRC is the router's own check. The synthesis
-area of run 2 is at ``P`` = 4, the others at ``P`` = 8.
+``sgn`` sign-off's figure on its extracted parasitics. Slack is in ns.
+Overflow is global-route overflow against the real tracks. DRC counts are
+the router's own check up to run 9 and the kit's deck from run 10 on. The
+area of run 2 is at ``P`` = 4, the others at ``P`` = 8. Run 8's record is
+``r08_regions_and_extraction`` and run 13's ``r13_register_comparison``.
+Run 13's slack comes from sign-off's timing checks alone, before the
+placement stage removed the cells that drove nothing. From run 13 on,
+global routing is judged against the capacity left after the layer
+adjustments (run 15: 662 edges over it, by at most 7 tracks), so the
+overflow column reads n/a there.
