@@ -4,7 +4,9 @@ Run 12: whole sign-off with the figures recorded
 The layout of run 11, with the pending rows under which nothing failed
 removed, the modulator's merged registers listed under ``[[retimed]]`` and
 the unread AHB inputs under ``[[allow]]``, run once more with ``--record``.
-It wrote ``runs/signoff.csv``, which later runs are held to.
+It wrote ``runs/signoff.csv``, which later runs are held to. Run 13
+later found that synthesis had not merged those registers but named their
+bits in the opposite order, and removed the exemption.
 
 ::
 
