@@ -225,20 +225,22 @@ extract_clock_parasitics = CLOCK_DB=$(abspath $(1)) CLOCK_CORNER=$(2) CLOCK_SPEF
 CLOCK_SPEF_DIR = $(abspath $(CHECK_DIR)/clock)
 
 # Clock tree targets in both modes at every corner, on parasitics extracted from the final layout,
-# and the trunk plan from the slow corner
+# and the trunk plan from the gate figures of the slow and fast func runs
 clock-report: $(CLOCK_DB)
 	mkdir -p $(CHECK_DIR)/clock
+	rm -f $(CLOCK_SPEF_DIR)/gates.*.txt
 	failed=0; for corner in $(CLOCK_CORNERS); do \
 	    spef=$(CLOCK_SPEF_DIR)/$(TOP)_$$corner.spef; \
 	    $(call extract_clock_parasitics,$(CLOCK_DB),$$corner,$$spef); \
 	    for mode in $(CLOCK_MODES); do \
-	        plan=; if [ $$corner.$$mode = slow.func ]; then plan=$(abspath $(CLOCK_PLAN)); fi; \
+	        figures=; if [ $$mode = func ]; then figures=$(CLOCK_SPEF_DIR)/gates.$$corner.txt; fi; \
 	        log=$(CHECK_DIR)/clock/$$mode.$$corner.log; \
-	        CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$$spef CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_PLAN=$$plan \
+	        CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$$spef CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_FIGURES=$$figures \
 	            $(CLOCK_REPORT) > $$log 2>&1 || failed=1; \
 	        grep -E "^(clock:|PASS|FAIL|      |Error)" $$log || true; \
 	        grep -q "^clock: PASS" $$log || failed=1; \
 	    done; done; \
+	tclsh scripts/trunk_plan.tcl $(CLOCK_PLAN) $(CLOCK_SPEF_DIR)/gates.slow.txt $(CLOCK_SPEF_DIR)/gates.fast.txt || failed=1; \
 	if [ $$failed = 1 ]; then echo "clock-report: FAIL"; exit 1; fi; \
 	echo "clock-report: PASS in both modes at every corner, on extracted parasitics"
 
