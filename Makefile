@@ -304,17 +304,60 @@ record-figures: $(BUILD_DIR)/final.def
 picture: $(BUILD_DIR)/final.odb
 	cp $(BUILD_DIR)/final.png doc/images/percale_enc_layout.png
 
-# Hand-off views for chip integration: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC
+# Hand-off views for chip integration: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and corner
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_RECORD ?= run 15 in runs/ (r15_clean_signoff.rst), layout of commit eb463f0, sign-off output build/signoff/s14_whole
+HANDOFF_SESSION = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) HOOK_DIR=$(abspath tools/hooks) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 
 .PHONY: handoff
 handoff: $(BUILD_DIR)/final.odb
 	mkdir -p $(HANDOFF_DIR)
+	rm -f $(HANDOFF_DIR)/PROVENANCE.txt $(HANDOFF_DIR)/percale_enc_func.sdc $(HANDOFF_DIR)/percale_enc_shift.sdc
 	for corner in $(HANDOFF_CORNERS); do \
-	    BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) HOOK_DIR=$(abspath tools/hooks) \
-	    HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_CORNER=$$corner \
-	    $(PNR) $(PNR_OPTIONS) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+	    $(HANDOFF_SESSION) HANDOFF_CORNER=$$corner $(PNR) $(PNR_OPTIONS) flow/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
-	    grep "^handoff:" $(HANDOFF_DIR)/$$corner.log; done
+	    grep "^handoff:" $(HANDOFF_DIR)/$$corner.log; \
+	    for mode in $(HANDOFF_MODES); do \
+	        log=$(HANDOFF_DIR)/$$mode.$$corner.log; \
+	        $(HANDOFF_SESSION) HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(PNR) $(PNR_OPTIONS) flow/handoff.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }; \
+	        grep "^handoff:" $$log; \
+	        if grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing)" $$log; then exit 1; fi; \
+	    done; done
+	{ echo "commit $$(git rev-parse HEAD)"; \
+	  echo "dirty $$(if [ -z "$$(git status --porcelain --untracked-files=no)" ]; then echo no; else echo yes; fi)"; \
+	  echo "written $$(date -u +%Y-%m-%dT%H:%M:%SZ)"; \
+	  echo "layout $(BUILD_DIR)/final.odb sha256 $$(sha256sum $(BUILD_DIR)/final.odb | cut -d' ' -f1)"; \
+	  echo "record $(HANDOFF_RECORD)"; \
+	  echo; cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v -e '\.log$$' -e '^PROVENANCE'); } > $(HANDOFF_DIR)/PROVENANCE.txt.new
+	mv $(HANDOFF_DIR)/PROVENANCE.txt.new $(HANDOFF_DIR)/PROVENANCE.txt
+	head -5 $(HANDOFF_DIR)/PROVENANCE.txt
 	ls $(HANDOFF_DIR)
+
+# Hand-off views read as a chip team reads them, against sign-off's figures
+HANDOFF_CHECK_DIR := build/handoff_checks
+HANDOFF_SIGNOFF ?= build/signoff/s14_whole
+HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) --kit $(KIT) \
+    --sram $(SRAM) --reference-netlist $(BUILD_DIR)/final.v --threads $(TOOL_THREADS)
+
+.PHONY: check-handoff check-handoff-bad
+check-handoff: $(BUILD_DIR)/final.v
+	$(HANDOFF_CHECK) --work $(HANDOFF_CHECK_DIR)/views
+
+# A constraint on a missing port and a slack that disagrees must each fail
+HANDOFF_BAD = $(HANDOFF_CHECK_DIR)/cases
+
+handoff_bad_case = $(HANDOFF_CHECK) --work $(HANDOFF_BAD)/$(1) --sdc-dir $(HANDOFF_BAD)/$(1) --modes func --corners fast \
+    --skip provenance netlist lef liberty > $(HANDOFF_BAD)/$(1).log 2>&1
+
+check-handoff-bad: $(BUILD_DIR)/final.v
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	python3 tests/cases/handoff_bad_sdc.py $(HANDOFF_DIR)/percale_enc_func_fast.sdc $(HANDOFF_BAD)
+	if $(call handoff_bad_case,missing_port); then echo "check-handoff-bad: missing_port passed"; exit 1; fi
+	grep -F "FAIL  timing func fast: read and linked" $(HANDOFF_BAD)/missing_port.log
+	grep -F "ahb_hmastlock" $(HANDOFF_BAD)/missing_port.log
+	if $(call handoff_bad_case,late_inputs); then echo "check-handoff-bad: late_inputs passed"; exit 1; fi
+	grep -F "FAIL  timing func fast setup" $(HANDOFF_BAD)/late_inputs.log
+	echo "check-handoff-bad: both planted faults were caught"

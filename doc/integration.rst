@@ -135,11 +135,136 @@ first where it is out of date, and places them in ``build/handoff/``.
        ``percale_enc_fast.spef``
      - extracted with maximum, typical and minimum RC
    * - Constraints
-     - ``percale_enc_func.sdc``, ``percale_enc_shift.sdc``
-     - the block's constraints in the func and shift modes
+     - ``percale_enc_func_slow.sdc`` and the same for ``typ``, ``fast``
+       and the ``shift`` mode
+     - the block's constraints in each mode, one file for each corner
+   * - Provenance
+     - ``PROVENANCE.txt``
+     - commit, uncommitted changes, date, layout, sign-off record and the
+       sha256 sum of every view
 
 Use the Liberty views for hierarchical timing at the chip. For flat timing
-across the boundary, read the netlist with the SPEF of the same corner.
+across the boundary, read the netlist with the SPEF and the SDC of the same
+corner.
+
+The port budgets count from the mean clock arrival at the block's port
+registers, which differs by corner. Each hand-off SDC gives that arrival as
+a number added to the budget, so it reads without any helper script. An
+output budget is given without the credit for the clock path that the
+launching register shares with the reference register, so output slack reads
+up to about 70 ps lower than at sign-off. The SDC keeps the drivers and loads
+of sign-off (``sg13g2_buf_4``, 10 and 20 fF). The Liberty views are written
+without the drivers, so that no arc carries the delay of a driver that the
+chip provides.
+
+Liberty figures
+~~~~~~~~~~~~~~~
+
+The views below are from ``make handoff`` on the layout of run 15 in
+``runs/`` (commit eb463f0). The clock latency is the range of the
+Liberty's clock tree arcs, against the mean arrival at the port registers
+that sign-off measured in that run. The arcs are the least and greatest
+table entries of each port group, so they span every slew and load in the
+tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 22 32
+
+   * - Corner
+     - Clock
+     - Pin capacitance
+     - Latency in Liberty (ns)
+     - Mean arrival at sign-off (ns)
+   * - slow
+     - ``ch_clk``
+     - 23.8 fF
+     - 1.673 to 2.643
+     - 2.036
+   * - slow
+     - ``fab_clk``
+     - 32.0 fF
+     - 0.574 to 1.130
+     - 0.681
+   * - fast
+     - ``ch_clk``
+     - 25.2 fF
+     - 0.686 to 1.191
+     - 0.882
+   * - fast
+     - ``fab_clk``
+     - 28.4 fF
+     - 0.246 to 0.546
+     - 0.283
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 24 24
+
+   * - Ports
+     - Corner
+     - Setup (ns)
+     - Hold (ns)
+     - Clock to output (ns)
+   * - ``s_axis_*``
+     - slow
+     - 0.133 to 1.745
+     - -0.586 to 0.626
+     - 1.608 to 3.522
+   * - ``ahb_*``
+     - slow
+     - -0.364 to 1.411
+     - -0.591 to 0.646
+     - 1.079 to 3.066
+   * - ``irq``
+     - slow
+     -
+     -
+     - 1.109 to 2.938
+   * - ``fab_rst_n``
+     - slow
+     - -1.877 to 1.158
+     - -0.321 to 2.248
+     -
+   * - ``chan_*``
+     - slow
+     -
+     -
+     - 2.900 to 4.856
+   * - ``s_axis_*``
+     - fast
+     - -0.031 to 0.718
+     - -0.265 to 0.346
+     - 0.631 to 1.489
+   * - ``ahb_*``
+     - fast
+     - -0.221 to 0.616
+     - -0.274 to 0.351
+     - 0.446 to 1.324
+   * - ``irq``
+     - fast
+     -
+     -
+     - 0.452 to 1.277
+   * - ``fab_rst_n``
+     - fast
+     - -0.865 to 0.513
+     - -0.175 to 1.034
+     -
+   * - ``chan_*``
+     - fast
+     -
+     -
+     - 1.164 to 2.038
+
+``make check-handoff`` reads each hand-off SDC back in OpenSTA with the
+hand-off netlist, SPEF and the kit's Liberty, and compares the worst slack
+with sign-off's within 2% of the shortest clock period. Every constraint
+matched an object. The setup slack in the func mode at the slow corner read
+0.775 ns against 1.131 ns at sign-off, which is outside the tolerance,
+because sign-off read an earlier revision of the standard-cell Liberty
+(0.1.3, against the kit's 0.1.4). With that revision the check read 1.055 ns.
+The other slacks read 10 to 107 ps lower than sign-off's, and none higher.
 
 Outline and pins
 ----------------
@@ -163,10 +288,11 @@ and the east strip holds the frame builder and the modulator.
      - Ports
    * - west
      - upper third
-     - ``ahb_*``, ``irq``
+     - ``ahb_*``
    * - west
-     - middle
-     - ``ch_clk``, ``fab_clk``, ``ch_rst_n``, ``fab_rst_n``
+     - middle third
+     - ``ch_clk`` (at the middle), ``fab_clk``, ``ch_rst_n``, ``fab_rst_n``,
+       ``irq``
    * - west
      - lower third
      - ``s_axis_*``

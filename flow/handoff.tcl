@@ -23,6 +23,61 @@ foreach lib [dict get $corner_views $corner] {
 }
 read_db $build_dir/final.odb
 
+# Constraints of one mode at this corner
+# The budgets count from a register's clock arrival, which the sign-off helper finds in the timed
+# layout. Each reference pin is replaced by its arrival here, so that the written SDC stands alone and
+# keeps the drivers and loads that sign-off timed with. Inputs add the pin's early or late arrival.
+# Outputs subtract the other one, as the capture clock of a setup check is early and of a hold check late.
+if {[info exists ::env(HANDOFF_MODE)]} {
+    set mode $::env(HANDOFF_MODE)
+    read_spef -corner $corner $handoff_dir/${design}_$corner.spef
+    set ::clock_tree_built 1
+    cd $project_dir
+    source $project_dir/constraints/$mode.sdc
+    set timed_sdc $handoff_dir/timed_${mode}_$corner.sdc
+    write_sdc -no_timestamp -digits 6 $timed_sdc
+    set file [open $timed_sdc]
+    set lines [split [read $file] "\n"]
+    close $file
+    file delete $timed_sdc
+
+    # Resolve every reference pin to a delay
+    set sdc_file $handoff_dir/${design}_${mode}_$corner.sdc
+    set file [open $sdc_file w]
+    puts $file "# $design $mode mode, $corner corner"
+    set resolved 0
+    foreach line $lines {
+        if {[string match "#*" $line]} {
+            continue
+        }
+        if {![regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
+                $line -> command direction delay middle pin_name rest]} {
+            puts $file $line
+            continue
+        }
+        set pin [get_pins $pin_name]
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        set sides [expr {[regexp { -max( |$)} $middle] ? "max" : ([regexp { -min( |$)} $middle] ? "min" : "min max")}]
+        foreach side $sides {
+            if {$direction eq "input"} {
+                set value [expr {$delay + ($side eq "max" ? $late : $early)}]
+            } else {
+                set value [expr {$delay - ($side eq "max" ? $early : $late)}]
+            }
+            regsub -all { -(min|max)( |$)} $middle { } others
+            puts $file [format "%s %.6f %s -%s %s" $command $value [string trim $others] $side $rest]
+            incr resolved
+        }
+    }
+    close $file
+    if {$resolved == 0} {
+        error "handoff: $mode at $corner has no budget with a reference pin, so the helper did not run"
+    }
+    puts "handoff: $sdc_file, $resolved port delays resolved"
+    exit
+}
+
 # Extract the routed wires at this corner's capacitance
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $handoff_dir/$design.nominal.spef
@@ -68,8 +123,6 @@ if {$corner eq "typ"} {
     write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
     write_verilog $handoff_dir/$design.v
     file copy -force $build_dir/final.gds $handoff_dir/$design.gds
-    file copy -force $project_dir/constraints/func.sdc $handoff_dir/${design}_func.sdc
-    file copy -force $project_dir/constraints/shift.sdc $handoff_dir/${design}_shift.sdc
-    puts "handoff: LEF, netlist, GDS and constraints written"
+    puts "handoff: LEF, netlist and GDS written"
 }
 puts "handoff: $corner done"
