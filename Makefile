@@ -308,7 +308,7 @@ picture: $(BUILD_DIR)/final.odb
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
-HANDOFF_RECORD ?= run 15 in runs/ (r15_clean_signoff.rst), layout of commit eb463f0, sign-off output build/signoff/s14_whole
+HANDOFF_RECORD ?= run 16 in runs/, layout of commit 056ccd0, sign-off output build/signoff/release
 HANDOFF_SESSION = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) HOOK_DIR=$(abspath tools/hooks) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 
 .PHONY: handoff
@@ -337,8 +337,9 @@ handoff: $(BUILD_DIR)/final.odb
 	ls $(HANDOFF_DIR)
 
 # Hand-off views read as a chip team reads them, against sign-off's figures
+# HANDOFF_SIGNOFF may name a run of the timing checks alone, whose slacks are then read from its timing reports
 HANDOFF_CHECK_DIR := build/handoff_checks
-HANDOFF_SIGNOFF ?= build/signoff/s14_whole
+HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
 HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) --kit $(KIT) \
     --sram $(SRAM) --reference-netlist $(BUILD_DIR)/final.v --threads $(TOOL_THREADS)
 
@@ -346,7 +347,7 @@ HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff.py --handoff $(HANDOFF_DIR) 
 check-handoff: $(BUILD_DIR)/final.v
 	$(HANDOFF_CHECK) --work $(HANDOFF_CHECK_DIR)/views
 
-# A constraint on a missing port and a slack that disagrees must each fail
+# A constraint on a missing port, a slack that disagrees, early Liberty arcs and a sign-off run without slacks must each fail
 HANDOFF_BAD = $(HANDOFF_CHECK_DIR)/cases
 
 handoff_bad_case = $(HANDOFF_CHECK) --work $(HANDOFF_BAD)/$(1) --sdc-dir $(HANDOFF_BAD)/$(1) --modes func --corners fast \
@@ -360,4 +361,14 @@ check-handoff-bad: $(BUILD_DIR)/final.v
 	grep -F "ahb_hmastlock" $(HANDOFF_BAD)/missing_port.log
 	if $(call handoff_bad_case,late_inputs); then echo "check-handoff-bad: late_inputs passed"; exit 1; fi
 	grep -F "FAIL  timing func fast setup" $(HANDOFF_BAD)/late_inputs.log
-	echo "check-handoff-bad: both planted faults were caught"
+	python3 tests/cases/handoff_bad_liberty.py $(HANDOFF_DIR)/percale_enc_fast.lib $(HANDOFF_BAD)/early_outputs
+	if $(HANDOFF_CHECK) --work $(HANDOFF_BAD)/early_outputs --liberty-dir $(HANDOFF_BAD)/early_outputs --modes func --corners fast \
+	    --skip provenance netlist timing lef > $(HANDOFF_BAD)/early_outputs.log 2>&1; then \
+	    echo "check-handoff-bad: early_outputs passed"; exit 1; fi
+	grep -F "FAIL  liberty fast chan_* clock to output:" $(HANDOFF_BAD)/early_outputs.log
+	mkdir -p $(HANDOFF_BAD)/no_slack/timing/func
+	if $(HANDOFF_CHECK) --signoff $(HANDOFF_BAD)/no_slack --work $(HANDOFF_BAD)/no_slack --modes func --corners fast \
+	    --skip provenance netlist timing lef liberty > $(HANDOFF_BAD)/no_slack.log 2>&1; then \
+	    echo "check-handoff-bad: no_slack passed"; exit 1; fi
+	grep -F "FAIL  sign-off func fast: no slack" $(HANDOFF_BAD)/no_slack.log
+	echo "check-handoff-bad: all four planted faults were caught"

@@ -160,12 +160,14 @@ chip provides.
 Liberty figures
 ~~~~~~~~~~~~~~~
 
-The views below are from ``make handoff`` on the layout of run 15 in
-``runs/`` (commit eb463f0). The clock latency is the range of the
-Liberty's clock tree arcs, against the mean arrival at the port registers
-that sign-off measured in that run. The arcs are the least and greatest
-table entries of each port group, so they span every slew and load in the
-tables.
+The figures below are from run 16 in ``runs/``, the whole sign-off and
+release run on the layout of commit 056ccd0, and from the views that
+``make handoff`` wrote from that layout. Sign-off reads the kit's
+standard-cell Liberty, as the flow and the views do.
+
+The clock latency is the range of the Liberty's clock tree arcs over every
+clock slew in their tables, against the mean arrival at the port registers
+that sign-off measured.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +182,7 @@ tables.
      - ``ch_clk``
      - 23.8 fF
      - 1.673 to 2.643
-     - 2.036
+     - 2.034
    * - slow
      - ``fab_clk``
      - 32.0 fF
@@ -190,81 +192,204 @@ tables.
      - ``ch_clk``
      - 25.2 fF
      - 0.686 to 1.191
-     - 0.882
+     - 0.881
    * - fast
      - ``fab_clk``
      - 28.4 fF
      - 0.246 to 0.546
      - 0.283
 
+The port arcs are read at the slews and loads that sign-off timed with:
+the clock and input slews in its timing reports, and each output pin's own
+capacitance plus the load given under *Port timing*. Sign-off gives no arc,
+so its figure is derived from the slack that it lists for each port and the
+port's budget:
+
+- setup at an input: period - setup uncertainty - budget - reference
+  arrival - slack
+- hold at an input: reference arrival + budget - hold uncertainty - slack
+- clock to output: period + reference arrival - budget - setup uncertainty
+  - slack, from the output setup check
+- early clock to output: reference arrival + hold uncertainty - budget +
+  slack, from the output hold check
+
+The reference arrival is the clock's arrival at the register that the
+budgets count from. Sign-off takes it late where the budget launches the
+data (inputs at setup, outputs at hold) and early where it captures, so the
+derivation scales it by the SDC's 5% derates. The table gives each port
+group's worst figure, the view's first and sign-off's second, over the ports
+that sign-off lists.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 24 24 24
+   :widths: 14 10 19 19 19 19
 
    * - Ports
      - Corner
      - Setup (ns)
      - Hold (ns)
      - Clock to output (ns)
+     - Early clock to output (ns)
    * - ``s_axis_*``
      - slow
-     - 0.133 to 1.745
-     - -0.586 to 0.626
-     - 1.608 to 3.522
+     - 1.294 / 1.258
+     - 0.125 / 0.164
+     - 1.862 / 1.906
+     - 1.733 / 1.751
    * - ``ahb_*``
      - slow
-     - -0.364 to 1.411
-     - -0.591 to 0.646
-     - 1.079 to 3.066
+     - 0.920 / 0.886
+     - 0.139 / 0.178
+     - 1.404 / 1.425
+     - 1.202 / 1.247
    * - ``irq``
      - slow
      -
      -
-     - 1.109 to 2.938
+     - 1.274 / 1.290
+     - 1.232 / 1.277
    * - ``fab_rst_n``
      - slow
-     - -1.877 to 1.158
-     - -0.321 to 2.248
+     - 0.655 / 0.687
+     - 0.141 / 0.135
+     -
      -
    * - ``chan_*``
      - slow
      -
      -
-     - 2.900 to 4.856
+     - 3.162 / 3.092
+     - 2.973 / 3.042
+   * - ``scan_*``
+     - slow
+     - 0.788 / 0.791
+     - 1.366 / 1.383
+     - 3.707 / 3.661
+     - 1.664 / 1.691
    * - ``s_axis_*``
      - fast
-     - -0.031 to 0.718
-     - -0.265 to 0.346
-     - 0.631 to 1.489
+     - 0.490 / 0.482
+     - 0.065 / 0.081
+     - 0.733 / 0.745
+     - 0.676 / 0.686
    * - ``ahb_*``
      - fast
-     - -0.221 to 0.616
-     - -0.274 to 0.351
-     - 0.446 to 1.324
+     - 0.364 / 0.353
+     - 0.069 / 0.083
+     - 0.567 / 0.571
+     - 0.492 / 0.512
    * - ``irq``
      - fast
      -
      -
-     - 0.452 to 1.277
+     - 0.520 / 0.522
+     - 0.499 / 0.518
    * - ``fab_rst_n``
      - fast
-     - -0.865 to 0.513
-     - -0.175 to 1.034
+     - 0.243 / 0.259
+     - 0.070 / 0.072
+     -
      -
    * - ``chan_*``
      - fast
      -
      -
-     - 1.164 to 2.038
+     - 1.276 / 1.250
+     - 1.191 / 1.242
+   * - ``scan_*``
+     - fast
+     - 0.369 / 0.392
+     - 0.580 / 0.606
+     - 1.475 / 1.459
+     - 0.669 / 0.684
+
+The check fails where a group's figures differ by more than 150 ps, or
+where any port's arc is more optimistic than sign-off's figure by more than
+that. The tolerance is about 5% of the longest clock-to-output arc of a
+functional port (``chan_*`` at slow, 3.2 ns). It covers the scaled reference arrival, the input driver that
+sign-off adds and the views leave out, and the credit that sign-off's output
+checks take for the clock path that the launching register shares with the
+reference register.
+
+Sign-off lists one path for each endpoint, its worst, so a port has a
+figure only at the endpoints where its own path is the worst. For ``ahb_*``
+that leaves 8 of the 25 inputs with a setup figure and 18 with a hold
+figure. A port's arc covers all of its endpoints, so it can read well above
+sign-off's figure. ``ahb_hsel`` setup reads 291 ps above at slow and 107 ps
+above at fast, and the other ports are within 100 ps. ``ch_rst_n`` has no budget,
+only a maximum delay, so its setup arc has no sign-off figure to compare.
 
 ``make check-handoff`` reads each hand-off SDC back in OpenSTA with the
 hand-off netlist, SPEF and the kit's Liberty, and compares the worst slack
-with sign-off's within 2% of the shortest clock period. Every constraint
-matched an object. The setup slack in the func mode at the slow corner read
-0.775 ns against 1.131 ns at sign-off, which is outside the tolerance,
-because sign-off read an earlier revision of the standard-cell Liberty
-(0.1.3, against the kit's 0.1.4). With that revision the check read 1.055 ns.
-The other slacks read 10 to 107 ps lower than sign-off's, and none higher.
+with sign-off's within 2% of the shortest clock period. It compares with the
+sign-off run in ``HANDOFF_SIGNOFF``, which is ``build/signoff/percale_enc``
+unless you name another. Where that run holds only the timing checks, the
+slacks are read from its timing files. Every constraint matched an object.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 20 20 20
+
+   * - Mode
+     - Corner
+     - Check
+     - Hand-off (ns)
+     - Sign-off (ns)
+     - Difference (ps)
+   * - func
+     - slow
+     - setup
+     - 0.775
+     - 0.849
+     - -74
+   * - func
+     - slow
+     - hold
+     - 0.263
+     - 0.300
+     - -37
+   * - func
+     - fast
+     - setup
+     - 1.976
+     - 1.978
+     - -2
+   * - func
+     - fast
+     - hold
+     - 0.124
+     - 0.128
+     - -4
+   * - shift
+     - slow
+     - setup
+     - 4.623
+     - 4.686
+     - -63
+   * - shift
+     - slow
+     - hold
+     - 0.263
+     - 0.300
+     - -37
+   * - shift
+     - fast
+     - setup
+     - 7.824
+     - 7.830
+     - -6
+   * - shift
+     - fast
+     - hold
+     - 0.069
+     - 0.074
+     - -5
+
+Every hand-off slack reads lower than sign-off's, and none by more than
+74 ps. The worst setup path at slow is the same in both sessions, from
+``u_ldc.read_byte_q[24]`` to ``u_ldc.g_encoder[4].u_encoder.remainder[212]``.
+Its data arrives 101 ps later and its required time 27 ps later against
+the hand-off netlist and SPEF. The cause of that difference was not traced.
 
 Outline and pins
 ----------------
