@@ -7,11 +7,11 @@ percale_enc,core_area_um2,3.52133e+06
 percale_enc,die_area_um2,3.76751e+06
 percale_enc,excepted_endpoints,1354
 percale_enc,exceptions,14
-percale_enc,hold_slack_ns,0.102603
+percale_enc,hold_slack_ns,0.074191
 percale_enc,max_delays_ns,28
 percale_enc,period_ns,8.695
-percale_enc,power_mw,42.504
-percale_enc,setup_slack_ns,1.13099
+percale_enc,power_mw,42.8663
+percale_enc,setup_slack_ns,0.848697
 percale_enc,synth_cells,29793
 percale_enc,timed_endpoints,45745
 percale_enc,wire_length_um,3.72884e+06
