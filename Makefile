@@ -308,7 +308,7 @@ picture: $(BUILD_DIR)/final.odb
 HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
-HANDOFF_RECORD ?= run 16 in runs/, layout of commit 056ccd0, sign-off output build/signoff/release
+HANDOFF_RECORD ?= run 16 in runs/ (r16_release.rst), make signoff in a clean checkout, layout of commit 056ccd0
 HANDOFF_SESSION = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) HOOK_DIR=$(abspath tools/hooks) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 
 .PHONY: handoff

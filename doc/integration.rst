@@ -2,7 +2,7 @@ percale-enc integration notes
 =============================
 
 percale_enc is delivered as one flat hard block in IHP SG13G2, with 29,793
-synthesized standard cells (run 15 in ``runs/``) and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs.
+synthesized standard cells (runs 15 and 16 in ``runs/``) and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs.
 It runs on two asynchronous clocks, takes clusters from the buffer manager
 on AXI4-Stream, is controlled over AHB-Lite and drives the write-strategy
 unit on its east edge. The ports and registers are described in
@@ -457,7 +457,7 @@ budget, because their drops add.
      - Left for the chip grid
    * - ``VDD``
      - 3%
-     - 0.052% (0.63 mV)
+     - 0.053% (0.63 mV)
      - 2.95%
    * - ``VSS``
      - 3%
@@ -466,8 +466,8 @@ budget, because their drops add.
 
 The block's figure is its own static drop, from its TopMetal2 pins to the
 cells, measured by sign-off at typ_1p20V_25C with the activity of the
-sustained workload, where the block draws 42.5 mW (run 15 in ``runs/``,
-layout of commit eb463f0).
+sustained workload, where the block draws 42.9 mW (run 16 in ``runs/``,
+layout of commit 056ccd0).
 
 Routing layers
 --------------
@@ -555,7 +555,7 @@ The trunk reaches the gate clock pins at about 0.85 ns at the slow corner,
 and their arrivals are held within 150 ps of one another. The table gives
 each gate's place and late arrival on the routed layout, timed with the
 parasitics extracted from its wires by the kit's rules (``doc/trunk_plan.rst``,
-written by ``make clock-report`` in run 15).
+written by ``make clock-report`` in runs 15 and 16).
 
 .. list-table::
    :header-rows: 1

@@ -26,6 +26,7 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 13   ``r13_register_...``        sign-off      +1.168 sgn    0         +0.146 sgn  n/a       n/a    772,871
 14   ``r14_mutant_survivors``    bench         n/a           n/a       n/a         n/a       n/a    n/a
 15   ``r15_clean_signoff``       sign-off      +1.131 sgn    0         +0.103 sgn  n/a       0      772,633
+16   ``r16_release``             sign-off      +0.849 sgn    0         +0.074 sgn  n/a       0      772,633
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
 ``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and
@@ -38,4 +39,5 @@ Run 13's slack comes from sign-off's timing checks alone, before the
 placement stage removed the cells that drove nothing. From run 13 on,
 global routing is judged against the capacity left after the layer
 adjustments (run 15: 662 edges over it, by at most 7 tracks), so the
-overflow column reads n/a there.
+overflow column reads n/a there. Run 16 signs off with the kit's
+Liberty, runs 10 to 15 with the flow platform's earlier copy.
