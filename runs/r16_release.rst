@@ -59,14 +59,14 @@ Hand-off
 hand-off SDC matched an object in OpenSTA, and the slacks agree with
 sign-off's:
 
-=============  ======================  ======================
+=============  =======================  ======================
 Mode, corner   Setup, views / sign-off  Hold, views / sign-off
-=============  ======================  ======================
-func, slow     +0.775 / +0.849 ns      +0.263 / +0.300 ns
-func, fast     +1.976 / +1.978 ns      +0.124 / +0.128 ns
-shift, slow    +4.623 / +4.686 ns      +0.263 / +0.300 ns
-shift, fast    +7.824 / +7.830 ns      +0.069 / +0.074 ns
-=============  ======================  ======================
+=============  =======================  ======================
+func, slow     +0.775 / +0.849 ns       +0.263 / +0.300 ns
+func, fast     +1.976 / +1.978 ns       +0.124 / +0.128 ns
+shift, slow    +4.623 / +4.686 ns       +0.263 / +0.300 ns
+shift, fast    +7.824 / +7.830 ns       +0.069 / +0.074 ns
+=============  =======================  ======================
 
 The tolerance is 2% of the shortest period (174 ps in func). The views
 read lower in every case. The output budgets lose the credit for the clock
