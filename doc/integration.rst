@@ -610,8 +610,9 @@ Scan
      - ``scan_in[9:8]``, ``scan_out[9:8]``
      - 351 and 350 registers
 
-The chains are stitched by location, and none crosses clocks or ends on a
-synchronizer's first stage. To shift, drive ``scan_en`` and ``test_mode``
+The chain lengths are those that the scan shift simulation of run 16
+shifted through. The chains are stitched by location, and none crosses
+clocks or ends on a synchronizer's first stage. To shift, drive ``scan_en`` and ``test_mode``
 high and both clock pins at 25 MHz. The two clock pins can share one tester
 clock, because no chain crosses between them. Hold ``ch_rst_n`` and
 ``fab_rst_n`` high while shifting, because ``test_mode`` passes them straight
