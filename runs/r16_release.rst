@@ -81,15 +81,25 @@ the commit (8dab09a, no uncommitted changes) and this run.
 Release verdict
 ---------------
 
+The release run at commit 29904e2, with run 16's figures recorded:
+
 ::
 
-   FAIL  mutants      1 of 2 items passed
-   FAIL  record       17 of 18 items passed
-   SIGNOFF FAIL percale_enc (not signed off): 28 passed; failed: mutants, record;
+   PASS  lock         2 of 2 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  gatesim      22 of 22 items passed
+   FAIL  mutants      1 of 2 items passed, 1384 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught
+   PASS  goals        2 of 2 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF FAIL percale_enc (not signed off): 29 passed; failed: mutants;
          not applicable: frozen, rebuilt, levels, faults
 
-That run started before ``runs/signoff.csv`` held run 16's figures, so
-``record`` compared its setup slack (+0.849 ns) with run 15's (+1.131 ns).
+A release allows no pending item, so ``mutants`` fails there where a
+normal run shows it open. An earlier release run at commit 64cefb4, started
+before ``runs/signoff.csv`` held run 16's figures, also failed ``record``,
+which compared its setup slack (+0.849 ns) with run 15's (+1.131 ns).
 
 Figures against the README
 --------------------------
