@@ -311,8 +311,16 @@ HANDOFF_MODES := func shift
 HANDOFF_RECORD ?= run 16 in runs/ (r16_release.rst), make signoff in a clean checkout, layout of commit 056ccd0
 HANDOFF_SESSION = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) HOOK_DIR=$(abspath tools/hooks) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 
+# Sign-off's extractor on the routed DEF, at nominal capacitance
+EXTRACTOR := openroad
+
+$(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.def flow/handoff_extract.tcl flow/config.tcl
+	BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) $(EXTRACTOR) -no_init -no_splash -threads $(TOOL_THREADS) \
+	    -exit flow/handoff_extract.tcl > $(BUILD_DIR)/final.spef.log 2>&1 || { tail -20 $(BUILD_DIR)/final.spef.log; exit 1; }
+	grep "^handoff:" $(BUILD_DIR)/final.spef.log
+
 .PHONY: handoff
-handoff: $(BUILD_DIR)/final.odb
+handoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
 	mkdir -p $(HANDOFF_DIR)
 	rm -f $(HANDOFF_DIR)/PROVENANCE.txt $(HANDOFF_DIR)/percale_enc_func.sdc $(HANDOFF_DIR)/percale_enc_shift.sdc
 	for corner in $(HANDOFF_CORNERS); do \

@@ -78,13 +78,10 @@ if {[info exists ::env(HANDOFF_MODE)]} {
     exit
 }
 
-# Extract the routed wires at this corner's capacitance
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $handoff_dir/$design.nominal.spef
-set file [open $handoff_dir/$design.nominal.spef]
+# Scale the nominal extraction to this corner's capacitance
+set file [open $build_dir/final.spef]
 set text [read $file]
 close $file
-file delete $handoff_dir/$design.nominal.spef
 if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get $capacitance_scale $corner] PF" scaled]} {
     error "handoff: the extracted SPEF gives capacitance in another unit"
 }
