@@ -133,7 +133,7 @@ first where it is out of date, and places them in ``build/handoff/``.
    * - Parasitics
      - ``percale_enc_slow.spef``, ``percale_enc_typ.spef``,
        ``percale_enc_fast.spef``
-     - extracted with maximum, typical and minimum RC
+     - extracted as at sign-off, with maximum, typical and minimum RC
    * - Constraints
      - ``percale_enc_func_slow.sdc`` and the same for ``typ``, ``fast``
        and the ``shift`` mode
@@ -180,23 +180,23 @@ that sign-off measured.
      - Mean arrival at sign-off (ns)
    * - slow
      - ``ch_clk``
-     - 23.8 fF
-     - 1.673 to 2.643
+     - 22.6 fF
+     - 1.628 to 2.618
      - 2.034
    * - slow
      - ``fab_clk``
-     - 32.0 fF
-     - 0.574 to 1.130
+     - 31.8 fF
+     - 0.570 to 1.124
      - 0.681
    * - fast
      - ``ch_clk``
-     - 25.2 fF
-     - 0.686 to 1.191
+     - 24.3 fF
+     - 0.678 to 1.202
      - 0.881
    * - fast
      - ``fab_clk``
-     - 28.4 fF
-     - 0.246 to 0.546
+     - 28.3 fF
+     - 0.244 to 0.544
      - 0.283
 
 The port arcs are read at the slews and loads that sign-off timed with:
@@ -232,61 +232,61 @@ that sign-off lists.
      - Early clock to output (ns)
    * - ``s_axis_*``
      - slow
-     - 1.294 / 1.258
-     - 0.125 / 0.164
-     - 1.862 / 1.906
-     - 1.733 / 1.751
+     - 1.276 / 1.258
+     - 0.124 / 0.164
+     - 1.853 / 1.906
+     - 1.724 / 1.751
    * - ``ahb_*``
      - slow
-     - 0.920 / 0.886
-     - 0.139 / 0.178
-     - 1.404 / 1.425
-     - 1.202 / 1.247
+     - 0.914 / 0.886
+     - 0.135 / 0.178
+     - 1.396 / 1.425
+     - 1.194 / 1.247
    * - ``irq``
      - slow
      -
      -
-     - 1.274 / 1.290
-     - 1.232 / 1.277
+     - 1.267 / 1.290
+     - 1.225 / 1.277
    * - ``fab_rst_n``
      - slow
-     - 0.655 / 0.687
-     - 0.141 / 0.135
+     - 0.649 / 0.687
+     - 0.134 / 0.135
      -
      -
    * - ``chan_*``
      - slow
      -
      -
-     - 3.162 / 3.092
-     - 2.973 / 3.042
+     - 3.134 / 3.092
+     - 2.941 / 3.042
    * - ``scan_*``
      - slow
-     - 0.788 / 0.791
-     - 1.366 / 1.383
-     - 3.707 / 3.661
-     - 1.664 / 1.691
+     - 0.797 / 0.791
+     - 1.343 / 1.383
+     - 3.677 / 3.661
+     - 1.662 / 1.691
    * - ``s_axis_*``
      - fast
-     - 0.490 / 0.482
+     - 0.485 / 0.482
      - 0.065 / 0.081
-     - 0.733 / 0.745
-     - 0.676 / 0.686
+     - 0.730 / 0.745
+     - 0.674 / 0.686
    * - ``ahb_*``
      - fast
-     - 0.364 / 0.353
-     - 0.069 / 0.083
-     - 0.567 / 0.571
-     - 0.492 / 0.512
+     - 0.362 / 0.353
+     - 0.068 / 0.083
+     - 0.564 / 0.571
+     - 0.490 / 0.512
    * - ``irq``
      - fast
      -
      -
-     - 0.520 / 0.522
-     - 0.499 / 0.518
+     - 0.518 / 0.522
+     - 0.497 / 0.518
    * - ``fab_rst_n``
      - fast
-     - 0.243 / 0.259
+     - 0.241 / 0.259
      - 0.070 / 0.072
      -
      -
@@ -294,14 +294,14 @@ that sign-off lists.
      - fast
      -
      -
-     - 1.276 / 1.250
-     - 1.191 / 1.242
+     - 1.278 / 1.250
+     - 1.190 / 1.242
    * - ``scan_*``
      - fast
-     - 0.369 / 0.392
-     - 0.580 / 0.606
-     - 1.475 / 1.459
-     - 0.669 / 0.684
+     - 0.392 / 0.392
+     - 0.582 / 0.606
+     - 1.476 / 1.459
+     - 0.671 / 0.684
 
 The check fails where a group's figures differ by more than 150 ps, or
 where any port's arc is more optimistic than sign-off's figure by more than
@@ -315,8 +315,8 @@ Sign-off lists one path for each endpoint, its worst, so a port has a
 figure only at the endpoints where its own path is the worst. For ``ahb_*``
 that leaves 8 of the 25 inputs with a setup figure and 18 with a hold
 figure. A port's arc covers all of its endpoints, so it can read well above
-sign-off's figure. ``ahb_hsel`` setup reads 291 ps above at slow and 107 ps
-above at fast, and the other ports are within 100 ps. ``ch_rst_n`` has no budget,
+sign-off's figure. ``ahb_hsel`` setup reads 281 ps above at slow and 104 ps
+above at fast, and the other ports are within 101 ps. ``ch_rst_n`` has no budget,
 only a maximum delay, so its setup arc has no sign-off figure to compare.
 
 ``make check-handoff`` reads each hand-off SDC back in OpenSTA with the
@@ -339,21 +339,21 @@ slacks are read from its timing files. Every constraint matched an object.
    * - func
      - slow
      - setup
-     - 0.775
      - 0.849
-     - -74
+     - 0.849
+     - 0
    * - func
      - slow
      - hold
-     - 0.263
      - 0.300
-     - -37
+     - 0.300
+     - 0
    * - func
      - fast
      - setup
-     - 1.976
      - 1.978
-     - -2
+     - 1.978
+     - 0
    * - func
      - fast
      - hold
@@ -363,33 +363,45 @@ slacks are read from its timing files. Every constraint matched an object.
    * - shift
      - slow
      - setup
-     - 4.623
      - 4.686
-     - -63
+     - 4.686
+     - 0
    * - shift
      - slow
      - hold
-     - 0.263
      - 0.300
-     - -37
+     - 0.300
+     - 0
    * - shift
      - fast
      - setup
-     - 7.824
      - 7.830
-     - -6
+     - 7.830
+     - 0
    * - shift
      - fast
      - hold
-     - 0.069
      - 0.074
-     - -5
+     - 0.074
+     - 0
 
-Every hand-off slack reads lower than sign-off's, and none by more than
-74 ps. The worst setup path at slow is the same in both sessions, from
-``u_ldc.read_byte_q[24]`` to ``u_ldc.g_encoder[4].u_encoder.remainder[212]``.
-Its data arrives 101 ps later and its required time 27 ps later against
-the hand-off netlist and SPEF. The cause of that difference was not traced.
+The hand-off slacks equal sign-off's, except func hold at fast. There the
+worst hand-off path is an output hold check (``ahb_hrdata[24]``), which
+reads 41 ps below sign-off's figure for that port because the output budget
+carries no credit for the shared clock path (see *Port timing*).
+
+The SPEF views are extracted by OpenRCX from the routed DEF with the kit's
+rules, as sign-off extracts, and each corner's file equals sign-off's own
+apart from its header. The router's own extraction was used before, and it
+reads the same rules to other values. It gives the nets about 2% more
+capacitance in all and puts over half of it into coupling, where OpenRCX
+puts under a third. On the double-width trunk it gives about a quarter more
+capacitance and a quarter less resistance. With those views the worst setup
+path at slow (``u_ldc.read_byte_q[24]`` to
+``u_ldc.g_encoder[4].u_encoder.remainder[212]``) lost 74 ps against
+sign-off. The gates after the launching register took 73 ps longer in
+all, up to 13 ps a stage, while the later clock at the launching and the
+capturing register cancelled. Hold read 37 ps low for the same reason.
 
 Outline and pins
 ----------------
