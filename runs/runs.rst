@@ -23,10 +23,10 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 10   ``r10_first_signoff``       sign-off      +1.102 sgn    0         +0.142 sgn  none      2      773,049
 11   ``r11_second_signoff``      sign-off      +0.915 sgn    0         +0.120 sgn  none      0      775,669
 12   ``r12_recorded_signoff``    sign-off      +0.915 sgn    0         +0.120 sgn  none      0      775,669
-13   ``r13_register_...``        sign-off      +1.168 sgn    0         +0.146 sgn  n/a       n/a    772,871
+13   ``r13_register_...``        sign-off      +1.168 sgn    0         +0.146 sgn  752 adj   n/a    772,871
 14   ``r14_mutant_survivors``    bench         n/a           n/a       n/a         n/a       n/a    n/a
-15   ``r15_clean_signoff``       sign-off      +1.131 sgn    0         +0.103 sgn  n/a       0      772,633
-16   ``r16_release``             sign-off      +0.849 sgn    0         +0.074 sgn  n/a       0      772,633
+15   ``r15_clean_signoff``       sign-off      +1.131 sgn    0         +0.103 sgn  752 adj   0      772,633
+16   ``r16_release``             sign-off      +0.849 sgn    0         +0.074 sgn  752 adj   0      772,633
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
 ``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and
@@ -38,6 +38,10 @@ area of run 2 is at ``P`` = 4, the others at ``P`` = 8. Run 8's record is
 Run 13's slack comes from sign-off's timing checks alone, before the
 placement stage removed the cells that drove nothing. From run 13 on,
 global routing is judged against the capacity left after the layer
-adjustments (run 15: 662 edges over it, by at most 7 tracks), so the
-overflow column reads n/a there. Run 16 signs off with the kit's
+adjustments, and ``adj`` gives the gcell edges over that capacity after
+the first global route, from the router's summary line (runs 13, 15 and
+16: 752 edges, over by 1,693 tracks in all, with free real tracks on
+every one). Run 13's figure comes from its commit's layout rebuilt to
+global route. Run 15's record counted 662 entries in the congestion
+report of the same route. Run 16 signs off with the kit's
 Liberty, runs 10 to 15 with the flow platform's earlier copy.
