@@ -522,9 +522,9 @@ Every gate is the same number of buffer stages from the pin, so their
 clock pins arrive within 150 ps of one another. A leaf tree hangs below
 each gate (fanout at most 8, slew at most 0.2 ns), and the faster trees are
 padded at their root to the slowest, so that every region's flops see the
-same latency. Each bank's four SRAM clock pins hang on a small branch of
-their own, sized so that they lead the bank's flops by about 0.2 ns, which
-helps both the SRAM input hold and the read path. The free flops (the
+same latency, and the two bank trees are padded 0.2 ns further. Each
+bank's four SRAM clock pins hang on a small branch of their own, sized so
+that they lead the bank's flops by about 0.45 ns. The free flops (the
 sequencer, the synchronizers and the FIFO's channel half) take their own
 tap at the west mouth. ``fab_clk`` gets an ordinary tree in the west strip.
 ``doc/trunk_plan.rst`` lists each gate's location and measured arrival.
@@ -534,8 +534,36 @@ Latency (slow corner)              Planned     Limit
 =================================  ==========  ================================
 pin to gate clock pins             about 0.7   spread within 150 ps
 gate to flops (leaf trees)         about 1.6
+bank trees behind the others       about 0.2
+SRAM clock pins ahead of the       about 0.45
+bank flops
 insertion to flops and SRAMs       about 2.5   2.7 ns, skew within 0.6 ns
 =================================  ==========  ================================
+
+SRAM interface
+~~~~~~~~~~~~~~
+
+The SRAMs hold their data and mask inputs for about 1.05 ns after the clock
+edge at the slow corner and 0.41 ns at the fast corner, and their address
+and enables for about 0.85 ns and 0.34 ns. Their setup times are negative,
+and the data, mask and address come straight from the bank's write
+registers, so these paths have over 6 ns of setup slack. The interface
+therefore takes hold from the clock tree first. The SRAM clocks lead the
+bank flops by about 0.45 ns and the bank trees run 0.2 ns behind the other
+regions, so that the SRAMs are the earliest clock pins and the bank flops
+among the latest. That spends about 0.5 ns of the 0.6 ns skew limit, and
+leaves the data and mask pins short by about 0.35 ns at the slow corner
+and 0.14 ns at the fast corner, after 5% OCV and the hold uncertainty.
+One delay cell is placed in front of each SRAM data, mask and address pin
+when the tree is built (``sg13g2_dlygate4sd3_1`` on data and mask, 0.54 ns
+slow and 0.23 ns fast, and ``sg13g2_dlygate4sd2_1`` on the address). The
+routed repair adds a cell only where extraction finds a pin still short.
+The early SRAM clock also gives the read path out of the SRAMs, whose
+clock-to-output is about 6.8 ns at the slow corner, the same extra time.
+
+With the SRAM clocks 0.15 ns ahead of the bank flops, as in release 1.0,
+hold repair put two to five cells in front of every data and mask pin
+(3,244 cells). The figures of both layouts are in the record of run 17.
 
 Each gate's enable comes from a sequencer register at full latency into a
 gate clocked at trunk latency, so the enable loses about 1.8 ns of its

@@ -116,11 +116,15 @@ set macro_root_cell sg13g2_buf_16
 set macro_leaf_cell sg13g2_buf_8
 set macro_root_choices {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set macro_leaf_choices {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set macro_clock_lead 0.2
+# The SRAMs need about 1.0 ns of hold on data and mask at the slow corner. Their clocks lead the banks' flops, and
+# the bank trees run later than the others, so that one delay cell on each SRAM input covers the rest.
+set macro_clock_lead 0.45
+set bank_clock_lag 0.2
+set macro_input_delay_cells {A_DIN* sg13g2_dlygate4sd3_1 A_BM* sg13g2_dlygate4sd3_1 A_ADDR* sg13g2_dlygate4sd2_1}
 set gate_spread_limit 0.15
 set setup_margin 0.0
-# The SRAM inputs need about 1.0 to 1.4 ns of hold at the slow corner, so hold is repaired with margin.
-set hold_margin 0.1
+# Hold is repaired on extracted wires, which read hold slack 4 to 37 ps below sign-off's.
+set hold_margin 0.05
 
 # Ports
 # Every port that switches gets a buffer of its own, and the buffers stay through later repairs.
@@ -144,8 +148,6 @@ set corner_capacitance_scale [dict create slow 1.12 fast 0.88]
 set eco_rounds 4
 # New nets are timed on estimates until the next extraction, so limits are repaired with a margin.
 set eco_limit_margin 10
-# Hold into the SRAMs is also read on the estimated clock wires until then, so the routed hold keeps some margin.
-set eco_hold_margin 0.05
 
 # Final views
 set python_exe [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]

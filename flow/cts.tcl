@@ -317,7 +317,8 @@ for {set round 0} {$round < $leaf_padding_rounds} {incr round} {
     }
     set padded 0
     dict for {region delay} $delays {
-        if {$padding_aim - $delay > $leaf_padding_step} {
+        set aim [expr {$padding_aim + ([string match bank* $region] ? $bank_clock_lag : 0.0)}]
+        if {$aim - $delay > $leaf_padding_step} {
             set output [dict get $tap_outputs $region]
             set inst [$output getInst]
             lassign [$inst getLocation] x y
@@ -462,9 +463,47 @@ read_sdc $sdc_func
 estimate_parasitics -placement
 report_clock_tree cts_built
 
-# Repair setup, then hold at both corners
+# Delay each SRAM data, mask and address input by one cell
+# The SRAMs hold these inputs for about 1.0 ns at the slow corner. The early SRAM clocks cover part of it and these
+# cells most of the rest, so that the routed repair has little left to add.
+set macro_delays {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        set delay_cell ""
+        foreach {pattern cell} $macro_input_delay_cells {
+            if {[string match $pattern $pin_name]} {
+                set delay_cell $cell
+                break
+            }
+        }
+        if {$delay_cell eq "" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set box [$iterm getBBox]
+        insert_buffer -buffer_cell $delay_cell -load_pins [list [sta::db_to_sta_pin $iterm]] \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+            -buffer_name macro_delay -net_name macro_delay
+        lappend macro_delays [[$iterm getNet] getName]
+    }
+}
+set delay_cells {}
+foreach inst [$block getInsts] {
+    if {[string match macro_delay* [$inst getName]]} {
+        lappend delay_cells [$inst getName]
+    }
+}
+set_dont_touch $delay_cells
+detailed_placement
+estimate_parasitics -placement
+puts "cts: [llength $delay_cells] delay cells on SRAM inputs"
+
+# Repair setup
+# Hold waits for the routed design, where it is repaired once on extracted wires.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 buffer_lone_ports cts
 detailed_placement
 check_placement -verbose

@@ -13,7 +13,7 @@ proc routed_misses {} {
     foreach corner [dict keys $::corner_libs] {
         set scene [sta::find_scene $corner]
         dict set misses setup_$corner [expr {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < 0}]
-        dict set misses hold_$corner [expr {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < $::eco_hold_margin}]
+        dict set misses hold_$corner [expr {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < 0}]
     }
 
     # Count the limits with the test controls free too
@@ -37,7 +37,7 @@ for {set round 1} {1} {incr round} {
     set misses [routed_misses]
     puts "eco: round $round, extracted, [join [lmap {name count} $misses {format "%s %d" $name $count}] {, }]"
     file rename -force $build_dir/eco_limits.rpt $build_dir/eco_limits_$round.rpt
-    if {[tcl::mathop::+ {*}[dict values $misses]] == 0} {
+    if {$round > 1 && [tcl::mathop::+ {*}[dict values $misses]] == 0} {
         puts "eco: nothing left to repair"
         break
     }

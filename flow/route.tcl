@@ -17,15 +17,13 @@ puts "route: global route done"
 repair_antennas $antenna_diode_cell -ratio_margin $antenna_ratio_margin
 puts "route: antennas repaired on the global routes"
 
-# Repair timing on the global routes where they miss
+# Repair setup on the global routes where it misses
 estimate_parasitics -global_routing
 report_stage route_global ""
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$setup_slack < $setup_margin || $hold_slack < 0} {
+if {$setup_slack < $setup_margin} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing
