@@ -148,6 +148,8 @@ set corner_capacitance_scale [dict create slow 1.12 fast 0.88]
 set eco_rounds 4
 # New nets are timed on estimates until the next extraction, so limits are repaired with a margin.
 set eco_limit_margin 10
+# Area is recovered on the first extraction down to this setup slack at the slow corner.
+set recovery_setup_margin 0.5
 
 # Final views
 set python_exe [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]

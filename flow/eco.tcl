@@ -47,6 +47,13 @@ for {set round 1} {1} {incr round} {
     }
     remove_fillers
     global_route -start_incremental
+
+    # Give back the area of buffers and sizes that paths with slack do not need
+    # Only the first round does it, on the first extraction, and it keeps the margin that the extraction's
+    # correlation with sign-off asks for.
+    if {$round == 1} {
+        repair_timing -recover_power 100 -setup_margin $recovery_setup_margin
+    }
     repair_design -slew_margin $eco_limit_margin -cap_margin $eco_limit_margin
     run_hook repair_ports
     repair_timing -setup -setup_margin $setup_margin
