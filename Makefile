@@ -294,10 +294,23 @@ check-tm2-bad:
 RECORD_RUN ?= build/signoff/$(TOP)
 
 .PHONY: record-figures
-record-figures: $(BUILD_DIR)/final.def
+record-figures: $(BUILD_DIR)/final.def macro-interface
 	python3 scripts/worst_paths.py $(RECORD_RUN)
 	python3 scripts/added_cells.py --synth $(BUILD_DIR)/synth/synth.v --def $(BUILD_DIR)/final.def \
 	    --lef $(CELL_LEF) --lef $(SRAM_LEF)
+
+# SRAM interface: hold and setup into the SRAMs, the read paths out of them and the cells in front of each pin,
+# at the slow and fast corners on the hand-off extraction
+MACRO_INTERFACE = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) MACRO_SPEF=$(abspath $(BUILD_DIR)/final.spef) \
+	$(PNR) $(PNR_OPTIONS) scripts/macro_interface.tcl
+
+.PHONY: macro-interface
+macro-interface: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
+	for corner in slow fast; do \
+	    MACRO_CORNER=$$corner MACRO_REPORT=$(abspath $(BUILD_DIR))/macro_interface.$$corner.txt $(MACRO_INTERFACE) \
+	        > $(BUILD_DIR)/macro_interface.$$corner.log 2>&1 || { tail -20 $(BUILD_DIR)/macro_interface.$$corner.log; exit 1; }; \
+	    grep "^macro:" $(BUILD_DIR)/macro_interface.$$corner.log; done
+	cat $(BUILD_DIR)/macro_interface.slow.txt; tail -n +2 $(BUILD_DIR)/macro_interface.fast.txt
 
 # Layout picture for the README, drawn by the final stage
 .PHONY: picture

@@ -9,6 +9,7 @@ from collections import Counter
 # Kinds of added cells, by the name that the flow gives them
 KINDS = [
     ("clock tree", re.compile(r"^(clkbuf_|clock_)")),
+    ("SRAM input delays", re.compile(r"^macro_delay\d")),
     ("hold repair", re.compile(r"^hold\d")),
     ("setup repair", re.compile(r"^(rebuffer|split|gate_clone|clone|remap)\d")),
     ("slew repair", re.compile(r"^load_slew\d")),
