@@ -26,7 +26,7 @@ SDC_HELPER_DIR := /opt/signoff
 include tools/tools.mk
 
 LAYOUT_STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail cts route eco final
-FLOW_SETTINGS := flow/config.tcl constraints/func.sdc tools/tools.mk $(wildcard tools/hooks/*.tcl)
+FLOW_SETTINGS := flow/config.tcl flow/ties.tcl constraints/func.sdc tools/tools.mk $(wildcard tools/hooks/*.tcl)
 
 .PHONY: all synth $(LAYOUT_STAGES) signoff ci ci-lock equiv early check-floorplan check-floorplan-bad check-flow-faults FORCE
 

@@ -92,6 +92,12 @@ set clock_layers Metal4-Metal5
 set wire_rc_signal_layer Metal3
 set wire_rc_clock_layer Metal5
 
+# Ties
+# Eight loads meet the fanout limit of the constraints, and 25 um from the centre spans eight SRAM BIST pins at 5.6 um.
+set tie_cells {sg13g2_tiehi sg13g2_tielo}
+set tie_fanout 8
+set tie_distance 25.0
+
 # Clock tree
 # The trunk buffers are spaced for the slow corner's slew on a double-width Metal5 wire.
 set clock_regions {ldc bis bank0 bank1 frame mod}
@@ -463,3 +469,5 @@ proc report_clock_tree {stage} {
         report_clock_skew -scenes $corner >> $build_dir/$stage.clock.rpt
     }
 }
+
+source [file join $project_dir flow ties.tcl]

@@ -13,6 +13,7 @@ estimate_parasitics -placement
 repair_design
 run_hook repair_ports
 remove_unloaded_cells place
+share_ties place_detail
 
 # Buffer the scan ports that the chains joined, and any port that the repairs left bare
 buffer_lone_ports place_detail
@@ -20,6 +21,7 @@ global_connect
 detailed_placement
 check_placement -verbose
 puts "place: legal"
+report_ties place_detail
 
 report_stage place_detail
 
