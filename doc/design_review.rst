@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, and a
-second reading added four cases. Each row gives the failing case, its
+second reading added four cases. The SRAM interface of release 1.1, which
+changed the clock plan, was reviewed the same way from the requirements,
+the plan and the kit's Liberty alone. Each row gives the failing case, its
 severity, the fix now in the specification (or the reason for none) and
 the test or run that covers it. Bench runs are named by their plusargs
 (``signoff run`` names them the same way).
@@ -143,3 +145,67 @@ Second review
        stop keeps committed clusters. ``COMMAND.DISCARD`` drops them and
        realigns the input.
      - bench ``test=stop``, ``test=framing`` and ``test=phases``
+
+SRAM interface review
+---------------------
+
+The cases were worked from the plan's rounded latencies (slow corner: gate
+clock pins 0.7 ns, bank flops 2.5 ns, SRAM clock pins 2.05 ns) and the
+Liberty tables at the plan's clock slews. The measured figures of run 17
+are given beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - Skew taken as the latest flop's late arrival less the earliest
+       SRAM's early arrival adds about 0.14 ns of OCV to a nominal 0.45 to
+       0.5 ns lead, 0.59 to 0.64 ns against the 0.6 ns limit.
+     - serious
+     - None in the tree. Skew is the spread of late arrivals at each
+       corner, and the OCV between two clock pins is counted once, by the
+       hold and setup checks of the paths between them. The plan now says
+       so, and the clock report prints the late-minus-early figure too.
+     - ``make clock-report`` (skew and late minus early, every corner and
+       mode); sign-off ``slack``
+   * - R3-2
+     - One ``sg13g2_dlygate4sd2_1`` (0.29 ns slow) on the address leaves
+       every address pin short, since the address holds 0.94 ns at the
+       branch's clock slew, not the 0.85 ns that the plan quoted.
+     - moderate
+     - ``sg13g2_dlygate4sd3_1`` on the address too, and the plan quotes
+       each hold at the branch's clock slew.
+     - ``make macro-interface`` (no repair cell on any address pin in
+       run 17)
+   * - R3-3
+     - The enables get no delay cell and keep 26 to 83 ps of hold at the
+       fast corner on the plan's figures.
+     - minor
+     - None. The layout keeps more than the estimate (run 17, fast corner,
+       at least 0.13 ns on every enable), and the routed repair covers the
+       enables like every other pin.
+     - ``make macro-interface``; sign-off ``slack``
+   * - R3-4
+     - With the bank trees 0.2 ns late, paths into the bank flops from
+       other regions, and the scan chain's steps into a bank in shift mode,
+       lose about 0.1 ns of hold at the fast corner (-44 to +28 ps on a
+       direct step).
+     - moderate
+     - The routed hold repair covers every endpoint in both modes, not
+       only the SRAM pins, as the plan now says.
+     - sign-off ``slack`` (hold in both modes at every corner)
+   * - R3-5
+     - The plan gave the enables the address's hold figures, called every
+       SRAM setup negative (the enables' are positive) and set no slew
+       limit on the SRAM branches.
+     - minor
+     - Corrected in the plan. The branches keep the leaf trees' 0.2 ns at
+       the slow corner.
+     - sign-off ``clocks`` (clock slew at the SRAM pins)
+

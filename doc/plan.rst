@@ -535,7 +535,7 @@ Latency (slow corner)              Planned     Limit
 pin to gate clock pins             about 0.7   spread within 150 ps
 gate to flops (leaf trees)         about 1.6
 bank trees behind the others       about 0.2
-SRAM clock pins ahead of the       about 0.45
+SRAM clock pins ahead of the       about 0.5 
 bank flops
 insertion to flops and SRAMs       about 2.5   2.7 ns, skew within 0.6 ns
 =================================  ==========  ================================
@@ -543,23 +543,33 @@ insertion to flops and SRAMs       about 2.5   2.7 ns, skew within 0.6 ns
 SRAM interface
 ~~~~~~~~~~~~~~
 
-The SRAMs hold their data and mask inputs for about 1.05 ns after the clock
-edge at the slow corner and 0.41 ns at the fast corner, and their address
-and enables for about 0.85 ns and 0.34 ns. Their setup times are negative,
-and the data, mask and address come straight from the bank's write
-registers, so these paths have over 6 ns of setup slack. The interface
-therefore takes hold from the clock tree first. The SRAM clocks lead the
-bank flops by about 0.45 ns and the bank trees run 0.2 ns behind the other
-regions, so that the SRAMs are the earliest clock pins and the bank flops
-among the latest. That spends about 0.5 ns of the 0.6 ns skew limit, and
-leaves the data and mask pins short by about 0.35 ns at the slow corner
-and 0.14 ns at the fast corner, after 5% OCV and the hold uncertainty.
-One delay cell is placed in front of each SRAM data, mask and address pin
-when the tree is built (``sg13g2_dlygate4sd3_1`` on data and mask, 0.54 ns
-slow and 0.23 ns fast, and ``sg13g2_dlygate4sd2_1`` on the address). The
-routed repair adds a cell only where extraction finds a pin still short.
-The early SRAM clock also gives the read path out of the SRAMs, whose
-clock-to-output is about 6.8 ns at the slow corner, the same extra time.
+At the clock slews of the SRAM branches, the SRAMs hold their data and mask
+inputs for about 1.05 ns after the clock edge at the slow corner and 0.41 ns
+at the fast corner, their address for about 0.94 ns and 0.39 ns, and their
+enables for 0.37 to 0.50 ns and 0.18 to 0.23 ns. Data, mask and address have
+negative setup times and come straight from the bank's write registers, so
+those paths keep over 6 ns of setup slack. The interface therefore takes
+hold from the clock tree first. The SRAM clocks lead the bank flops by about
+0.5 ns when the tree is built, and the bank trees run 0.2 ns behind the
+other regions, because the other regions' latest flops otherwise arrive
+0.1 to 0.25 ns after the bank flops, and the SRAMs would set the skew from
+below. The SRAMs are then the earliest clock pins and the bank flops among
+the latest. The skew is measured on late arrivals at each corner, and the
+5% OCV between an SRAM and a bank flop (about 0.1 ns at the slow corner) is
+counted by the hold and setup checks instead. The SRAM branches are sized
+by script, with their slew within the leaf trees' 0.2 ns at the slow
+corner, well inside the 0.6 ns that the SRAM clock pin allows.
+
+After the lead, the data and mask pins are still short of hold by about
+0.35 ns at the slow corner and 0.14 ns at the fast corner, after OCV and the
+hold uncertainty. One ``sg13g2_dlygate4sd3_1`` (0.54 ns slow, 0.23 ns fast)
+is placed in front of each SRAM data, mask and address pin when the tree is
+built, and the routed hold repair adds a cell only where extraction finds a
+pin still short. The enables need no cell. The routed repair covers every
+other endpoint too, among them the paths into the late bank flops from other
+regions and the scan chain's steps into a bank. The early SRAM clock also
+gives the read path out of the SRAMs, whose clock-to-output is about 6.8 ns
+at the slow corner, the same extra time.
 
 With the SRAM clocks 0.15 ns ahead of the bank flops, as in release 1.0,
 hold repair put two to five cells in front of every data and mask pin

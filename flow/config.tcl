@@ -124,9 +124,9 @@ set macro_root_choices {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set macro_leaf_choices {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # The SRAMs need about 1.0 ns of hold on data and mask at the slow corner. Their clocks lead the banks' flops, and
 # the bank trees run later than the others, so that one delay cell on each SRAM input covers the rest.
-set macro_clock_lead 0.45
+set macro_clock_lead 0.5
 set bank_clock_lag 0.2
-set macro_input_delay_cells {A_DIN* sg13g2_dlygate4sd3_1 A_BM* sg13g2_dlygate4sd3_1 A_ADDR* sg13g2_dlygate4sd2_1}
+set macro_input_delay_cells {A_DIN* sg13g2_dlygate4sd3_1 A_BM* sg13g2_dlygate4sd3_1 A_ADDR* sg13g2_dlygate4sd3_1}
 set gate_spread_limit 0.15
 set setup_margin 0.0
 # Hold is repaired on extracted wires, which read hold slack 4 to 37 ps below sign-off's.
