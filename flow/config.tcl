@@ -66,6 +66,9 @@ set synchronizer_first_stage {*stage1_q*}
 
 # Placement
 set place_density 0.62
+# The placer keeps the buffers of its second timing repair alone. Those of the first are placed before the cells
+# settle, and the repair behind the tree took out most of them again.
+set place_keep_overflow 0.18
 set place_seed 1
 
 # Placement regions by unit, as the data flow places them

@@ -155,7 +155,7 @@ foreach x0 [list $core_x0 [expr {$block_x0 - $trunk_keepout_width}] $block_x1] {
 }
 
 # Place for timing and routes
-global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow $place_keep_overflow -density $place_density -random_seed $place_seed
 puts "place: global placement done"
 
 # Release the cells from the regions
