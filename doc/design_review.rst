@@ -151,8 +151,8 @@ SRAM interface review
 
 The cases were worked from the plan's rounded latencies (slow corner: gate
 clock pins 0.7 ns, bank flops 2.5 ns, SRAM clock pins 2.05 ns) and the
-Liberty tables at the plan's clock slews. The measured figures of run 17
-are given beside them.
+Liberty tables at the plan's clock slews. The measured figures of runs 17 and
+18 are given beside them.
 
 .. list-table::
    :header-rows: 1
@@ -181,14 +181,14 @@ are given beside them.
      - moderate
      - ``sg13g2_dlygate4sd3_1`` on the address too, and the plan quotes
        each hold at the branch's clock slew.
-     - ``make macro-interface`` (no repair cell on any address pin in
-       run 17)
+     - ``make macro-interface`` (run 17: no address pin took a repair
+       cell; run 18: 31 of 72 took one or two)
    * - R3-3
      - The enables get no delay cell and keep 26 to 83 ps of hold at the
        fast corner on the plan's figures.
      - minor
-     - None. The layout keeps more than the estimate (run 17, fast corner,
-       at least 0.13 ns on every enable), and the routed repair covers the
+     - None. The layout keeps more than the estimate (run 18, fast corner,
+       at least 0.11 ns on every enable), and the routed repair covers the
        enables like every other pin.
      - ``make macro-interface``; sign-off ``slack``
    * - R3-4
@@ -205,7 +205,8 @@ are given beside them.
        SRAM setup negative (the enables' are positive) and set no slew
        limit on the SRAM branches.
      - minor
-     - Corrected in the plan. The branches keep the leaf trees' 0.2 ns at
-       the slow corner.
+     - Corrected in the plan. The branches' slew at the SRAM clock pins is
+       0.21 ns at most at the slow corner (run 18), against the pin's
+       0.6 ns.
      - sign-off ``clocks`` (clock slew at the SRAM pins)
 

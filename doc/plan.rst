@@ -557,12 +557,13 @@ below. The SRAMs are then the earliest clock pins and the bank flops among
 the latest. The skew is measured on late arrivals at each corner, and the
 5% OCV between an SRAM and a bank flop (about 0.1 ns at the slow corner) is
 counted by the hold and setup checks instead. The SRAM branches are sized
-by script, with their slew within the leaf trees' 0.2 ns at the slow
-corner, well inside the 0.6 ns that the SRAM clock pin allows.
+by script. Their slew at the SRAM clock pins is about 0.2 ns at the slow
+corner (0.21 ns at most in run 18), well inside the 0.6 ns that the pin
+allows.
 
 After the lead, the data and mask pins are still short of hold by about
-0.35 ns at the slow corner and 0.14 ns at the fast corner, after OCV and the
-hold uncertainty. One ``sg13g2_dlygate4sd3_1`` (0.54 ns slow, 0.23 ns fast)
+0.33 ns at the slow corner and 0.12 ns at the fast corner (medians in run
+17), after OCV and the hold uncertainty. One ``sg13g2_dlygate4sd3_1`` (0.54 ns slow, 0.23 ns fast)
 is placed in front of each SRAM data, mask and address pin when the tree is
 built, and the routed hold repair adds a cell only where extraction finds a
 pin still short. The enables need no cell. The routed repair covers every
