@@ -2,7 +2,7 @@ percale-enc integration notes
 =============================
 
 percale_enc is delivered as one flat hard block in IHP SG13G2, with 29,793
-synthesized standard cells (runs 15 and 16 in ``runs/``) and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs.
+synthesized standard cells (runs 15, 16 and 18 in ``runs/``) and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs.
 It runs on two asynchronous clocks, takes clusters from the buffer manager
 on AXI4-Stream, is controlled over AHB-Lite and drives the write-strategy
 unit on its east edge. The ports and registers are described in
@@ -160,9 +160,9 @@ chip provides.
 Liberty figures
 ~~~~~~~~~~~~~~~
 
-The figures below are from run 16 in ``runs/``, the whole sign-off and
-release run on the layout of commit 056ccd0, and from the views that
-``make handoff`` wrote from that layout. Sign-off reads the kit's
+The figures below are from run 18 in ``runs/``, the whole sign-off and
+release run on the layout of commit 30e4792 (release 1.1), and from the
+views that ``make handoff`` wrote from that layout. Sign-off reads the kit's
 standard-cell Liberty, as the flow and the views do.
 
 The clock latency is the range of the Liberty's clock tree arcs over every
@@ -181,23 +181,23 @@ that sign-off measured.
    * - slow
      - ``ch_clk``
      - 22.6 fF
-     - 1.628 to 2.618
-     - 2.034
+     - 1.648 to 2.785
+     - 2.122
    * - slow
      - ``fab_clk``
-     - 31.8 fF
-     - 0.570 to 1.124
-     - 0.681
+     - 35.1 fF
+     - 0.614 to 1.184
+     - 0.732
    * - fast
      - ``ch_clk``
      - 24.3 fF
-     - 0.678 to 1.202
-     - 0.881
+     - 0.697 to 1.269
+     - 0.909
    * - fast
      - ``fab_clk``
-     - 28.3 fF
-     - 0.244 to 0.544
-     - 0.283
+     - 30.9 fF
+     - 0.263 to 0.571
+     - 0.304
 
 The port arcs are read at the slews and loads that sign-off timed with:
 the clock and input slews in its timing reports, and each output pin's own
@@ -232,76 +232,76 @@ that sign-off lists.
      - Early clock to output (ns)
    * - ``s_axis_*``
      - slow
-     - 1.276 / 1.258
-     - 0.124 / 0.164
-     - 1.853 / 1.906
-     - 1.724 / 1.751
+     - 1.116 / 1.093
+     - 0.226 / 0.280
+     - 1.767 / 1.814
+     - 1.647 / 1.686
    * - ``ahb_*``
      - slow
-     - 0.914 / 0.886
-     - 0.135 / 0.178
-     - 1.396 / 1.425
-     - 1.194 / 1.247
+     - 0.953 / 0.940
+     - 0.254 / 0.300
+     - 1.499 / 1.532
+     - 1.238 / 1.297
    * - ``irq``
      - slow
      -
      -
-     - 1.267 / 1.290
-     - 1.225 / 1.277
+     - 1.308 / 1.332
+     - 1.265 / 1.323
    * - ``fab_rst_n``
      - slow
-     - 0.649 / 0.687
-     - 0.134 / 0.135
+     - 0.958 / 0.968
+     - 0.125 / 0.147
      -
      -
    * - ``chan_*``
      - slow
      -
      -
-     - 3.134 / 3.092
-     - 2.941 / 3.042
+     - 3.051 / 2.995
+     - 2.807 / 2.924
    * - ``scan_*``
      - slow
-     - 0.797 / 0.791
-     - 1.343 / 1.383
-     - 3.677 / 3.661
-     - 1.662 / 1.691
+     - 0.599 / 0.586
+     - 1.503 / 1.548
+     - 3.816 / 3.797
+     - 1.945 / 1.969
    * - ``s_axis_*``
      - fast
-     - 0.485 / 0.482
-     - 0.065 / 0.081
-     - 0.730 / 0.745
-     - 0.674 / 0.686
+     - 0.411 / 0.408
+     - 0.108 / 0.129
+     - 0.709 / 0.721
+     - 0.656 / 0.674
    * - ``ahb_*``
      - fast
-     - 0.362 / 0.353
-     - 0.068 / 0.083
-     - 0.564 / 0.571
-     - 0.490 / 0.512
+     - 0.390 / 0.388
+     - 0.119 / 0.138
+     - 0.607 / 0.614
+     - 0.508 / 0.532
    * - ``irq``
      - fast
      -
      -
-     - 0.518 / 0.522
-     - 0.497 / 0.518
+     - 0.539 / 0.543
+     - 0.517 / 0.541
    * - ``fab_rst_n``
      - fast
-     - 0.241 / 0.259
-     - 0.070 / 0.072
+     - 0.362 / 0.370
+     - 0.083 / 0.094
      -
      -
    * - ``chan_*``
      - fast
      -
      -
-     - 1.278 / 1.250
-     - 1.190 / 1.242
+     - 1.251 / 1.218
+     - 1.168 / 1.225
    * - ``scan_*``
      - fast
-     - 0.392 / 0.392
-     - 0.582 / 0.606
-     - 1.476 / 1.459
-     - 0.671 / 0.684
+     - 0.297 / 0.297
+     - 0.654 / 0.679
+     - 1.513 / 1.495
+     - 0.786 / 0.797
 
 The check fails where a group's figures differ by more than 150 ps, or
 where any port's arc is more optimistic than sign-off's figure by more than
@@ -313,11 +313,13 @@ reference register.
 
 Sign-off lists one path for each endpoint, its worst, so a port has a
 figure only at the endpoints where its own path is the worst. For ``ahb_*``
-that leaves 8 of the 25 inputs with a setup figure and 18 with a hold
-figure. A port's arc covers all of its endpoints, so it can read well above
-sign-off's figure. ``ahb_hsel`` setup reads 281 ps above at slow and 104 ps
-above at fast, and the other ports are within 101 ps. ``ch_rst_n`` has no budget,
-only a maximum delay, so its setup arc has no sign-off figure to compare.
+that leaves 7 of the 25 inputs with a setup figure and 19 with a hold
+figure. A port's arc covers all of its endpoints, so it can read above
+sign-off's figure. Over the ports that sign-off lists, every arc is within
+118 ps of its figure. The largest gaps are the early clock to output of
+``chan_*`` at slow, 110 to 118 ps earlier in the views, and the hold of
+``ahb_hsize[2]`` at slow, 115 ps above. ``ch_rst_n`` has no budget, only a
+maximum delay, so its setup arc has no sign-off figure to compare.
 
 ``make check-handoff`` reads each hand-off SDC back in OpenSTA with the
 hand-off netlist, SPEF and the kit's Liberty, and compares the worst slack
@@ -339,64 +341,63 @@ slacks are read from its timing files. Every constraint matched an object.
    * - func
      - slow
      - setup
-     - 0.849
-     - 0.849
+     - 0.580
+     - 0.580
      - 0
    * - func
      - slow
      - hold
-     - 0.300
-     - 0.300
+     - 0.179
+     - 0.179
      - 0
    * - func
      - fast
      - setup
-     - 1.978
-     - 1.978
+     - 1.747
+     - 1.746
      - 0
    * - func
      - fast
      - hold
-     - 0.124
-     - 0.128
-     - -4
-   * - shift
-     - slow
-     - setup
-     - 4.686
-     - 4.686
+     - 0.101
+     - 0.101
      - 0
    * - shift
      - slow
+     - setup
+     - 4.263
+     - 4.262
+     - 1
+   * - shift
+     - slow
      - hold
-     - 0.300
-     - 0.300
+     - 0.179
+     - 0.179
      - 0
    * - shift
      - fast
      - setup
-     - 7.830
-     - 7.830
+     - 7.669
+     - 7.669
      - 0
    * - shift
      - fast
      - hold
-     - 0.074
-     - 0.074
+     - 0.101
+     - 0.101
      - 0
 
-The hand-off slacks equal sign-off's, except func hold at fast. There the
-worst hand-off path is an output hold check (``ahb_hrdata[24]``), which
-reads 41 ps below sign-off's figure for that port because the output budget
-carries no credit for the shared clock path (see *Port timing*).
+The hand-off slacks equal sign-off's within 1 ps in both modes at both
+corners.
 
 The SPEF views are extracted by OpenRCX from the routed DEF with the kit's
 rules, as sign-off extracts, and each corner's file equals sign-off's own
-apart from its header. The router's own extraction was used before, and it
+apart from its header. The router's own extraction was used up to release
+1.0, and it
 reads the same rules to other values. It gives the nets about 2% more
 capacitance in all and puts over half of it into coupling, where OpenRCX
 puts under a third. On the double-width trunk it gives about a quarter more
-capacitance and a quarter less resistance. With those views the worst setup
+capacitance and a quarter less resistance. With those views, on release 1.0's layout, the worst setup
 path at slow (``u_ldc.read_byte_q[24]`` to
 ``u_ldc.g_encoder[4].u_encoder.remainder[212]``) lost 74 ps against
 sign-off. The gates after the launching register took 73 ps longer in
@@ -469,17 +470,17 @@ budget, because their drops add.
      - Left for the chip grid
    * - ``VDD``
      - 3%
-     - 0.053% (0.63 mV)
-     - 2.95%
+     - 0.061% (0.73 mV)
+     - 2.94%
    * - ``VSS``
      - 3%
-     - 0.079% (0.95 mV)
-     - 2.92%
+     - 0.062% (0.75 mV)
+     - 2.94%
 
 The block's figure is its own static drop, from its TopMetal2 pins to the
 cells, measured by sign-off at typ_1p20V_25C with the activity of the
-sustained workload, where the block draws 42.9 mW (run 16 in ``runs/``,
-layout of commit 056ccd0).
+sustained workload, where the block draws 42.5 mW (run 18 in ``runs/``,
+layout of commit 30e4792).
 
 Routing layers
 --------------
@@ -567,7 +568,7 @@ The trunk reaches the gate clock pins at about 0.85 ns at the slow corner,
 and their arrivals are held within 150 ps of one another. The table gives
 each gate's place and late arrival on the routed layout, timed with the
 parasitics extracted from its wires by the kit's rules (``doc/trunk_plan.rst``,
-written by ``make clock-report`` in runs 15 and 16).
+written by ``make clock-report`` in run 18).
 
 .. list-table::
    :header-rows: 1
@@ -580,11 +581,11 @@ written by ``make clock-report`` in runs 15 and 16).
    * - ``u_cg_ldc``
      - input and LDC encoder, west strip
      - 536.16, 687.96
-     - 0.883
+     - 0.880
    * - ``u_cg_bis``
      - BIS encoder, west strip
      - 536.16, 676.62
-     - 0.883
+     - 0.880
    * - ``u_cg_bank0``
      - buffer bank 0, corridor
      - 1,372.80, 699.30
@@ -596,11 +597,11 @@ written by ``make clock-report`` in runs 15 and 16).
    * - ``u_cg_frame``
      - frame builder, east strip
      - 2,209.44, 691.74
-     - 0.883
+     - 0.882
    * - ``u_cg_mod``
      - modulator, east strip
-     - 2,208.96, 680.40
-     - 0.883
+     - 2,209.44, 680.40
+     - 0.882
 
 Scan
 ----
@@ -616,13 +617,13 @@ Scan
    * - 0 to 7
      - ``ch_clk``
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 816 or 817 registers
+     - 815 to 817 registers
    * - 8 and 9
      - ``fab_clk``
      - ``scan_in[9:8]``, ``scan_out[9:8]``
      - 351 and 350 registers
 
-The chain lengths are those that the scan shift simulation of run 16
+The chain lengths are those that the scan shift simulation of run 18
 shifted through. The chains are stitched by location, and none crosses
 clocks or ends on a synchronizer's first stage. To shift, drive ``scan_en`` and ``test_mode``
 high and both clock pins at 25 MHz. The two clock pins can share one tester
