@@ -114,7 +114,8 @@ set trunk_pin_offset 10.0
 set gate_mouth_offset 20.0
 set trunk_rule trunk_double
 set trunk_rule_layers Metal4:Metal5
-set leaf_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The leaves may take sg13g2_buf_1 where its slew stays within the limit.
+set leaf_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_fanout 8
 set leaf_cluster_diameter 60.0
 set leaf_max_slew 0.2
@@ -132,8 +133,8 @@ set bank_clock_lag 0.2
 set macro_input_delay_cells {A_DIN* sg13g2_dlygate4sd3_1 A_BM* sg13g2_dlygate4sd3_1 A_ADDR* sg13g2_dlygate4sd3_1}
 set gate_spread_limit 0.15
 set setup_margin 0.0
-# Hold is repaired on extracted wires, which read hold slack 4 to 37 ps below sign-off's.
-set hold_margin 0.05
+# Hold is repaired on extracted wires, which read hold slack 3 to 37 ps below sign-off's in releases 1.0 and 1.1.
+set hold_margin 0.03
 
 # Ports
 # Every port that switches gets a buffer of its own, and the buffers stay through later repairs.
