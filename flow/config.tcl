@@ -116,6 +116,8 @@ set trunk_rule trunk_double
 set trunk_rule_layers Metal4:Metal5
 # The leaves may take sg13g2_buf_1 where its slew stays within the limit.
 set leaf_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The fabric clock's tree keeps sg13g2_buf_2 and up, so that its pin sees one root buffer.
+set fabric_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_fanout 8
 set leaf_cluster_diameter 60.0
 set leaf_max_slew 0.2

@@ -278,7 +278,7 @@ foreach net [concat [list $clock_net] $trunk_nets] {
 
 # Build the leaf trees below the gates and the free tap, and the fabric clock's tree
 # The tree builder is kept from delaying whole trees for hold, because the trees are padded to one latency below.
-set leaf_nets [list [$free_net getName] fab_clk]
+set leaf_nets [list [$free_net getName]]
 dict for {region gate} $gates {
     if {[dict exists $bank_roots $region]} {
         lappend leaf_nets [[dict get $bank_roots $region] getName]
@@ -286,6 +286,8 @@ dict for {region gate} $gates {
         lappend leaf_nets [[[$gate findITerm GCLK] getNet] getName]
     }
 }
+clock_tree_synthesis -clk_nets fab_clk -buf_list $fabric_buffers -sink_clustering_size $leaf_fanout \
+    -sink_clustering_max_diameter $leaf_cluster_diameter -max_slew $leaf_max_slew -no_tree_balance
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $leaf_buffers -sink_clustering_size $leaf_fanout \
     -sink_clustering_max_diameter $leaf_cluster_diameter -max_slew $leaf_max_slew -no_tree_balance
 set_propagated_clock [all_clocks]
