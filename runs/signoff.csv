@@ -2,16 +2,16 @@ name,figure,value
 percale_enc,bench_cycles,74683
 percale_enc,bench_fill_cycles,6426
 percale_enc,bench_frame_cycles,137
-percale_enc,cell_area_um2,740462
+percale_enc,cell_area_um2,739843
 percale_enc,core_area_um2,3.52133e+06
 percale_enc,die_area_um2,3.76751e+06
 percale_enc,excepted_endpoints,1354
 percale_enc,exceptions,14
-percale_enc,hold_slack_ns,0.101123
+percale_enc,hold_slack_ns,0.062291
 percale_enc,max_delays_ns,28
 percale_enc,period_ns,8.695
-percale_enc,power_mw,42.5191
-percale_enc,setup_slack_ns,0.580409
+percale_enc,power_mw,42.3577
+percale_enc,setup_slack_ns,0.705227
 percale_enc,synth_cells,29793
 percale_enc,timed_endpoints,45745
-percale_enc,wire_length_um,3.6308e+06
+percale_enc,wire_length_um,3.6869e+06
