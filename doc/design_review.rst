@@ -151,8 +151,8 @@ SRAM interface review
 
 The cases were worked from the plan's rounded latencies (slow corner: gate
 clock pins 0.7 ns, bank flops 2.5 ns, SRAM clock pins 2.05 ns) and the
-Liberty tables at the plan's clock slews. The measured figures of runs 17 and
-18 are given beside them.
+Liberty tables at the plan's clock slews. The measured figures of runs 17, 18
+and 20 are given beside them.
 
 .. list-table::
    :header-rows: 1
@@ -182,14 +182,14 @@ Liberty tables at the plan's clock slews. The measured figures of runs 17 and
      - ``sg13g2_dlygate4sd3_1`` on the address too, and the plan quotes
        each hold at the branch's clock slew.
      - ``make macro-interface`` (run 17: no address pin took a repair
-       cell; run 18: 31 of 72 took one or two)
+       cell; runs 18 and 20: 31 of 72 took one or two)
    * - R3-3
      - The enables get no delay cell and keep 26 to 83 ps of hold at the
        fast corner on the plan's figures.
      - minor
-     - None. The layout keeps more than the estimate (run 18, fast corner,
-       at least 0.11 ns on every enable), and the routed repair covers the
-       enables like every other pin.
+     - None. The layout keeps more than the estimate (runs 18 and 20, fast
+       corner, at least 0.10 ns on every enable), and the routed repair
+       covers the enables like every other pin.
      - ``make macro-interface``; sign-off ``slack``
    * - R3-4
      - With the bank trees 0.2 ns late, paths into the bank flops from
@@ -206,7 +206,7 @@ Liberty tables at the plan's clock slews. The measured figures of runs 17 and
        limit on the SRAM branches.
      - minor
      - Corrected in the plan. The branches' slew at the SRAM clock pins is
-       0.21 ns at most at the slow corner (run 18), against the pin's
-       0.6 ns.
+       0.21 ns at most at the slow corner (runs 18 and 20), against the
+       pin's 0.6 ns.
      - sign-off ``clocks`` (clock slew at the SRAM pins)
 

@@ -526,7 +526,9 @@ same latency, and the two bank trees are padded 0.2 ns further. Each
 bank's four SRAM clock pins hang on a small branch of their own, sized so
 that they lead the bank's flops by about 0.45 ns. The free flops (the
 sequencer, the synchronizers and the FIFO's channel half) take their own
-tap at the west mouth. ``fab_clk`` gets an ordinary tree in the west strip.
+tap at the west mouth. ``fab_clk`` gets an ordinary tree in the west strip,
+built on its own from ``sg13g2_buf_2`` and up so that its pin drives one
+root buffer.
 ``doc/trunk_plan.rst`` lists each gate's location and measured arrival.
 
 =================================  ==========  ================================
@@ -558,8 +560,8 @@ the latest. The skew is measured on late arrivals at each corner, and the
 5% OCV between an SRAM and a bank flop (about 0.1 ns at the slow corner) is
 counted by the hold and setup checks instead. The SRAM branches are sized
 by script. Their slew at the SRAM clock pins is about 0.2 ns at the slow
-corner (0.21 ns at most in run 18), well inside the 0.6 ns that the pin
-allows.
+corner (0.21 ns at most in runs 18 and 20), well inside the 0.6 ns that
+the pin allows.
 
 After the lead, the data and mask pins are still short of hold by about
 0.33 ns at the slow corner and 0.12 ns at the fast corner (medians in run

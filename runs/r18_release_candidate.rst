@@ -3,7 +3,7 @@ Run 18: first layout of release 1.1
 
 This run checked the layout of commit 30e4792, the flow that run 17
 chose, as the first candidate for release 1.1. It missed only the cell-area aim, by 462 um2, and
-run 19 replaced it with a layout that meets that aim too. The layout had:
+run 20 replaced it with a layout that meets that aim too. The layout had:
 SRAM clocks 0.5 ns ahead of the bank flops, bank trees 0.2 ns late, one
 delay cell in front of each SRAM data, mask and address pin, hold repaired
 once on extraction, tie cells shared, area recovered on the first
@@ -226,7 +226,7 @@ Not checked
 -----------
 
 The cell-area aim of 740,000 um2 was missed by 462 um2 (0.06%), after the
-attempts listed in run 17. Run 19 met it. The equivalence checks compare functional mode
+attempts listed in run 17. Run 20 met it. The equivalence checks compare functional mode
 only, and shift mode rests on the scan shift simulation. Sign-off's DRC
 did not check density. The routed repair and the clock report still read
 the router's extraction, which reads hold 4 to 37 ps below sign-off's on
