@@ -2,7 +2,7 @@ percale-enc integration notes
 =============================
 
 percale_enc is delivered as one flat hard block in IHP SG13G2, with 29,793
-synthesized standard cells (runs 15, 16 and 18 in ``runs/``) and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs.
+synthesized standard cells (runs 15, 16 and 20 in ``runs/``) and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs.
 It runs on two asynchronous clocks, takes clusters from the buffer manager
 on AXI4-Stream, is controlled over AHB-Lite and drives the write-strategy
 unit on its east edge. The ports and registers are described in
@@ -160,8 +160,8 @@ chip provides.
 Liberty figures
 ~~~~~~~~~~~~~~~
 
-The figures below are from run 18 in ``runs/``, the whole sign-off and
-release run on the layout of commit 30e4792 (release 1.1), and from the
+The figures below are from run 20 in ``runs/``, the whole sign-off and
+release run on the layout of commit 3ec4206 (release 1.1), and from the
 views that ``make handoff`` wrote from that layout. Sign-off reads the kit's
 standard-cell Liberty, as the flow and the views do.
 
@@ -181,23 +181,23 @@ that sign-off measured.
    * - slow
      - ``ch_clk``
      - 22.6 fF
-     - 1.648 to 2.785
-     - 2.122
+     - 1.710 to 2.872
+     - 2.173
    * - slow
      - ``fab_clk``
-     - 35.1 fF
-     - 0.614 to 1.184
-     - 0.732
+     - 44.3 fF
+     - 0.538 to 1.075
+     - 0.666
    * - fast
      - ``ch_clk``
      - 24.3 fF
-     - 0.697 to 1.269
-     - 0.909
+     - 0.737 to 1.301
+     - 0.930
    * - fast
      - ``fab_clk``
-     - 30.9 fF
-     - 0.263 to 0.571
-     - 0.304
+     - 41.3 fF
+     - 0.233 to 0.532
+     - 0.282
 
 The port arcs are read at the slews and loads that sign-off timed with:
 the clock and input slews in its timing reports, and each output pin's own
@@ -232,76 +232,76 @@ that sign-off lists.
      - Early clock to output (ns)
    * - ``s_axis_*``
      - slow
-     - 1.116 / 1.093
-     - 0.226 / 0.280
-     - 1.767 / 1.814
-     - 1.647 / 1.686
+     - 1.155 / 1.126
+     - 0.138 / 0.201
+     - 1.705 / 1.765
+     - 1.590 / 1.632
    * - ``ahb_*``
      - slow
-     - 0.953 / 0.940
-     - 0.254 / 0.300
-     - 1.499 / 1.532
-     - 1.238 / 1.297
+     - 0.639 / 0.609
+     - 0.258 / 0.316
+     - 1.400 / 1.445
+     - 1.152 / 1.217
    * - ``irq``
      - slow
      -
      -
-     - 1.308 / 1.332
-     - 1.265 / 1.323
+     - 1.234 / 1.271
+     - 1.195 / 1.257
    * - ``fab_rst_n``
      - slow
-     - 0.958 / 0.968
-     - 0.125 / 0.147
+     - 1.582 / 1.578
+     - 0.115 / 0.154
      -
      -
    * - ``chan_*``
      - slow
      -
      -
-     - 3.051 / 2.995
-     - 2.807 / 2.924
+     - 3.123 / 3.070
+     - 2.842 / 2.959
    * - ``scan_*``
      - slow
-     - 0.599 / 0.586
-     - 1.503 / 1.548
-     - 3.816 / 3.797
-     - 1.945 / 1.969
+     - 0.669 / 0.652
+     - 1.672 / 1.714
+     - 3.813 / 3.793
+     - 2.041 / 2.061
    * - ``s_axis_*``
      - fast
-     - 0.411 / 0.408
-     - 0.108 / 0.129
-     - 0.709 / 0.721
-     - 0.656 / 0.674
+     - 0.425 / 0.419
+     - 0.075 / 0.099
+     - 0.697 / 0.715
+     - 0.647 / 0.664
    * - ``ahb_*``
      - fast
-     - 0.390 / 0.388
-     - 0.119 / 0.138
-     - 0.607 / 0.614
-     - 0.508 / 0.532
+     - 0.243 / 0.234
+     - 0.125 / 0.148
+     - 0.574 / 0.587
+     - 0.483 / 0.508
    * - ``irq``
      - fast
      -
      -
-     - 0.539 / 0.543
-     - 0.517 / 0.541
+     - 0.518 / 0.528
+     - 0.498 / 0.523
    * - ``fab_rst_n``
      - fast
-     - 0.362 / 0.370
-     - 0.083 / 0.094
+     - 0.570 / 0.571
+     - 0.074 / 0.090
      -
      -
    * - ``chan_*``
      - fast
      -
      -
-     - 1.251 / 1.218
-     - 1.168 / 1.225
+     - 1.304 / 1.273
+     - 1.177 / 1.234
    * - ``scan_*``
      - fast
-     - 0.297 / 0.297
-     - 0.654 / 0.679
-     - 1.513 / 1.495
-     - 0.786 / 0.797
+     - 0.307 / 0.304
+     - 0.749 / 0.771
+     - 1.544 / 1.526
+     - 0.766 / 0.778
 
 The check fails where a group's figures differ by more than 150 ps, or
 where any port's arc is more optimistic than sign-off's figure by more than
@@ -313,13 +313,13 @@ reference register.
 
 Sign-off lists one path for each endpoint, its worst, so a port has a
 figure only at the endpoints where its own path is the worst. For ``ahb_*``
-that leaves 7 of the 25 inputs with a setup figure and 19 with a hold
+that leaves 8 of the 25 inputs with a setup figure and 19 with a hold
 figure. A port's arc covers all of its endpoints, so it can read above
-sign-off's figure. Over the ports that sign-off lists, every arc is within
-118 ps of its figure. The largest gaps are the early clock to output of
-``chan_*`` at slow, 110 to 118 ps earlier in the views, and the hold of
-``ahb_hsize[2]`` at slow, 115 ps above. ``ch_rst_n`` has no budget, only a
-maximum delay, so its setup arc has no sign-off figure to compare.
+sign-off's figure: ``ahb_hsize[0]`` setup reads 156 ps above at slow and
+``ahb_hsize[1]`` hold 121 ps above. Where an arc reads below sign-off's
+figure, it is within 118 ps, the early clock to output of ``chan_*`` at
+slow. ``ch_rst_n`` has no budget, only a maximum delay, so its setup arc
+has no sign-off figure to compare.
 
 ``make check-handoff`` reads each hand-off SDC back in OpenSTA with the
 hand-off netlist, SPEF and the kit's Liberty, and compares the worst slack
@@ -341,50 +341,50 @@ slacks are read from its timing files. Every constraint matched an object.
    * - func
      - slow
      - setup
-     - 0.580
-     - 0.580
+     - 0.705
+     - 0.705
      - 0
    * - func
      - slow
      - hold
-     - 0.179
-     - 0.179
+     - 0.143
+     - 0.143
      - 0
    * - func
      - fast
      - setup
-     - 1.747
-     - 1.746
+     - 1.832
+     - 1.832
      - 0
    * - func
      - fast
      - hold
-     - 0.101
-     - 0.101
+     - 0.062
+     - 0.062
      - 0
    * - shift
      - slow
      - setup
-     - 4.263
-     - 4.262
-     - 1
+     - 3.865
+     - 3.864
+     - 0
    * - shift
      - slow
      - hold
-     - 0.179
-     - 0.179
+     - 0.143
+     - 0.143
      - 0
    * - shift
      - fast
      - setup
-     - 7.669
-     - 7.669
+     - 7.538
+     - 7.538
      - 0
    * - shift
      - fast
      - hold
-     - 0.101
-     - 0.101
+     - 0.062
+     - 0.062
      - 0
 
 The hand-off slacks equal sign-off's within 1 ps in both modes at both
@@ -470,17 +470,17 @@ budget, because their drops add.
      - Left for the chip grid
    * - ``VDD``
      - 3%
-     - 0.061% (0.73 mV)
+     - 0.059% (0.71 mV)
      - 2.94%
    * - ``VSS``
      - 3%
-     - 0.062% (0.75 mV)
-     - 2.94%
+     - 0.070% (0.83 mV)
+     - 2.93%
 
 The block's figure is its own static drop, from its TopMetal2 pins to the
 cells, measured by sign-off at typ_1p20V_25C with the activity of the
-sustained workload, where the block draws 42.5 mW (run 18 in ``runs/``,
-layout of commit 30e4792).
+sustained workload, where the block draws 42.4 mW (run 20 in ``runs/``,
+layout of commit 3ec4206).
 
 Routing layers
 --------------
@@ -568,7 +568,7 @@ The trunk reaches the gate clock pins at about 0.85 ns at the slow corner,
 and their arrivals are held within 150 ps of one another. The table gives
 each gate's place and late arrival on the routed layout, timed with the
 parasitics extracted from its wires by the kit's rules (``doc/trunk_plan.rst``,
-written by ``make clock-report`` in run 18).
+written by ``make clock-report`` in run 20).
 
 .. list-table::
    :header-rows: 1
@@ -581,11 +581,11 @@ written by ``make clock-report`` in run 18).
    * - ``u_cg_ldc``
      - input and LDC encoder, west strip
      - 536.16, 687.96
-     - 0.880
+     - 0.888
    * - ``u_cg_bis``
      - BIS encoder, west strip
      - 536.16, 676.62
-     - 0.880
+     - 0.888
    * - ``u_cg_bank0``
      - buffer bank 0, corridor
      - 1,372.80, 699.30
@@ -623,7 +623,7 @@ Scan
      - ``scan_in[9:8]``, ``scan_out[9:8]``
      - 351 and 350 registers
 
-The chain lengths are those that the scan shift simulation of run 18
+The chain lengths are those that the scan shift simulation of run 20
 shifted through. The chains are stitched by location, and none crosses
 clocks or ends on a synchronizer's first stage. To shift, drive ``scan_en`` and ``test_mode``
 high and both clock pins at 25 MHz. The two clock pins can share one tester
