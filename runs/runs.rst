@@ -30,6 +30,7 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 17   ``r17_area_recovery``       ECO, GDS      +0.563 ext    0         +0.176 ext  1001 adj  n/a    740,462
 18   ``r18_release_candidate``   sign-off      +0.580 sgn    0         +0.101 sgn  1001 adj  0      740,462
 19   ``r19_leaf_buffers``        sign-off      +0.882 sgn    0         +0.082 sgn  884 adj   0      739,809
+20   ``r20_release_1_1``         sign-off      +0.705 sgn    0         +0.062 sgn  898 adj   0      739,843
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
 ``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and
@@ -44,10 +45,10 @@ global routing is judged against the capacity left after the layer
 adjustments, and ``adj`` gives the gcell edges over that capacity after
 the first global route, from the router's summary line (runs 13, 15 and
 16: 752 edges, over by 1,693 tracks in all; runs 17 and 18: 1,001 edges,
-over by 1,649 tracks; run 19: 884 edges, over by 2,464 tracks; free real
-tracks on every one). Run 13's figure comes from its commit's layout rebuilt to
+over by 1,649 tracks; run 19: 884 edges, over by 2,464 tracks; run 20:
+898 edges, over by 1,698 tracks; free real tracks on every one). Run 13's figure comes from its commit's layout rebuilt to
 global route. Run 17's row gives the layout that it chose, and its record
-gives the others. Run 18 is release 1.1's first layout, and run 19 failed the hand-off
-check. Run 15's record counted 662 entries in the congestion
+gives the others. Run 18 is release 1.1's first layout, run 19 failed the hand-off
+check, and run 20 is release 1.1. Run 15's record counted 662 entries in the congestion
 report of the same route. Run 16 signs off with the kit's
 Liberty, runs 10 to 15 with the flow platform's earlier copy.
