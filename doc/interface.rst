@@ -273,6 +273,16 @@ cycles. The bits themselves are defined in sections *Sync pattern and frame
 number* and *NRZI and running digital sum*. There is no back-pressure, so
 the write-strategy unit must take every cycle.
 
+From release 1.2, ``CTRL.MARK_POLARITY`` selects the mark polarity for media
+that write marks at the other NRZI level. With the bit set, ``chan_bits`` in
+every cycle with ``chan_valid`` high, the closing cycle included, is the
+bitwise complement of what it is with the bit clear. The modulator's choices,
+``chan_frame``, ``chan_valid`` and the all-zero output between recordings do not
+change. A recording takes the bit as the channel domain sees it two
+``ch_clk`` cycles after its start (see `Start`_) and keeps it to the end of its
+closing cycle, through a ``fab_rst_n`` too. A ``ch_rst_n`` ends the recording at
+once, as in release 1.1, and the next recording takes the bit again.
+
 Start
 ~~~~~
 
@@ -371,7 +381,8 @@ Register map
 ~~~~~~~~~~~~
 
 Reset values are those after ``fab_rst_n``. ``ch_rst_n`` changes no register,
-though ``STATUS`` follows the channel domain.
+though ``STATUS`` follows the channel domain. Every field exists from release
+1.0 unless its meaning says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -398,6 +409,14 @@ though ``STATUS`` follows the channel domain.
      - RW
      - 0
      - Record bit
+   * -
+     -
+     - 1
+     - ``MARK_POLARITY``
+     - RW
+     - 0
+     - Complement ``chan_bits`` from the next recording, see `Channel output`_.
+       From release 1.2.
    * - 0x008
      - ``COMMAND``
      - 0
@@ -490,6 +509,14 @@ though ``STATUS`` follows the channel domain.
      - RO
      - ``P``
      - Codewords encoded in lockstep (2, 4 or 8)
+   * - 0x028
+     - ``REVISION``
+     - 7:0
+     -
+     - RO
+     - 0x12
+     - Release of the block, 0x12 for release 1.2. From release 1.2; the
+       address reads 0 in earlier releases.
 
 The counters wrap at 16 bits. Each counts at the same time as its event
 sets its ``IRQ_STATUS`` bit, whether the bit is enabled or already set.
@@ -609,8 +636,8 @@ came sends the rest of it as a short cluster. That cluster ends as
 Concurrent requests
 -------------------
 
-``CTRL.RECORD`` and ``COMMAND.DISCARD`` reach the channel domain through a
-two-stage synchronizer, 2 to 3 rising edges of ``ch_clk`` after the edge that
+``CTRL.RECORD``, ``CTRL.MARK_POLARITY`` and ``COMMAND.DISCARD`` reach the channel domain through a
+two-stage synchronizer each, 2 to 3 rising edges of ``ch_clk`` after the edge that
 ends the write's data phase. A request that arrives within that window of
 a channel event can take either of the outcomes given below.
 
@@ -668,6 +695,15 @@ a channel event can take either of the outcomes given below.
        is armed again.
    * - Commit taking effect at the edge that starts the decision cycle
      - In time. The recording continues into that cluster.
+   * - ``CTRL.MARK_POLARITY`` written with ``RECORD``, or before it
+     - The recording that ``RECORD`` starts takes the new value, because the
+       start follows the record bit's crossing and the polarity is taken two
+       ``ch_clk`` cycles after the start.
+   * - ``CTRL.MARK_POLARITY`` written while ``RECORD`` is set
+     - A write that ends at least two rising edges of ``ch_clk`` before a
+       recording's start applies to that recording. One that ends at the
+       start edge or later applies from the next recording, and one that ends
+       in between can take either value. A running recording never changes.
    * - ``CTRL`` written clear and then set by two back-to-back writes
      - The bit is clear for one ``fab_clk`` cycle, which is longer than a
        ``ch_clk`` cycle, so the channel domain sees it and the side arms.
