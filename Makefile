@@ -224,14 +224,26 @@ extract_clock_parasitics = CLOCK_DB=$(abspath $(1)) CLOCK_CORNER=$(2) CLOCK_SPEF
 
 CLOCK_SPEF_DIR = $(abspath $(CHECK_DIR)/clock)
 
+# Parasitics for the clock report: sign-off's own extraction of the layout (signoff), or the router's (router)
+CLOCK_PARASITICS ?= signoff
+CLOCK_SIGNOFF_RUN ?= build/signoff/$(TOP)
+CLOCK_CORNER_NAMES := slow=slow_1p08V_125C typ=typ_1p20V_25C fast=fast_1p32V_m40C
+
 # Clock tree targets in both modes at every corner, on parasitics extracted from the final layout,
 # and the trunk plan from the gate figures of the slow and fast func runs
 clock-report: $(CLOCK_DB)
 	mkdir -p $(CHECK_DIR)/clock
 	rm -f $(CLOCK_SPEF_DIR)/gates.*.txt
 	failed=0; for corner in $(CLOCK_CORNERS); do \
-	    spef=$(CLOCK_SPEF_DIR)/$(TOP)_$$corner.spef; \
-	    $(call extract_clock_parasitics,$(CLOCK_DB),$$corner,$$spef); \
+	    if [ "$(CLOCK_PARASITICS)" = signoff ]; then \
+	        name=; for pair in $(CLOCK_CORNER_NAMES); do if [ $${pair%%=*} = $$corner ]; then name=$${pair#*=}; fi; done; \
+	        spef=$(abspath $(CLOCK_SIGNOFF_RUN))/parasitics/$$name.spef; \
+	        test -s "$$spef" || { echo "clock-report: no sign-off parasitics for $$corner at $$spef"; exit 1; }; \
+	        echo "clock: $$corner on sign-off's extraction $$spef"; \
+	    else \
+	        spef=$(CLOCK_SPEF_DIR)/$(TOP)_$$corner.spef; \
+	        $(call extract_clock_parasitics,$(CLOCK_DB),$$corner,$$spef); \
+	    fi; \
 	    for mode in $(CLOCK_MODES); do \
 	        figures=; if [ $$mode = func ]; then figures=$(CLOCK_SPEF_DIR)/gates.$$corner.txt; fi; \
 	        log=$(CHECK_DIR)/clock/$$mode.$$corner.log; \
@@ -242,7 +254,7 @@ clock-report: $(CLOCK_DB)
 	    done; done; \
 	tclsh scripts/trunk_plan.tcl $(CLOCK_PLAN) $(CLOCK_SPEF_DIR)/gates.slow.txt $(CLOCK_SPEF_DIR)/gates.fast.txt || failed=1; \
 	if [ $$failed = 1 ]; then echo "clock-report: FAIL"; exit 1; fi; \
-	echo "clock-report: PASS in both modes at every corner, on extracted parasitics"
+	echo "clock-report: PASS in both modes at every corner, on the $(CLOCK_PARASITICS) extraction"
 
 # expect_clock_miss CASE DB SPEF SDC TEXT: the case must fail, on TEXT among others
 define expect_clock_miss

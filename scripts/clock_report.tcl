@@ -101,11 +101,30 @@ if {[catch {read_spef $spef_file} message]} {
     give_up "parasitics: read_spef $spef_file: $message"
 }
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> listed names partial]} {
     give_up "parasitics: unparsed annotation report: [string trim $annotation]"
+}
+
+# Leave out input ports that drive nothing, which have no wire to extract
+set unannotated 0
+set unloaded 0
+foreach name [split [string trim $names] \n] {
+    set name [string trim $name]
+    set port [get_ports -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "input"
+        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+        incr unloaded
+        continue
+    }
+    incr unannotated
+}
+if {$unannotated + $unloaded != $listed} {
+    give_up "parasitics: the annotation report lists $listed unannotated drivers, of which [expr {$unannotated + $unloaded}] were read"
+}
+if {$unloaded} {
+    puts "clock: $unloaded input ports without loads have no parasitics"
 }
 puts "clock: parasitics extracted, read from $spef_file (*C_UNIT $capacitance_unit PF)"
 judge [expr {$unannotated == 0 && $partial == 0}] \
