@@ -28,7 +28,7 @@ include tools/tools.mk
 LAYOUT_STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail cts route eco final
 FLOW_SETTINGS := flow/config.tcl flow/ties.tcl constraints/func.sdc tools/tools.mk $(wildcard tools/hooks/*.tcl)
 
-.PHONY: all synth $(LAYOUT_STAGES) signoff ci ci-lock equiv early check-floorplan check-floorplan-bad check-flow-faults FORCE
+.PHONY: all synth $(LAYOUT_STAGES) signoff signoff-release ci ci-eco eco-derive-bad ci-lock equiv early check-floorplan check-floorplan-bad check-flow-faults FORCE
 
 all: place_detail
 
@@ -142,13 +142,24 @@ early: $(BUILD_DIR)/place_detail.odb
 ci-lock:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).function
 
+# Function checks of the release 1.2 change, on the patched copy
+ci-eco: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/$(TOP)_eco.function
+
+# The derivation's self-check must catch a corrupted change list
+eco-derive-bad:
+	python3 tests/cases/eco_derive_bad.py
+
 # Everything that CI runs
-ci: check-tools ci-lock place_detail equiv early check-floorplan check-floorplan-bad check-flow-faults
+ci: check-tools ci-lock ci-eco eco-derive-bad place_detail equiv early check-floorplan check-floorplan-bad check-flow-faults
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_OPTIONS ?=
 
-signoff: final
+# Both layouts: release 1.1 as released, and the release 1.2 change on it (make -j2 runs them side by side)
+signoff: signoff-release signoff-eco
+
+signoff-release: final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/$(TOP)
 	$(MAKE) own-checks
 	$(MAKE) record-figures
@@ -162,6 +173,7 @@ PYTHON_EXE ?= python3
 CHECK_NETLIST ?= $(BUILD_DIR)/place_detail.v
 SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
 CLOCK_DB ?= $(BUILD_DIR)/final.odb
+XCHECK_RTL ?= rtl
 CLOCK_PLAN ?= doc/trunk_plan.rst
 CLOCK_CORNERS := slow typ fast
 CLOCK_MODES := func shift
@@ -186,11 +198,12 @@ scan-shift: $(CHECK_NETLIST) $(SCAN_CHAINS)
 	    $(SIM_MODELS) --work $(CHECK_DIR)/scan_shift
 
 # One chain cut and one shortened must fail, and no other
+# SCAN_CUT names the register, by the start of its name, where the chain is cut.
 SCAN_BAD = $(CHECK_DIR)/cases/scan_chain_bad
 
 scan-shift-bad: $(CHECK_NETLIST) $(SCAN_CHAINS)
 	mkdir -p $(CHECK_DIR)/cases
-	python3 tests/cases/scan_chain_bad.py $(CHECK_NETLIST) $(SCAN_CHAINS) $(SCAN_BAD).v $(SCAN_BAD).expected
+	python3 tests/cases/scan_chain_bad.py $(CHECK_NETLIST) $(SCAN_CHAINS) $(SCAN_BAD).v $(SCAN_BAD).expected $(if $(SCAN_CUT),--cut $(SCAN_CUT))
 	if SIMULATE="$(SIMULATE)" python3 scripts/scan_shift_sim.py --netlist $(SCAN_BAD).v --chains $(SCAN_CHAINS) \
 	    $(SIM_MODELS) --work $(SCAN_BAD) | tee $(SCAN_BAD).log; then echo "scan-shift-bad: the broken chains passed"; exit 1; fi
 	while read -r chain; do grep -q "^FAIL  $$chain " $(SCAN_BAD).log \
@@ -201,7 +214,7 @@ scan-shift-bad: $(CHECK_NETLIST) $(SCAN_CHAINS)
 
 # Control outputs known after reset, from unknown registers
 xcheck:
-	SIMULATE="$(SIMULATE)" python3 scripts/xcheck.py --rtl rtl $(SIM_MODELS) --work $(CHECK_DIR)/xcheck
+	SIMULATE="$(SIMULATE)" python3 scripts/xcheck.py --rtl $(XCHECK_RTL) $(SIM_MODELS) --work $(CHECK_DIR)/xcheck
 
 xcheck-netlist: $(CHECK_NETLIST)
 	SIMULATE="$(SIMULATE)" python3 scripts/xcheck.py --netlist $(CHECK_NETLIST) $(SIM_MODELS) --work $(CHECK_DIR)/xcheck_netlist
@@ -405,3 +418,96 @@ check-handoff-bad: $(BUILD_DIR)/final.v
 	    echo "check-handoff-bad: no_slack passed"; exit 1; fi
 	grep -F "FAIL  sign-off func fast: no slack" $(HANDOFF_BAD)/no_slack.log
 	echo "check-handoff-bad: all four planted faults were caught"
+
+# Release 1.2 engineering change
+# Release 1.1's sources and flow above stay as released, so that its routed layout is rebuilt exactly. The change
+# is a patch applied to a copy of the sources, resynthesized, derived into a list of cells and connections against
+# the routed netlist, and applied to the routed layout by flow/change.tcl.
+ECO_DIR := build/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN_JSON := $(ECO_SOURCE)/design.json
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN_JSON)"))["files"]))')
+ECO_LIST := $(ECO_DIR)/change.eco
+ECO_BUILD_DIR := build/percale_enc_eco
+ECO_SIGNOFF_CONFIG := signoff/percale_enc_eco.toml
+ECO_START_SUM := eco/release_1_1.sha256
+ECO_OPTIONS := --near 'u_sequencer.u_polarity_sync.*=u_sequencer.u_record_sync.*' \
+    --scan-twins 'sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1,sg13g2_dfrbp_1=sg13g2_sdfrbp_1,sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2' \
+    --first-stage '*stage1_q*' --max-fanout 8 --constant 'scan_en=0,test_mode=0'
+
+.PHONY: eco-source eco-synth eco-list eco-start change signoff-eco own-checks-eco own-checks-eco-bad check-floorplan-eco
+
+$(ECO_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS.eco_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+INPUTS.eco_source = $(ECO_PATCHES) $(DESIGN_JSON) $(RTL_FILES) $(wildcard tb/* model/*.py) scripts/relocate_design.py
+INPUTS.eco_synth = $(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc
+
+$(ECO_DIR)/synth.inputs: $(ECO_DESIGN_JSON)
+
+# Patched copy of the sources, with design.json naming the copy's files
+eco-source: $(ECO_DESIGN_JSON)
+
+$(ECO_DESIGN_JSON): $(ECO_DIR)/source.inputs
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model $(DESIGN_JSON) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch; done
+	python3 scripts/relocate_design.py $(ECO_DESIGN_JSON) $(ECO_SOURCE) rtl tb model
+
+# Synthesis of the patched copy, with the release's script
+eco-synth: $(ECO_DIR)/synth/synth.v
+
+$(ECO_DIR)/synth/synth.v: RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth.inputs $(ECO_DESIGN_JSON)
+	@echo "synth: patched $(TOP) with $(PARAMETERS)"
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,$(@D))
+
+# The start must be release 1.1's routed layout, to the byte
+eco-start: $(BUILD_DIR)/final.odb
+	sha256sum --check $(ECO_START_SUM)
+
+# Cells and connections of the change, in the routed netlist's names
+eco-list: $(ECO_LIST)
+
+$(ECO_LIST): $(ECO_DIR)/synth/synth.v $(BUILD_DIR)/final.odb scripts/eco_derive.py | eco-start
+	python3 scripts/eco_derive.py --start $(BUILD_DIR)/final.v --def $(BUILD_DIR)/final.def --chains $(BUILD_DIR)/scan_chains.txt \
+	    --new $(ECO_DIR)/synth/synth.v --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) $(ECO_OPTIONS) --out $@.new \
+	    | tee $(ECO_DIR)/change.log
+	mv $@.new $@
+
+# The change on the routed layout
+change: $(ECO_BUILD_DIR)/final.odb
+
+$(ECO_BUILD_DIR)/final.odb: $(ECO_LIST) $(BUILD_DIR)/final.odb flow/change.tcl flow/change_extract.tcl $(FLOW_SETTINGS)
+	mkdir -p $(ECO_BUILD_DIR)
+	CHANGE_LIST=$(abspath $(ECO_LIST)) CHANGE_DIR=$(abspath $(ECO_BUILD_DIR)) \
+	EXTRACTOR="$(EXTRACTOR) -no_init -no_splash -threads $(TOOL_THREADS) -exit" $(call layout,change)
+
+$(ECO_BUILD_DIR)/final.def $(ECO_BUILD_DIR)/final.v $(ECO_BUILD_DIR)/final.gds $(ECO_BUILD_DIR)/scan_chains.txt: $(ECO_BUILD_DIR)/final.odb
+
+# Sign-off of the change, and the project's own checks on the changed layout
+ECO_SIGNOFF_RUN := build/signoff/$(TOP)_eco
+ECO_CHECKS = BUILD_DIR=$(ECO_BUILD_DIR) CHECK_DIR=$(ECO_BUILD_DIR)/checks CHECK_NETLIST=$(ECO_BUILD_DIR)/final.v \
+    SCAN_CHAINS=$(ECO_BUILD_DIR)/scan_chains.txt CLOCK_DB=$(ECO_BUILD_DIR)/final.odb CLOCK_SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) \
+    CLOCK_PLAN=$(ECO_BUILD_DIR)/trunk_plan.rst XCHECK_RTL=$(ECO_SOURCE)/rtl SCAN_CUT=u_sequencer.u_polarity_sync.q \
+    -o $(ECO_BUILD_DIR)/final.odb -o $(ECO_BUILD_DIR)/place_detail.odb
+
+signoff-eco: change eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(ECO_SIGNOFF_RUN)
+	$(MAKE) own-checks-eco
+
+own-checks-eco: change eco-source
+	cp doc/trunk_plan.rst $(ECO_BUILD_DIR)/trunk_plan.rst
+	$(MAKE) own-checks check-floorplan-eco $(ECO_CHECKS)
+
+own-checks-eco-bad: change eco-source
+	$(MAKE) scan-shift-bad $(ECO_CHECKS)
+
+# Floorplan and scan targets on the changed layout
+check-floorplan-eco: change
+	python3 scripts/check_floorplan.py --def $(ECO_BUILD_DIR)/final.def --summary $(BUILD_DIR)/floorplan.txt \
+	    --chains $(ECO_BUILD_DIR)/scan_chains.txt --settings flow/config.tcl --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF)

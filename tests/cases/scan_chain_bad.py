@@ -34,26 +34,42 @@ def set_pin(text, name, pin, net):
     return text[:start] + block + text[end:]
 
 
+def chain_of(chains_file, prefix):
+    for line in Path(chains_file).read_text().splitlines():
+        fields = line.split(maxsplit=4)
+        if len(fields) == 5 and fields[0] == "chain":
+            for name in chain_names(chains_file, int(fields[1])):
+                if name.startswith(prefix):
+                    return int(fields[1]), name
+    sys.exit(f"scan_chain_bad: no register of {chains_file} starts with {prefix}")
+
+
 def main():
-    if len(sys.argv) != 5:
-        sys.exit("usage: scan_chain_bad.py NETLIST CHAINS BAD_NETLIST EXPECTED")
-    netlist, chains_file, bad_netlist, expected = sys.argv[1:]
+    if len(sys.argv) not in (5, 7) or (len(sys.argv) == 7 and sys.argv[5] != "--cut"):
+        sys.exit("usage: scan_chain_bad.py NETLIST CHAINS BAD_NETLIST EXPECTED [--cut REGISTER_PREFIX]")
+    netlist, chains_file, bad_netlist, expected = sys.argv[1:5]
     text = Path(netlist).read_text()
 
-    # Break one chain in its middle by tying a scan input low
-    broken = chain_names(chains_file, BROKEN_CHAIN)
-    text = set_pin(text, broken[len(broken) // 2], "SCD", "1'b0")
+    # Break one chain by tying a scan input low, in its middle or at the register given
+    if len(sys.argv) == 7:
+        broken_chain, cut = chain_of(chains_file, sys.argv[6])
+    else:
+        broken_chain = BROKEN_CHAIN
+        broken = chain_names(chains_file, broken_chain)
+        cut = broken[len(broken) // 2]
+    text = set_pin(text, cut, "SCD", "1'b0")
 
     # Shorten another by one register: the next register takes the scan input of the one skipped
-    short = chain_names(chains_file, SHORT_CHAIN)
+    short_chain = SHORT_CHAIN if broken_chain != SHORT_CHAIN else SHORT_CHAIN + 1
+    short = chain_names(chains_file, short_chain)
     middle = len(short) // 2
     start, end = instance_span(text, short[middle])
     text = set_pin(text, short[middle + 1], "SCD", pin_net(text[start:end], "SCD"))
 
     Path(bad_netlist).write_text(text)
-    Path(expected).write_text(f"chain {BROKEN_CHAIN}\nchain {SHORT_CHAIN}\n")
-    print(f"scan_chain_bad: chain {BROKEN_CHAIN} cut at {broken[len(broken) // 2]}, "
-          f"chain {SHORT_CHAIN} bypasses {short[middle]}")
+    Path(expected).write_text(f"chain {broken_chain}\nchain {short_chain}\n")
+    print(f"scan_chain_bad: chain {broken_chain} cut at {cut}, "
+          f"chain {short_chain} bypasses {short[middle]}")
 
 
 if __name__ == "__main__":
