@@ -210,3 +210,83 @@ and 20 are given beside them.
        pin's 0.6 ns.
      - sign-off ``clocks`` (clock slew at the SRAM pins)
 
+
+Release 1.2 change review
+-------------------------
+
+The change of release 1.2 (``CTRL.MARK_POLARITY`` and ``REVISION`` as an
+engineering change on release 1.1's layout) was reviewed from the
+requirements, the plan, the interface, the register file, the output stage,
+the sign-off configuration and release 1.1's record, before the work
+started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - Software writes ``MARK_POLARITY`` = 1 while idle and then ``CTRL`` =
+       0x3 with a bank committed. With the polarity synchronizer on the
+       modulator's gated leaf, that gate is shut between recordings, so the
+       held copy is loaded before the new value arrives and the recording is
+       written at polarity 0. The crossings check passes this, since a gated
+       clock belongs to its master.
+     - serious
+     - The synchronizer sits on the free ``ch_clk`` beside the record
+       synchronizer, and the modulator loads the held value with its start
+       pulse, two cycles after the sequencer leaves idle. A value written
+       with ``RECORD`` or before it applies to that recording.
+     - bench ``test=polarity`` (``CTRL`` = 0x3 in one write with a bank
+       committed); the polarity synchronizer's leaf in run 22
+   * - ECO-2
+     - With the change edited into ``rtl/``, make builds a new layout and
+       sign-off judges that instead of an engineering change, and release
+       1.1's database could come only from history.
+     - serious
+     - Release 1.1's sources stay as released. The change is a patch in
+       ``eco/`` applied to a copy, with ``signoff/percale_enc_eco.toml``
+       and a ``[frozen]`` table against release 1.1's DEF, whose checksum is
+       committed.
+     - run 21 (start rebuilt at 3ec4206 and at 1741101); ``make signoff``
+       on both configurations (run 23)
+   * - ECO-3
+     - Scan shift, the four-state check and the floorplan check read the
+       netlist and chain list of detailed placement, which the change does
+       not alter, so they pass on release 1.1's design. A first stage
+       stitched to a chain's end would also break the synchronizer rule.
+     - serious
+     - The change stage writes its netlist and chain list in the main flow's
+       form, traced from the database, and the own checks read them. Each
+       first stage stands straight before its second in the chain. The scan
+       check's bad case cuts a chain at a new register.
+     - ``make own-checks-eco`` and ``make own-checks-eco-bad``; sign-off
+       ``crossings`` (runs 22 and 23)
+   * - ECO-4
+     - ``fab_rst_n`` at its minimum length in frame 10 of a polarity-1
+       recording. A design that keeps the polarity on the fabric side loses
+       it and writes the rest at polarity 0, which the existing reset runs,
+       all at polarity 0, cannot see.
+     - serious
+     - The recording keeps its polarity in the channel domain to its
+       closing cycle through a ``fab_rst_n``. A ``ch_rst_n`` ends it at once.
+     - bench ``test=polarity`` (both resets at minimum length during a
+       polarity-1 recording, ``CTRL`` written in the first ``fab_clk`` cycle
+       after each)
+   * - ECO-5
+     - ``keep = placement`` fails on any start cell moved or removed, and the
+       main flow's routed repair recovers power, legalizes and refills the
+       whole design.
+     - serious
+     - The change stage removes fill only under new cells and refills those
+       gaps, places its cells on fill sites without legalization, repairs
+       only the change's own nets with every start cell kept, and lists
+       each removed start cell under ``[frozen]`` ``except`` with its
+       reason.
+     - sign-off ``frozen`` and ``goals`` on ``cells_moved``,
+       ``cells_removed``, ``cells_added`` and ``nets_rerouted`` (runs 22
+       and 23)

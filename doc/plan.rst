@@ -343,7 +343,7 @@ response. Addresses not listed read as 0 and ignore writes.
 Offset  Name                Access  Fields
 ======  ==================  ======  =========================================
 0x000   ID                  RO      0x5045_4E43
-0x004   CTRL                RW      [0] RECORD
+0x004   CTRL                RW      [0] RECORD, [1] MARK_POLARITY (from 1.2)
 0x008   COMMAND             WO      [0] DISCARD (write 1). Reads 0.
 0x00C   STATUS              RO      [0] RECORDING, [1] BANK0_COMMITTED,
                                     [2] BANK1_COMMITTED, [3] FILLING,
@@ -358,6 +358,7 @@ Offset  Name                Access  Fields
 0x020   FRAMING_ERRORS      RO      [15:0] count of EARLY_TLAST and
                                     MISSING_TLAST events
 0x024   PARAMETERS          RO      [3:0] PARALLEL_CODEWORDS
+0x028   REVISION            RO      [7:0] 0x12 (from 1.2)
 ======  ==================  ======  =========================================
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE`` from a register. An event and a
@@ -623,3 +624,44 @@ The RTL is frozen at commit 74f826b, whose change set
 ``PARALLEL_CODEWORDS`` to 8. From then on an RTL change needs a reason from
 a report, a review or a failing test, and the outline stays as derived in
 the Floorplan section.
+
+Release 1.2 change
+------------------
+
+Release 1.2 adds two register fields to release 1.1 as an engineering
+change on its routed layout, with every placed cell kept where it is.
+
+``CTRL.MARK_POLARITY`` (bit 1, reset 0) complements ``chan_bits`` for a whole
+recording, for media that write marks at the other NRZI level. The bit
+crosses to ``ch_clk`` through a two-stage synchronizer of its own,
+``u_sequencer.u_polarity_sync``, on the free clock beside the record
+synchronizer. It is not placed behind the modulator's clock gate, because
+that gate is shut between recordings and would miss a value written just
+before one. The modulator loads the synchronized bit into
+``u_modulator.polarity_held`` with its start pulse, two ``ch_clk`` cycles
+after the sequencer leaves idle and so at least one cycle after the record
+synchronizer has risen. A value written with ``RECORD``, or before it,
+therefore applies to the recording that ``RECORD`` starts. The held bit is
+reset only by the channel reset, so a ``fab_rst_n`` during a recording leaves
+its polarity alone. The complement is an XOR in front of the
+``chan_bits`` output registers on the east edge, taken while the output is
+valid, so the all-zero output between recordings does not change.
+
+``REVISION`` (0x028, bits 7:0) reads 0x12. Each bit comes from its own tie
+cell (``u_regs.g_revision[b].u_tie``), which no tie sharing touches. A tie
+cell of the other value stands beside them, so that a later release can
+change the value by editing metal and vias alone.
+
+Release 1.1's sources, constraints and flow stay as released, so that make
+rebuilds its routed layout to the byte (its DEF's checksum is in
+``eco/release_1_1.sha256``). The change is a patch in ``eco/`` that make
+applies to a copy of the sources. The copy is synthesized with the
+release's script, and ``scripts/eco_derive.py`` compares the result with the
+routed netlist to write the change as a list of cells and connections in
+the routed netlist's names. ``flow/change.tcl`` applies that list to the
+routed layout. It places new cells on fill sites next to their drivers and
+loads, routes the new and changed nets alone, and repairs only the
+change's own nets on sign-off's extraction. ``signoff/percale_enc_eco.toml``
+signs the result off under the same limits, with a ``[frozen]`` table
+against release 1.1's routed DEF.
+
