@@ -44,7 +44,13 @@ def main():
     lines = [str(sram / f"{args.sram}.v"), str(sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
              str(Path(args.clock_gate_model).resolve()), str(Path(args.testbench).resolve())]
     if args.rtl:
-        lines += [f"-y {design.resolve()}", "+libext+.sv"]
+        # Kit cells that the RTL instantiates, such as tie cells, come from the kit's models
+        used = set()
+        for path in design.glob("*.sv"):
+            used |= set(re.findall(r"^\s*(sg13g2_\w+)\s", path.read_text(), re.M))
+        write_cells(args.kit, used, work)
+        lines += [str((work / "cells.v").resolve()), str(Path(args.kit) / "sg13g2_stdcell/verilog/sg13g2_udp.v"),
+                  f"-y {design.resolve()}", "+libext+.sv"]
     else:
         netlist = design.read_text()
         write_cells(args.kit, set(re.findall(r"^\s*(sg13g2_\w+)\s", netlist, re.M)), work)
