@@ -491,10 +491,10 @@ $(ECO_BUILD_DIR)/final.def $(ECO_BUILD_DIR)/final.v $(ECO_BUILD_DIR)/final.gds $
 
 # Sign-off of the change, and the project's own checks on the changed layout
 ECO_SIGNOFF_RUN := build/signoff/$(TOP)_eco
-ECO_CHECKS = BUILD_DIR=$(ECO_BUILD_DIR) CHECK_DIR=$(ECO_BUILD_DIR)/checks CHECK_NETLIST=$(ECO_BUILD_DIR)/final.v \
+ECO_CHECKS = CHECK_DIR=$(ECO_BUILD_DIR)/checks CHECK_NETLIST=$(ECO_BUILD_DIR)/final.v \
     SCAN_CHAINS=$(ECO_BUILD_DIR)/scan_chains.txt CLOCK_DB=$(ECO_BUILD_DIR)/final.odb CLOCK_SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) \
     CLOCK_PLAN=$(ECO_BUILD_DIR)/trunk_plan.rst XCHECK_RTL=$(ECO_SOURCE)/rtl SCAN_CUT=u_sequencer.u_polarity_sync.q \
-    -o $(ECO_BUILD_DIR)/final.odb -o $(ECO_BUILD_DIR)/place_detail.odb
+    TM2_LAYOUTS="$(ECO_BUILD_DIR)/final.gds $(ECO_BUILD_DIR)/final.def" -o $(ECO_BUILD_DIR)/final.odb
 
 signoff-eco: change eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(ECO_SIGNOFF_RUN)
@@ -511,3 +511,31 @@ own-checks-eco-bad: change eco-source
 check-floorplan-eco: change
 	python3 scripts/check_floorplan.py --def $(ECO_BUILD_DIR)/final.def --summary $(BUILD_DIR)/floorplan.txt \
 	    --chains $(ECO_BUILD_DIR)/scan_chains.txt --settings flow/config.tcl --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF)
+
+# Hand-off views of the changed layout, and their check against its sign-off
+ECO_HANDOFF_DIR := build/handoff_eco
+ECO_HANDOFF_RECORD ?= run 23 in runs/ (r23_release_1_2.rst), make signoff in a clean checkout, release 1.2 change on the layout of commit 3ec4206
+ECO_HANDOFF = BUILD_DIR=$(ECO_BUILD_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_CHECK_DIR=build/handoff_eco_checks \
+    HANDOFF_SIGNOFF=$(ECO_SIGNOFF_RUN) -o $(ECO_BUILD_DIR)/final.odb
+
+.PHONY: handoff-eco check-handoff-eco
+handoff-eco: change
+	$(MAKE) handoff $(ECO_HANDOFF) HANDOFF_RECORD="$(ECO_HANDOFF_RECORD)"
+
+check-handoff-eco: change
+	$(MAKE) check-handoff check-handoff-bad $(ECO_HANDOFF)
+
+# Slacks at the chan_bits and ahb_hrdata outputs and their registers' data pins, on a sign-off run's parasitics
+# PORT_LAYOUT names the folder of final.v and PORT_SIGNOFF the sign-off run.
+PORT_LAYOUT ?= $(BUILD_DIR)
+PORT_SIGNOFF ?= build/signoff/$(TOP)
+
+.PHONY: port-slacks
+port-slacks:
+	for pair in slow=slow_1p08V_125C:slow_1p08V_125C fast=fast_1p32V_m40C:fast_1p32V_m55C; do \
+	    corner=$${pair%%=*}; names=$${pair#*=}; cells=$${names%%:*}; sram=$${names#*:}; \
+	    PORT_LIBS="$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$$cells.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_$$sram.lib" \
+	    PORT_NETLIST=$(PORT_LAYOUT)/final.v PORT_SPEF=$(PORT_SIGNOFF)/parasitics/$$cells.spef PORT_SDC=constraints/func.sdc \
+	    PORT_CORNER=$$corner sta -no_init -no_splash -exit scripts/port_slacks.tcl > $(PORT_LAYOUT)/port_slacks.$$corner.log 2>&1 \
+	        || { tail -5 $(PORT_LAYOUT)/port_slacks.$$corner.log; exit 1; }; \
+	    grep "^ports:" $(PORT_LAYOUT)/port_slacks.$$corner.log; done

@@ -1211,6 +1211,14 @@ class Derivation:
             names[name] = source
         return names
 
+    @staticmethod
+    def buffered_port(start, connection, library, net):
+        # An input port with its own buffer keeps it as the only load, so new logic reads the buffer's output
+        for instance, pin in connection.loads.get(net, []):
+            if instance is not PORT and library.cells[start.cells[instance].master].is_buffer:
+                return True
+        return False
+
     # Start netlist structure
 
     def analyse_start(self, start, values):
@@ -1290,6 +1298,8 @@ class Derivation:
                 continue
             driver = connection.driver.get(net)
             if driver is None:
+                continue
+            if driver[0] is PORT and self.buffered_port(start, connection, library, net):
                 continue
             if driver[0] is not PORT:
                 if library.cells[start.cells[driver[0]].master].kind == "logic":
@@ -1491,6 +1501,8 @@ class Derivation:
                 continue
             driver = connection.driver.get(net)
             if driver is None:
+                continue
+            if driver[0] is PORT and self.buffered_port(start, connection, library, net):
                 continue
             if driver[0] is not PORT and library.cells[start.cells[driver[0]].master].kind == "logic" \
                     and (not connection.loads.get(net) or self.serves_scan_only(net)):
