@@ -1832,6 +1832,14 @@ class Derivation:
             patch["tables"] = patch["old_table"] = patch["new_table"] = None
         for gate in self.patch_gates:
             gate["serves"] = sorted(k for k, p in self.patches.items() if id(gate) in p["gates"])
+        self.position_patches(start_points)
+
+    def position_patches(self, start_points):
+        # Put each patch gate at its endpoints, which for a new register is known only once it is placed
+        start = self.start
+        self.patch_loads = defaultdict(int)
+        self.patch_over = []
+        for gate in self.patch_gates:
             owners = [("inst", k[0]) for k in gate["serves"]]
             gate["where"] = centroid([self.owner_position(o) for o in owners])
 
@@ -2042,6 +2050,8 @@ class Derivation:
                     break
         self.free_registers = sorted(n for n in self.new_registers if n not in self.anchors)
         self.place()
+        self.position_patches(start_points)
+        self.place()
 
         # Copy the driver of a cut that no start net can take without passing the fanout limit
         for _ in range(8):
@@ -2135,6 +2145,8 @@ class Derivation:
             reason = f"patch of {', '.join(targets[:2])}"
             if len(targets) > 2:
                 reason += f" and {len(targets) - 2} more"
+            if gate["where"] is None:
+                fail(f"patch cell {gate['name']} has no position")
             self.add_cell(gate["name"], gate["master"], gate["where"], reason)
             reader = ("endpoint", ("inst", gate["serves"][0][0]), gate["serves"][0][1])
             cell_type = library.cells[gate["master"]]

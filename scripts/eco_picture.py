@@ -32,7 +32,7 @@ def main():
     parser.add_argument("--layers", required=True, help="KLayout layer properties")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1200)
-    parser.add_argument("--mark", type=float, default=14.0, help="side of each cell's mark in um")
+    parser.add_argument("--mark", type=float, default=24.0, help="side of each cell's mark in um")
     args = parser.parse_args()
 
     # Compare the placed cells, fill aside
@@ -59,7 +59,14 @@ def main():
         for master, x, y in cells.values():
             top.shapes(layer).insert(db.DBox(x - half, y - half, x + half, y + half))
 
-    # Draw the layout faintly and the marks on top
+    # Outline the SRAMs, so that the marks can be placed by eye
+    outline = layout.layer(1002, 0)
+    for instance in top.each_inst():
+        if instance.cell.name.startswith("RM_"):
+            top.shapes(outline).insert(instance.dbbox())
+    top.shapes(outline).insert(top.dbbox())
+
+    # Draw the layout in grey and the marks on top
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
@@ -68,17 +75,19 @@ def main():
     view.load_layer_props(args.layers)
     iterator = view.begin_layers()
     while not iterator.at_end():
-        props = iterator.current()
-        props.transparent = True
-        props.dither_pattern = 1
-        iterator.current().assign(props)
+        props = iterator.current().dup()
+        props.fill_color = 0xE4E4E4
+        props.frame_color = 0xB0B0B0
+        props.transparent = False
+        props.width = 1
+        view.set_layer_properties(iterator, props)
         iterator.next()
-    for (number, colour) in ((1000, 0xD00000), (1001, 0x0040D0)):
+    for (number, colour, dither) in ((1002, 0x404040, 1), (1000, 0xE00000, 0), (1001, 0x0040D0, 0)):
         props = lay.LayerPropertiesNode()
         props.source = f"{number}/0@1"
         props.fill_color = colour
         props.frame_color = colour
-        props.dither_pattern = 0
+        props.dither_pattern = dither
         props.width = 2
         view.insert_layer(view.end_layers(), props)
     view.max_hier()
