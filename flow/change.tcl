@@ -367,7 +367,10 @@ proc route_touched {round} {
         incr rerouted
     }
     puts "change: round $round, $rerouted nets to route"
+
+    # Route them globally, which stops on any overflow since congestion is not allowed
     global_route -end_incremental
+    puts "change: round $round, global route of the touched nets ended without overflow"
     check_placement -verbose
     detailed_route -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
         -top_routing_layer [lindex [split $::signal_layers -] 1] \
