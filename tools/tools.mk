@@ -7,12 +7,12 @@ SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl*
 
-# synthesize OUT_DIR: flat netlist OUT_DIR/synth.v with stages for the proof
+# synthesize OUT_DIR [FILES]: flat netlist OUT_DIR/synth.v with stages for the proof, from FILES or the RTL
 define synthesize
 	SYNTH_TOP=$(TOP) SYNTH_PARAMETERS="$(PARAMETERS)" SYNTH_SDC=$(abspath constraints/func.sdc) \
 	SDC_HELPER_DIR=$(SDC_HELPER_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEF=$(SRAM_LEF) \
 	CELL_LIB=$(CELL_LIB_SLOW) MACRO_LIB=$(SRAM_LIB_SLOW) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	$(SYNTH) $(SYNTH_SCRIPT) $(1) $(RTL_FILES) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+	$(SYNTH) $(SYNTH_SCRIPT) $(1) $(if $(2),$(2),$(RTL_FILES)) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	grep -E "FLOW-040|Warning" $(1)/synth.log || true
 endef
 
