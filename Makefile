@@ -436,7 +436,7 @@ ECO_OPTIONS := --near 'u_sequencer.u_polarity_sync.*=u_sequencer.u_record_sync.*
     --scan-twins 'sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1,sg13g2_dfrbp_1=sg13g2_sdfrbp_1,sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2' \
     --first-stage '*stage1_q*' --max-fanout 8 --constant 'scan_en=0,test_mode=0'
 
-.PHONY: eco-source eco-synth eco-list eco-start change signoff-eco own-checks-eco own-checks-eco-bad check-floorplan-eco
+.PHONY: eco-source eco-synth eco-list eco-start change signoff-eco own-checks-eco own-checks-eco-bad check-floorplan-eco check-floorplan-eco-bad
 
 $(ECO_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
@@ -460,11 +460,10 @@ $(ECO_DESIGN_JSON): $(ECO_DIR)/source.inputs
 # Synthesis of the patched copy, with the release's script
 eco-synth: $(ECO_DIR)/synth/synth.v
 
-$(ECO_DIR)/synth/synth.v: RTL_FILES = $(ECO_RTL_FILES)
 $(ECO_DIR)/synth/synth.v: $(ECO_DIR)/synth.inputs $(ECO_DESIGN_JSON)
 	@echo "synth: patched $(TOP) with $(PARAMETERS)"
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call synthesize,$(@D))
+	$(call synthesize,$(@D),$(ECO_RTL_FILES))
 
 # The start must be release 1.1's routed layout, to the byte
 eco-start: $(BUILD_DIR)/final.odb
@@ -504,13 +503,26 @@ own-checks-eco: change eco-source
 	cp doc/trunk_plan.rst $(ECO_BUILD_DIR)/trunk_plan.rst
 	$(MAKE) own-checks check-floorplan-eco $(ECO_CHECKS)
 
-own-checks-eco-bad: change eco-source
+own-checks-eco-bad: change eco-source check-floorplan-eco-bad
 	$(MAKE) scan-shift-bad $(ECO_CHECKS)
+
+# A cell of the change moved into the clock corridor must fail the floorplan check
+FLOORPLAN_ECO_BAD = $(ECO_BUILD_DIR)/checks/cases/floorplan_eco_bad
+
+check-floorplan-eco-bad: change
+	mkdir -p $(dir $(FLOORPLAN_ECO_BAD))
+	python3 tests/cases/floorplan_eco_bad.py $(BUILD_DIR)/final.def $(ECO_BUILD_DIR)/final.def $(FLOORPLAN_ECO_BAD).def 1200,680
+	if python3 scripts/check_floorplan.py --def $(FLOORPLAN_ECO_BAD).def --summary $(BUILD_DIR)/floorplan.txt \
+	    --chains $(ECO_BUILD_DIR)/scan_chains.txt --settings flow/config.tcl --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	    --start $(BUILD_DIR)/final.def > $(FLOORPLAN_ECO_BAD).log; then echo "check-floorplan-eco-bad: the bad case passed"; exit 1; fi
+	grep -F "FAIL  corridor holds no cell that the change added" $(FLOORPLAN_ECO_BAD).log
+	echo "check-floorplan-eco-bad: the moved cell was caught"
 
 # Floorplan and scan targets on the changed layout
 check-floorplan-eco: change
 	python3 scripts/check_floorplan.py --def $(ECO_BUILD_DIR)/final.def --summary $(BUILD_DIR)/floorplan.txt \
-	    --chains $(ECO_BUILD_DIR)/scan_chains.txt --settings flow/config.tcl --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF)
+	    --chains $(ECO_BUILD_DIR)/scan_chains.txt --settings flow/config.tcl --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	    --start $(BUILD_DIR)/final.def
 
 # Hand-off views of the changed layout, and their check against its sign-off
 ECO_HANDOFF_DIR := build/handoff_eco

@@ -120,6 +120,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--start", help="routed DEF that a change started from: the keep-outs then judge only the cells that it added")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -212,7 +213,17 @@ def main():
         corridor_box = (box(0, 0)[0], box(1, 0)[3], box(0, 1)[2], box(0, 2)[1])
         slot_boxes = [(box(bank, index)[2], box(bank, index)[1], box(bank, index + 1)[0], box(bank, index)[3])
                       for bank in (0, 1) for index in (0, 2)]
+        start_components = read_def(args.start)[2] if args.start else None
         for region, label in [(corridor_box, "corridor")] + [(slot_box, "slot") for slot_box in slot_boxes]:
+            if start_components is not None:
+                intruders = [name for name, component in components.items() if name not in start_components
+                             and masters[component["master"]]["class"] == "CORE" and component["place"] is not None
+                             and overlaps((component["place"][0], component["place"][1],
+                                           component["place"][0] + masters[component["master"]]["size"][0],
+                                           component["place"][1] + masters[component["master"]]["size"][1]), region)]
+                failures.check(not intruders, f"{label} holds no cell that the change added"
+                               + (f" ({len(intruders)}, such as {intruders[0]})" if intruders else ""))
+                continue
             covered = any(abs(blockage[0] - region[0]) < TOLERANCE and abs(blockage[1] - region[1]) < TOLERANCE and
                           abs(blockage[2] - region[2]) < TOLERANCE and abs(blockage[3] - region[3]) < TOLERANCE for blockage in blockages)
             failures.check(covered, f"{label} {region[0]:.1f},{region[1]:.1f} to {region[2]:.1f},{region[3]:.1f} has a placement blockage")
@@ -269,7 +280,7 @@ def main():
     scan_registers = {name for name, component in components.items() if "SCD" in masters[component["master"]]["pins"]}
 
     def forward(net):
-        """Scan data pins that a net reaches, through buffers."""
+        """Scan data pins that a net reaches, through buffers and the inverter pairs of routed repair."""
         found, pending, seen = [], [net], set()
         while pending:
             current = pending.pop()
@@ -282,8 +293,8 @@ def main():
                 master = components[instance]["master"]
                 if pin == "SCD":
                     found.append(instance)
-                elif re.match(r"sg13g2_(buf|dlygate)", master) and masters[master]["pins"].get(pin) == "INPUT":
-                    for output in ("X",):
+                elif re.match(r"sg13g2_(buf|dlygate|inv)", master) and masters[master]["pins"].get(pin) == "INPUT":
+                    for output in ("X", "Y"):
                         if (instance, output) in net_of:
                             pending.append(net_of[(instance, output)])
         return found
@@ -298,9 +309,10 @@ def main():
             for instance, pin in nets.get(current, []):
                 if instance == "PIN" and re.sub(r"\\", "", pin) == port:
                     return True
-                if instance != "PIN" and re.match(r"sg13g2_(buf|dlygate)", components[instance]["master"]) and pin == "A":
-                    if (instance, "X") in net_of:
-                        pending.append(net_of[(instance, "X")])
+                if instance != "PIN" and re.match(r"sg13g2_(buf|dlygate|inv)", components[instance]["master"]) and pin == "A":
+                    for output in ("X", "Y"):
+                        if (instance, output) in net_of:
+                            pending.append(net_of[(instance, output)])
         return False
 
     def clock_root(instance):
