@@ -107,14 +107,22 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unann
     give_up "parasitics: unparsed annotation report: [string trim $annotation]"
 }
 
-# Leave out input ports that drive nothing, which have no wire to extract
+# Leave out input ports and spare cells that drive nothing, which have no wire to extract
 set unannotated 0
 set unloaded 0
 foreach name [split [string trim $names] \n] {
     set name [string trim $name]
     set port [get_ports -quiet $name]
-    if {$port ne "" && [get_property $port direction] eq "input"
-        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+    set pin [get_pins -quiet $name]
+    if {$port ne "" && [get_property $port direction] eq "input"} {
+        set net [get_nets -quiet -of_objects $port]
+    } elseif {$pin ne "" && [get_property $pin direction] eq "output"} {
+        set net [get_nets -quiet -of_objects $pin]
+    } else {
+        incr unannotated
+        continue
+    }
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
         incr unloaded
         continue
     }
@@ -124,7 +132,7 @@ if {$unannotated + $unloaded != $listed} {
     give_up "parasitics: the annotation report lists $listed unannotated drivers, of which [expr {$unannotated + $unloaded}] were read"
 }
 if {$unloaded} {
-    puts "clock: $unloaded input ports without loads have no parasitics"
+    puts "clock: $unloaded drivers without loads (unread input ports, spare cells) have no parasitics"
 }
 puts "clock: parasitics extracted, read from $spef_file (*C_UNIT $capacitance_unit PF)"
 judge [expr {$unannotated == 0 && $partial == 0}] \
