@@ -15,3 +15,19 @@ percale_enc,setup_slack_ns,0.705227
 percale_enc,synth_cells,29793
 percale_enc,timed_endpoints,45745
 percale_enc,wire_length_um,3.6869e+06
+percale_enc_eco,bench_cycles,74683
+percale_enc_eco,bench_fill_cycles,6426
+percale_enc_eco,bench_frame_cycles,137
+percale_enc_eco,cell_area_um2,740595
+percale_enc_eco,core_area_um2,3.52133e+06
+percale_enc_eco,die_area_um2,3.76751e+06
+percale_enc_eco,excepted_endpoints,1358
+percale_enc_eco,exceptions,14
+percale_enc_eco,hold_slack_ns,0.062292
+percale_enc_eco,max_delays_ns,28
+percale_enc_eco,period_ns,8.695
+percale_enc_eco,power_mw,42.3874
+percale_enc_eco,setup_slack_ns,0.705209
+percale_enc_eco,synth_cells,30179
+percale_enc_eco,timed_endpoints,45769
+percale_enc_eco,wire_length_um,3.69213e+06
