@@ -384,7 +384,7 @@ proc read_signoff_parasitics {round} {
     set stem $::change_dir/change_$round
     write_def $stem.def
     exec -ignorestderr env CHANGE_DEF=$stem.def CHANGE_SPEF=$stem.spef PDK_ROOT=$::env(PDK_ROOT) BUILD_DIR=$::build_dir \
-        {*}$::env(EXTRACTOR) [file join $::project_dir flow change_extract.tcl] > $stem.spef.log 2>&1
+        {*}$::env(EXTRACTOR) [file join $::project_dir flow change_extract.tcl] >& $stem.spef.log
     file delete $stem.def
     set file [open $stem.spef]
     set text [read $file]
