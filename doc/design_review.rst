@@ -242,7 +242,8 @@ started.
        pulse, two cycles after the sequencer leaves idle. A value written
        with ``RECORD`` or before it applies to that recording.
      - bench ``test=polarity`` (``CTRL`` = 0x3 in one write with a bank
-       committed); the polarity synchronizer's leaf in run 22
+       committed); run 23 (the synchronizer on the record synchronizer's
+       free ``ch_clk`` leaf)
    * - ECO-2
      - With the change edited into ``rtl/``, make builds a new layout and
        sign-off judges that instead of an engineering change, and release

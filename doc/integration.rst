@@ -3,12 +3,86 @@ percale-enc integration notes
 
 percale_enc is delivered as one flat hard block in IHP SG13G2, with 29,793
 synthesized standard cells (runs 15, 16 and 20 in ``runs/``) and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs.
+Release 1.2 is release 1.1's layout with 49 cells added (run 23).
 It runs on two asynchronous clocks, takes clusters from the buffer manager
 on AXI4-Stream, is controlled over AHB-Lite and drives the write-strategy
 unit on its east edge. The ports and registers are described in
 *percale-enc ports and registers*, and the behaviour in the *percale-enc
 specification*. These notes give what you need to place, power, clock and
 time the block in the chip.
+
+Release 1.2
+-----------
+
+Release 1.2 is an engineering change on release 1.1's routed layout, which
+it keeps cell for cell. Its die, pins, pin order, supply pins and abstract
+are release 1.1's, so a chip placed around release 1.1 takes release 1.2
+without a change of floorplan. What changed for you is in the register
+map and in the timing into the changed registers:
+
+* ``CTRL`` bit 1, ``MARK_POLARITY`` (RW, reset 0): the whole recording is
+  written with ``chan_bits`` complemented while ``chan_valid`` is high, for
+  media whose marks are written at the other NRZI level. Write it with
+  ``RECORD`` or before it. A write during a recording takes effect from the
+  next recording, and a ``fab_rst_n`` clears the register but not the
+  polarity of a running recording.
+* ``REVISION`` at 0x028 (RO): 0x12. In releases 1.0 and 1.1 the address
+  reads 0, so software can tell the releases apart.
+* No port, clock pin load or reset length changed. The channel output is
+  bit for bit release 1.1's with ``MARK_POLARITY`` clear.
+
+The abstract is the same file: ``make handoff-eco`` writes a LEF whose
+sha256 equals release 1.1's (run 23). The Liberty, netlist, SPEF and SDC
+views are the changed layout's, in ``build/handoff_eco/``. The channel
+and register outputs leave from the same registers as before, and only
+their data inputs changed. The slacks below are timed on sign-off's
+extraction of each layout with the hand-off constraints' budgets (3.3 ns
+for ``chan_*``, 5.0 ns for ``ahb_*``), by ``make port-slacks`` in run 23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Path, corner
+     - Release 1.1 (ns)
+     - Release 1.2 (ns)
+     - Change (ps)
+   * - ``chan_bits`` output, setup, slow
+     - +4.118
+     - +4.116
+     - -2
+   * - ``chan_bits`` output, hold, fast
+     - +0.208
+     - +0.208
+     - 0
+   * - ``ahb_hrdata`` output, setup, slow
+     - +3.887
+     - +3.882
+     - -6
+   * - ``ahb_hrdata`` output, hold, fast
+     - +0.171
+     - +0.171
+     - 0
+   * - into ``chan_bits`` registers, setup, slow
+     - +3.548
+     - +3.304
+     - -244
+   * - into ``chan_bits`` registers, hold, fast
+     - +0.274
+     - +0.315
+     - +41
+   * - into ``ahb_hrdata`` registers, setup, slow
+     - +6.149
+     - +5.858
+     - -291
+   * - into ``ahb_hrdata`` registers, hold, fast
+     - +0.233
+     - +0.233
+     - 0
+
+The paths into the output registers take one patch gate more (an XOR
+behind each ``chan_bits`` register, an AND-OR behind each changed
+``ahb_hrdata`` bit), and keep several nanoseconds of setup slack.
 
 Clocks
 ------
@@ -624,7 +698,8 @@ Scan
      - 351 and 350 registers
 
 The chain lengths are those that the scan shift simulation of run 20
-shifted through. The chains are stitched by location, and none crosses
+shifted through. In release 1.2 the four new registers join chains 3, 5
+and 9, which then hold 817, 817 and 351 registers (run 23). The chains are stitched by location, and none crosses
 clocks or ends on a synchronizer's first stage. To shift, drive ``scan_en`` and ``test_mode``
 high and both clock pins at 25 MHz. The two clock pins can share one tester
 clock, because no chain crosses between them. Hold ``ch_rst_n`` and

@@ -31,6 +31,9 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 18   ``r18_release_candidate``   sign-off      +0.580 sgn    0         +0.101 sgn  1001 adj  0      740,462
 19   ``r19_leaf_buffers``        sign-off      +0.882 sgn    0         +0.082 sgn  884 adj   0      739,809
 20   ``r20_release_1_1``         sign-off      +0.705 sgn    0         +0.062 sgn  898 adj   0      739,843
+21   ``r21_change_start``        GDS, timing   +0.705 sgn    0         +0.062 sgn  898 adj   n/a    739,843
+22   ``r22_change_layouts``      change        +0.704 sgn    0         +0.065 sgn  none      0      740,613
+23   ``r23_release_1_2``         sign-off      +0.705 sgn    0         +0.062 sgn  none      0      740,595
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
 ``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and
@@ -49,6 +52,9 @@ over by 1,649 tracks; run 19: 884 edges, over by 2,464 tracks; run 20:
 898 edges, over by 1,698 tracks; free real tracks on every one). Run 13's figure comes from its commit's layout rebuilt to
 global route. Run 17's row gives the layout that it chose, and its record
 gives the others. Run 18 is release 1.1's first layout, run 19 failed the hand-off
-check, and run 20 is release 1.1. Run 15's record counted 662 entries in the congestion
+check, and run 20 is release 1.1. Runs 21 to 23 start from release 1.1's layout
+(run 20's, to the byte), and the change routes its own nets alone: their
+incremental global routes stop on any overflow, and none did. Run 22's row
+gives the whole sign-off of its second list's first layout. Run 15's record counted 662 entries in the congestion
 report of the same route. Run 16 signs off with the kit's
 Liberty, runs 10 to 15 with the flow platform's earlier copy.
