@@ -636,9 +636,9 @@ came sends the rest of it as a short cluster. That cluster ends as
 Concurrent requests
 -------------------
 
-``CTRL.RECORD``, ``CTRL.MARK_POLARITY`` and ``COMMAND.DISCARD`` reach the channel domain through a
-two-stage synchronizer each, 2 to 3 rising edges of ``ch_clk`` after the edge that
-ends the write's data phase. A request that arrives within that window of
+``CTRL.RECORD``, ``CTRL.MARK_POLARITY`` and ``COMMAND.DISCARD`` reach the
+channel domain through a two-stage synchronizer each, 2 to 3 rising edges
+of ``ch_clk`` after the edge that ends the write's data phase. A request that arrives within that window of
 a channel event can take either of the outcomes given below.
 
 .. list-table::
