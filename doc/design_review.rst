@@ -285,9 +285,9 @@ started.
      - serious
      - The change stage removes fill only under new cells and refills those
        gaps, places its cells on fill sites without legalization, repairs
-       only the change's own nets with every start cell kept, and lists
-       each removed start cell under ``[frozen]`` ``except`` with its
-       reason.
+       only the change's own nets with every start cell kept. The change
+       of release 1.2 removes no start cell; one that a later change
+       removes goes under ``[frozen]`` ``except`` with its reason.
      - sign-off ``frozen`` and ``goals`` on ``cells_moved``,
        ``cells_removed``, ``cells_added`` and ``nets_rerouted`` (runs 22
        and 23)
