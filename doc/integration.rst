@@ -30,6 +30,11 @@ map and in the timing into the changed registers:
   reads 0, so software can tell the releases apart.
 * No port, clock pin load or reset length changed. The channel output is
   bit for bit release 1.1's with ``MARK_POLARITY`` clear.
+* The trunk and the regional gates are release 1.1's, with the same
+  arrivals. The modulator's gate drives one clock pin more (1,154), and
+  the synchronizer's two registers hang on the free ``ch_clk`` leaf of the
+  record synchronizer (``make own-checks-eco`` writes the release's trunk
+  plan to ``build/percale_enc_eco/trunk_plan.rst``).
 
 The abstract is the same file: ``make handoff-eco`` writes a LEF whose
 sha256 equals release 1.1's (run 23). The Liberty, netlist, SPEF and SDC
