@@ -19,6 +19,10 @@ checkout and signed both off.
    changes nothing that the layouts are built from.
 4. ``make port-slacks``, ``scripts/slack_table.py``,
    ``scripts/eco_report.py`` and ``scripts/eco_picture.py`` on the results.
+5. Steps 1 and 2 once more in another fresh clone, of commit 2a7a944, which
+   holds the fixes that the first clone needed (below), with ``make
+   own-checks-bad`` and ``make check-floorplan check-floorplan-bad`` as
+   well.
 
 Sign-off, clean checkout
 ------------------------
@@ -59,13 +63,26 @@ matched ``eco/release_1_1.sha256`` (``build/percale_enc/final.def: OK``).
 The twelve bench runs took 7.1 s of simulation on the patched RTL
 (``rtl_simulation_s``), against the 40 s that sign-off allows.
 
-``make signoff`` ended with exit code 2: the own clock report on the
-change failed its annotation count on the eight spare ties, whose outputs
-drive no net and so have no extracted parasitics (``FAIL  parasitics: 8
-drivers without and 0 with partial parasitics``). The report now leaves
-drivers without loads out of that count, as it did unread input ports, and
-``make own-checks-eco`` then passed in the same clone at commit 998dcfe,
-which changes that script alone, without rebuilding the layout.
+In the first clone ``make signoff`` ended with exit code 2: the own clock
+report on the change failed its annotation count on the eight spare ties,
+whose outputs drive no net and so have no extracted parasitics (``FAIL
+parasitics: 8 drivers without and 0 with partial parasitics``). The report
+now leaves drivers without loads out of that count, as it did unread input
+ports, and ``make own-checks-eco`` then passed in the same clone at commit
+998dcfe, which changes that script alone, without rebuilding the layout.
+The change stage's extraction also left a stray file named ``&1`` in the
+clone (Tcl's redirection); commit 4789378 mends it and leaves the layout
+as it was.
+
+In the second clone, of commit 2a7a944, ``make -j2 signoff
+SIGNOFF_OPTIONS=--record`` ended with exit code 0, with the same verdicts
+(``SIGNOFF OPEN percale_enc (not signed off): 28 passed; open: mutants`` and
+``SIGNOFF OPEN percale_enc_eco (not signed off): 29 passed; open:
+mutants``), every own check passing on both layouts, ``runs/signoff.csv``
+rewritten unchanged, and both DEFs byte for byte the first clone's
+(release 1.2: sha256 8f8e076c...). ``make own-checks-bad``, ``make
+own-checks-eco-bad``, ``make check-floorplan-bad``, ``make handoff-eco`` and
+``make check-handoff-eco`` passed there too.
 
 Change
 ------
