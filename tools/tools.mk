@@ -9,7 +9,7 @@ SYNTH_DONT_USE := sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2
 
 # synthesize OUT_DIR [FILES]: flat netlist OUT_DIR/synth.v with stages for the proof, from FILES or the RTL
 define synthesize
-	SYNTH_TOP=$(TOP) SYNTH_PARAMETERS="$(PARAMETERS)" SYNTH_SDC=$(abspath constraints/func.sdc) \
+	SYNTH_TOP=$(TOP) SYNTH_PARAMETERS="$(PARAMETERS)" SYNTH_SDC=$(abspath $(FUNC_SDC)) \
 	SDC_HELPER_DIR=$(SDC_HELPER_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEF=$(SRAM_LEF) \
 	CELL_LIB=$(CELL_LIB_SLOW) MACRO_LIB=$(SRAM_LIB_SLOW) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	$(SYNTH) $(SYNTH_SCRIPT) $(1) $(if $(2),$(2),$(RTL_FILES)) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
@@ -29,7 +29,7 @@ PNR_OPTIONS := -threads $(TOOL_THREADS) -no_init -no_splash -exit
 # layout STAGE: run flow/STAGE.tcl, keep its log beside the checkpoint and show its progress lines.
 # A constraint that matches nothing, or a gap that check_setup finds, fails the stage.
 define layout
-	BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) HOOK_DIR=$(abspath tools/hooks) NETLIST=$(abspath $(BUILD_DIR)/synth/synth.v) \
+	BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) HOOK_DIR=$(abspath tools/hooks) FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) NETLIST=$(abspath $(BUILD_DIR)/synth/synth.v) \
 	$(PNR) $(PNR_OPTIONS) flow/$(1).tcl 2>&1 | tee $(BUILD_DIR)/$(1).log | grep --line-buffered -E "^(floorplan|pdn|scan|place|cts|route|final|eco|change|\[ERROR|Error)"
 	! grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing)|^Warning: There (is|are) [0-9]+ " $(BUILD_DIR)/$(1).log
 endef
