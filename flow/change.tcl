@@ -1,6 +1,7 @@
 # percale_enc engineering change on the routed layout
 
-source [file join [file dirname [info script]] config.tcl]
+# Settings: release 1.1's, or those that FLOW_CONFIG names
+source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : [file join [file dirname [info script]] config.tcl]}]
 
 set change_list $::env(CHANGE_LIST)
 set change_dir $::env(CHANGE_DIR)

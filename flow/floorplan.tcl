@@ -1,6 +1,7 @@
 # percale_enc floorplan
 
-source [file join [file dirname [info script]] config.tcl]
+# Settings: release 1.1's, or those that FLOW_CONFIG names
+source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : [file join [file dirname [info script]] config.tcl]}]
 
 # Read netlist and constraints
 open_stage ""
@@ -159,17 +160,23 @@ proc port_names {block patterns} {
     return $names
 }
 
-# Place the channel clock at the middle of the west edge
-place_pin -pin_name ch_clk -layer $pin_layer_east_west -location [list 0 [expr {$die_height / 2}]] -force_to_die_boundary
+# A grade's settings may name a script that places every pin where an earlier release put it (pin_script)
+if {[info exists pin_script] && $pin_script ne ""} {
+    puts "floorplan: pins from $pin_script"
+    source $pin_script
+} else {
+    # Place the channel clock at the middle of the west edge
+    place_pin -pin_name ch_clk -layer $pin_layer_east_west -location [list 0 [expr {$die_height / 2}]] -force_to_die_boundary
 
-# Constrain the other pins by side
-set third [expr {$die_height / 3}]
-set_io_pin_constraint -region left:[expr {2 * $third}]-$die_height -pin_names [port_names $block {ahb_* }]
-set_io_pin_constraint -region left:0-$third -pin_names [port_names $block {s_axis_*}]
-set_io_pin_constraint -region left:$third-[expr {2 * $third}] -pin_names [port_names $block {fab_clk ch_rst_n fab_rst_n irq}]
-set_io_pin_constraint -region right:[expr {$die_height / 2 - 40}]-[expr {$die_height / 2 + 40}] -pin_names [port_names $block {chan_*}]
-set_io_pin_constraint -region bottom:* -pin_names [port_names $block {scan_* test_mode}]
-place_pins -hor_layers $pin_layer_east_west -ver_layers $pin_layer_south
+    # Constrain the other pins by side
+    set third [expr {$die_height / 3}]
+    set_io_pin_constraint -region left:[expr {2 * $third}]-$die_height -pin_names [port_names $block {ahb_* }]
+    set_io_pin_constraint -region left:0-$third -pin_names [port_names $block {s_axis_*}]
+    set_io_pin_constraint -region left:$third-[expr {2 * $third}] -pin_names [port_names $block {fab_clk ch_rst_n fab_rst_n irq}]
+    set_io_pin_constraint -region right:[expr {$die_height / 2 - 40}]-[expr {$die_height / 2 + 40}] -pin_names [port_names $block {chan_*}]
+    set_io_pin_constraint -region bottom:* -pin_names [port_names $block {scan_* test_mode}]
+    place_pins -hor_layers $pin_layer_east_west -ver_layers $pin_layer_south
+}
 
 # Save the checkpoint and the sizes that the floorplan check reads
 write_db $build_dir/floorplan.odb

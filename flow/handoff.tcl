@@ -1,6 +1,7 @@
 # percale_enc hand-off views
 
-source [file join [file dirname [info script]] config.tcl]
+# Settings: release 1.1's, or those that FLOW_CONFIG names
+source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : [file join [file dirname [info script]] config.tcl]}]
 
 set handoff_dir $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
@@ -33,7 +34,8 @@ if {[info exists ::env(HANDOFF_MODE)]} {
     read_spef -corner $corner $handoff_dir/${design}_$corner.spef
     set ::clock_tree_built 1
     cd $project_dir
-    source $project_dir/constraints/$mode.sdc
+    # A grade's settings may name its own constraints for a mode (sdc_modes)
+    source [expr {[info exists ::sdc_modes] ? [dict get $::sdc_modes $mode] : "$project_dir/constraints/$mode.sdc"}]
     set timed_sdc $handoff_dir/timed_${mode}_$corner.sdc
     write_sdc -no_timestamp -digits 6 $timed_sdc
     set file [open $timed_sdc]

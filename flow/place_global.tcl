@@ -1,6 +1,7 @@
 # percale_enc global placement
 
-source [file join [file dirname [info script]] config.tcl]
+# Settings: release 1.1's, or those that FLOW_CONFIG names
+source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : [file join [file dirname [info script]] config.tcl]}]
 
 open_stage $build_dir/pdn.odb
 read_sdc $sdc_func
