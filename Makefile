@@ -11,6 +11,11 @@ PARAMETERS := PARALLEL_CODEWORDS=8
 DESIGN_JSON := design.json
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_RUN := build/signoff/$(TOP)
+# Constraints and layout settings: release 1.1's, or a grade's (see the speed grade section below)
+FUNC_SDC := constraints/func.sdc
+FLOW_CONFIG := flow/config.tcl
+GRADE_SETTINGS :=
 
 # Kit
 PDK_ROOT ?= /opt/pdk
@@ -26,7 +31,7 @@ SDC_HELPER_DIR := /opt/signoff
 include tools/tools.mk
 
 LAYOUT_STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail cts route eco final
-FLOW_SETTINGS := flow/config.tcl flow/ties.tcl constraints/func.sdc tools/tools.mk $(wildcard tools/hooks/*.tcl)
+FLOW_SETTINGS := $(FLOW_CONFIG) flow/ties.tcl $(FUNC_SDC) tools/tools.mk $(wildcard tools/hooks/*.tcl) $(GRADE_SETTINGS)
 
 .PHONY: all synth $(LAYOUT_STAGES) signoff signoff-release ci ci-eco eco-derive-bad ci-lock equiv early check-floorplan check-floorplan-bad check-flow-faults FORCE
 
@@ -40,7 +45,7 @@ $(BUILD_DIR)/%.inputs: FORCE
 	@sha256sum $(INPUTS.$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-INPUTS.synth = $(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk constraints/func.sdc
+INPUTS.synth = $(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
 INPUTS.floorplan = flow/floorplan.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/synth.inputs
 INPUTS.scan_swap = flow/scan_swap.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/floorplan.inputs
 INPUTS.pdn = flow/pdn.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/scan_swap.inputs
@@ -136,11 +141,11 @@ check-flow-faults:
 
 # Constraints and taps on the placed design
 early: $(BUILD_DIR)/place_detail.odb
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --early $(BUILD_DIR)/place_detail.def --out build/signoff/$(TOP).early
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --early $(BUILD_DIR)/place_detail.def --out $(SIGNOFF_RUN).early
 
 # Function checks
 ci-lock:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/$(TOP).function
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_RUN).function
 
 # Function checks of the release 1.2 change, on the patched copy
 ci-eco: eco-source
@@ -160,7 +165,7 @@ SIGNOFF_OPTIONS ?=
 signoff: signoff-release signoff-eco
 
 signoff-release: final
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_RUN)
 	$(MAKE) own-checks
 	$(MAKE) record-figures
 
@@ -352,7 +357,7 @@ HANDOFF_SESSION = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) HOOK_DI
 # Sign-off's extractor on the routed DEF, at nominal capacitance
 EXTRACTOR := openroad
 
-$(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.def flow/handoff_extract.tcl flow/config.tcl
+$(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.def flow/handoff_extract.tcl $(FLOW_CONFIG)
 	BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) $(EXTRACTOR) -no_init -no_splash -threads $(TOOL_THREADS) \
 	    -exit flow/handoff_extract.tcl > $(BUILD_DIR)/final.spef.log 2>&1 || { tail -20 $(BUILD_DIR)/final.spef.log; exit 1; }
 	grep "^handoff:" $(BUILD_DIR)/final.spef.log
@@ -547,7 +552,33 @@ port-slacks:
 	for pair in slow=slow_1p08V_125C:slow_1p08V_125C fast=fast_1p32V_m40C:fast_1p32V_m55C; do \
 	    corner=$${pair%%=*}; names=$${pair#*=}; cells=$${names%%:*}; sram=$${names#*:}; \
 	    PORT_LIBS="$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$$cells.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_$$sram.lib" \
-	    PORT_NETLIST=$(PORT_LAYOUT)/final.v PORT_SPEF=$(PORT_SIGNOFF)/parasitics/$$cells.spef PORT_SDC=constraints/func.sdc \
+	    PORT_NETLIST=$(PORT_LAYOUT)/final.v PORT_SPEF=$(PORT_SIGNOFF)/parasitics/$$cells.spef PORT_SDC=$(FUNC_SDC) \
 	    PORT_CORNER=$$corner sta -no_init -no_splash -exit scripts/port_slacks.tcl > $(PORT_LAYOUT)/port_slacks.$$corner.log 2>&1 \
 	        || { tail -5 $(PORT_LAYOUT)/port_slacks.$$corner.log; exit 1; }; \
 	    grep "^ports:" $(PORT_LAYOUT)/port_slacks.$$corner.log; done
+
+# Release 1.3: the 138 MHz speed grade
+# Release 1.1's function at ch_clk 7.246 ns, as a new layout on release 1.1's floorplan. The grade's changed modules
+# stand under fast/rtl with their own module names' files, and fast/design.json lists them in place of release 1.1's;
+# the grade has its own constraints (fast/constraints) and layout settings (fast/flow/config.tcl, which reads release
+# 1.1's and adds its own). Every target above runs on the grade as fast-TARGET, in its own build folder.
+FAST_BUILD_DIR := build/percale_enc_fast
+FAST_SIGNOFF_CONFIG := signoff/percale_enc_fast.toml
+FAST_SIGNOFF_RUN := build/signoff/$(TOP)_fast
+FAST_VARS = BUILD_DIR=$(FAST_BUILD_DIR) DESIGN_JSON=fast/design.json FUNC_SDC=fast/constraints/func.sdc \
+    FLOW_CONFIG=fast/flow/config.tcl GRADE_SETTINGS="flow/config.tcl fast/flow/release_1_1_pins.tcl" \
+    SIGNOFF_CONFIG=$(FAST_SIGNOFF_CONFIG) CLOCK_SIGNOFF_RUN=$(FAST_SIGNOFF_RUN) RECORD_RUN=$(FAST_SIGNOFF_RUN) \
+    HANDOFF_DIR=build/handoff_fast HANDOFF_CHECK_DIR=build/handoff_fast_checks HANDOFF_SIGNOFF=$(FAST_SIGNOFF_RUN) \
+    PORT_SIGNOFF=$(FAST_SIGNOFF_RUN) SIGNOFF_RUN=$(FAST_SIGNOFF_RUN)
+
+fast-%: FORCE
+	$(MAKE) $* $(FAST_VARS)
+
+# The grade's pins are release 1.1's, placed by a script written from its routed layout
+.PHONY: fast-pins
+fast-pins: $(BUILD_DIR)/final.odb
+	python3 scripts/pin_script.py $(BUILD_DIR)/final.def fast/flow/release_1_1_pins.tcl.new
+	tail -n +2 fast/flow/release_1_1_pins.tcl.new | cmp - <(tail -n +2 fast/flow/release_1_1_pins.tcl) \
+	    || { echo "fast-pins: release 1.1's pins differ from fast/flow/release_1_1_pins.tcl"; exit 1; }
+	rm fast/flow/release_1_1_pins.tcl.new
+	echo "fast-pins: the grade's pin script matches release 1.1's routed layout"
