@@ -83,6 +83,11 @@ set_max_delay -ignore_clock_latency 6.0 -from [get_clocks fab_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks ch_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks ch_clk]
 
+# fab_rst_n is a single level into its channel synchronizer, with no partner bit to land beside. Its input budget
+# (5.5 ns after the fabric registers' clock, about 6.2 ns from the clock pin) leaves no room under 6.0 ns, so it is
+# bounded at 7.0 ns instead, which still lands it within one ch_clk cycle of that edge.
+set_max_delay -ignore_clock_latency 7.0 -from [get_ports fab_rst_n] -to [get_clocks ch_clk]
+
 # Scan ports on their chains' clocks
 # The chains do not shift in this mode, so the budget is loose, but every scan endpoint stays timed.
 set ch_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
