@@ -27,7 +27,7 @@ Count  Worst ns  Total ns  Class (end, start)
 13     -0.546    -3.287    ``u_ldc.read_byte_q`` from ``read_macro`` and the
                            fabric reset synchronizer
 9      -0.075    -0.211    SRAM capture registers from ``A_DOUT``
-20     -0.068    -0.835    frame builder registers from the channel reset
+22     -0.068    -0.875    frame builder registers from the channel reset
                            synchronizer
 =====  ========  ========  ===================================================
 
