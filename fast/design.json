@@ -1,13 +1,13 @@
 {
   "top": "percale_enc",
   "files": [
-    "rtl/percale_bank.sv",
+    "fast/rtl/percale_bank.sv",
     "rtl/percale_bis_encoder.sv",
-    "rtl/percale_buffer.sv",
+    "fast/rtl/percale_buffer.sv",
     "rtl/percale_clock_gate.sv",
-    "rtl/percale_enc.sv",
-    "rtl/percale_frame_builder.sv",
-    "rtl/percale_ldc_encoder.sv",
+    "fast/rtl/percale_enc.sv",
+    "fast/rtl/percale_frame_builder.sv",
+    "fast/rtl/percale_ldc_encoder.sv",
     "rtl/percale_mod_candidates.sv",
     "rtl/percale_mod_decision.sv",
     "rtl/percale_mod_final.sv",

@@ -10,9 +10,11 @@ synth = "build/percale_enc_fast/synth/synth.v"
 def = "build/percale_enc_fast/final.def"
 gds = "build/percale_enc_fast/final.gds"
 
+# Buffer SRAM, simulated with a model whose read data is valid only from the second edge
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+model = ["fast/sim/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 # Corners, with the installed kit's cell Liberty that the flow and the hand-off views read
 [[corner]]
