@@ -58,6 +58,16 @@ set_output_delay {*}$outside -min 0.0 $ahb_out
 set_input_delay {*}$outside -max 5.5 [get_ports fab_rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports fab_rst_n]
 
+# SRAM reads
+# Each macro's word is captured at the second edge after its read, because the macro's clock to output takes
+# nearly the whole cycle. No macro is accessed in the cycle after a read, so its output holds until then. The
+# RTL checks both in percale_bank, in every bench run: a_read_spacing (no access in the cycle after a read) and
+# a_capture_edge (each capture register loads exactly two edges after its macro's read).
+set sram_clocks [get_pins u_buffer.u_bank*_macro*.u_macro/A_CLK]
+set sram_captures [get_cells u_buffer.u_bank*.read_data*]
+set_multicycle_path 2 -setup -from $sram_clocks -to $sram_captures
+set_multicycle_path 1 -hold -from $sram_clocks -to $sram_captures
+
 # Channel output on ch_clk
 set outside [at_mean_arrival ch_clk]
 set chan_out [get_ports {chan_bits[*] chan_frame chan_valid}]
