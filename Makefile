@@ -161,10 +161,11 @@ ci: check-tools ci-lock ci-eco eco-derive-bad place_detail equiv early check-flo
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_OPTIONS ?=
 
-# Both layouts: release 1.1 as released, and the release 1.2 change on it (make -j2 runs them side by side)
-signoff: signoff-release signoff-eco
+# Every layout: release 1.1 as released, the release 1.2 change on it, and the 138 MHz grade (make -j3 runs them side by side)
+signoff: signoff-release signoff-eco signoff-fast
 
 signoff-release: final
+	sha256sum --check $(ECO_START_SUM)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_RUN)
 	$(MAKE) own-checks
 	$(MAKE) record-figures
@@ -582,3 +583,64 @@ fast-pins: $(BUILD_DIR)/final.odb
 	    || { echo "fast-pins: release 1.1's pins differ from fast/flow/release_1_1_pins.tcl"; exit 1; }
 	rm fast/flow/release_1_1_pins.tcl.new
 	echo "fast-pins: the grade's pin script matches release 1.1's routed layout"
+
+# The grade's RTL in one folder, release 1.1's modules with the grade's own in their place, for the four-state check
+FAST_RTL_DIR := $(FAST_BUILD_DIR)/rtl
+
+.PHONY: fast-rtl-folder signoff-fast own-checks-fast
+fast-rtl-folder:
+	rm -rf $(FAST_RTL_DIR) && mkdir -p $(FAST_RTL_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("fast/design.json"))["files"]))' | while read -r file; do \
+	    test ! -e $(FAST_RTL_DIR)/$$(basename $$file) || { echo "fast-rtl-folder: two files named $$(basename $$file)"; exit 1; }; \
+	    cp $$file $(FAST_RTL_DIR)/; done
+	ls $(FAST_RTL_DIR) | wc -l
+
+# Sign-off of the grade, and the project's own checks on its layout
+signoff-fast:
+	$(MAKE) fast-final
+	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(FAST_SIGNOFF_RUN)
+	$(MAKE) own-checks-fast
+	$(MAKE) fast-record-figures
+
+own-checks-fast: fast-rtl-folder
+	$(MAKE) fast-own-checks fast-check-floorplan XCHECK_RTL=$(FAST_RTL_DIR)
+
+# Bad cases of the grade's two-cycle reads
+# Each case is a patch in tests/cases, applied to a copy of the sources. The copy's testbench runs through
+# sign-off and must fail on what the case plants. The capture case runs a second time with the bank's checks
+# taken out, so that the macro model alone must fail the testbench on the early capture.
+FAST_BAD_DIR := build/fast_bad
+
+# fast_bad_copy CASE DIR: the sources in DIR, with tests/cases/CASE.patch applied
+define fast_bad_copy
+	echo "$@: $(1) in $(2)"
+	rm -rf $(2) && mkdir -p $(2)/tests
+	cp -r signoff fast rtl tb $(2)/
+	cp -r tests/cases $(2)/tests/
+	patch -s -p1 -d $(2) < tests/cases/$(1).patch
+endef
+
+# fast_bad_bench DIR PATTERN: run the testbench of DIR, whose workload run must fail with PATTERN in its log
+define fast_bad_bench
+	if (cd $(1) && signoff run signoff/percale_enc_fast.toml --only bench --out $(abspath $(1)).signoff) > $(1).log 2>&1; then \
+	    echo "$@: $(1) passed the testbench"; exit 1; fi
+	grep -E "$(2)" "$(1).signoff/bench/run.test=workload,seed=1.log" || { cat $(1).log; echo "$@: $(1) did not fail on $(2)"; exit 1; }
+endef
+
+.PHONY: fast-capture-bad fast-spacing-bad fast-reads-bad
+fast-reads-bad: fast-capture-bad fast-spacing-bad
+
+fast-capture-bad:
+	$(call fast_bad_copy,fast_capture_first_edge,$(FAST_BAD_DIR)/capture_first_edge)
+	$(call fast_bad_bench,$(FAST_BAD_DIR)/capture_first_edge,Assertion failed in .*a_capture_edge)
+	$(call fast_bad_copy,fast_capture_first_edge,$(FAST_BAD_DIR)/capture_first_edge_model)
+	sed -i '/Check the two-cycle reads/,/^  end$$/d' $(FAST_BAD_DIR)/capture_first_edge_model/fast/rtl/percale_bank.sv
+	if grep -q "assert property (@(posedge free_clk)" $(FAST_BAD_DIR)/capture_first_edge_model/fast/rtl/percale_bank.sv; then \
+	    echo "$@: the bank's checks are still in the copy"; exit 1; fi
+	$(call fast_bad_bench,$(FAST_BAD_DIR)/capture_first_edge_model,ERROR recording 1 .* first mismatch)
+	echo "$@: the capture at the first edge was caught by a_capture_edge and by the macro model"
+
+fast-spacing-bad:
+	$(call fast_bad_copy,fast_read_back_to_back,$(FAST_BAD_DIR)/read_back_to_back)
+	$(call fast_bad_bench,$(FAST_BAD_DIR)/read_back_to_back,Assertion failed in .*a_read_spacing)
+	echo "$@: the back-to-back drain reads were caught by a_read_spacing"
