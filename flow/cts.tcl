@@ -459,6 +459,50 @@ foreach inst $trunk_cells {
 }
 set_dont_touch [lmap inst $trunk_cells {$inst getName}]
 
+# Close the corridor's free sites where a grade asks for it
+# The holes cut around the trunk cells stay open after the tree is built, and the repairs that follow would
+# legalize their buffers into them. Each row's free stretch in the corridor gets a blockage of its own.
+if {[info exists corridor_closed_after_tree] && $corridor_closed_after_tree} {
+    set corridor [list [expr {round($block_x0 * $dbu)}] [expr {round($corridor_y0 * $dbu)}] \
+        [expr {round($block_x1 * $dbu)}] [expr {round($corridor_y1 * $dbu)}]]
+    lassign $corridor box_x0 box_y0 box_x1 box_y1
+    set closed 0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set row_y0 [expr {max([$row_box yMin], $box_y0)}]
+        set row_y1 [expr {min([$row_box yMax], $box_y1)}]
+        if {$row_y0 >= $row_y1 || [$row_box xMax] <= $box_x0 || [$row_box xMin] >= $box_x1} {
+            continue
+        }
+        set taken {}
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {![$blockage isSoft] && [$box yMin] < $row_y1 && [$box yMax] > $row_y0} {
+                lappend taken [list [$box xMin] [$box xMax]]
+            }
+        }
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[$box yMin] < $row_y1 && [$box yMax] > $row_y0 && [$box xMax] > $box_x0 && [$box xMin] < $box_x1} {
+                lappend taken [list [$box xMin] [$box xMax]]
+            }
+        }
+        set left $box_x0
+        foreach span [concat [lsort -integer -index 0 $taken] [list [list $box_x1 $box_x1]]] {
+            lassign $span x0 x1
+            if {$x0 > $left} {
+                odb::dbBlockage_create $block $left $row_y0 [expr {min($x0, $box_x1)}] $row_y1
+                incr closed
+            }
+            set left [expr {max($left, $x1)}]
+            if {$left >= $box_x1} {
+                break
+            }
+        }
+    }
+    puts "cts: corridor closed to later cells by $closed blockages"
+}
+
 # Time with the built tree
 # Port budgets follow the tree, so the constraints are read again now that the clocks propagate.
 set ::clock_tree_built 1

@@ -16,6 +16,11 @@ run_hook repair_ports
 remove_unloaded_cells place
 share_ties place_detail
 
+# Add the spare cells of a grade that plans them
+if {[info exists spare_groups]} {
+    source [file join $project_dir flow spares.tcl]
+}
+
 # Buffer the scan ports that the chains joined, and any port that the repairs left bare
 buffer_lone_ports place_detail
 global_connect
