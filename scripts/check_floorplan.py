@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 """Floorplan and scan check"""
 import argparse
+import fnmatch
 import re
 import sys
 
 TOLERANCE = 0.01
 ORIENTATION = {"upper": "N", "lower": "FS"}
+# Trunk buffers, bank clock cells, bank gates and the repeaters of the lines that cross the macro block
+CORRIDOR_CELLS = ["clock_trunk_*", "clock_east_*", "clock_west_*", "clock_bank*", "u_cg_bank*", "crossing_*"]
 PIN_SIDES = [
     ("ch_clk", "west"), ("fab_clk", "west"), ("ch_rst_n", "west"), ("fab_rst_n", "west"), ("irq", "west"),
     ("ahb_*", "west"), ("s_axis_*", "west"), ("chan_*", "east"), ("scan_*", "south"), ("test_mode", "south"),
@@ -47,6 +50,7 @@ def read_lef(paths):
                 name = None
             elif name and words[0] == "CLASS" and masters[name]["class"] is None:
                 masters[name]["class"] = words[1]
+                masters[name]["spacer"] = len(words) > 2 and words[2] == "SPACER"
             elif name and words[0] == "SIZE":
                 masters[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "PIN":
@@ -121,6 +125,11 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--start", help="routed DEF that a change started from: the keep-outs then judge only the cells that it added")
+    parser.add_argument("--routed", action="store_true",
+                        help="routed DEF: the corridor may hold the trunk, the bank gates and crossing repeaters")
+    parser.add_argument("--corridor-cells", default=",".join(CORRIDOR_CELLS),
+                        help="name patterns of the cells that the corridor may hold in a routed layout")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of spare cells, which stay off the chains")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -223,6 +232,21 @@ def main():
                                            component["place"][1] + masters[component["master"]]["size"][1]), region)]
                 failures.check(not intruders, f"{label} holds no cell that the change added"
                                + (f" ({len(intruders)}, such as {intruders[0]})" if intruders else ""))
+                continue
+            if args.routed and label == "corridor":
+                allowed = [pattern.strip().replace("\\", "") for pattern in args.corridor_cells.split(",") if pattern.strip()]
+                intruders = []
+                for name, component in components.items():
+                    master = masters[component["master"]]
+                    if master["class"] != "CORE" or component["place"] is None or master.get("spacer"):
+                        continue
+                    x, y, _ = component["place"]
+                    plain = name.replace("\\", "")
+                    if overlaps((x, y, x + master["size"][0], y + master["size"][1]), region) \
+                            and not any(fnmatch.fnmatchcase(plain, pattern) for pattern in allowed):
+                        intruders.append(f"{plain} ({component['master']})")
+                failures.check(not intruders, f"{label} holds only the trunk, the bank gates and crossing repeaters"
+                               + (f" ({len(intruders)} other cells: {', '.join(sorted(intruders))})" if intruders else ""))
                 continue
             covered = any(abs(blockage[0] - region[0]) < TOLERANCE and abs(blockage[1] - region[1]) < TOLERANCE and
                           abs(blockage[2] - region[2]) < TOLERANCE and abs(blockage[3] - region[3]) < TOLERANCE for blockage in blockages)
@@ -356,6 +380,18 @@ def main():
         lengths.append(len(chain))
     missing = scan_registers - stitched
     failures.check(not missing, f"every scan register is on a chain" + (f" ({len(missing)} are not, such as {sorted(missing)[0]})" if missing else ""))
+    flops = {name for name, component in components.items()
+             if "CLK" in masters[component["master"]]["pins"] and "D" in masters[component["master"]]["pins"]}
+    spares = {name for name in components if name.replace("\\", "").startswith(args.spare_prefix)}
+    plain = sorted(flops - scan_registers - spares)
+    failures.check(not plain, "every register without scan is a spare"
+                   + (f" ({len(plain)} are not, such as {plain[0]})" if plain else ""))
+    spare_flops = sorted(flops & spares)
+    scan_spares = sorted(spares & scan_registers)
+    failures.check(not scan_spares, "no spare register has scan"
+                   + (f" ({len(scan_spares)} have it, such as {scan_spares[0]})" if scan_spares else f" ({len(spare_flops)} spare registers)"))
+    chained = sorted(spares & stitched)
+    failures.check(not chained, "no spare is on a chain" + (f" ({len(chained)} are, such as {chained[0]})" if chained else ""))
     listed = sum(1 for line in open(args.chains) if line.startswith("chain "))
     failures.check(listed == len(expected), f"the stitching lists {listed} chains")
 

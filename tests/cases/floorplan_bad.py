@@ -16,12 +16,21 @@ def main():
     faults.append("u_buffer.u_bank0_macro2.u_macro faces its channel (N, lower row)")
 
     # Move a channel output to the west edge
-    text, moved = re.subn(r"(- chan_valid \+ NET .*?\+ PLACED \( )(\d+) ", r"\g<1>0 ", text, count=1, flags=re.S)
+    text, moved = re.subn(r"(- chan_valid \+ NET .*?\+ (?:PLACED|FIXED) \( )(\d+) ", r"\g<1>0 ", text, count=1, flags=re.S)
     count += moved
     faults.append("pin chan_valid is on the east edge, found west")
 
-    if count != 2:
-        sys.exit("floorplan_bad: the placed DEF does not have the expected macro and pin")
+    # Add a register left out of scan, and a spare register with scan
+    planted = ["- u_sequencer.plain_q sg13g2_dfrbpq_1 + PLACED ( 200000 200000 ) N ;",
+               "- spare_west_1_flop_9 sg13g2_sdfrbpq_1 + PLACED ( 220000 200000 ) N ;"]
+    text, added = re.subn(r"^COMPONENTS (\d+) ;\n", lambda match: f"COMPONENTS {int(match.group(1)) + len(planted)} ;\n"
+                          + "".join(f"    {line}\n" for line in planted), text, count=1, flags=re.M)
+    count += added
+    faults.append("every register without scan is a spare (1 are not, such as u_sequencer.plain_q)")
+    faults.append("no spare register has scan (1 have it, such as spare_west_1_flop_9)")
+
+    if count != 3:
+        sys.exit("floorplan_bad: the placed DEF does not have the expected macro, pin and components")
     open(target, "w").write(text)
     open(expected, "w").write("\n".join(faults) + "\n")
     print(f"floorplan_bad: wrote {target} with {len(faults)} faults")
