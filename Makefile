@@ -51,7 +51,7 @@ INPUTS.scan_swap = flow/scan_swap.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/floorplan.in
 INPUTS.pdn = flow/pdn.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/scan_swap.inputs
 INPUTS.place_global = flow/place_global.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/pdn.inputs
 INPUTS.scan_stitch = flow/scan_stitch.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/place_global.inputs
-INPUTS.place_detail = flow/place_detail.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/scan_stitch.inputs
+INPUTS.place_detail = flow/place_detail.tcl flow/spares.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/scan_stitch.inputs
 INPUTS.cts = flow/cts.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/place_detail.inputs
 INPUTS.route = flow/route.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/cts.inputs
 INPUTS.eco = flow/eco.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/route.inputs
@@ -230,7 +230,7 @@ XCHECK_BAD = $(CHECK_DIR)/cases/xcheck_no_reset
 
 xcheck-bad:
 	rm -rf $(XCHECK_BAD) && mkdir -p $(XCHECK_BAD)
-	cp -r rtl $(XCHECK_BAD)/rtl
+	cp -r $(XCHECK_RTL) $(XCHECK_BAD)/rtl
 	patch -p1 -d $(XCHECK_BAD) < tests/cases/xcheck_no_reset.patch
 	if SIMULATE="$(SIMULATE)" python3 scripts/xcheck.py --rtl $(XCHECK_BAD)/rtl $(SIM_MODELS) --work $(XCHECK_BAD)/sim \
 	    | tee $(XCHECK_BAD).log; then echo "xcheck-bad: the case passed"; exit 1; fi
@@ -603,7 +603,13 @@ signoff-fast:
 	$(MAKE) fast-record-figures
 
 own-checks-fast: fast-rtl-folder
-	$(MAKE) fast-own-checks fast-check-floorplan XCHECK_RTL=$(FAST_RTL_DIR)
+	$(MAKE) fast-own-checks fast-check-floorplan fast-check-corridor XCHECK_RTL=$(FAST_RTL_DIR)
+
+# Every bad case of the own checks, on the grade's layout
+.PHONY: own-checks-fast-bad
+own-checks-fast-bad: fast-rtl-folder
+	$(MAKE) fast-own-checks-bad fast-check-floorplan-bad fast-check-corridor-bad XCHECK_RTL=$(FAST_RTL_DIR)
+	$(MAKE) fast-reads-bad
 
 # Bad cases of the grade's two-cycle reads
 # Each case is a patch in tests/cases, applied to a copy of the sources. The copy's testbench runs through
@@ -644,3 +650,45 @@ fast-spacing-bad:
 	$(call fast_bad_copy,fast_read_back_to_back,$(FAST_BAD_DIR)/read_back_to_back)
 	$(call fast_bad_bench,$(FAST_BAD_DIR)/read_back_to_back,Assertion failed in .*a_read_spacing)
 	echo "$@: the back-to-back drain reads were caught by a_read_spacing"
+
+# Spare cells of the grade
+# The list is committed, generated from the grade's routed layout. The map puts release 1.2's change
+# onto the spares and needs release 1.2's layout (make change).
+SPARE_LIST := fast/spare_cells.txt
+RELEASE_DEF := build/$(TOP)/final.def
+SPARE_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF)
+
+.PHONY: spare-list spare-map check-corridor check-corridor-bad spare-picture
+
+spare-list: $(BUILD_DIR)/final.odb
+	python3 scripts/spare_list.py --def $(BUILD_DIR)/final.def $(SPARE_LEFS) --out $(SPARE_LIST)
+
+spare-map: $(BUILD_DIR)/final.odb
+	test -s $(ECO_LIST) -a -s $(ECO_BUILD_DIR)/final.def -a -s $(RELEASE_DEF) \
+	    || { echo "spare-map: release 1.2's change list or layout is missing, run make change first"; exit 1; }
+	python3 scripts/spare_map.py --change $(ECO_LIST) --start $(RELEASE_DEF) --changed $(ECO_BUILD_DIR)/final.def \
+	    --grade $(BUILD_DIR)/final.def $(SPARE_LEFS) --lib $(CELL_LIB_SLOW) --out $(BUILD_DIR)/spare_map.txt
+
+# The routed corridor holds the trunk, the bank gates and crossing repeaters, and nothing else
+check-corridor: $(BUILD_DIR)/final.odb
+	python3 scripts/check_floorplan.py --routed --def $(BUILD_DIR)/final.def --summary $(BUILD_DIR)/floorplan.txt \
+	    --chains $(BUILD_DIR)/scan_chains.txt --settings flow/config.tcl $(SPARE_LEFS)
+
+# A repair buffer moved into the corridor of the routed layout must fail
+CORRIDOR_BAD = $(BUILD_DIR)/cases/corridor_routed_bad
+
+check-corridor-bad: $(BUILD_DIR)/final.odb
+	mkdir -p $(BUILD_DIR)/cases
+	python3 tests/cases/corridor_routed_bad.py $(BUILD_DIR)/final.def $(CORRIDOR_BAD).def $(CORRIDOR_BAD).expected 1200,680
+	if python3 scripts/check_floorplan.py --routed --def $(CORRIDOR_BAD).def --summary $(BUILD_DIR)/floorplan.txt \
+	    --chains $(BUILD_DIR)/scan_chains.txt --settings flow/config.tcl $(SPARE_LEFS) > $(CORRIDOR_BAD).log; then \
+	    echo "check-corridor-bad: the bad case passed"; exit 1; fi
+	grep -F "FAIL  corridor holds only" $(CORRIDOR_BAD).log | grep -qF "$$(cat $(CORRIDOR_BAD).expected) " \
+	    || { echo "check-corridor-bad: not caught: $$(cat $(CORRIDOR_BAD).expected)"; exit 1; }
+	echo "check-corridor-bad: the moved repair buffer was caught"
+
+# Spare cells marked by kind over the routed layout
+spare-picture: $(BUILD_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/spare_picture.py --gds $(BUILD_DIR)/final.gds --top $(TOP) \
+	    --def $(BUILD_DIR)/final.def --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+	    --out $(BUILD_DIR)/spares.png
