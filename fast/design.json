@@ -18,6 +18,7 @@
     "rtl/percale_modulator.sv",
     "rtl/percale_regs.sv",
     "rtl/percale_reset_sync.sv",
+    "fast/rtl/percale_reset_repeat.sv",
     "rtl/percale_rs_encoder.sv",
     "rtl/percale_sequencer.sv",
     "rtl/percale_sram.sv",

@@ -50,3 +50,10 @@ set spare_row_width 30.0
 # Corridor
 # Once the tree is built, the corridor's free sites are blocked, so that no repair buffer is placed there.
 set corridor_closed_after_tree 1
+
+# Placement regions: release 1.1's, with each strip's channel reset repeater among its units
+set placement_regions [dict create \
+    west  [concat [dict get $placement_regions west] u_ch_reset_west.*] \
+    bank0 [dict get $placement_regions bank0] \
+    bank1 [dict get $placement_regions bank1] \
+    east  [concat [dict get $placement_regions east] u_ch_reset_east.*]]

@@ -47,6 +47,8 @@ module percale_enc #(
   // Resets and clocks
   /* verilator lint_off SYNCASYNCNET */
   logic         ch_rst_sync_n;
+  logic         ch_rst_west_n;
+  logic         ch_rst_east_n;
   /* verilator lint_on SYNCASYNCNET */
   logic         fab_rst_in_ch;
   logic         ch_rst_in_fab;
@@ -133,6 +135,24 @@ module percale_enc #(
     .rst_n_in  (ch_rst_n),
     .test_mode (test_mode),
     .rst_n_out (ch_rst_sync_n)
+  );
+
+  // Repeat the channel reset in each strip
+  // One register drove every channel reset pin from the west strip, and its release missed recovery in the
+  // east strip at 138 MHz. Each strip's units now release from a register of their own, one edge after the
+  // synchronizer and both in the same cycle.
+  percale_reset_repeat u_ch_reset_west (
+    .clk       (ch_clk),
+    .rst_n_in  (ch_rst_sync_n),
+    .test_mode (test_mode),
+    .rst_n_out (ch_rst_west_n)
+  );
+
+  percale_reset_repeat u_ch_reset_east (
+    .clk       (ch_clk),
+    .rst_n_in  (ch_rst_sync_n),
+    .test_mode (test_mode),
+    .rst_n_out (ch_rst_east_n)
   );
 
   // Carry each reset into the other domain, reading as asserted while the receiving side is in reset
@@ -239,7 +259,7 @@ module percale_enc #(
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_tready (s_axis_tready),
     .ch_clk        (ch_clk),
-    .ch_rst_n      (ch_rst_sync_n),
+    .ch_rst_n      (ch_rst_west_n),
     .ch_fab_reset  (ch_fab_reset),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
@@ -253,7 +273,7 @@ module percale_enc #(
     .PARALLEL_CODEWORDS (PARALLEL_CODEWORDS)
   ) u_ldc (
     .clk               (ldc_clk),
-    .rst_n             (ch_rst_sync_n),
+    .rst_n             (ch_rst_west_n),
     .clear             (ch_fab_reset),
     .fill_enable       (fill_enable),
     .fill_bank         (fill_bank),
@@ -289,7 +309,7 @@ module percale_enc #(
 
   percale_bis_encoder u_bis (
     .clk               (bis_clk),
-    .rst_n             (ch_rst_sync_n),
+    .rst_n             (ch_rst_west_n),
     .bis_enable        (bis_enable),
     .bis_beat_valid    (bis_beat_valid),
     .bis_beat_data     (bis_beat_data),
@@ -305,7 +325,7 @@ module percale_enc #(
   // Sequence the clusters
   percale_sequencer u_sequencer (
     .clk                  (ch_clk),
-    .rst_n                (ch_rst_sync_n),
+    .rst_n                (ch_rst_west_n),
     .ch_fab_reset         (ch_fab_reset),
     .record               (record),
     .discard_toggle       (discard_toggle),
@@ -348,7 +368,7 @@ module percale_enc #(
     .clk_bank0      (bank0_clk),
     .clk_bank1      (bank1_clk),
     .free_clk       (ch_clk),
-    .rst_n          (ch_rst_sync_n),
+    .rst_n          (ch_rst_west_n),
     .fill_port_bank (fill_port_bank),
     .fill_men       (fill_men),
     .fill_wen       (fill_wen),
@@ -365,7 +385,7 @@ module percale_enc #(
   // Drain and modulate
   percale_frame_builder u_frame_builder (
     .clk              (frame_clk),
-    .rst_n            (ch_rst_sync_n),
+    .rst_n            (ch_rst_east_n),
     .drain_start      (drain_start),
     .drain_start_bank (drain_start_bank),
     .drain_busy       (drain_busy),
@@ -382,7 +402,7 @@ module percale_enc #(
 
   percale_modulator u_modulator (
     .clk          (mod_clk),
-    .rst_n        (ch_rst_sync_n),
+    .rst_n        (ch_rst_east_n),
     .rec_start    (rec_start),
     .fb_data      (fb_data),
     .fb_valid     (fb_valid),
