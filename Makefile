@@ -392,18 +392,31 @@ handoff: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
 # HANDOFF_SIGNOFF may name a run of the timing checks alone, whose slacks are then read from its timing reports
 HANDOFF_CHECK_DIR := build/handoff_checks
 HANDOFF_SIGNOFF ?= build/signoff/$(TOP)
+HANDOFF_REFERENCE_LEF ?=
 HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff.py --handoff $(HANDOFF_DIR) --signoff $(HANDOFF_SIGNOFF) --kit $(KIT) \
     --sram $(SRAM) --reference-netlist $(BUILD_DIR)/final.v --threads $(TOOL_THREADS)
 
 .PHONY: check-handoff check-handoff-bad
 check-handoff: $(BUILD_DIR)/final.v
-	$(HANDOFF_CHECK) --work $(HANDOFF_CHECK_DIR)/views
+	$(HANDOFF_CHECK) --work $(HANDOFF_CHECK_DIR)/views $(if $(HANDOFF_REFERENCE_LEF),--reference-lef $(HANDOFF_REFERENCE_LEF))
 
 # A constraint on a missing port, a slack that disagrees, early Liberty arcs and a sign-off run without slacks must each fail
 HANDOFF_BAD = $(HANDOFF_CHECK_DIR)/cases
 
 handoff_bad_case = $(HANDOFF_CHECK) --work $(HANDOFF_BAD)/$(1) --sdc-dir $(HANDOFF_BAD)/$(1) --modes func --corners fast \
     --skip provenance netlist lef liberty > $(HANDOFF_BAD)/$(1).log 2>&1
+
+# A LEF with a pin moved and two pins swapped must fail against the reference LEF
+define handoff_bad_lef
+	mkdir -p $(HANDOFF_BAD)/moved_pin
+	python3 tests/cases/handoff_bad_lef.py $(HANDOFF_DIR)/percale_enc.lef $(HANDOFF_BAD)/moved_pin/percale_enc.lef
+	cp $(HANDOFF_DIR)/percale_enc.gds $(HANDOFF_BAD)/moved_pin/
+	if $(HANDOFF_CHECK) --handoff $(HANDOFF_BAD)/moved_pin --work $(HANDOFF_BAD)/moved_pin --reference-lef $(HANDOFF_REFERENCE_LEF) \
+	    --skip provenance netlist timing liberty > $(HANDOFF_BAD)/moved_pin.log 2>&1; then \
+	    echo "check-handoff-bad: moved_pin passed"; exit 1; fi
+	grep -F "FAIL  lef: pins stand in the reference's order" $(HANDOFF_BAD)/moved_pin.log
+	grep -F "FAIL  lef: 168 of 169 pins on the reference's layers and shapes" $(HANDOFF_BAD)/moved_pin.log
+endef
 
 check-handoff-bad: $(BUILD_DIR)/final.v
 	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
@@ -423,7 +436,8 @@ check-handoff-bad: $(BUILD_DIR)/final.v
 	    --skip provenance netlist timing lef liberty > $(HANDOFF_BAD)/no_slack.log 2>&1; then \
 	    echo "check-handoff-bad: no_slack passed"; exit 1; fi
 	grep -F "FAIL  sign-off func fast: no slack" $(HANDOFF_BAD)/no_slack.log
-	echo "check-handoff-bad: all four planted faults were caught"
+	$(if $(HANDOFF_REFERENCE_LEF),$(call handoff_bad_lef))
+	echo "check-handoff-bad: every planted fault was caught"
 
 # Release 1.2 engineering change
 # Release 1.1's sources and flow above stay as released, so that its routed layout is rebuilt exactly. The change
@@ -566,11 +580,12 @@ port-slacks:
 FAST_BUILD_DIR := build/percale_enc_fast
 FAST_SIGNOFF_CONFIG := signoff/percale_enc_fast.toml
 FAST_SIGNOFF_RUN := build/signoff/$(TOP)_fast
+FAST_HANDOFF_RECORD ?= the 138 MHz grade, make signoff in a clean checkout
 FAST_VARS = BUILD_DIR=$(FAST_BUILD_DIR) DESIGN_JSON=fast/design.json FUNC_SDC=fast/constraints/func.sdc \
     FLOW_CONFIG=fast/flow/config.tcl GRADE_SETTINGS="flow/config.tcl fast/flow/release_1_1_pins.tcl" \
     SIGNOFF_CONFIG=$(FAST_SIGNOFF_CONFIG) CLOCK_SIGNOFF_RUN=$(FAST_SIGNOFF_RUN) RECORD_RUN=$(FAST_SIGNOFF_RUN) \
     HANDOFF_DIR=build/handoff_fast HANDOFF_CHECK_DIR=build/handoff_fast_checks HANDOFF_SIGNOFF=$(FAST_SIGNOFF_RUN) \
-    PORT_SIGNOFF=$(FAST_SIGNOFF_RUN) SIGNOFF_RUN=$(FAST_SIGNOFF_RUN)
+    PORT_SIGNOFF=$(FAST_SIGNOFF_RUN) SIGNOFF_RUN=$(FAST_SIGNOFF_RUN) HANDOFF_REFERENCE_LEF=build/handoff/percale_enc.lef
 
 fast-%: FORCE
 	$(MAKE) $* $(FAST_VARS)
@@ -692,3 +707,12 @@ spare-picture: $(BUILD_DIR)/final.odb
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/spare_picture.py --gds $(BUILD_DIR)/final.gds --top $(TOP) \
 	    --def $(BUILD_DIR)/final.def --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
 	    --out $(BUILD_DIR)/spares.png
+
+# Hand-off views of the grade, and their check against its sign-off and against release 1.1's LEF pins
+.PHONY: handoff-fast check-handoff-fast
+handoff-fast:
+	$(MAKE) fast-handoff HANDOFF_RECORD="$(FAST_HANDOFF_RECORD)"
+
+check-handoff-fast:
+	test -s build/handoff/percale_enc.lef || $(MAKE) handoff
+	$(MAKE) fast-check-handoff fast-check-handoff-bad

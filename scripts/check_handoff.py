@@ -165,6 +165,25 @@ def lef_macro(path):
     return (float(size.group(1)), float(size.group(2))) if size else None, pins, obstructions
 
 
+# LEF pins against another release's LEF
+def check_lef_pins(lef, reference):
+    if not Path(reference).is_file():
+        report(False, f"lef: no reference LEF {reference}")
+        return
+    size, pins, _ = lef_macro(lef)
+    reference_size, reference_pins, _ = lef_macro(reference)
+    report(len(reference_pins) > 0, f"lef: {len(reference_pins)} signal pins read from the reference {reference}")
+    report(size == reference_size, f"lef: outline {size} equals the reference's {reference_size}")
+    missing = sorted(set(reference_pins) - set(pins))
+    extra = sorted(set(pins) - set(reference_pins))
+    report(not missing and not extra, f"lef: pin names equal the reference's"
+           + (f" (missing {', '.join(missing[:5])}; extra {', '.join(extra[:5])})" if missing or extra else ""))
+    report(list(pins) == list(reference_pins), "lef: pins stand in the reference's order")
+    moved = [name for name in reference_pins if name in pins and sorted(pins[name]) != sorted(reference_pins[name])]
+    report(not moved, f"lef: {len(reference_pins) - len(moved)} of {len(reference_pins)} pins on the reference's layers "
+           "and shapes" + (f" (differ: {', '.join(moved[:5])})" if moved else ""))
+
+
 def edge(box, width, height):
     x1, y1, x2, y2 = box
     gaps = {"west": x1, "east": width - x2, "south": y1, "north": height - y2}
@@ -607,6 +626,7 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--skip", nargs="*", default=[], choices=["provenance", "netlist", "timing", "lef", "liberty"])
+    parser.add_argument("--reference-lef", type=Path, help="another release's LEF, whose outline, pins and pin order must be equal")
     args = parser.parse_args()
 
     args.work.mkdir(parents=True, exist_ok=True)
@@ -629,6 +649,9 @@ def main():
     if "lef" not in args.skip:
         print("check_handoff: LEF against GDS", flush=True)
         check_lef_gds(args.handoff / "percale_enc.lef", args.handoff / "percale_enc.gds")
+        if args.reference_lef:
+            print("check_handoff: LEF pins against the reference", flush=True)
+            check_lef_pins(args.handoff / "percale_enc.lef", args.reference_lef)
     if "liberty" not in args.skip:
         print("check_handoff: Liberty", flush=True)
         for corner in args.corners:
