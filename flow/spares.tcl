@@ -131,7 +131,7 @@ foreach {name group} $groups {
         foreach tie_group [group_loads $value_loads $tie_fanout [expr {round($tie_distance * $dbu)}]] {
             set tie_name spare_${name}_input_tie${value}_$n
             set tie [odb::dbInst_create $block $master $tie_name]
-            set net [odb::dbNet_create $block $tie_name]
+            set net [odb::dbNet_create $block ${tie_name}_net]
             [$tie findITerm [expr {$value eq "hi" ? "L_HI" : "L_LO"}]] connect $net
             foreach load $tie_group {
                 [lindex $load 0] connect $net
