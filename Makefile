@@ -186,8 +186,8 @@ CLOCK_MODES := func shift
 TM2_LAYOUTS ?= $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def
 KIT_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 SIM_MODELS = --kit $(KIT) --sram $(SRAM) --clock-gate-model tb/sg13g2_slgcp_1.sv
-CLOCK_REPORT = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) $(PNR) $(PNR_OPTIONS) scripts/clock_report.tcl
-CLOCK_EXTRACT = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) $(PNR) $(PNR_OPTIONS) scripts/clock_extract.tcl
+CLOCK_REPORT = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) $(PNR) $(PNR_OPTIONS) scripts/clock_report.tcl
+CLOCK_EXTRACT = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) $(PNR) $(PNR_OPTIONS) scripts/clock_extract.tcl
 
 # Files that the flow writes beside its checkpoints
 $(BUILD_DIR)/place_detail.v $(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/place_detail.odb
@@ -287,7 +287,7 @@ CLOCK_CASES = $(abspath $(CHECK_DIR)/cases)
 clock-report-bad: $(CLOCK_DB)
 	mkdir -p $(CHECK_DIR)/cases
 	$(call extract_clock_parasitics,$(CLOCK_DB),slow,$(CLOCK_CASES)/clock_slow.spef)
-	BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) CASE_DB=$(abspath $(CLOCK_DB)) CASE_OUT=$(CLOCK_CASES)/clock_gate_moved.odb \
+	BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) CASE_DB=$(abspath $(CLOCK_DB)) CASE_OUT=$(CLOCK_CASES)/clock_gate_moved.odb \
 	    $(PNR) $(PNR_OPTIONS) tests/cases/clock_gate_moved.tcl > $(CHECK_DIR)/cases/clock_gate_moved_edit.log 2>&1 \
 	    || { tail -20 $(CHECK_DIR)/cases/clock_gate_moved_edit.log; exit 1; }
 	grep "^case:" $(CHECK_DIR)/cases/clock_gate_moved_edit.log
@@ -332,7 +332,7 @@ record-figures: $(BUILD_DIR)/final.def macro-interface
 
 # SRAM interface: hold and setup into the SRAMs, the read paths out of them and the cells in front of each pin,
 # at the slow and fast corners on the hand-off extraction
-MACRO_INTERFACE = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) MACRO_SPEF=$(abspath $(BUILD_DIR)/final.spef) \
+MACRO_INTERFACE = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) MACRO_SPEF=$(abspath $(BUILD_DIR)/final.spef) \
 	$(PNR) $(PNR_OPTIONS) scripts/macro_interface.tcl
 
 .PHONY: macro-interface
@@ -353,13 +353,13 @@ HANDOFF_DIR := build/handoff
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_RECORD ?= run 16 in runs/ (r16_release.rst), make signoff in a clean checkout, layout of commit 056ccd0
-HANDOFF_SESSION = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) HOOK_DIR=$(abspath tools/hooks) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+HANDOFF_SESSION = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) HOOK_DIR=$(abspath tools/hooks) HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 
 # Sign-off's extractor on the routed DEF, at nominal capacitance
 EXTRACTOR := openroad
 
 $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.def flow/handoff_extract.tcl $(FLOW_CONFIG)
-	BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) $(EXTRACTOR) -no_init -no_splash -threads $(TOOL_THREADS) \
+	BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) $(EXTRACTOR) -no_init -no_splash -threads $(TOOL_THREADS) \
 	    -exit flow/handoff_extract.tcl > $(BUILD_DIR)/final.spef.log 2>&1 || { tail -20 $(BUILD_DIR)/final.spef.log; exit 1; }
 	grep "^handoff:" $(BUILD_DIR)/final.spef.log
 

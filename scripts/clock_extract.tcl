@@ -1,6 +1,6 @@
 # Clock report parasitics
 
-source [file join [file dirname [info script]] .. flow config.tcl]
+source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : [file join [file dirname [info script]] .. flow config.tcl]}]
 
 set corner $::env(CLOCK_CORNER)
 set checkpoint $::env(CLOCK_DB)

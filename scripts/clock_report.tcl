@@ -1,12 +1,12 @@
 # ch_clk tree report
 
-source [file join [file dirname [info script]] .. flow config.tcl]
+source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : [file join [file dirname [info script]] .. flow config.tcl]}]
 
 set mode $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set checkpoint $::env(CLOCK_DB)
 set spef_file $::env(CLOCK_SPEF)
-set sdc_file $project_dir/constraints/$mode.sdc
+set sdc_file [expr {[info exists sdc_modes] ? [dict get $sdc_modes $mode] : "$project_dir/constraints/$mode.sdc"}]
 if {[info exists ::env(CLOCK_SDC)] && $::env(CLOCK_SDC) ne ""} {
     set sdc_file $::env(CLOCK_SDC)
 }

@@ -1,6 +1,6 @@
 # SRAM interface timing
 
-source [file join [file dirname [info script]] .. flow config.tcl]
+source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : [file join [file dirname [info script]] .. flow config.tcl]}]
 
 set corner $::env(MACRO_CORNER)
 set spef_file $::env(MACRO_SPEF)

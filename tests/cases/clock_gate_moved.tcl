@@ -1,6 +1,6 @@
 # Regional clock gate moved away from the trunk
 
-source [file join [file dirname [info script]] .. .. flow config.tcl]
+source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : [file join [file dirname [info script]] .. .. flow config.tcl]}]
 
 read_db $::env(CASE_DB)
 set_routing_layers -signal $signal_layers -clock $clock_layers
