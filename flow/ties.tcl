@@ -145,9 +145,10 @@ proc share_ties {stage} {
             if {[dict size $votes]} {
                 set tie [lindex [lsort -integer -decreasing -stride 2 -index 1 $votes] 0]
             } else {
+                # The net takes a name of its own, since a netlist reader refuses a cell and a net of one name
                 set tie [odb::dbInst_create $block $cell tie_${stage}_$created]
-                odb::dbNet_create $block tie_${stage}_$created
-                [$tie findITerm $output_name] connect [$block findNet tie_${stage}_$created]
+                set tie_net [odb::dbNet_create $block tie_${stage}_${created}_net]
+                [$tie findITerm $output_name] connect $tie_net
                 incr created
             }
             lappend kept $tie
