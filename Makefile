@@ -33,7 +33,7 @@ include tools/tools.mk
 LAYOUT_STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail cts route eco final
 FLOW_SETTINGS := $(FLOW_CONFIG) flow/ties.tcl $(FUNC_SDC) tools/tools.mk $(wildcard tools/hooks/*.tcl) $(GRADE_SETTINGS)
 
-.PHONY: all synth $(LAYOUT_STAGES) signoff signoff-release ci ci-eco eco-derive-bad ci-lock equiv early check-floorplan check-floorplan-bad check-flow-faults FORCE
+.PHONY: all synth $(LAYOUT_STAGES) signoff signoff-release ci ci-eco ci-fast eco-derive-bad ci-lock equiv early check-floorplan check-floorplan-bad check-flow-faults FORCE
 
 all: place_detail
 
@@ -151,12 +151,17 @@ ci-lock:
 ci-eco: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/$(TOP)_eco.function
 
+# Function checks of the 138 MHz grade, and its SRAM read bad cases
+ci-fast:
+	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out $(FAST_SIGNOFF_RUN).function
+	$(MAKE) fast-reads-bad
+
 # The derivation's self-check must catch a corrupted change list
 eco-derive-bad:
 	python3 tests/cases/eco_derive_bad.py
 
 # Everything that CI runs
-ci: check-tools ci-lock ci-eco eco-derive-bad place_detail equiv early check-floorplan check-floorplan-bad check-flow-faults
+ci: check-tools ci-lock ci-eco ci-fast eco-derive-bad place_detail equiv early check-floorplan check-floorplan-bad check-flow-faults
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_OPTIONS ?=

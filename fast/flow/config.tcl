@@ -57,3 +57,9 @@ set placement_regions [dict create \
     bank0 [dict get $placement_regions bank0] \
     bank1 [dict get $placement_regions bank1] \
     east  [concat [dict get $placement_regions east] u_ch_reset_east.*]]
+
+# SRAM clock lead
+# With two-cycle reads the lead serves the SRAMs' input hold alone. 0.45 ns is the least that keeps one delay cell
+# on nearly every data and mask pin (0.4 ns needed two on 796 pins), and it leaves the skew after the tree under
+# 0.6 ns, which 0.5 ns missed by 17 ps there.
+set macro_clock_lead 0.45
