@@ -157,6 +157,19 @@ foreach index [lsort -integer [dict keys $chains]] {
         $output disconnect
         lappend tie_nets $old
     }
+    # Drive the port from a buffer beside the chain's last register, where a grade asks for it
+    # (scan_out_buffer_cell), since a small register would otherwise drive the whole wire to a far port.
+    if {[info exists scan_out_buffer_cell]} {
+        set last [lindex $chain end]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer_cell] scan_out_buffer_$index]
+        set port_net [odb::dbNet_create $block scan_out_net_$index]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm X] connect $port_net
+        $buffer setLocation {*}[$last getLocation]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        set previous $port_net
+    }
     $output connect $previous
     puts $report "chain $index $domain [llength $chain] [lmap inst $chain {$inst getName}]"
     puts "scan: chain $index on $domain, [llength $chain] registers, ends at [[lindex $chain end] getName]"

@@ -63,3 +63,8 @@ set placement_regions [dict create \
 # on nearly every data and mask pin (0.4 ns needed two on 796 pins), and it leaves the skew after the tree under
 # 0.6 ns, which 0.5 ns missed by 17 ps there.
 set macro_clock_lead 0.45
+
+# Scan ports
+# The grade's chains can end far from release 1.1's scan port places, so each chain drives its port through a
+# buffer beside its last register.
+set scan_out_buffer_cell sg13g2_buf_4
