@@ -16,6 +16,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 model = ["fast/sim/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
+# A cluster aborted inside an encode group, then the next cluster recorded
+[[extra_bench]]
+top = "percale_enc_abort_tb"
+files = ["fast/tb/percale_enc_abort_tb.sv"]
+plusargs = ["+test=discard +seed=1", "+test=clear +seed=2"]
+
 # Corners, with the installed kit's cell Liberty that the flow and the hand-off views read
 [[corner]]
 name = "slow_1p08V_125C"
