@@ -590,7 +590,8 @@ FAST_VARS = BUILD_DIR=$(FAST_BUILD_DIR) DESIGN_JSON=fast/design.json FUNC_SDC=fa
     FLOW_CONFIG=fast/flow/config.tcl GRADE_SETTINGS="flow/config.tcl fast/flow/release_1_1_pins.tcl" \
     SIGNOFF_CONFIG=$(FAST_SIGNOFF_CONFIG) CLOCK_SIGNOFF_RUN=$(FAST_SIGNOFF_RUN) RECORD_RUN=$(FAST_SIGNOFF_RUN) \
     HANDOFF_DIR=build/handoff_fast HANDOFF_CHECK_DIR=build/handoff_fast_checks HANDOFF_SIGNOFF=$(FAST_SIGNOFF_RUN) \
-    PORT_SIGNOFF=$(FAST_SIGNOFF_RUN) SIGNOFF_RUN=$(FAST_SIGNOFF_RUN) HANDOFF_REFERENCE_LEF=build/handoff/percale_enc.lef
+    PORT_SIGNOFF=$(FAST_SIGNOFF_RUN) SIGNOFF_RUN=$(FAST_SIGNOFF_RUN) HANDOFF_REFERENCE_LEF=build/handoff/percale_enc.lef \
+    CLOCK_PLAN=doc/trunk_plan_fast.rst
 
 fast-%: FORCE
 	$(MAKE) $* $(FAST_VARS)
