@@ -291,3 +291,93 @@ started.
      - sign-off ``frozen`` and ``goals`` on ``cells_moved``,
        ``cells_removed``, ``cells_added`` and ``nets_rerouted`` (runs 22
        and 23)
+
+Release 1.3 speed grade review
+------------------------------
+
+The 138 MHz speed grade was reviewed from the requirements, the
+specification's buffer map, SRAM interface and clock plan, the buffer,
+bank, LDC encoder, frame builder and sequencer RTL, the functional
+constraints and the records of runs 20 and 23, before the work started.
+The locked testbench was also run at 7.246 ns on release 1.1's RTL, and
+all eleven runs passed with 137 cycles a frame. The minor findings went
+straight into the specification: the read-back buses among the budgets,
+the area above release 1.1 as the figure that the first placement reports
+against, and spare flops that are clocked, outside the chains and, near
+the sequencer, on the free ``ch_clk``. The review did not check the SRAMs'
+cycle time for back-to-back writes at 7.246 ns (the Liberty gives no
+minimum period), power or sign-off time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - Each remainder register loads on absorb or shift, and shift
+       contains the write step, whose pipeline-empty term reads the same
+       valid flag. A copy of the flag alone leaves all 2,048 enables behind
+       one more gate, so the worst 115 MHz path (+0.705 ns) stays at about
+       -0.70 ns.
+     - serious
+     - Each of the 8 codeword encoders gets its own registered absorb and
+       shift controls, computed a cycle early, and the pipeline-empty term
+       no longer reads the flag.
+     - run 24 (the path at -0.700 ns on release 1.1's layout); run 25
+       (each remainder register reads only its own encoder's two control
+       registers in the synthesized netlist, and no enable path is among
+       the grade's failing or near paths)
+   * - SG-2
+     - Both crossings and ``ch_rst_n`` are bounded at 8.0 ns. At 7.246 ns
+       a Gray pointer's bits can land more than one ``ch_clk`` cycle apart
+       and still meet the bound, and ``chan_*`` may not be 0 in the cycle
+       in which ``ch_rst_n`` asserts. A zero-delay bench sees neither.
+     - serious
+     - Both crossings and ``ch_rst_n`` are bounded at 6.0 ns, under one
+       ``ch_clk`` cycle. ``fab_rst_n`` spends 6.57 ns before any wire, so
+       it is bounded at 7.0 ns, still under one cycle.
+     - sign-off ``constrained``, ``exceptions`` and ``slack`` on the
+       grade's functional constraints (runs 26 and 27); run 24
+       (``fab_rst_n`` over 6.0 ns on both layouts)
+   * - SG-3
+     - The spacing assertion covers hold only. A capture register that
+       still loads at the first edge passes static timing, the kit's SRAM
+       model and zero-delay gate runs, and the silicon takes the word about
+       6.4 ns before it is valid.
+     - serious
+     - ``a_capture_edge`` checks that each capture register loads exactly
+       two edges after its macro's read. The grade's SRAM model drives a
+       wrong word on ``A_DOUT`` until the second edge.
+     - every bench and gate-level run of the grade, on its SRAM model;
+       ``tests/cases/fast_capture_first_edge.patch`` failing all eleven
+       runs on ``a_capture_edge``, and the workload run on its output with
+       the assertions taken out (``make fast-reads-bad``, in CI)
+   * - SG-4
+     - The clock targets are in ns. Scaled to the period (2.25 ns
+       insertion, 0.50 ns skew) release 1.1's tree misses them by
+       construction, and widened they relax the requirements. A smaller
+       SRAM lead cost release 1.0 3,244 hold cells, more area than the
+       grade has left.
+     - serious
+     - The targets carry over in ns. The lead is sized for the SRAMs'
+       input hold alone, and skew is measured with its margin once the
+       tree is built, before routing.
+     - the flow's clock figures after the tree (run 25, three leads) and
+       the clock report on sign-off's extraction of the routed layout
+       (``make own-checks-fast``, runs 26 and 27)
+   * - SG-5
+     - A new parameter or generate scope renames instances and nets where
+       the structure stays, so release 1.1's DEF no longer matches its
+       checksum, the start check in ``make signoff`` fails and release
+       1.2's patch cannot be rebuilt.
+     - serious
+     - Release 1.1's ``rtl/``, ``constraints/`` and flow settings stay as
+       released. A changed module gets its own file in ``fast/rtl/`` under
+       the same name, listed only by ``fast/design.json``, beside the
+       grade's own constraints and flow settings.
+     - ``make signoff`` on all three configurations, with release 1.1's
+       start check against ``eco/release_1_1.sha256`` (run 27)
