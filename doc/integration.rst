@@ -3,7 +3,9 @@ percale-enc integration notes
 
 percale_enc is delivered as one flat hard block in IHP SG13G2, with 29,793
 synthesized standard cells (runs 15, 16 and 20 in ``runs/``) and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs.
-Release 1.2 is release 1.1's layout with 49 cells added (run 23).
+Release 1.2 is release 1.1's layout with 49 cells added (run 23), and
+release 1.3 a 138 MHz grade of release 1.1 in the same outline and pins
+(run 27).
 It runs on two asynchronous clocks, takes clusters from the buffer manager
 on AXI4-Stream, is controlled over AHB-Lite and drives the write-strategy
 unit on its east edge. The ports and registers are described in
@@ -88,6 +90,76 @@ for ``chan_*``, 5.0 ns for ``ahb_*``), by ``make port-slacks`` in run 23.
 The paths into the output registers take one patch gate more (an XOR
 behind each ``chan_bits`` register, an AND-OR behind each changed
 ``ahb_hrdata`` bit), and keep several nanoseconds of setup slack.
+
+Release 1.3, the 138 MHz grade
+------------------------------
+
+Release 1.3 runs ``ch_clk`` at 138 MHz (7.246 ns) for drives that record
+at 1.2 times the channel rate, and is otherwise release 1.1's block. Its
+die, pins, pin layers, places and order, supply pins and grid are release
+1.1's, and ``make check-handoff-fast`` checks that its LEF's outline, pin
+names, order, layers and shapes equal release 1.1's, so a chip placed
+around release 1.1 takes either grade without a change of floorplan. The
+rest of the abstract (routing blockages) is the grade's own. What you
+choose between:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * -
+     - Release 1.1 (115 MHz)
+     - Release 1.3 (138 MHz)
+   * - ``ch_clk``, setup uncertainty
+     - 8.695 ns, 0.261 ns
+     - 7.246 ns, 0.217 ns
+   * - Channel rate
+     - 1,380 Mb/s
+     - 1,656 Mb/s
+   * - Power on the workload (slow corner)
+     - 42.36 mW
+     - 50.96 mW
+   * - ``chan_bits`` output, setup, slow
+     - +4.118 ns
+     - +2.840 ns
+   * - ``chan_bits`` output, hold, fast
+     - +0.208 ns
+     - +0.184 ns
+   * - ``ahb_hrdata`` output, setup, slow
+     - +3.887 ns
+     - +3.964 ns
+   * - ``ahb_hrdata`` output, hold, fast
+     - +0.171 ns
+     - +0.166 ns
+   * - Registers
+     - release 1.1's map
+     - release 1.1's map (no ``MARK_POLARITY``, ``REVISION`` reads 0)
+   * - Spare cells
+     - none
+     - 301, listed in ``fast/spare_cells.txt``
+   * - Views
+     - ``build/handoff/``
+     - ``build/handoff_fast/``
+
+The output slacks are timed on sign-off's extraction of each layout with
+the hand-off constraints' budgets (3.3 ns for ``chan_*``, 5.0 ns for
+``ahb_*``), by ``make port-slacks`` and ``make fast-port-slacks`` in runs 23
+and 27. The budgets in ns are the same in both grades, so ``chan_*`` keep
+1.4 ns less of their setup slack at 138 MHz.
+
+Take the grade's own views for timing: its Liberty, SPEF, SDC and netlist
+(``make handoff-fast``) carry the 7.246 ns clock, the SRAM read multicycle
+and the crossing bounds of 6.0 ns (7.0 ns for ``fab_rst_n``) of
+``fast/constraints/func.sdc``. The clock pin loads, the trunk and the
+regional gates are release 1.1's in kind, with the grade's own arrivals in
+``doc/trunk_plan_fast.rst``. The channel units leave reset one cycle later
+than in release 1.1, and the cycle behaviour at the ports is otherwise the
+same: the testbench runs unchanged on both.
+
+The spare cells serve a later metal-only change, such as release 1.2's
+register fields, which map onto 53 of them (``make fast-spare-map``).
+Their inputs are tied, their outputs open, and their flops clocked, off
+the scan chains.
 
 Clocks
 ------

@@ -33,7 +33,8 @@ In the shift mode every port has 10 ns in and out against the shift clock.
      - 1
      -
      -
-     - Channel clock, 115 MHz (25 MHz in shift)
+     - Channel clock, 115 MHz, or 138 MHz in release 1.3 (see `Speed
+       grades`_), 25 MHz in shift
    * - ``fab_clk``
      - in
      - 1
@@ -416,7 +417,7 @@ though ``STATUS`` follows the channel domain. Every field exists from release
      - RW
      - 0
      - Complement ``chan_bits`` from the next recording, see `Channel output`_.
-       From release 1.2.
+       From release 1.2, and not in release 1.3.
    * - 0x008
      - ``COMMAND``
      - 0
@@ -515,8 +516,8 @@ though ``STATUS`` follows the channel domain. Every field exists from release
      -
      - RO
      - 0x12
-     - Release of the block, 0x12 for release 1.2. From release 1.2; the
-       address reads 0 in earlier releases.
+     - Release of the block, 0x12 for release 1.2. From release 1.2. The
+       address reads 0 in releases 1.0, 1.1 and 1.3.
 
 The counters wrap at 16 bits. Each counts at the same time as its event
 sets its ``IRQ_STATUS`` bit, whether the bit is enabled or already set.
@@ -717,3 +718,77 @@ a channel event can take either of the outcomes given below.
        still clearing its fill logic.
    * - Beats offered while ``s_axis_tready`` is low
      - Not taken, see `Stream input`_.
+
+Speed grades
+------------
+
+Release 1.3 is a 138 MHz speed grade of release 1.1, for drives that
+record at 1.2 times the channel rate. The two grades have the same ports,
+pins, pin order and abstract, the same port budgets in ns and the same
+behaviour counted in clock cycles, apart from latencies that move inside
+their stated bounds. The testbench runs unchanged on either, and a chip
+can take either in the same place. The register map of
+release 1.3 is release 1.1's. ``CTRL.MARK_POLARITY`` and ``REVISION`` of
+release 1.2 are not in it, so ``CTRL`` bit 1 and address 0x028 read 0, as
+in release 1.1.
+
+What differs at the ports is given below. Output slacks are timed on
+sign-off's extraction with the budgets above, at the slow corner for
+setup and the fast corner for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * -
+     - 115 MHz (releases 1.1 and 1.2)
+     - 138 MHz (release 1.3)
+   * - ``ch_clk``
+     - 115 MHz (8.695 ns)
+     - 138 MHz (7.246 ns)
+   * - Channel rate
+     - 1,380 Mb/s
+     - 1,656 Mb/s
+   * - Frame, 137 cycles
+     - 1,191.2 ns
+     - 992.7 ns
+   * - Cluster, 124 frames
+     - 147.7 us
+     - 123.1 us
+   * - Minimum reset length at the nominal clocks (10 ``ch_clk`` and 8
+       ``fab_clk`` cycles)
+     - 87 ns
+     - 80 ns
+   * - ``chan_bits`` output slack, setup
+     - +4.118 ns
+     - +2.840 ns
+   * - ``chan_bits`` output slack, hold
+     - +0.208 ns
+     - +0.184 ns
+   * - ``ahb_hrdata`` output slack, setup
+     - +3.887 ns
+     - +3.964 ns
+   * - ``ahb_hrdata`` output slack, hold
+     - +0.171 ns
+     - +0.166 ns
+   * - Fill of a cluster at full stream rate (``P`` = 8, workload run)
+     - 6,426 cycles
+     - 7,228 cycles
+   * - Least average stream rate without an underrun (``P`` = 8,
+       estimate)
+     - about 28 million beats/s
+     - about 33 million beats/s
+   * - ``REVISION`` (0x028) and ``CTRL.MARK_POLARITY``
+     - present in release 1.2 (0x12), read 0 in release 1.1
+     - read 0, as in release 1.1
+
+The decision point stays the first cycle of frame 123. Inside the block
+the grade reads its SRAMs over two cycles, its read pipelines are one stage
+longer and its channel units leave reset one cycle later, so latencies move
+by a cycle or two. They stay inside their bounds: the testbench checks
+that a recording set again right after a closing cycle starts within 65
+cycles, and it passes unchanged on both grades.
+The stream rate follows from the shorter drain, worked as in section
+*Stream rate* of the *percale-enc integration notes*. A cluster drains in
+123.1 us in place of 147.7 us, so the buffer manager must deliver a
+cluster's 3,501 beats in about 105 us in place of about 126 us.

@@ -665,3 +665,355 @@ change's own nets on sign-off's extraction. ``signoff/percale_enc_eco.toml``
 signs the result off under the same limits, with a ``[frozen]`` table
 against release 1.1's routed DEF.
 
+
+Release 1.3 speed grade
+-----------------------
+
+Release 1.3 is a speed grade of release 1.1 for drives that record at 1.2
+times the channel rate. ``ch_clk`` runs at 138 MHz (7.246 ns), and the
+output is still 12 channel bits a cycle and one frame per 137 cycles, so
+the channel carries 1,656 Mb/s. Release 1.1's function, ports and pins
+are kept, so a chip can take either grade in the same place. The grade is
+a new layout on release 1.1's floorplan, signed off by
+``signoff/percale_enc_fast.toml`` under the locked limits in
+``signoff/percale_enc_fast.limits.toml``. ``CTRL.MARK_POLARITY`` and
+``REVISION`` of release 1.2 are not part of it. They can reach it later as
+a metal-only change on its spare cells.
+
+Clock and period budgets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================  ======================  ======================
+Clock                          Release 1.1             Release 1.3
+=============================  ======================  ======================
+``ch_clk``                     8.695 ns (115 MHz)      7.246 ns (138 MHz)
+``ch_clk`` setup uncertainty   0.261 ns                0.217 ns
+Hold uncertainty               0.05 ns                 0.05 ns
+``fab_clk``                    10 ns (100 MHz)         10 ns (100 MHz)
+Scan shift                     40 ns (25 MHz)          40 ns (25 MHz)
+Channel rate                   1,380 Mb/s              1,656 Mb/s
+=============================  ======================  ======================
+
+The corners, the 5% OCV, the port budgets in ns, the pins with their
+layers, places and order, the outline (2,745.0 x 1,372.5 um), the grid and
+the routing layers are release 1.1's.
+
+The period is 1.449 ns shorter and the setup uncertainty 0.044 ns smaller,
+so every one-cycle ``ch_clk`` path loses 1.405 ns of slack. The budgets that the
+period sets are derived below at the slow corner, with ``T`` the period and
+``U`` the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 13 13
+
+   * - Budget (ns)
+     - Rule
+     - 115 MHz
+     - 138 MHz
+   * - One cycle
+     - ``T - U``
+     - 8.434
+     - 7.029
+   * - SRAM read, clock to capture
+     - ``2T - U`` (one cycle at 115 MHz)
+     - 8.434
+     - 14.275
+   * - Read-back buses
+     - ``T - U`` less the bank flops' late launch of about 0.2
+     - 8.23
+     - 6.83
+   * - LDC remainder enables
+     - ``T - U``
+     - 8.434
+     - 7.029
+   * - DC decision loop
+     - ``T - U``
+     - 8.434
+     - 7.029
+   * - Gate enables
+     - ``T - U`` less about 1.8 between full and trunk latency
+     - 6.63
+     - 5.23
+   * - ``chan_*``, clock to output and wire
+     - ``T - U`` less the 3.3 budget, from the mean clock arrival
+     - 5.134
+     - 3.729
+   * - Clock crossings
+     - maximum delay
+     - 8.0
+     - 6.0
+   * - ``ch_rst_n``
+     - maximum delay
+     - 8.0
+     - 6.0
+   * - ``fab_rst_n`` into ``ch_clk``
+     - maximum delay
+     - 8.0
+     - 7.0
+
+The SRAMs' clock to ``A_DOUT`` is 6.42 to 6.64 ns at the slow corner, about
+6.9 ns with the derate. With a capture flop's setup of about 0.15 ns, one
+cycle would leave about -0.02 ns at 138 MHz, and two cycles leave about
+7.2 ns. The read-back buses (256 bits to the frame builder, 64 bits into
+the LDC encoder) cross up to 1.6 mm and keep one full cycle. The DC
+decision, planned at 4 to 6 ns of logic, stays a one-cycle loop. Release
+1.1's worst gate enable (+4.94 ns at ``u_cg_frame``) keeps +4.01 ns in
+the grade (run 27), so the enables need no change.
+
+First timing at 138 MHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 24 timed release 1.1's routed layout at 7.246 ns on sign-off's
+extraction. 256 endpoints failed, with a worst slack of -1.171 ns and a
+TNS of -50.6 ns:
+
+====================================================  =========  ========
+Class                                                 Endpoints  Worst ns
+====================================================  =========  ========
+``fab_rst_n`` into its channel synchronizer           1          -1.171
+LDC remainder enables                                 165        -0.700
+RS remainder loop                                     37         -0.681
+RS parity bytes                                       9          -0.594
+``read_byte_q`` select into the LDC encoder           13         -0.546
+SRAM captures                                         9          -0.075
+Frame builder from the channel reset synchronizer     22         -0.068
+====================================================  =========  ========
+
+Release 1.1's RTL synthesized and placed at 7.246 ns gave 30,471 cells
+and 721,405 um2 of placed cells. At placement (ideal clocks, with OCV, the
+uncertainty and scan) 513 endpoints failed: the 512 SRAM captures, to
+-0.354 ns, and ``fab_rst_n``. Routed and timed on sign-off's extraction,
+only ``fab_rst_n`` failed (-0.697 ns). The SRAM captures kept +0.08 ns, the
+FIFO read side into the LDC fill data +0.23 ns, and the LDC enables +0.39
+ns on the router's extraction. The grade changes the RTL for the SRAM
+reads and the LDC enables, bounds ``fab_rst_n`` on its own, and leaves the
+other classes to synthesis and placement at the new period. The grade's
+first layout then showed one more class, the channel reset's release into
+the east strip, which is fixed in the RTL as well (see `Reset
+repeaters`_ below and run 25).
+
+Two-cycle SRAM reads
+~~~~~~~~~~~~~~~~~~~~
+
+Each macro's word is captured at the second ``ch_clk`` edge after its
+read, and no macro is accessed in the cycle after a read. The buffer map
+already spaces the reads. Consecutive rows of a group of ``P`` codewords
+lie in consecutive macros, so the encode phase still reads one row a
+cycle while each macro is read at most every fourth cycle, and a frame
+makes its five drain reads in 137 cycles. The read pipelines of the LDC
+encoder and of the frame builder are each one stage longer. Latency
+therefore moves, but stays inside the bounds in section *Start, continue
+and end* (``chan_valid`` within 64 cycles of a start, the decision in the
+first cycle of frame 123).
+
+The grade's functional constraints set a multicycle path of 2 for setup
+and 1 for hold from the macros' clock pins to their capture registers,
+and on no other path. Hold is checked at the read edge, as for a
+one-cycle path.
+
+Static timing cannot tell a capture at the first edge from one at the
+second, so two assertions in ``percale_bank`` check the scheme in every
+bench run. ``a_read_spacing`` checks that no macro is accessed in the
+cycle after a read, and ``a_capture_edge`` that each capture register
+loads exactly two edges after its macro's read. Both run on the free
+clock, because the bank's clock is gated off during a reset. The kit's
+macro model gives the new word at the read edge, so the grade's bench and
+gate-level runs use a model of its own
+(``fast/sim/RM_IHPSG13_1P_512x64_c2_bm_bist.sv``) that drives a wrong word
+on ``A_DOUT`` until the second edge after a read. The word is wrong, not
+unknown, because the testbench is two-state. The bad cases
+``tests/cases/fast_capture_first_edge.patch`` (capture at the first edge)
+and ``tests/cases/fast_read_back_to_back.patch`` (a drain read in the cycle
+after the previous one) must fail the bench.
+
+The Liberty gives the SRAMs no minimum cycle time, only a 0.4 ns minimum
+clock pulse width, so back-to-back writes to one macro at 7.246 ns (the
+BIS phase writes one macro in consecutive cycles) are not checked by
+timing.
+
+LDC enables
+~~~~~~~~~~~
+
+In release 1.1 an LDC encoder's valid flag (``u_ldc.read_byte_valid``)
+reaches the enables of all 8 x 256 remainder registers. That is its worst
+path at 115 MHz (+0.705 ns) and -0.700 ns at 138 MHz (run 24). A
+remainder register loads on absorb or shift, and shift contains the write
+step, whose pipeline-empty term was built from the same flag, together
+with clear and discard. A copy of the flag alone would therefore leave
+the whole fan-out behind one more gate. In the grade each of the 8
+codeword encoders has its own registered absorb and shift controls,
+computed a cycle early from their next-state terms, and the
+pipeline-empty term no longer reads the valid flag. Each encoder's
+control registers are placed with its 256 loads.
+
+Reset repeaters
+~~~~~~~~~~~~~~~
+
+In release 1.1 the channel reset synchronizer's one register drives every
+``ch_clk`` reset pin of the block from the west strip. At 138 MHz its
+release missed recovery in the east strip by 0.614 ns after the tree (run
+25). In the grade, the synchronizer drives two repeaters,
+``u_ch_reset_west`` and ``u_ch_reset_east`` (``percale_reset_repeat``), one
+placed in each strip. Each is reset by the synchronizer's output and
+releases one edge after it, so the units of both strips leave reset in
+the same cycle, one cycle later than in release 1.1. The crossings into
+the fabric domain still start at the synchronizer itself. In test mode a
+repeater passes ``ch_rst_n`` through, as the synchronizer does.
+
+Crossings and resets
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 bounds both clock crossings and ``ch_rst_n`` at 8.0 ns, which
+is under either of its periods but over 7.246 ns. The grade bounds them at
+6.0 ns with ``-ignore_clock_latency``, under one ``ch_clk`` cycle, so that
+the bits of a Gray pointer land within one destination cycle of each
+other and ``chan_*`` fall to 0 in the cycle in which ``ch_rst_n`` asserts.
+
+``fab_rst_n`` is a single level into its channel synchronizer, with no
+partner bit. Its input budget ends 5.5 ns after the fabric registers' mean
+clock arrival, about 0.71 ns after the edge at the pin, and the
+synchronizer's first stage needs 0.36 ns of setup, so 6.57 ns are spent
+before any wire and no layout can meet 6.0 ns. It is bounded at 7.0 ns,
+which is still under one ``ch_clk`` cycle.
+
+Clock tree
+~~~~~~~~~~
+
+The trunk, the six regional gates and the SRAM clock lead carry over from
+release 1.1, and the clock targets stay in ns. Scaled to the period they
+would become 2.25 ns of insertion and 0.50 ns of skew, which release 1.1's
+tree misses by construction.
+
+========================================  ========================
+Target                                    Limit (both grades)
+========================================  ========================
+Insertion delay, flops and SRAMs          at most 2.7 ns
+Skew, SRAMs included                      at most 0.6 ns
+Regional gate clock pins                  within 150 ps
+``ch_clk`` flops behind a regional gate   at least 90%
+Gate enables, setup with OCV              met, with no exception
+========================================  ========================
+
+With two-cycle reads the lead no longer buys read time, and it serves the
+SRAMs' input hold alone. At the slow corner the data and mask pins need
+about 1.05 ns of hold, which the lead, the bank trees 0.2 ns behind the
+other regions and one ``sg13g2_dlygate4sd3_1`` (0.54 ns slow) in front of
+each data, mask and address pin cover, as in release 1.1. The lead is
+sized for that alone at 0.45 ns (``macro_clock_lead`` in
+``fast/flow/config.tcl``), the least that keeps one delay cell on nearly
+every pin. Run 25 laid the grade out with three leads:
+
+=========  ====================  ============  ===========================
+Lead (ns)  Skew after tree (ns)  Routed skew   Data and mask pins with two
+                                 (ns)          or more delay cells
+=========  ====================  ============  ===========================
+0.5        0.617                 0.545         50 of 1,024
+0.45       0.556                 0.552         121 of 1,024
+0.4        0.518                 0.459         827 of 1,024 (+5,512 um2)
+=========  ====================  ============  ===========================
+
+A lead shorter still costs hold cells by the thousand, as release 1.0's
+0.15 ns did (3,244), and a longer one spends the skew that the target
+allows, since the lead is part of it.
+
+Skew is measured once the tree is built, before routing, on the flow's
+estimates, and again on the routed layout by the clock report on
+sign-off's extraction, both at the slow corner. Release 1.1's figures are
+those of its routed layout in run 23.
+
+==================  ==================================  ==================================
+Slow corner         Insertion (limit 2.7 ns)            Skew (limit 0.6 ns)
+==================  ==================================  ==================================
+Release 1.1         2.568 ns                            0.575 ns
+Grade, after tree   2.431 ns (run 26, flow)             0.546 ns (run 26, flow)
+Grade, routed       2.546 ns (run 27)                   0.544 ns (run 27)
+==================  ==================================  ==================================
+
+Area
+~~~~
+
+The grade keeps release 1.1's outline, so its standard cells (fill and
+decap aside, spares included) must fit in 56% of the core less the
+macros' area. ``fast/flow/config.tcl`` holds the figure as
+``area_budget``.
+
+=====================================  ============
+Quantity                               um2
+=====================================  ============
+Core (2,684.6 x 1,311.7 um)            3,521,390
+56% of the core                        1,971,978
+Macros                                 1,200,819
+Standard cells, at most                771,159
+Release 1.1, routed                    739,843
+Room above release 1.1                 31,316
+=====================================  ============
+
+The room must hold the spare cells, the enable copies and the extra repair
+of the shorter period. Release 1.0's 772,633 um2 would not fit. The
+grade's first placement reports against this budget: 721,405 um2 placed
+with release 1.1's RTL (run 24), and 734,841 um2 placed and 756,169 um2
+routed for the grade as released (runs 26 and 27).
+
+Spare cells
+~~~~~~~~~~~
+
+About 1% of the cells are spares for later metal-only changes, in small
+groups on a grid through the west strip, both pin channels and the east
+strip. Larger groups stand beside the register file, the sequencer and
+the channel output registers, which together hold release 1.2's change
+(4 flops, 28 gates, 16 ties and one repeater). The kinds follow that
+change: flops with reset, inverters, buffers, NAND, NOR, AND, XOR, AOI,
+OAI, A21O, MUX2 and ties of both values.
+
+Spare inputs are tied and their outputs left open. Spares sit outside the
+scan chains. Every spare flop is clocked, so that the timer sees no
+unclocked register, and the flops near the sequencer hang on the free
+``ch_clk``, so that a synchronizer can be built from them. The corridor
+takes no spare. ``fast/spare_cells.txt`` lists every spare with its kind,
+name and location. Release 1.2's change maps onto the spares nearest to
+where each of its cells went in release 1.2. Its 49 cells (4 flops, 28
+gates, 16 ties and the repeater) take 53 of the 301 spares, since a
+three-input gate takes two, at 46.0 um on average and 162.6 um at most
+from their places in release 1.2 (``make fast-spare-map``, run 27). The
+grade places its units anew, so the distances overstate what a change of
+its own would cost.
+
+Sources and build
+~~~~~~~~~~~~~~~~~
+
+Release 1.1's ``rtl/``, ``constraints/`` and ``flow/config.tcl`` stay as
+released, because its DEF checksum and release 1.2's change depend on
+them. The grade adds its own files beside them:
+
+==========================================  ===================================================
+File                                        Content
+==========================================  ===================================================
+``fast/design.json``                        release 1.1's RTL list, with ``fast/rtl/`` in place of
+                                            the modules that the grade changes
+``fast/rtl/``                               ``percale_bank``, ``percale_buffer``, ``percale_enc``,
+                                            ``percale_frame_builder`` and ``percale_ldc_encoder``,
+                                            under their release 1.1 module names, and the
+                                            grade's own ``percale_reset_repeat``
+``fast/sim/``                               the two-cycle SRAM model for the bench and gate runs
+``fast/constraints/func.sdc``               functional constraints (shift mode uses release
+                                            1.1's ``constraints/shift.sdc``)
+``fast/flow/config.tcl``                    layout settings, read after ``flow/config.tcl``
+``fast/flow/release_1_1_pins.tcl``          pins, written by ``scripts/pin_script.py`` from
+                                            release 1.1's routed DEF
+``fast/spare_cells.txt``                    spare cells
+``signoff/percale_enc_fast.toml``           sign-off configuration, with the locked
+                                            ``signoff/percale_enc_fast.limits.toml``
+==========================================  ===================================================
+
+A shared flow script can take a new setting only while release 1.1's DEF
+still matches ``eco/release_1_1.sha256``.
+
+``make fast-TARGET`` runs any target of the Makefile on the grade, for
+example ``make fast-final`` for its layout in ``build/percale_enc_fast/``
+and ``make fast-handoff`` for its hand-off views in
+``build/handoff_fast/``. ``make fast-pins`` checks the pin script against
+release 1.1's routed layout. ``make signoff-fast`` signs the grade off and
+runs the project's own checks on it. ``make signoff`` runs all three
+configurations, after checking release 1.1's DEF against
+``eco/release_1_1.sha256``.

@@ -34,6 +34,10 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 21   ``r21_change_start``        GDS, timing   +0.705 sgn    0         +0.062 sgn  898 adj   n/a    739,843
 22   ``r22_change_layouts``      change        +0.704 sgn    0         +0.065 sgn  none      0      740,613
 23   ``r23_release_1_2``         sign-off      +0.705 sgn    0         +0.062 sgn  none      0      740,595
+24   ``r24_first_timing_138``    timing        -1.171 sgn    -50.626   n/a         n/a       n/a    739,843
+25   ``r25_grade_layouts``       GDS           +0.318 ext    0         +0.130 ext  942 adj   n/a    752,036
+26   ``r26_grade_signoff``       sign-off      +0.404 sgn    0         +0.022 sgn  1005 adj  n/a    756,169
+27   ``r27_release_1_3``         sign-off      +0.404 sgn    0         +0.022 sgn  1005 adj  0      756,169
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
 ``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and
@@ -58,3 +62,12 @@ incremental global routes stop on any overflow, and none did. Run 22's row
 gives the whole sign-off of its second list's first layout. Run 15's record counted 662 entries in the congestion
 report of the same route. Run 16 signs off with the kit's
 Liberty, runs 10 to 15 with the flow platform's earlier copy.
+
+From run 24 on, the rows are the 138 MHz grade, timed at ``ch_clk`` 7.246
+ns. Run 24 times release 1.1's routed layout at the new clock (its row),
+and a new layout of release 1.1's RTL, whose sign-off failed on
+``fab_rst_n`` alone. Run 25's row is its layout E (SRAM clock lead 0.45
+ns), and its record gives the other four. Runs 26 and 27 give the grade as
+released, whose hold figure is a shift-mode removal check at the fast
+corner; its functional hold is +0.060 ns (fast corner).
+
