@@ -252,7 +252,7 @@ def main():
             free.remove(spare)
 
     # Report each cell, then the totals
-    lines = [f"Release 1.2's change on the spares of {args.grade}",
+    lines = [f"Release 1.2's change on the spares of {args.grade}, written by scripts/spare_map.py",
              f"change list {args.change}, placed in {args.changed}",
              "",
              f"{'kind':<9}{'change cell':<52}{'master':<18}{'release 1.2 x, y (um)':>22}  {'spares':<60}{'um':>8}"]
