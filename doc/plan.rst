@@ -996,6 +996,8 @@ File                                        Content
                                             under their release 1.1 module names, and the
                                             grade's own ``percale_reset_repeat``
 ``fast/sim/``                               the two-cycle SRAM model for the bench and gate runs
+``fast/tb/``                                an extra testbench that aborts a cluster in its encode
+                                            phase and records the next one
 ``fast/constraints/func.sdc``               functional constraints (shift mode uses release
                                             1.1's ``constraints/shift.sdc``)
 ``fast/flow/config.tcl``                    layout settings, read after ``flow/config.tcl``
