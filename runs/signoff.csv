@@ -31,3 +31,20 @@ percale_enc_eco,setup_slack_ns,0.705209
 percale_enc_eco,synth_cells,30179
 percale_enc_eco,timed_endpoints,45769
 percale_enc_eco,wire_length_um,3.69213e+06
+percale_enc_fast,bench_cycles,75504
+percale_enc_fast,bench_fill_cycles,7228
+percale_enc_fast,bench_frame_cycles,137
+percale_enc_fast,cell_area_um2,756169
+percale_enc_fast,core_area_um2,3.52133e+06
+percale_enc_fast,die_area_um2,3.76751e+06
+percale_enc_fast,excepted_endpoints,2411
+percale_enc_fast,exceptions,17
+percale_enc_fast,hold_slack_ns,0.021608
+percale_enc_fast,max_delays_ns,33
+percale_enc_fast,multicycles,3
+percale_enc_fast,period_ns,7.246
+percale_enc_fast,power_mw,50.956
+percale_enc_fast,setup_slack_ns,0.403966
+percale_enc_fast,synth_cells,30029
+percale_enc_fast,timed_endpoints,45921
+percale_enc_fast,wire_length_um,3.80928e+06
