@@ -889,10 +889,13 @@ class RecordingPatterns(Patterns):
 
 
 class GateTable:
-    def __init__(self, library):
+    def __init__(self, library, masters=None):
         self.entries = {}
+        self.shared = {}
         for cell_type in library.cells.values():
             if cell_type.kind != "logic" or len(cell_type.outputs) != 1 or cell_type.is_buffer:
+                continue
+            if masters and cell_type.name not in masters:
                 continue
             count = len(cell_type.inputs)
             if not 1 <= count <= 5:
@@ -908,8 +911,21 @@ class GateTable:
                 if key not in self.entries or entry < self.entries[key]:
                     self.entries[key] = entry
 
+            # With a fixed set of masters, inputs may also share a signal (a21o with A1 and A2 joined is an OR2)
+            if masters:
+                for signals in range(1, count):
+                    tables, mask = variable_tables(signals)
+                    for assignment in itertools.product(range(signals), repeat=count):
+                        if len(set(assignment)) != signals:
+                            continue
+                        key = (signals, function([tables[i] for i in assignment], mask))
+                        pins = tuple(zip(cell_type.inputs, assignment))
+                        entry = (cell_type.area, cell_type.name, pins, "shared")
+                        if key not in self.shared or entry < self.shared[key]:
+                            self.shared[key] = entry
+
     def find(self, count, table):
-        return self.entries.get((count, table))
+        return self.entries.get((count, table)) or self.shared.get((count, table))
 
 
 def expression_table(base, operation, terms):
@@ -1573,6 +1589,8 @@ class Derivation:
         entry = self.gate_table.find(len(signals), table if positive else mask ^ table)
         if entry is None:
             return None
+        if len(entry) == 4:
+            return {"master": entry[1], "area": entry[0], "pins": {pin: signals[i] for pin, i in entry[2]}}
         return {"master": entry[1], "area": entry[0], "pins": dict(zip(entry[2], signals))}
 
     def realize(self, base, operation, terms, output):
@@ -1691,7 +1709,10 @@ class Derivation:
                 "new_table": new_table, "mask": mask, "tables": {s: pool[s] for s in used}, "leaves": len(keys)}
 
     def find_patches(self, changed, start_points, new_points, ties):
-        self.gate_table = GateTable(self.library)
+        masters = set(filter(None, self.options.patch_cells.split(",")))
+        for master in masters:
+            self.library.get(master, "--patch-cells")
+        self.gate_table = GateTable(self.library, masters)
         self.fixed_nets = self.fixed_start_nets()
         self.literal_members = defaultdict(set)
         self.signal_counter = 0
@@ -1981,7 +2002,7 @@ class Derivation:
             if kind in ("gate", "macro"):
                 fail(f"new {kind} {name} cannot be added by this ECO")
             if kind == "register":
-                twin = self.twins.get(cell.master)
+                twin = cell.master if self.options.off_chain else self.twins.get(cell.master)
                 if twin is None:
                     fail(f"new register {name} is a {cell.master}, which has no --scan-twins entry")
                 library.get(twin, f"scan twin of {cell.master}")
@@ -2173,7 +2194,9 @@ class Derivation:
 
         # Add new registers on their clocks and in the scan chains
         self.add_registers()
-        self.insert_scan(chains)
+        self.scan_insertions = []
+        if not self.options.off_chain:
+            self.insert_scan(chains)
 
         # Sweep start cells left without loads
         records = self.collect()
@@ -2261,7 +2284,7 @@ class Derivation:
             synthesized = library.cells[cell.master]
             where = self.estimates[name]
             anchor = self.anchors.get(name)
-            reason = f"new register, scan twin of {cell.master}"
+            reason = "new register, off the scan chains" if self.options.off_chain else f"new register, scan twin of {cell.master}"
             if anchor:
                 reason += f", beside {plain_name(anchor)}"
             self.add_cell(name, twin, where, reason)
@@ -2296,10 +2319,11 @@ class Derivation:
                     pins[pin] = self.signal_nets[("patch", (name, pin))]
                 else:
                     pins[pin] = self.resolve(cell.pins[pin], ("endpoint", ("inst", name), pin))
-            enable = nearest(self.enable_nets, where)
-            if enable is None:
-                fail("no scan enable net is left in the start netlist")
-            pins[twin_type.scan_enable] = start.net_names[enable]
+            if not self.options.off_chain:
+                enable = nearest(self.enable_nets, where)
+                if enable is None:
+                    fail("no scan enable net is left in the start netlist")
+                pins[twin_type.scan_enable] = start.net_names[enable]
             for pin, inverted in twin_type.state_outputs.items():
                 if pin in cell.pins:
                     pins[pin] = self.new_net(cell.pins[pin], f"output of {plain_name(name)}")
@@ -2569,7 +2593,11 @@ def check_eco(options, library, start, new, records, derivation, chains):
                for net, loads in sorted(connection.loads.items())
                if len(loads) > options.max_fanout and len(loads) > len(start_connection.loads.get(net, []))]
     say(f"check: {len(crowded)} nets loaded beyond the fanout limit")
-    problems += crowded
+    if options.buffer_crowded:
+        for note in crowded:
+            say(f"  {note}, left to a buffer of the next step")
+    else:
+        problems += crowded
     return patched, problems
 
 
@@ -2729,6 +2757,13 @@ def main():
     parser.add_argument("--patched-out", help="write the start netlist with the ECO applied")
     parser.add_argument("--near", action="append", default=[], help="NEW_GLOB=ANCHOR_GLOB")
     parser.add_argument("--scan-twins", default="", help="MASTER=SCAN_MASTER,...")
+    parser.add_argument("--off-chain", action="store_true",
+                        help="new registers keep their synthesized master and stay off the scan chains")
+    parser.add_argument("--ignore", action="append", default=[],
+                        help="glob of start cells that the change leaves alone, such as spare cells")
+    parser.add_argument("--buffer-crowded", action="store_true",
+                        help="nets loaded beyond the fanout limit are noted for the next step to buffer, not failed")
+    parser.add_argument("--patch-cells", default="", help="MASTER,... that patch gates may use (default: any)")
     parser.add_argument("--first-stage", action="append", default=[], help="glob of synchronizer first stages")
     parser.add_argument("--max-fanout", type=int, default=8)
     parser.add_argument("--constant", default="scan_en=0,test_mode=0", help="PORT=LEVEL,... held in functional mode")
@@ -2762,6 +2797,12 @@ def main():
         library.model_paths += sorted(str(p) for p in (Path(lib).parent.parent / "verilog").glob("*.v"))
     say(f"reading {options.start}")
     start = read_netlist(options.start, library)
+    for glob in options.ignore:
+        pattern = glob_pattern(glob)
+        ignored = [name for name in start.cells if pattern.match(plain_name(name))]
+        for name in ignored:
+            del start.cells[name]
+        say(f"{len(ignored)} start cells left alone as {glob}")
     say(f"reading {options.new}")
     new = read_netlist(options.new, library)
     chains = read_chains(options.chains)
