@@ -33,7 +33,7 @@ include tools/tools.mk
 LAYOUT_STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail cts route eco final
 FLOW_SETTINGS := $(FLOW_CONFIG) flow/ties.tcl $(FUNC_SDC) tools/tools.mk $(wildcard tools/hooks/*.tcl) $(GRADE_SETTINGS)
 
-.PHONY: all synth $(LAYOUT_STAGES) signoff signoff-release ci ci-eco ci-fast eco-derive-bad ci-lock equiv early check-floorplan check-floorplan-bad check-flow-faults FORCE
+.PHONY: all synth $(LAYOUT_STAGES) signoff signoff-release ci ci-eco ci-fast ci-fast-eco eco-derive-bad ci-lock equiv early check-floorplan check-floorplan-bad check-flow-faults FORCE
 
 all: place_detail
 
@@ -161,13 +161,17 @@ eco-derive-bad:
 	python3 tests/cases/eco_derive_bad.py
 
 # Everything that CI runs
-ci: check-tools ci-lock ci-eco ci-fast eco-derive-bad place_detail equiv early check-floorplan check-floorplan-bad check-flow-faults
+ci-fast-eco: metal-source
+	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out $(METAL_SIGNOFF_RUN).function
+
+ci: check-tools ci-lock ci-eco ci-fast ci-fast-eco eco-derive-bad place_detail equiv early check-floorplan check-floorplan-bad check-flow-faults
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_OPTIONS ?=
 
-# Every layout: release 1.1 as released, the release 1.2 change on it, and the 138 MHz grade (make -j3 runs them side by side)
-signoff: signoff-release signoff-eco signoff-fast
+# Every layout: release 1.1 as released, the release 1.2 change on it, the 138 MHz grade and the release 1.4 change on
+# it (make -j4 runs them side by side); each release's DEF must match its committed checksum
+signoff: signoff-release signoff-eco signoff-fast signoff-fast-eco
 
 signoff-release: final
 	sha256sum --check $(ECO_START_SUM)
@@ -521,6 +525,7 @@ ECO_CHECKS = CHECK_DIR=$(ECO_BUILD_DIR)/checks CHECK_NETLIST=$(ECO_BUILD_DIR)/fi
     TM2_LAYOUTS="$(ECO_BUILD_DIR)/final.gds $(ECO_BUILD_DIR)/final.def" -o $(ECO_BUILD_DIR)/final.odb
 
 signoff-eco: change eco-source
+	sha256sum --check eco/release_1_2.sha256
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(ECO_SIGNOFF_RUN)
 	$(MAKE) own-checks-eco
 
@@ -619,6 +624,7 @@ fast-rtl-folder:
 # Sign-off of the grade, and the project's own checks on its layout
 signoff-fast:
 	$(MAKE) fast-final
+	sha256sum --check $(METAL_START_SUM)
 	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(FAST_SIGNOFF_RUN)
 	$(MAKE) own-checks-fast
 	$(MAKE) fast-record-figures
@@ -722,3 +728,209 @@ handoff-fast:
 check-handoff-fast:
 	test -s build/handoff/percale_enc.lef || $(MAKE) handoff
 	$(MAKE) fast-check-handoff fast-check-handoff-bad
+
+# Release 1.4: the register fields of release 1.2 on the grade, in metal alone
+# The grade's sources stay as released. The patches in eco_fast/ apply to a copy of the grade's sources, and the
+# change uses only the grade's spare cells (fast/spare_cells.txt) on its routed layout.
+METAL_DIR := build/fast_eco
+METAL_SOURCE := $(METAL_DIR)/source
+METAL_PATCHES := $(sort $(wildcard eco_fast/*.patch))
+METAL_DESIGN_JSON := $(METAL_SOURCE)/fast/design.json
+METAL_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_DESIGN_JSON)"))["files"]))')
+METAL_START_SUM := eco/release_1_3.sha256
+METAL_BUILD_DIR := build/percale_enc_fast_eco
+METAL_SIGNOFF_CONFIG := signoff/percale_enc_fast_eco.toml
+METAL_SIGNOFF_RUN := build/signoff/$(TOP)_fast_eco
+
+.PHONY: metal-source metal-synth metal-start
+
+$(METAL_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS.metal_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+INPUTS.metal_source = $(METAL_PATCHES) fast/design.json $(wildcard rtl/* fast/rtl/* fast/tb/* fast/sim/* tb/* model/*.py) \
+    scripts/relocate_design.py
+INPUTS.metal_synth = $(METAL_RTL_FILES) tools/synth.tcl tools/tools.mk fast/constraints/func.sdc
+
+$(METAL_DIR)/synth.inputs: $(METAL_DESIGN_JSON)
+
+# Patched copy of the grade's sources
+metal-source: $(METAL_DESIGN_JSON)
+
+$(METAL_DESIGN_JSON): $(METAL_DIR)/source.inputs
+	rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE)
+	cp -r rtl tb model fast $(METAL_SOURCE)/
+	for patch in $(METAL_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(METAL_SOURCE) < $$patch; done
+	python3 scripts/relocate_design.py $(METAL_DESIGN_JSON) $(METAL_SOURCE) rtl tb model fast
+
+# Synthesis of the patched copy at the grade's clock
+metal-synth: $(METAL_DIR)/synth/synth.v
+
+$(METAL_DIR)/synth/synth.v: FUNC_SDC := fast/constraints/func.sdc
+$(METAL_DIR)/synth/synth.v: $(METAL_DIR)/synth.inputs $(METAL_DESIGN_JSON)
+	@echo "synth: patched $(TOP) of the grade with $(PARAMETERS)"
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,$(@D),$(METAL_RTL_FILES))
+
+# The start must be the grade's routed layout, to the byte
+metal-start: $(FAST_BUILD_DIR)/final.odb
+	sha256sum --check $(METAL_START_SUM)
+
+# Cells and connections of the change on the grade's routed netlist, and their spares
+# The derivation maps the patch logic onto the spare kinds alone and keeps the new registers off the chains;
+# the assignment puts each cell on a spare by distance to its pins, each register on a spare flop of its clock,
+# and repeats the synchronized polarity through bank 0's pin channel.
+comma := ,
+space := $(subst ,, )
+METAL_PATCH_CELLS := $(subst $(space),$(comma),sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_xor2_1 \
+    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a21o_1 sg13g2_mux2_1)
+METAL_DERIVE_OPTIONS := --near 'u_sequencer.u_polarity_sync.*=u_sequencer.u_record_sync.*' --first-stage '*stage1_q*' \
+    --max-fanout 8 --constant 'scan_en=0,test_mode=0' --off-chain --ignore 'spare_*' --buffer-crowded \
+    --patch-cells $(METAL_PATCH_CELLS)
+METAL_ASSIGN_OPTIONS := --repeat 'u_sequencer.u_polarity_sync.q=sequencer,west_8,bank0_1,bank0_2,east_3' \
+    --max-fanout 8 --max-span 820
+METAL_DERIVED := $(METAL_DIR)/derived.eco
+METAL_LIST := $(METAL_DIR)/metal.eco
+METAL_REPORT := eco_fast/spare_change.txt
+METAL_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF)
+
+.PHONY: metal-list fast-change metal-assign-bad
+
+INPUTS.metal_derive = $(METAL_DIR)/synth/synth.v $(FAST_BUILD_DIR)/final.def scripts/eco_derive.py $(METAL_DIR)/options.txt
+INPUTS.metal_list = $(METAL_DERIVED) $(SPARE_LIST) scripts/spare_assign.py $(METAL_DIR)/options.txt
+
+# The options as a file, rewritten only when they change
+$(METAL_DIR)/options.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' "derive $(METAL_DERIVE_OPTIONS)" "assign $(METAL_ASSIGN_OPTIONS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(METAL_DERIVED): $(METAL_DIR)/derive.inputs | metal-start
+	python3 scripts/eco_derive.py --start $(FAST_BUILD_DIR)/final.v --def $(FAST_BUILD_DIR)/final.def \
+	    --chains $(FAST_BUILD_DIR)/scan_chains.txt --new $(METAL_DIR)/synth/synth.v --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
+	    $(METAL_DERIVE_OPTIONS) --out $@.new | tee $(METAL_DIR)/derive.log
+	mv $@.new $@
+
+$(METAL_DIR)/derive.inputs: $(METAL_DIR)/synth/synth.v $(FAST_BUILD_DIR)/final.odb $(METAL_DIR)/options.txt
+$(METAL_DIR)/list.inputs: $(METAL_DERIVED)
+
+metal-list: $(METAL_LIST)
+
+$(METAL_LIST): $(METAL_DIR)/list.inputs
+	python3 scripts/spare_assign.py --change $(METAL_DERIVED) --spares $(SPARE_LIST) --def $(FAST_BUILD_DIR)/final.def \
+	    $(METAL_LEFS) $(METAL_ASSIGN_OPTIONS) --out $@.new --report $(METAL_REPORT) | tee $(METAL_DIR)/assign.log
+	mv $@.new $@
+
+# The assignment must refuse a register on a spare flop of another clock, and a cell kind that no spare has
+METAL_BAD := $(METAL_DIR)/bad
+
+metal-assign-bad: $(METAL_DERIVED)
+	mkdir -p $(METAL_BAD)
+	if python3 scripts/spare_assign.py --change $(METAL_DERIVED) --spares $(SPARE_LIST) --def $(FAST_BUILD_DIR)/final.def \
+	    $(METAL_LEFS) $(METAL_ASSIGN_OPTIONS) --assign 'u_regs.mark_polarity$$_DFFE_PN0P_=spare_sequencer_flop_0' \
+	    --out $(METAL_BAD)/clock.eco --report $(METAL_BAD)/clock.txt > $(METAL_BAD)/clock.log 2>&1; then \
+	    echo "metal-assign-bad: a register on a spare of another clock was taken"; exit 1; fi
+	grep -F "new register u_regs.mark_polarity\$$_DFFE_PN0P_ is clocked from port fab_clk, but spare spare_sequencer_flop_0" \
+	    $(METAL_BAD)/clock.log
+	python3 tests/cases/spare_kind_bad.py $(METAL_DERIVED) $(METAL_BAD)/kind.eco
+	if python3 scripts/spare_assign.py --change $(METAL_BAD)/kind.eco --spares $(SPARE_LIST) --def $(FAST_BUILD_DIR)/final.def \
+	    $(METAL_LEFS) $(METAL_ASSIGN_OPTIONS) --out $(METAL_BAD)/kind_out.eco --report $(METAL_BAD)/kind.txt \
+	    > $(METAL_BAD)/kind.log 2>&1; then echo "metal-assign-bad: a cell kind without spares was taken"; exit 1; fi
+	grep -F "is a sg13g2_nor3_1, a kind that no spare cell has" $(METAL_BAD)/kind.log
+	echo "metal-assign-bad: both bad assignments were refused"
+
+# The change on the grade's routed layout, in stages with checkpoints
+# Reconnect the spares and take the wires off the touched nets, route those nets below Metal5 in a scratch
+# session that holds every other wire, splice their wires into the reconnected DEF, then check and stream.
+METAL_STAGE = CHANGE_DIR=$(abspath $(METAL_BUILD_DIR)) BUILD_DIR=$(abspath $(FAST_BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) \
+    HOOK_DIR=$(abspath tools/hooks) FLOW_CONFIG=$(abspath fast/flow/config.tcl) \
+    EXTRACTOR="$(EXTRACTOR) -no_init -no_splash -threads $(TOOL_THREADS) -exit"
+METAL_SETTINGS := fast/flow/config.tcl flow/config.tcl fast/constraints/func.sdc tools/tools.mk
+
+fast-change: $(METAL_BUILD_DIR)/final.odb
+
+$(METAL_BUILD_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS.metal_stage_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+INPUTS.metal_stage_reconnect = $(METAL_LIST) $(FAST_BUILD_DIR)/final.def flow/metal_reconnect.tcl $(METAL_SETTINGS)
+INPUTS.metal_stage_route = $(METAL_BUILD_DIR)/reconnect.inputs flow/metal_route.tcl
+INPUTS.metal_stage_splice = $(METAL_BUILD_DIR)/route.inputs flow/metal_splice.py
+INPUTS.metal_stage_final = $(METAL_BUILD_DIR)/splice.inputs flow/metal_final.tcl flow/change_extract.tcl flow/stream.py
+
+$(METAL_BUILD_DIR)/reconnect.inputs: $(METAL_LIST) $(FAST_BUILD_DIR)/final.odb
+$(METAL_BUILD_DIR)/route.inputs: $(METAL_BUILD_DIR)/reconnect.odb
+$(METAL_BUILD_DIR)/splice.inputs: $(METAL_BUILD_DIR)/route.def
+$(METAL_BUILD_DIR)/final.inputs: $(METAL_BUILD_DIR)/spliced.def
+
+$(METAL_BUILD_DIR)/reconnect.odb: $(METAL_BUILD_DIR)/reconnect.inputs
+	CHANGE_LIST=$(abspath $(METAL_LIST)) $(METAL_STAGE) $(PNR) $(PNR_OPTIONS) flow/metal_reconnect.tcl > $(@D)/reconnect.log 2>&1 \
+	    || { tail -5 $(@D)/reconnect.log; exit 1; }
+	grep "^metal" $(@D)/reconnect.log
+
+$(METAL_BUILD_DIR)/route.def: $(METAL_BUILD_DIR)/route.inputs
+	$(METAL_STAGE) $(PNR) $(PNR_OPTIONS) flow/metal_route.tcl > $(@D)/route.log 2>&1 || { tail -5 $(@D)/route.log; exit 1; }
+	grep "^metal" $(@D)/route.log
+
+$(METAL_BUILD_DIR)/spliced.def: $(METAL_BUILD_DIR)/splice.inputs
+	python3 flow/metal_splice.py $(@D)/reconnect.def $(@D)/route.def $(@D)/routed.txt $@
+
+$(METAL_BUILD_DIR)/final.odb: $(METAL_BUILD_DIR)/final.inputs
+	$(METAL_STAGE) $(PNR) $(PNR_OPTIONS) flow/metal_final.tcl > $(@D)/final.log 2>&1 || { tail -5 $(@D)/final.log; exit 1; }
+	grep "^metal" $(@D)/final.log
+	cp $(FAST_BUILD_DIR)/scan_chains.txt $(FAST_BUILD_DIR)/floorplan.txt $(@D)/
+
+$(METAL_BUILD_DIR)/final.def $(METAL_BUILD_DIR)/final.v $(METAL_BUILD_DIR)/final.gds: $(METAL_BUILD_DIR)/final.odb
+
+# Sign-off of release 1.4, and the project's own checks on its layout
+METAL_RTL_DIR := $(METAL_BUILD_DIR)/rtl
+METAL_CHECKS = $(FAST_VARS) BUILD_DIR=$(METAL_BUILD_DIR) CHECK_DIR=$(METAL_BUILD_DIR)/checks \
+    CHECK_NETLIST=$(METAL_BUILD_DIR)/final.v SCAN_CHAINS=$(METAL_BUILD_DIR)/scan_chains.txt CLOCK_DB=$(METAL_BUILD_DIR)/final.odb \
+    SIGNOFF_CONFIG=$(METAL_SIGNOFF_CONFIG) CLOCK_SIGNOFF_RUN=$(METAL_SIGNOFF_RUN) RECORD_RUN=$(METAL_SIGNOFF_RUN) \
+    SIGNOFF_RUN=$(METAL_SIGNOFF_RUN) PORT_SIGNOFF=$(METAL_SIGNOFF_RUN) CLOCK_PLAN=$(METAL_BUILD_DIR)/trunk_plan.rst \
+    XCHECK_RTL=$(METAL_RTL_DIR) SCAN_CUT=u_sequencer.u_record_sync.q \
+    TM2_LAYOUTS="$(METAL_BUILD_DIR)/final.gds $(METAL_BUILD_DIR)/final.def" \
+    HANDOFF_DIR=build/handoff_fast_eco HANDOFF_CHECK_DIR=build/handoff_fast_eco_checks HANDOFF_SIGNOFF=$(METAL_SIGNOFF_RUN) \
+    -o $(METAL_BUILD_DIR)/final.odb
+METAL_HANDOFF_RECORD ?= release 1.4, make signoff in a clean checkout, metal-only change on release 1.3's layout
+
+.PHONY: signoff-fast-eco own-checks-fast-eco own-checks-fast-eco-bad metal-rtl-folder check-floorplan-metal \
+    handoff-fast-eco check-handoff-fast-eco
+
+# The patched RTL in one folder, for the four-state check
+metal-rtl-folder: metal-source
+	rm -rf $(METAL_RTL_DIR) && mkdir -p $(METAL_RTL_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("$(METAL_DESIGN_JSON)"))["files"]))' | while read -r file; do \
+	    test ! -e $(METAL_RTL_DIR)/$$(basename $$file) || { echo "metal-rtl-folder: two files named $$(basename $$file)"; exit 1; }; \
+	    cp $$file $(METAL_RTL_DIR)/; done
+	ls $(METAL_RTL_DIR) | wc -l
+
+signoff-fast-eco: fast-change metal-source
+	sha256sum --check $(METAL_START_SUM)
+	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(METAL_SIGNOFF_RUN)
+	$(MAKE) own-checks-fast-eco
+	$(MAKE) record-figures $(METAL_CHECKS)
+
+own-checks-fast-eco: fast-change metal-rtl-folder
+	cp doc/trunk_plan_fast.rst $(METAL_BUILD_DIR)/trunk_plan.rst
+	$(MAKE) own-checks check-corridor $(METAL_CHECKS)
+	$(MAKE) check-floorplan-metal
+
+own-checks-fast-eco-bad: fast-change metal-rtl-folder metal-assign-bad
+	cp doc/trunk_plan_fast.rst $(METAL_BUILD_DIR)/trunk_plan.rst
+	$(MAKE) own-checks-bad check-corridor-bad $(METAL_CHECKS)
+
+# Floorplan and scan targets on the changed layout, the used spares among them
+check-floorplan-metal: fast-change
+	python3 scripts/check_floorplan.py --def $(METAL_BUILD_DIR)/final.def --summary $(FAST_BUILD_DIR)/floorplan.txt \
+	    --chains $(METAL_BUILD_DIR)/scan_chains.txt --settings flow/config.tcl $(METAL_LEFS) --start $(FAST_BUILD_DIR)/final.def
+
+# Hand-off views of release 1.4, and their check against its sign-off and release 1.1's LEF pins
+handoff-fast-eco: fast-change
+	$(MAKE) handoff $(METAL_CHECKS) HANDOFF_RECORD="$(METAL_HANDOFF_RECORD)"
+
+check-handoff-fast-eco: fast-change
+	test -s build/handoff/percale_enc.lef || $(MAKE) handoff
+	$(MAKE) check-handoff check-handoff-bad $(METAL_CHECKS)
