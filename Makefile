@@ -842,7 +842,7 @@ metal-assign-bad: $(METAL_DERIVED)
 
 # The change on the grade's routed layout, in stages with checkpoints
 # Reconnect the spares and take the wires off the touched nets, route those nets below Metal5 in a scratch
-# session that holds every other wire, splice their wires into the reconnected DEF, then check and stream.
+# session that holds every other wire, put their wires into the reconnected database, then check and stream.
 METAL_STAGE = CHANGE_DIR=$(abspath $(METAL_BUILD_DIR)) BUILD_DIR=$(abspath $(FAST_BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) \
     HOOK_DIR=$(abspath tools/hooks) FLOW_CONFIG=$(abspath fast/flow/config.tcl) \
     EXTRACTOR="$(EXTRACTOR) -no_init -no_splash -threads $(TOOL_THREADS) -exit"
@@ -850,34 +850,34 @@ METAL_SETTINGS := fast/flow/config.tcl flow/config.tcl fast/constraints/func.sdc
 
 fast-change: $(METAL_BUILD_DIR)/final.odb
 
-$(METAL_BUILD_DIR)/%.inputs: FORCE
+$(METAL_BUILD_DIR)/metal_%.inputs: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(INPUTS.metal_stage_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 INPUTS.metal_stage_reconnect = $(METAL_LIST) $(FAST_BUILD_DIR)/final.def flow/metal_reconnect.tcl $(METAL_SETTINGS)
-INPUTS.metal_stage_route = $(METAL_BUILD_DIR)/reconnect.inputs flow/metal_route.tcl
-INPUTS.metal_stage_splice = $(METAL_BUILD_DIR)/route.inputs flow/metal_splice.py
-INPUTS.metal_stage_final = $(METAL_BUILD_DIR)/splice.inputs flow/metal_final.tcl flow/change_extract.tcl flow/stream.py
+INPUTS.metal_stage_route = $(METAL_BUILD_DIR)/metal_reconnect.inputs flow/metal_route.tcl
+INPUTS.metal_stage_wires = $(METAL_BUILD_DIR)/metal_route.inputs flow/metal_wires.py
+INPUTS.metal_stage_final = $(METAL_BUILD_DIR)/metal_wires.inputs flow/metal_final.tcl flow/change_extract.tcl flow/stream.py
 
-$(METAL_BUILD_DIR)/reconnect.inputs: $(METAL_LIST) $(FAST_BUILD_DIR)/final.odb
-$(METAL_BUILD_DIR)/route.inputs: $(METAL_BUILD_DIR)/reconnect.odb
-$(METAL_BUILD_DIR)/splice.inputs: $(METAL_BUILD_DIR)/route.def
-$(METAL_BUILD_DIR)/final.inputs: $(METAL_BUILD_DIR)/spliced.def
+$(METAL_BUILD_DIR)/metal_reconnect.inputs: $(METAL_LIST) $(FAST_BUILD_DIR)/final.odb
+$(METAL_BUILD_DIR)/metal_route.inputs: $(METAL_BUILD_DIR)/reconnect.odb
+$(METAL_BUILD_DIR)/metal_wires.inputs: $(METAL_BUILD_DIR)/route.def
+$(METAL_BUILD_DIR)/metal_final.inputs: $(METAL_BUILD_DIR)/wires.txt
 
-$(METAL_BUILD_DIR)/reconnect.odb: $(METAL_BUILD_DIR)/reconnect.inputs
+$(METAL_BUILD_DIR)/reconnect.odb: $(METAL_BUILD_DIR)/metal_reconnect.inputs
 	CHANGE_LIST=$(abspath $(METAL_LIST)) $(METAL_STAGE) $(PNR) $(PNR_OPTIONS) flow/metal_reconnect.tcl > $(@D)/reconnect.log 2>&1 \
 	    || { tail -5 $(@D)/reconnect.log; exit 1; }
 	grep "^metal" $(@D)/reconnect.log
 
-$(METAL_BUILD_DIR)/route.def: $(METAL_BUILD_DIR)/route.inputs
+$(METAL_BUILD_DIR)/route.def: $(METAL_BUILD_DIR)/metal_route.inputs
 	$(METAL_STAGE) $(PNR) $(PNR_OPTIONS) flow/metal_route.tcl > $(@D)/route.log 2>&1 || { tail -5 $(@D)/route.log; exit 1; }
 	grep "^metal" $(@D)/route.log
 
-$(METAL_BUILD_DIR)/spliced.def: $(METAL_BUILD_DIR)/splice.inputs
-	python3 flow/metal_splice.py $(@D)/reconnect.def $(@D)/route.def $(@D)/routed.txt $@
+$(METAL_BUILD_DIR)/wires.txt: $(METAL_BUILD_DIR)/metal_wires.inputs
+	python3 flow/metal_wires.py $(@D)/reconnect.def $(@D)/route.def $(@D)/routed.txt $@
 
-$(METAL_BUILD_DIR)/final.odb: $(METAL_BUILD_DIR)/final.inputs
+$(METAL_BUILD_DIR)/final.odb: $(METAL_BUILD_DIR)/metal_final.inputs
 	$(METAL_STAGE) $(PNR) $(PNR_OPTIONS) flow/metal_final.tcl > $(@D)/final.log 2>&1 || { tail -5 $(@D)/final.log; exit 1; }
 	grep "^metal" $(@D)/final.log
 	cp $(FAST_BUILD_DIR)/scan_chains.txt $(FAST_BUILD_DIR)/floorplan.txt $(@D)/
@@ -893,7 +893,7 @@ METAL_CHECKS = $(FAST_VARS) BUILD_DIR=$(METAL_BUILD_DIR) CHECK_DIR=$(METAL_BUILD
     XCHECK_RTL=$(METAL_RTL_DIR) SCAN_CUT=u_sequencer.u_record_sync.q \
     TM2_LAYOUTS="$(METAL_BUILD_DIR)/final.gds $(METAL_BUILD_DIR)/final.def" \
     HANDOFF_DIR=build/handoff_fast_eco HANDOFF_CHECK_DIR=build/handoff_fast_eco_checks HANDOFF_SIGNOFF=$(METAL_SIGNOFF_RUN) \
-    -o $(METAL_BUILD_DIR)/final.odb
+    -o $(METAL_BUILD_DIR)/final.odb -o $(METAL_BUILD_DIR)/scan_chains.txt
 METAL_HANDOFF_RECORD ?= release 1.4, make signoff in a clean checkout, metal-only change on release 1.3's layout
 
 .PHONY: signoff-fast-eco own-checks-fast-eco own-checks-fast-eco-bad metal-rtl-folder check-floorplan-metal \
@@ -911,7 +911,16 @@ signoff-fast-eco: fast-change metal-source
 	sha256sum --check $(METAL_START_SUM)
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(METAL_SIGNOFF_RUN)
 	$(MAKE) own-checks-fast-eco
-	$(MAKE) record-figures $(METAL_CHECKS)
+	$(MAKE) metal-record-figures
+
+# Record figures of release 1.4: worst paths, the SRAM interface, and the cells that the grade's flow added,
+# counted against the grade's synthesis, since the change adds none
+.PHONY: metal-record-figures
+metal-record-figures: fast-change
+	$(MAKE) macro-interface $(METAL_CHECKS)
+	python3 scripts/worst_paths.py $(METAL_SIGNOFF_RUN)
+	python3 scripts/added_cells.py --synth $(FAST_BUILD_DIR)/synth/synth.v --def $(METAL_BUILD_DIR)/final.def \
+	    --lef $(CELL_LEF) --lef $(SRAM_LEF)
 
 own-checks-fast-eco: fast-change metal-rtl-folder
 	cp doc/trunk_plan_fast.rst $(METAL_BUILD_DIR)/trunk_plan.rst
@@ -934,3 +943,21 @@ handoff-fast-eco: fast-change
 check-handoff-fast-eco: fast-change
 	test -s build/handoff/percale_enc.lef || $(MAKE) handoff
 	$(MAKE) check-handoff check-handoff-bad $(METAL_CHECKS)
+
+# Spares used and left after release 1.4, and its picture with the used spares and the polarity route in red
+METAL_USAGE := eco_fast/spares_left.txt
+
+.PHONY: metal-spares metal-picture
+metal-spares: fast-change
+	python3 scripts/spare_usage.py --spares $(SPARE_LIST) --def $(METAL_BUILD_DIR)/final.def --report $(METAL_REPORT) \
+	    --out $(METAL_USAGE)
+
+metal-picture: metal-spares
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/metal_picture.py --gds $(METAL_BUILD_DIR)/final.gds --top $(TOP) \
+	    --def $(METAL_BUILD_DIR)/final.def --usage $(METAL_USAGE) --route 'u_sequencer\.u_polarity_sync\.q.*' \
+	    --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --out $(METAL_BUILD_DIR)/change.png
+
+# Output slacks of release 1.4 on its sign-off's parasitics
+.PHONY: metal-port-slacks
+metal-port-slacks: fast-change
+	$(MAKE) port-slacks $(METAL_CHECKS)

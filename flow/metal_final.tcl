@@ -5,11 +5,67 @@ source [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : [file joi
 
 set change_dir $::env(CHANGE_DIR)
 
-open_stage ""
-read_def $change_dir/spliced.def
+open_stage $change_dir/reconnect.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+
+# Put the routed nets' wires into the reconnected database
+# Each net's wire is written anew from the scratch session's route, step by step, so that every other
+# object of release 1.3's database stays as it was.
+set wires_file [open $change_dir/wires.txt]
+set net ""
+set encoder ""
+set wired 0
+proc finish_wire {} {
+    if {$::encoder ne ""} {
+        $::encoder end
+        set ::encoder ""
+    }
+}
+foreach line [split [read $wires_file] \n] {
+    set fields [split [string trim $line]]
+    switch -- [lindex $fields 0] {
+        net {
+            finish_wire
+            set net [$block findNet [lindex $fields 1]]
+            if {$net eq "NULL"} {
+                error "metal: no net [lindex $fields 1]"
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            set encoder [odb::dbWireEncoder]
+            $encoder begin [odb::dbWire_create $net]
+            incr wired
+        }
+        path {
+            $encoder newPath [$tech findLayer [lindex $fields 1]] ROUTED
+        }
+        point {
+            $encoder addPoint [lindex $fields 1] [lindex $fields 2]
+        }
+        via {
+            set via [$tech findVia [lindex $fields 1]]
+            if {$via eq "NULL"} {
+                error "metal: no technology via [lindex $fields 1]"
+            }
+            $encoder addTechVia $via
+        }
+        rect {
+            $encoder addRect {*}[lrange $fields 1 4]
+        }
+        "" {}
+        default {
+            error "metal: cannot read '$line' in wires.txt"
+        }
+    }
+}
+finish_wire
+close $wires_file
+puts "metal: wires of $wired nets put into the reconnected database"
+write_def $change_dir/final.def
 
 # Check placement, wiring and antennas
 check_placement -verbose
@@ -23,7 +79,7 @@ puts "metal: $violations router violations, $antennas antenna violations, $wirin
 
 # Time the change on sign-off's extraction
 # The extractor runs on the DEF in a session of its own, and each corner gets its scaled copy.
-exec -ignorestderr env CHANGE_DEF=$change_dir/spliced.def CHANGE_SPEF=$change_dir/final.spef PDK_ROOT=$::env(PDK_ROOT) \
+exec -ignorestderr env CHANGE_DEF=$change_dir/final.def CHANGE_SPEF=$change_dir/final.spef PDK_ROOT=$::env(PDK_ROOT) \
     BUILD_DIR=$build_dir {*}$::env(EXTRACTOR) [file join $project_dir flow change_extract.tcl] >& $change_dir/final.spef.log
 set file [open $change_dir/final.spef]
 set text [read $file]
@@ -58,9 +114,8 @@ if {$violations || $antennas || $wiring} {
     error "metal: the routed change is not clean"
 }
 
-# Write the netlist, the DEF and the checkpoint
+# Write the netlist and the checkpoint beside the DEF
 write_verilog $change_dir/final.v
-write_def $change_dir/final.def
 write_db $change_dir/final.odb
 puts "metal: netlist, DEF and checkpoint written"
 

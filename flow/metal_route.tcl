@@ -128,7 +128,7 @@ for {set round 1} {1} {incr round} {
     }
 }
 
-# Write the routed nets alone, for the splice into the reconnected DEF
+# Write the routed nets alone, for their wires to go into the reconnected database
 set touched_file [open $change_dir/routed.txt w]
 puts $touched_file [join [lsort [dict keys $touched]] \n]
 close $touched_file
