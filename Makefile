@@ -622,8 +622,7 @@ fast-rtl-folder:
 	ls $(FAST_RTL_DIR) | wc -l
 
 # Sign-off of the grade, and the project's own checks on its layout
-signoff-fast:
-	$(MAKE) fast-final
+signoff-fast: fast-layout
 	sha256sum --check $(METAL_START_SUM)
 	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(FAST_SIGNOFF_RUN)
 	$(MAKE) own-checks-fast
@@ -773,8 +772,13 @@ $(METAL_DIR)/synth/synth.v: $(METAL_DIR)/synth.inputs $(METAL_DESIGN_JSON)
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call synthesize,$(@D),$(METAL_RTL_FILES))
 
+# The grade's layout, built once in a make run for its own sign-off and for the change
+.PHONY: fast-layout
+fast-layout:
+	$(MAKE) fast-final
+
 # The start must be the grade's routed layout, to the byte
-metal-start: $(FAST_BUILD_DIR)/final.odb
+metal-start: fast-layout
 	sha256sum --check $(METAL_START_SUM)
 
 # Cells and connections of the change on the grade's routed netlist, and their spares
@@ -812,7 +816,7 @@ $(METAL_DERIVED): $(METAL_DIR)/derive.inputs | metal-start
 	    $(METAL_DERIVE_OPTIONS) --out $@.new | tee $(METAL_DIR)/derive.log
 	mv $@.new $@
 
-$(METAL_DIR)/derive.inputs: $(METAL_DIR)/synth/synth.v $(FAST_BUILD_DIR)/final.odb $(METAL_DIR)/options.txt
+$(METAL_DIR)/derive.inputs: $(METAL_DIR)/synth/synth.v $(METAL_DIR)/options.txt | metal-start
 $(METAL_DIR)/list.inputs: $(METAL_DERIVED)
 
 metal-list: $(METAL_LIST)
@@ -860,7 +864,7 @@ INPUTS.metal_stage_route = $(METAL_BUILD_DIR)/metal_reconnect.inputs flow/metal_
 INPUTS.metal_stage_wires = $(METAL_BUILD_DIR)/metal_route.inputs flow/metal_wires.py
 INPUTS.metal_stage_final = $(METAL_BUILD_DIR)/metal_wires.inputs flow/metal_final.tcl flow/change_extract.tcl flow/stream.py
 
-$(METAL_BUILD_DIR)/metal_reconnect.inputs: $(METAL_LIST) $(FAST_BUILD_DIR)/final.odb
+$(METAL_BUILD_DIR)/metal_reconnect.inputs: $(METAL_LIST) | metal-start
 $(METAL_BUILD_DIR)/metal_route.inputs: $(METAL_BUILD_DIR)/reconnect.odb
 $(METAL_BUILD_DIR)/metal_wires.inputs: $(METAL_BUILD_DIR)/route.def
 $(METAL_BUILD_DIR)/metal_final.inputs: $(METAL_BUILD_DIR)/wires.txt
@@ -896,7 +900,7 @@ METAL_CHECKS = $(FAST_VARS) BUILD_DIR=$(METAL_BUILD_DIR) CHECK_DIR=$(METAL_BUILD
     -o $(METAL_BUILD_DIR)/final.odb -o $(METAL_BUILD_DIR)/scan_chains.txt
 METAL_HANDOFF_RECORD ?= release 1.4, make signoff in a clean checkout, metal-only change on release 1.3's layout
 
-.PHONY: signoff-fast-eco own-checks-fast-eco own-checks-fast-eco-bad metal-rtl-folder check-floorplan-metal \
+.PHONY: signoff-fast-eco own-checks-fast-eco own-checks-fast-eco-bad metal-rtl-folder check-floorplan-metal check-floorplan-metal-bad \
     handoff-fast-eco check-handoff-fast-eco
 
 # The patched RTL in one folder, for the four-state check
@@ -927,9 +931,21 @@ own-checks-fast-eco: fast-change metal-rtl-folder
 	$(MAKE) own-checks check-corridor $(METAL_CHECKS)
 	$(MAKE) check-floorplan-metal
 
-own-checks-fast-eco-bad: fast-change metal-rtl-folder metal-assign-bad
+own-checks-fast-eco-bad: fast-change metal-rtl-folder metal-assign-bad check-floorplan-metal-bad
 	cp doc/trunk_plan_fast.rst $(METAL_BUILD_DIR)/trunk_plan.rst
 	$(MAKE) own-checks-bad check-corridor-bad $(METAL_CHECKS)
+
+# A used spare flop with scan must fail the floorplan and scan check
+FLOORPLAN_METAL_BAD = $(METAL_BUILD_DIR)/checks/cases/spare_scan_bad
+
+check-floorplan-metal-bad: fast-change
+	mkdir -p $(dir $(FLOORPLAN_METAL_BAD))
+	python3 tests/cases/spare_scan_bad.py $(METAL_BUILD_DIR)/final.def spare_regs_flop_1 $(FLOORPLAN_METAL_BAD).def
+	if python3 scripts/check_floorplan.py --def $(FLOORPLAN_METAL_BAD).def --summary $(FAST_BUILD_DIR)/floorplan.txt \
+	    --chains $(METAL_BUILD_DIR)/scan_chains.txt --settings flow/config.tcl $(METAL_LEFS) --start $(FAST_BUILD_DIR)/final.def \
+	    > $(FLOORPLAN_METAL_BAD).log; then echo "check-floorplan-metal-bad: the bad case passed"; exit 1; fi
+	grep -F "FAIL  no spare register has scan" $(FLOORPLAN_METAL_BAD).log
+	echo "check-floorplan-metal-bad: the used spare with scan was caught"
 
 # Floorplan and scan targets on the changed layout, the used spares among them
 check-floorplan-metal: fast-change
