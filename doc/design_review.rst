@@ -381,3 +381,81 @@ minimum period), power or sign-off time.
        grade's own constraints and flow settings.
      - ``make signoff`` on all three configurations, with release 1.1's
        start check against ``eco/release_1_1.sha256`` (run 27)
+
+Release 1.4 change review
+-------------------------
+
+The metal-only change that brings release 1.2's register fields to the
+grade was reviewed from the requirements, the specification with its
+release 1.2 and grade sections, the interface, the grade's spare cells and
+spare list, release 1.2's change mapped onto them, run 27's figures, the
+grade's functional constraints, release 1.2's RTL patch and sign-off's
+rules for a frozen comparison, before the work started. The cases worked
+through were a write of ``MARK_POLARITY`` with ``RECORD``, a fabric and a
+channel reset in mid-recording, scan shift, the polarity path at 7.246 ns,
+slew and antennas on the longest span, the spare counts by kind and clock
+for REVISION 0x14, and the goals. No serious fault was found. The minor
+findings below changed the specification before the work started. The
+review did not foresee that the sequencer's ``rec_start`` crosses the die
+on Metal5, nor that a held wire would cover a spare's pin, which the work
+met in run 28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MC-1
+     - The straight line from the sequencer to the output group crosses
+       bank 0's lower macro row (y 706.7 to 898.1 um), which blocks Metal1
+       to Metal4, and the corridor has no spares, so at least 1.6 mm would
+       stay unrepeated.
+     - minor
+     - The synchronized polarity runs through bank 0's pin channel over
+       spare buffers of five groups, in spans of at most 0.82 mm.
+     - the assignment's span check, the change's timing and slew on
+       sign-off's extraction, and the route drawn in the change picture
+       (run 28)
+   * - MC-2
+     - The spare groups hold no delay cell, so a hold miss on a new path
+       near the register file can gain only 40 to 70 ps from a spare
+       buffer at the fast corner.
+     - minor
+     - New logic reads an input port after its existing buffer, never the
+       port net, and hold is mended by spare buffers only.
+     - hold at the fast corner in both modes on the changed layout
+       (sign-off ``slack``, runs 28 and 29)
+   * - MC-3
+     - An ordinary incremental route moves neighbouring wires and trunks,
+       and a lowered top layer on a routed database stops at the old
+       guides, so the frozen check on Metal5 and above would fail.
+     - minor
+     - Every untouched net is held as special wiring in a scratch session
+       read from the DEF, the changed nets are routed there with Metal4 on
+       top, and their wiring is spliced into the reconnected DEF.
+     - sign-off ``frozen`` with the layers above Metal4 kept (runs 28
+       and 29)
+   * - MC-4
+     - The spares keep their instance names, since a rename counts as a
+       cell removed and one added, so a crossing entry copied from
+       release 1.2 (``u_regs.mark_polarity``) could match nothing.
+     - minor
+     - The new registers' output nets take the RTL's register names, and
+       each entry that names a new register matches the layout.
+     - sign-off ``crossings`` on the changed layout (runs 28 and 29)
+   * - MC-5
+     - The change reuses the derivation that also builds release 1.2, so an
+       edit there could change release 1.2's DEF without any check
+       noticing.
+     - minor
+     - The DEF checksums of releases 1.2 and 1.3 are committed beside
+       release 1.1's and checked by ``make signoff``, release 1.3's also at
+       the change's start. A shared script takes a new setting only while
+       all three match.
+     - ``make signoff`` on all four configurations (run 29), and release
+       1.2's change rebuilt to the same DEF after the derivation's new
+       options (run 28)

@@ -3,9 +3,10 @@ percale-enc integration notes
 
 percale_enc is delivered as one flat hard block in IHP SG13G2, with 29,793
 synthesized standard cells (runs 15, 16 and 20 in ``runs/``) and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs.
-Release 1.2 is release 1.1's layout with 49 cells added (run 23), and
+Release 1.2 is release 1.1's layout with 49 cells added (run 23),
 release 1.3 a 138 MHz grade of release 1.1 in the same outline and pins
-(run 27).
+(run 27), and release 1.4 release 1.3's layout with release 1.2's register
+fields in metal alone (run 28).
 It runs on two asynchronous clocks, takes clusters from the buffer manager
 on AXI4-Stream, is controlled over AHB-Lite and drives the write-strategy
 unit on its east edge. The ports and registers are described in
@@ -160,6 +161,90 @@ The spare cells serve a later metal-only change, such as release 1.2's
 register fields, which map onto 53 of them (``make fast-spare-map``).
 Their inputs are tied, their outputs open, and their flops clocked, off
 the scan chains.
+
+Release 1.4, the register fields on the 138 MHz grade
+------------------------------------------------------
+
+Release 1.4 is release 1.3's routed layout with release 1.2's register
+fields added in metal alone, from 49 of its spare cells. No cell was
+added, removed, moved or resized, and only Metal1 to Metal4 and Via1 to
+Via3 changed, so a chip built around release 1.3 takes release 1.4 with
+the same base masks, floorplan, abstract and grid. What changed for you:
+
+* ``CTRL`` bit 1, ``MARK_POLARITY`` (RW, reset 0), as in release 1.2. The
+  recording takes the bit three ``ch_clk`` cycles after its start, one
+  cycle later than in release 1.2, so the window in which a write just
+  before a start can go either way moves by one edge (see *percale-enc
+  ports and registers*, section *Concurrent requests*).
+* ``REVISION`` at 0x028 (RO): 0x14. It reads 0x12 in release 1.2 and 0 in
+  releases 1.0, 1.1 and 1.3. Each bit comes from a spare tie, with a spare
+  tie of the other value kept free beside it for a later revision.
+* No port, pin, clock pin load or reset length changed. With
+  ``MARK_POLARITY`` clear the channel output is bit for bit release 1.3's.
+* The clock tree is release 1.3's, cell for cell. The four new registers
+  are spare flops that were already clocked: ``u_regs.mark_polarity`` on
+  ``fab_clk``, the polarity synchronizer's two stages on the free
+  ``ch_clk`` leaf near the sequencer, and ``u_modulator.polarity_held``
+  behind the modulator's gate.
+* The four new registers are off the scan chains, since the spare flops
+  have no scan input: ``u_regs.mark_polarity``,
+  ``u_sequencer.u_polarity_sync.stage1_q``,
+  ``u_sequencer.u_polarity_sync.q`` and ``u_modulator.polarity_held``.
+  The ten chains are release 1.3's.
+
+The views are the changed layout's, in ``build/handoff_fast_eco/``
+(``make handoff-fast-eco``). The LEF is release 1.3's: the same pins,
+shapes, order and obstructions (``make check-handoff-fast-eco`` checks the
+pins against release 1.1's LEF). The output slacks below are timed on
+sign-off's extraction with the hand-off budgets, by ``make
+fast-port-slacks`` (run 27) and ``make metal-port-slacks`` (run 28).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Path, corner
+     - Release 1.3 (ns)
+     - Release 1.4 (ns)
+     - Change (ps)
+   * - ``chan_bits`` output, setup, slow
+     - +2.840
+     - +2.834
+     - -6
+   * - ``chan_bits`` output, hold, fast
+     - +0.184
+     - +0.181
+     - -3
+   * - ``ahb_hrdata`` output, setup, slow
+     - +3.964
+     - +3.945
+     - -19
+   * - ``ahb_hrdata`` output, hold, fast
+     - +0.166
+     - +0.167
+     - +1
+   * - into ``chan_bits`` registers, setup, slow
+     - +3.056
+     - +2.822
+     - -234
+   * - into ``ahb_hrdata`` registers, setup, slow
+     - +6.700
+     - +6.464
+     - -236
+
+The paths into the output registers take one patch gate more, as in
+release 1.2. The output slacks move by a few ps with the new wires' coupling
+on sign-off's extraction.
+
+Spares left
+~~~~~~~~~~~
+
+Of the 301 spares, the change used 49 (8 A21O, 2 AND2, 6 buffers, 4
+flops, 2 MUX2, 4 NAND2, 2 NOR2, 1 O21AI, 8 ties, 12 XOR2), and 8 ties stay
+beside the revision bits. ``eco_fast/spares_left.txt`` lists the 244 left,
+by group and kind, for sizing the next change. The output group has one
+XOR2, one AND2, one MUX2 and one flop left, and the register group three
+A21O, one MUX2 and one flop.
 
 Clocks
 ------

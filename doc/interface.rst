@@ -274,13 +274,13 @@ cycles. The bits themselves are defined in sections *Sync pattern and frame
 number* and *NRZI and running digital sum*. There is no back-pressure, so
 the write-strategy unit must take every cycle.
 
-From release 1.2, ``CTRL.MARK_POLARITY`` selects the mark polarity for media
+From release 1.2, and in release 1.4, ``CTRL.MARK_POLARITY`` selects the mark polarity for media
 that write marks at the other NRZI level. With the bit set, ``chan_bits`` in
 every cycle with ``chan_valid`` high, the closing cycle included, is the
 bitwise complement of what it is with the bit clear. The modulator's choices,
 ``chan_frame``, ``chan_valid`` and the all-zero output between recordings do not
 change. A recording takes the bit as the channel domain sees it two
-``ch_clk`` cycles after its start (see `Start`_) and keeps it to the end of its
+``ch_clk`` cycles after its start (see `Start`_), three in release 1.4, and keeps it to the end of its
 closing cycle, through a ``fab_rst_n`` too. A ``ch_rst_n`` ends the recording at
 once, as in release 1.1, and the next recording takes the bit again.
 
@@ -417,7 +417,7 @@ though ``STATUS`` follows the channel domain. Every field exists from release
      - RW
      - 0
      - Complement ``chan_bits`` from the next recording, see `Channel output`_.
-       From release 1.2, and not in release 1.3.
+       From release 1.2, in release 1.4, and not in release 1.3.
    * - 0x008
      - ``COMMAND``
      - 0
@@ -515,9 +515,9 @@ though ``STATUS`` follows the channel domain. Every field exists from release
      - 7:0
      -
      - RO
-     - 0x12
-     - Release of the block, 0x12 for release 1.2. From release 1.2. The
-       address reads 0 in releases 1.0, 1.1 and 1.3.
+     - see text
+     - Release of the block, 0x12 in release 1.2 and 0x14 in release 1.4.
+       The address reads 0 in releases 1.0, 1.1 and 1.3.
 
 The counters wrap at 16 bits. Each counts at the same time as its event
 sets its ``IRQ_STATUS`` bit, whether the bit is enabled or already set.
@@ -699,12 +699,16 @@ a channel event can take either of the outcomes given below.
    * - ``CTRL.MARK_POLARITY`` written with ``RECORD``, or before it
      - The recording that ``RECORD`` starts takes the new value, because the
        start follows the record bit's crossing and the polarity is taken two
-       ``ch_clk`` cycles after the start.
+       ``ch_clk`` cycles after the start (three in release 1.4).
    * - ``CTRL.MARK_POLARITY`` written while ``RECORD`` is set
      - A write that ends at least two rising edges of ``ch_clk`` before a
        recording's start applies to that recording. One that ends at the
        start edge or later applies from the next recording, and one that ends
-       in between can take either value. A running recording never changes.
+       in between can take either value. In release 1.4 each bound is one
+       edge later: a write that ends at least one edge before the start
+       applies, one that ends after the start edge does not, and one that
+       ends at the start edge can take either value. A running recording
+       never changes.
    * - ``CTRL`` written clear and then set by two back-to-back writes
      - The bit is clear for one ``fab_clk`` cycle, which is longer than a
        ``ch_clk`` cycle, so the channel domain sees it and the side arms.
@@ -730,57 +734,72 @@ their stated bounds. The testbench runs unchanged on either, and a chip
 can take either in the same place. The register map of
 release 1.3 is release 1.1's. ``CTRL.MARK_POLARITY`` and ``REVISION`` of
 release 1.2 are not in it, so ``CTRL`` bit 1 and address 0x028 read 0, as
-in release 1.1.
+in release 1.1. Release 1.4 is release 1.3's layout with both fields added
+in metal, ``REVISION`` reading 0x14, and ``MARK_POLARITY`` taken one cycle
+later than in release 1.2 (see `Concurrent requests`_).
 
 What differs at the ports is given below. Output slacks are timed on
 sign-off's extraction with the budgets above, at the slow corner for
-setup and the fast corner for hold.
+setup and the fast corner for hold (runs 23, 27 and 28).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 24 24 24
 
    * -
      - 115 MHz (releases 1.1 and 1.2)
      - 138 MHz (release 1.3)
+     - 138 MHz (release 1.4)
    * - ``ch_clk``
      - 115 MHz (8.695 ns)
+     - 138 MHz (7.246 ns)
      - 138 MHz (7.246 ns)
    * - Channel rate
      - 1,380 Mb/s
      - 1,656 Mb/s
+     - 1,656 Mb/s
    * - Frame, 137 cycles
      - 1,191.2 ns
      - 992.7 ns
+     - 992.7 ns
    * - Cluster, 124 frames
      - 147.7 us
+     - 123.1 us
      - 123.1 us
    * - Minimum reset length at the nominal clocks (10 ``ch_clk`` and 8
        ``fab_clk`` cycles)
      - 87 ns
      - 80 ns
+     - 80 ns
    * - ``chan_bits`` output slack, setup
      - +4.118 ns
      - +2.840 ns
+     - +2.834 ns
    * - ``chan_bits`` output slack, hold
      - +0.208 ns
      - +0.184 ns
+     - +0.181 ns
    * - ``ahb_hrdata`` output slack, setup
      - +3.887 ns
      - +3.964 ns
+     - +3.945 ns
    * - ``ahb_hrdata`` output slack, hold
      - +0.171 ns
      - +0.166 ns
+     - +0.167 ns
    * - Fill of a cluster at full stream rate (``P`` = 8, workload run)
      - 6,426 cycles
+     - 7,228 cycles
      - 7,228 cycles
    * - Least average stream rate without an underrun (``P`` = 8,
        estimate)
      - about 28 million beats/s
      - about 33 million beats/s
+     - about 33 million beats/s
    * - ``REVISION`` (0x028) and ``CTRL.MARK_POLARITY``
      - present in release 1.2 (0x12), read 0 in release 1.1
      - read 0, as in release 1.1
+     - present, ``REVISION`` reads 0x14
 
 The decision point stays the first cycle of frame 123. Inside the block
 the grade reads its SRAMs over two cycles, its read pipelines are one stage

@@ -1019,3 +1019,195 @@ release 1.1's routed layout. ``make signoff-fast`` signs the grade off and
 runs the project's own checks on it. ``make signoff`` runs all three
 configurations, after checking release 1.1's DEF against
 ``eco/release_1_1.sha256``.
+
+Release 1.4 change
+------------------
+
+Release 1.4 brings release 1.2's register fields to the 138 MHz grade as
+a metal-only change on release 1.3's routed layout, so that a chip that
+takes the grade needs no new base masks. ``CTRL.MARK_POLARITY`` (bit 1,
+reset 0) complements ``chan_bits`` for a whole recording, and ``REVISION``
+(0x028) reads 0x14. The function at the ports is release 1.2's, and the
+cycle behaviour and latencies are otherwise release 1.3's.
+
+The polarity crosses to ``ch_clk`` through its own two-stage synchronizer
+(``u_sequencer.u_polarity_sync``) on the free clock beside the record
+synchronizer. The modulator loads it into ``u_modulator.polarity_held`` at
+its registered start pulse ``u_modulator.start``, one cycle later than
+release 1.2, which loads at the sequencer's ``rec_start``. Both nets that
+carry ``rec_start`` across the die (``u_sequencer.rec_start`` and its
+repeated copy ``net1573``) have wiring on Metal5, so a new load on either
+would change Metal5. The registered pulse is local to the modulator and
+comes many cycles before the first ``chan_valid``, so a value written
+together with ``RECORD`` still applies to that recording, and nothing
+changes at the ports.
+
+What metal-only means
+~~~~~~~~~~~~~~~~~~~~~
+
+Every cell of release 1.3, fill and spares included, keeps its master,
+place and orientation, and the clock tree keeps its cells, places and
+sinks. The change only connects spare cells (``fast/spare_cells.txt``) in
+Metal1 to Metal4 and Via1 to Via3. Metal5, TopMetal1, TopMetal2 and their
+vias (Via4, TopVia1, TopVia2) stay as released, so the grid, the straps
+over the macros and the trunk's upper wiring are untouched, and the change
+costs at most seven masks.
+
+The router rips up and moves wires of neighbouring nets, and wires marked
+fixed do not stop it. The change is therefore routed in a scratch session
+read from the DEF, in which every net that the change does not touch is
+turned into special wiring, shape by shape, which the router must leave in
+place. The touched nets are routed there with Metal4 as the top layer, and
+their wiring is spliced into the reconnected DEF. A touched net must not
+reach Metal5 at all, and the reconnect stage stops on one that does.
+
+Where a touched net can reach a spare's pin only through a held wire, the
+route stage gives that neighbour back to the router, if it stays below
+Metal5, and routes again. A neighbour that reaches Metal5 stops the stage,
+and the spare is not used.
+
+Patch logic on the spare kinds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patches in ``eco_fast/`` apply to a copy of the grade's sources (its
+top is ``fast/rtl/percale_enc.sv``), which is synthesized at 7.246 ns with
+the grade's constraints. The derivation (``scripts/eco_derive.py``)
+compares that netlist with release 1.3's routed netlist, leaves the spare
+cells out of the comparison and builds the patch gates from the spare
+kinds alone: inverter, NAND2, NOR2, AND2, XOR2, A21OI, O21AI, A21O and
+MUX2. Inputs of one gate may share a signal, so that an A21O with A1 and
+A2 joined serves as an OR2. New registers keep a flop with reset and stay
+off the chains. The result is 43 cells: 4 registers, 2 MUX2 hold paths, 8
+A21O, 4 NAND2, 2 NOR2, 1 O21AI, 2 AND2, 12 XOR2 and 8 revision ties.
+
+The assignment (``scripts/spare_assign.py``) puts each cell on a free spare
+of its kind:
+
+- A register goes only to a spare flop whose clock pin traces, through the
+  tree's buffers and inverters, to the same gate or port as the register's
+  clock in the synthesized netlist.
+- A revision bit takes a spare tie of its value that has a free spare tie
+  of the other value within 20 um. That partner is kept free, so that a
+  later revision moves the bit's net to it in metal alone.
+- Every other cell takes the spare that is nearest, summed over its nets,
+  to each net's nearest fixed pin, where its new branch would join the net.
+- A new net may reach no load more than 820 um from its driver, and a
+  start net no new load more than 820 um from its nearest start pin. A
+  longer net gets repeaters from named groups, in order.
+- A net that the change would load beyond the fanout limit of 8 gets a
+  spare buffer, and the new loads and the start loads nearest to it move
+  behind the buffer.
+
+The assignment refuses a cell of a kind that no spare has, and a register
+on a spare flop of another clock (``make metal-assign-bad``). The generated
+report ``eco_fast/spare_change.txt`` lists each cell, its spare and the
+distance that chose it.
+
+======================================  ==========================  =========================
+Register                                Spare                       Clock
+======================================  ==========================  =========================
+``u_regs.mark_polarity``                ``spare_regs_flop_1``       ``fab_clk``
+``u_sequencer.u_polarity_sync.stage1``  ``spare_sequencer_flop_1``  free ``ch_clk``
+``u_sequencer.u_polarity_sync.q``       ``spare_sequencer_flop_3``  free ``ch_clk``
+``u_modulator.polarity_held``           ``spare_output_flop_1``     ``u_cg_mod`` (modulator)
+======================================  ==========================  =========================
+
+The spare flops have no enable, so ``mark_polarity`` and
+``polarity_held`` each hold their value through a spare MUX2 in front of
+the D pin (``spare_regs_mux2_0`` and ``spare_output_mux2_0``). The spares
+keep their instance names, since a renamed cell counts as one removed and
+one added. The new registers' output nets carry the RTL's register names
+(``u_regs.mark_polarity``, ``u_sequencer.u_polarity_sync.stage1_q``,
+``u_sequencer.u_polarity_sync.q``, ``u_modulator.polarity_held``), and the
+sign-off configuration's crossing entry names ``u_regs.mark_polarity``.
+
+New logic reads an input port after its port buffer, never the port net
+(``MARK_POLARITY``'s data bit is ``net5573``, the output of
+``ahb_hwdata[1]``'s buffer). ``u_regs.word_address[0]`` would have 9
+loads, so ``spare_regs_buf_0`` drives the new load and the start load
+nearest to it.
+
+Polarity route
+~~~~~~~~~~~~~~
+
+The synchronized polarity runs from the sequencer on the west edge to the
+output group on the east edge. Bank 0's lower macro row (y 706.7 to 898.1
+um) blocks Metal1 to Metal4 on the straight line and the corridor holds no
+spares, so the net runs through bank 0's pin channel, about 3.3 mm, over
+five spare ``sg13g2_buf_2`` repeaters (spans between the spare list's
+cell origins):
+
+==========================  =============  =========================
+From                        To             Span (um, Manhattan)
+==========================  =============  =========================
+``spare_sequencer_flop_3``  sequencer buf  19
+sequencer buf               west_8 buf     578
+west_8 buf                  bank0_1 buf    690
+bank0_1 buf                 bank0_2 buf    805
+bank0_2 buf                 east_3 buf     551
+east_3 buf                  output MUX2    637
+==========================  =============  =========================
+
+West_6's buffer, which the first plan used, has its output pin under a
+Metal2 wire of the scan enable net ``net459``, and that net reaches Metal5,
+so the west_8 group's buffer, above bank 0's upper row, serves instead.
+The net has one ``ch_clk`` cycle from the synchronizer to the held flop.
+
+Hold without delay cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare groups hold no delay cell, and a spare buffer adds only 40 to 70
+ps at the fast corner. New paths are therefore built to need no hold repair.
+The synchronizer's two stages are spare flops 4 um apart, the polarity route has five repeaters, and the read-back and the
+complement start from registers or port buffers whose existing paths
+already met hold. A miss would be mended by spare buffers only.
+
+Antennas
+~~~~~~~~
+
+The kit's diodes would be new cells, so an antenna on a changed net is
+mended by the route (a jump to a higher layer within Metal4) or by a spare
+buffer near the gate. The longest span, 805 um between the bank 0
+repeaters, drives a single ``buf_2`` input.
+
+Scan
+~~~~
+
+The spare flops have no scan input, so the four new registers are off the
+chains. The chains themselves are release 1.3's, unchanged.
+
+Layout stages
+~~~~~~~~~~~~~
+
+=================================  ===========================================
+Stage                              Does
+=================================  ===========================================
+``flow/metal_reconnect.tcl``       moves spare inputs from their ties to the
+                                   change's nets, rewires the changed
+                                   endpoints, takes the wires off the touched
+                                   nets, and checks that no cell changed
+``flow/metal_route.tcl``           holds every other net as special wiring,
+                                   routes the touched nets on Metal1 to
+                                   Metal4, releases a blocking neighbour below
+                                   Metal5 and routes again
+``flow/metal_splice.py``           puts the routed nets into the reconnected
+                                   DEF
+``flow/metal_final.tcl``           the router's DRC check, antennas, wiring,
+                                   timing on sign-off's extraction, netlist,
+                                   DEF and GDS
+=================================  ===========================================
+
+``make fast-change`` builds release 1.4 into ``build/percale_enc_fast_eco/``
+after checking release 1.3's DEF against ``eco/release_1_3.sha256``.
+``signoff/percale_enc_fast_eco.toml`` signs it off under the locked limits
+in ``signoff/percale_enc_fast_eco.limits.toml``, which are release 1.3's,
+with a ``[frozen]`` table against release 1.3's DEF (ports, pins, pin
+order, outline, base layers, clock tree, and the layers above Metal4) and
+goals of no cell added, removed, moved or resized and at most 500 nets
+rerouted. Its testbench is release 1.2's bench patch with REVISION 0x14,
+and its gate-level runs use the grade's SRAM model and extra testbench.
+``make signoff`` runs all four configurations and checks the DEFs of
+releases 1.1, 1.2 and 1.3 against their committed checksums
+(``eco/release_1_1.sha256``, ``eco/release_1_2.sha256``,
+``eco/release_1_3.sha256``). A shared script may take a new setting only
+while all three still match.

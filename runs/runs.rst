@@ -38,6 +38,8 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 25   ``r25_grade_layouts``       GDS           +0.318 ext    0         +0.130 ext  942 adj   n/a    752,036
 26   ``r26_grade_signoff``       sign-off      +0.404 sgn    0         +0.022 sgn  1005 adj  n/a    756,169
 27   ``r27_release_1_3``         sign-off      +0.404 sgn    0         +0.022 sgn  1005 adj  0      756,169
+28   ``r28_release_1_4_change``  sign-off      +0.403 sgn    0         +0.022 sgn  n/a       0      756,169
+29   ``r29_release_1_4``         sign-off      +0.403 sgn    0         +0.022 sgn  n/a       0      756,169
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
 ``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and
@@ -69,5 +71,9 @@ and a new layout of release 1.1's RTL, whose sign-off failed on
 ``fab_rst_n`` alone. Run 25's row is its layout E (SRAM clock lead 0.45
 ns), and its record gives the other four. Runs 26 and 27 give the grade as
 released, whose hold figure is a shift-mode removal check at the fast
-corner; its functional hold is +0.060 ns (fast corner).
+corner; its functional hold is +0.060 ns (fast corner). Runs 28 and 29 give release
+1.4, the metal-only change on run 27's layout. It routes only the touched
+nets, on Metal1 to Metal4, in a session that holds every other wire, and
+its record gives the router's violations round by round in place of an
+overflow figure.
 

@@ -1,0 +1,395 @@
+percale-enc release notes
+=========================
+
+percale_enc is one flat level in IHP SG13G2, released in two speed grades
+with the same outline and pins. Releases 1.0, 1.1 and 1.2 run ``ch_clk``
+at 115 MHz (8.695 ns), and releases 1.3 and 1.4 at 138 MHz (7.246 ns).
+``runs/`` holds the record of each run named here, and the README gives
+the targets against the measured results of the current releases.
+
+Release 1.4
+-----------
+
+.. image:: images/percale_enc_fast_eco_change.png
+   :width: 600
+   :alt: release 1.4, used spares and the polarity route in red
+
+The picture shows release 1.4 in grey, with the 49 spares that the change
+uses and the route of the synchronized polarity in red. The polarity
+leaves the sequencer at the west edge, climbs to the west_8 group above
+bank 0's upper row, runs east through bank 0's pin channel over the
+bank0_1, bank0_2 and east_3 repeaters and drops to the output group at the
+east edge.
+
+Release 1.4 is release 1.2's register fields on the 138 MHz grade, made in
+metal alone on release 1.3's routed layout. It is the layout that ``make
+fast-change`` writes into ``build/percale_enc_fast_eco/``, built in run 28
+and from a clean checkout in run 29, with its hand-off views from ``make
+handoff-fast-eco`` (``build/handoff_fast_eco/``). The grade's sources in
+``fast/`` stay as released. The patches in ``eco_fast/`` apply to a copy
+of them, and ``signoff/percale_enc_fast_eco.toml`` signs the change off
+under release 1.3's limits with a ``[frozen]`` table against release 1.3's
+DEF (*percale-enc specification*, section *Release 1.4 change*).
+
+Changes
+~~~~~~~
+
+* ``CTRL.MARK_POLARITY`` and ``REVISION`` (0x14), as in release 1.2, except
+  that the modulator takes the polarity at its registered start pulse, one
+  cycle later, because the sequencer's start net crosses the die on
+  Metal5.
+* 49 spare cells reconnected: 4 flops, 2 MUX2, 8 A21O, 4 NAND2, 2 NOR2, 1
+  O21AI, 2 AND2, 12 XOR2, 8 ties and 6 buffers (5 repeaters of the
+  polarity route and one fanout buffer). The list of each cell, its spare
+  and its distance is ``eco_fast/spare_change.txt``, and the spares left
+  are in ``eco_fast/spares_left.txt``, both generated.
+* 114 nets rerouted on Metal1 to Metal4 and Via1 to Via3: 49 new nets, 59
+  start nets whose pins changed and 6 neighbours released where a spare's
+  pin lay under their Metal2 wires.
+
+Figures of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+========================================  ==================================
+Figure (sign-off, run 28)                 Release 1.4
+========================================  ==================================
+Cells added, removed, moved, resized      8 (open, see below), 0, 0, 0
+Nets rerouted                             114 (at most 500)
+Spares used                               49 of 301 (8 ties kept beside
+                                          the revision bits)
+Layers changed                            Metal1 to Metal4, Via1 to Via3
+Layers kept (``frozen``)                  Metal5, Via4, TopMetal1, TopVia1,
+                                          TopMetal2, TopVia2, 0 changes
+Base layers, clock tree, pins, outline    0 changes
+========================================  ==================================
+
+Against release 1.3 on sign-off's extraction, the change leaves setup at
+the slow corner within 1 ps (+0.403 ns against +0.404 ns) and hold
+unchanged (+0.022 ns, shift mode, fast corner; +0.060 ns in functional
+mode), the routed cell area at 756,169 um2, and the power on the workload
+at 50.97 mW (50.96 mW). The paths into the output registers lose about
+0.23 ns to one patch gate, as in release 1.2 (integration notes, section
+*Release 1.4*).
+
+@R29-VERDICTS@
+
+Open
+~~~~
+
+* ``mutants``: 24 of 30 caught over all modules (26 needed), as on
+  release 1.3, and the one mutant drawn in the changed logic is caught.
+* ``goals`` on ``cells_added``: sign-off counts 8 cells added, which are
+  the 8 spare ties that now drive the REVISION bits. They were placed in
+  release 1.3 with their only pin open, and sign-off's own frozen item on
+  the base layers (the same cells in the same places) passes. The row in
+  ``signoff/pending`` starts with ``tool:``, and the reconnect stage's
+  count (no cell added, moved or changed) stands in.
+* One seed and one set of repeater groups. The bench does not write
+  ``MARK_POLARITY`` within two ``ch_clk`` cycles of a start, where either
+  value is allowed.
+
+Release 1.3
+-----------
+
+.. image:: images/percale_enc_fast_layout.png
+   :width: 600
+   :alt: routed percale_enc, release 1.3
+
+.. image:: images/percale_enc_fast_spares.png
+   :width: 600
+   :alt: spare cells of release 1.3
+
+The first picture shows the routed block of release 1.3, 2,745.0 x 1,372.5
+um. The eight SRAMs stand in two banks whose rows face their pin channels,
+and the corridor between the banks carries the clock trunk. The input and
+encoder logic is placed in the west strip, and the frame builder and
+modulator in the east strip. The second picture marks the 301 spare cells
+by kind. They stand in groups through the west strip, both pin channels
+and the east strip, with larger groups at the register file and sequencer
+(west edge) and at the channel output (east edge).
+
+Release 1.3 is the 138 MHz speed grade. It is the layout that ``make
+fast-final`` writes into ``build/percale_enc_fast/`` at commit a3cbf27,
+built and checked in run 27, with its hand-off views from ``make
+handoff-fast`` (``build/handoff_fast/``). It carries release 1.1's
+function at a ``ch_clk`` period of 7.246 ns, on release 1.1's outline,
+SRAM places, pins, trunk and corridor, with its standard cells placed
+anew (*percale-enc specification*, section *Release 1.3 speed grade*).
+Release 1.1's ``rtl/``, ``constraints/`` and flow settings stay as
+released. The grade's modules stand in ``fast/rtl/`` under their own
+names and are listed by ``fast/design.json`` alone, its constraints are
+in ``fast/constraints/`` and its settings in ``fast/flow/config.tcl``.
+``signoff/percale_enc_fast.toml`` signs it off under the locked limits of
+the grade.
+
+Changes
+~~~~~~~
+
+Each change against release 1.1 answers a path class of run 24 or 25:
+
+* Each SRAM word is captured at the second edge after its read, and no
+  SRAM is accessed in the cycle after a read. The constraints carry a
+  multicycle of 2 from the SRAM clock pins to their capture registers
+  alone, backed by the assertions ``a_read_spacing`` and
+  ``a_capture_edge`` and by an SRAM model that gives a wrong word until
+  the second edge.
+* Each of the eight codeword encoders has its own registered absorb and
+  shift controls (design review SG-1).
+* Each strip's channel units leave reset from a repeater of their own, one
+  cycle after the synchronizer.
+* Crossings and ``ch_rst_n`` are bounded at 6.0 ns, under one ``ch_clk``
+  cycle, and ``fab_rst_n`` at 7.0 ns, because its budget leaves nothing
+  under 6.0 ns.
+* The SRAM clock lead is 0.45 ns, sized for the SRAMs' input hold alone.
+* 301 spare cells (4,541 um2 with their input ties) are listed in
+  ``fast/spare_cells.txt``. Release 1.2's change maps onto 53 of them, 46
+  um on average and 163 um at most from where each of its cells went in
+  release 1.2 (``make fast-spare-map``).
+* Each scan chain drives its port through a buffer beside its last
+  register.
+
+Figures
+~~~~~~~
+
+Timing, IR drop, power, area and the decks in the README's targets are
+sign-off's figures from run 27. The five clock targets come from the
+clock report (``make own-checks``, ``make own-checks-fast``), which times
+both modes at every corner on sign-off's own extraction of the routed
+layout, and the README gives the slow corner. The area limit of release
+1.3 is the outline's 56% less the macros, and its power limit is release
+1.1's 42.36 mW scaled by the clock, plus 2%.
+
+Skew and insertion spend part of their limits on purpose. The SRAM clocks
+lead the bank flops, so that hold into the SRAMs needs one delay cell a
+pin (*percale-enc specification*, sections *SRAM interface* and *Release
+1.3 speed grade*). Every margin is a figure of one layout, built with
+placement seed 1 (``place_seed``). Release 1.1 keeps 25 ps of skew and 132
+ps of insertion, and release 1.3 keeps 56 ps of skew, 154 ps of
+insertion, 22 ps of hold and 0.94 mW of power. No other seed was tried,
+and another seed's layout would have margins of its own.
+
+Release run
+~~~~~~~~~~~
+
+``signoff run --release`` on the grade's configuration allows no open
+item. At commit a3cbf27 it gave (run 27):
+
+::
+
+   release 1.3 (signoff/percale_enc_fast.toml --release)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 174 s
+   PASS  drc          3 of 3 items passed, 828 s
+   PASS  gatesim      22 of 22 items passed, 883 s
+   FAIL  mutants      1 of 2 items passed, 1070 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL percale_enc_fast (not signed off): 29 passed; failed: mutants;
+         not applicable: frozen, rebuilt, levels, faults
+
+Open items
+~~~~~~~~~~
+
+* ``mutants`` catches 24 of 30 mutants over all modules, where 26 are
+  needed. Of the 14 mutants drawn in the grade's changed modules, 11 are
+  caught, one of them only by the grade's extra bench
+  (``fast/tb/percale_enc_abort_tb.sv``), which counts except at a
+  release. The three survivors change no output. The other four
+  survivors are release 1.1's (runs 14 and 26).
+* The thinnest margin is hold, +0.022 ns on a shift-mode removal check at
+  the fast corner, from ``ch_rst_n`` (the tester's pin, with no minimum
+  input delay) into ``u_ch_reset_sync.stage1_q``. The routed repair works
+  in the functional mode, whose worst hold is +0.060 ns (run 26).
+* ``fab_rst_n`` is bounded at 7.0 ns, not the 6.0 ns of the other
+  crossings. Its 5.5 ns input budget counts from the fabric registers'
+  clock arrival (0.71 ns), and its synchronizer needs 0.36 ns of setup, so
+  no layout meets 6.0 ns (run 24). It is a single level, and 7.0 ns still
+  lands it within one ``ch_clk`` cycle.
+* Back-to-back writes to one SRAM at 7.246 ns are not checked by timing,
+  since the SRAMs' Liberty gives no minimum cycle time.
+
+Building and checking
+~~~~~~~~~~~~~~~~~~~~~
+
+``make fast-TARGET`` runs any target on the grade in
+``build/percale_enc_fast/``, for example ``make fast-final`` for its
+layout. ``make handoff-fast`` and ``make check-handoff-fast`` write its
+views into ``build/handoff_fast/`` and check them, with their LEF pins
+against release 1.1's. ``make own-checks-fast`` runs the project's own
+checks on the grade, and ``make own-checks-fast-bad`` shows them failing
+on their bad cases.
+
+Release 1.2
+-----------
+
+.. image:: images/percale_enc_layout.png
+   :width: 600
+   :alt: routed percale_enc, release 1.2
+
+.. image:: images/percale_enc_change.png
+   :width: 600
+   :alt: cells of the release 1.2 change
+
+The pictures show release 1.2's routed block and, in red, the 49 cells
+that it added to release 1.1's layout. They stand at the register file and
+sequencer on the west edge, and at the channel output on the east edge.
+
+Release 1.2 is the layout that ``make change`` writes at commit 2a7a944
+into ``build/percale_enc_eco/``, built and checked in run 23, with its
+hand-off views from ``make handoff-eco`` (``build/handoff_eco/``). It adds
+``CTRL.MARK_POLARITY``, which complements ``chan_bits`` for a whole
+recording, and ``REVISION`` (0x028, 0x12), as specified in *percale-enc
+ports and registers*. It is an engineering change on release 1.1's routed
+layout. Release 1.1's RTL, bench, constraints, flow and sign-off
+configuration stay as released. The change is ``eco/*.patch`` applied to
+a copy of the sources, derived against the routed netlist by
+``scripts/eco_derive.py`` and applied by ``flow/change.tcl``
+(*percale-enc specification*, section *Release 1.2 change*).
+``signoff/percale_enc_eco.toml`` signs it off under the same limits, with
+a ``[frozen]`` table against release 1.1's DEF.
+
+Figures
+~~~~~~~
+
+=============================  ==========  ========================================
+Figure of the change           Goal        Release 1.2 (run 23)
+=============================  ==========  ========================================
+Cells moved                    0           0
+Cells removed                  0           0
+Cells added                    <= 150      41 (40 of the list, 1 repair buffer)
+Nets routed again              <= 500      103
+Cells resized                  reported    0
+Router violations, overflow    none        0, none
+=============================  ==========  ========================================
+
+The 41 cells are 4 registers (``mark_polarity``, the two stages of
+``u_sequencer.u_polarity_sync`` and ``u_modulator.polarity_held``), 8
+``REVISION`` ties, 28 gates that patch the old drivers of ``chan_bits`` and
+``ahb_hrdata`` and load the new registers, and one repeater on the
+synchronized polarity. Eight spare ties of the other value stand beside
+the ``REVISION`` ties (1.9 to 26.8 um away) and drive nothing, so sign-off
+does not count them. Against release 1.1, setup and hold are unchanged to
+the ps, power on the workload rose from 42.36 mW to 42.39 mW, and the
+routed cell area from 739,843 um2 to 740,595 um2.
+
+Release run
+~~~~~~~~~~~
+
+``signoff run --release`` on the change's configuration allows no open
+item. At commit a4d7b40 it gave (run 23):
+
+::
+
+   release 1.2 (signoff/percale_enc_eco.toml --release)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 268 s
+   PASS  frozen       5 of 5 items passed, 273 s
+   PASS  drc          3 of 3 items passed, 944 s
+   PASS  gatesim      24 of 24 items passed, 1247 s
+   FAIL  mutants      1 of 2 items passed, 1462 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL percale_enc_eco (not signed off): 30 passed; failed: mutants;
+         not applicable: rebuilt, levels, faults
+
+Open items
+~~~~~~~~~~
+
+``mutants`` catches 23 of 30 mutants over all modules on releases 1.1 and
+1.2, where 26 are needed. The seven survivors are release 1.1's and change
+no output for any input, and the one mutant drawn in the changed logic is
+caught. Sign-off's proof that would show it stops at a fixed CPU limit
+that the configuration cannot raise (runs 14, 20 and 23).
+
+Building and checking
+~~~~~~~~~~~~~~~~~~~~~
+
+``make change`` checks release 1.1's layout against
+``eco/release_1_1.sha256``, builds the patched copy under ``build/eco/``,
+synthesizes it, derives the change list (``build/eco/change.eco``) and
+applies it to the layout in ``build/percale_enc_eco/``. ``make
+handoff-eco`` writes the views into ``build/handoff_eco/``, and ``make
+check-handoff-eco`` reads them back, compares them with their sign-off run
+and shows the check failing on its planted faults. ``make own-checks-eco`` runs the project's own checks on the change,
+and ``make own-checks-eco-bad`` shows them failing on their bad cases,
+with a chain cut at a register that the change added and a changed cell
+moved into the clock corridor. ``scripts/eco_report.py`` and
+``scripts/eco_picture.py`` report and draw the change's cells.
+
+Release 1.1
+-----------
+
+Release 1.1 is the layout of commit 3ec4206, built and checked in run 20,
+and rebuilt to the byte from this tree in runs 21 and 23. It removed what
+the design did not need from release 1.0's layout. Hold into the SRAMs is
+taken from the clock tree and one delay cell a pin instead of repair
+chains, tie cells are shared, area is recovered on the routed design, and
+the clock leaves are sized down.
+
+Figures
+~~~~~~~
+
+=========================================  ================  ================  ===============
+Figure                                     Aim               Release 1.0       Release 1.1
+=========================================  ================  ================  ===============
+SRAM input delay and hold repair cells     <= 1,750          3,506             1,179
+Tie cells added                            <= 200            1,144             152
+Routed standard-cell area                  <= 740,000 um2    772,633 um2       739,843 um2
+Cells added after synthesis                <= 8,500          12,529            7,967
+Setup, func, slow                          >= +0.40 ns       +0.849 ns         +0.705 ns
+Hold, every corner and mode                >= 0              +0.074 ns         +0.062 ns
+Power, workload                            < 42.9 mW         42.9 mW           42.4 mW
+=========================================  ================  ================  ===============
+
+The release 1.0 figures come from run 16 and the release 1.1 figures from
+run 20.
+
+Release run
+~~~~~~~~~~~
+
+The release run gave ``SIGNOFF FAIL`` on ``mutants`` alone (run 20). On
+release 1.1 as rebuilt from this tree, ``signoff run --release`` gave at
+commit a4d7b40 (run 23):
+
+::
+
+   release 1.1 (signoff/percale_enc.toml --release)
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 374 s
+   PASS  drc          3 of 3 items passed, 960 s
+   PASS  gatesim      22 of 22 items passed, 1188 s
+   FAIL  mutants      1 of 2 items passed, 1423 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL percale_enc (not signed off): 29 passed; failed: mutants;
+         not applicable: frozen, rebuilt, levels, faults
+
+Its open item is the ``mutants`` check, as given under release 1.2.
+
+Building and checking
+~~~~~~~~~~~~~~~~~~~~~
+
+``make final`` builds the layout to GDS under ``build/percale_enc/``.
+``make handoff`` writes the views for chip integration into
+``build/handoff/`` (see *percale-enc integration notes*), and ``make
+check-handoff`` reads them back as a chip team would, compares them with
+their sign-off run and shows the check failing on its planted faults.
+``make own-checks`` runs the project's own scan, reset, floorplan, clock
+and TopMetal2 checks, and ``make own-checks-bad`` shows them failing on
+their bad cases. ``make macro-interface`` gives the SRAM interface's
+slacks and cells per pin. ``make port-slacks`` and
+``scripts/slack_table.py`` give the output slacks and the worst slack of
+each mode and corner.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first released layout of the design at 115 MHz, the
+layout of commit 056ccd0, checked in run 16 with the kit's Liberty. Its
+release run at commit 29904e2 gave ``SIGNOFF FAIL`` on ``mutants`` alone,
+with 23 of 30 mutants caught and 29 checks passed (run 16). ``make final``
+at commit 6177cf3 builds it. Its figures stand beside release 1.1's in the
+table under release 1.1.
