@@ -71,7 +71,18 @@ at 50.97 mW (50.96 mW). The paths into the output registers lose about
 0.23 ns to one patch gate, as in release 1.2 (integration notes, section
 *Release 1.4*).
 
-@R29-VERDICTS@
+Verdicts
+~~~~~~~~
+
+``make -j4 signoff SIGNOFF_OPTIONS=--record`` in a clean checkout of
+commit 5f1e2d1 (run 29) gave ``SIGNOFF OPEN`` on release 1.4 (28 passed,
+open: ``mutants`` and ``goals``), with every own check and its bad case
+passing, and rebuilt releases 1.1, 1.2 and 1.3 byte for byte with the same
+verdicts as in run 27. The release run of release 1.4, which allows no
+open item, gave::
+
+   SIGNOFF FAIL percale_enc_fast_eco (not signed off): 29 passed;
+         failed: mutants, goals; not applicable: rebuilt, levels, faults
 
 Open
 ~~~~
