@@ -1016,9 +1016,9 @@ example ``make fast-final`` for its layout in ``build/percale_enc_fast/``
 and ``make fast-handoff`` for its hand-off views in
 ``build/handoff_fast/``. ``make fast-pins`` checks the pin script against
 release 1.1's routed layout. ``make signoff-fast`` signs the grade off and
-runs the project's own checks on it. ``make signoff`` runs all three
-configurations, after checking release 1.1's DEF against
-``eco/release_1_1.sha256``.
+runs the project's own checks on it. ``make signoff`` runs every
+configuration, the release 1.4 change's among them (section *Release 1.4
+change*).
 
 Release 1.4 change
 ------------------
