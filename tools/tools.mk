@@ -30,7 +30,7 @@ PNR_OPTIONS := -threads $(TOOL_THREADS) -no_init -no_splash -exit
 # A constraint that matches nothing, or a gap that check_setup finds, fails the stage.
 define layout
 	BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) HOOK_DIR=$(abspath tools/hooks) FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) NETLIST=$(abspath $(BUILD_DIR)/synth/synth.v) \
-	$(PNR) $(PNR_OPTIONS) flow/$(1).tcl 2>&1 | tee $(BUILD_DIR)/$(1).log | grep --line-buffered -E "^(floorplan|pdn|scan|place|cts|route|final|eco|change|\[ERROR|Error)"
+	$(PNR) $(PNR_OPTIONS) $(call stage_script,$(1)) 2>&1 | tee $(BUILD_DIR)/$(1).log | grep --line-buffered -E "^(floorplan|pdn|scan|place|cts|route|final|eco|change|\[ERROR|Error)"
 	! grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing)|^Warning: There (is|are) [0-9]+ " $(BUILD_DIR)/$(1).log
 endef
 
