@@ -30,6 +30,10 @@ SDC_HELPER_DIR := /opt/signoff
 
 include tools/tools.mk
 
+# Stage scripts: a derivative's own folder first, then release 1.1's
+STAGE_DIRS ?= flow
+stage_script = $(firstword $(wildcard $(addsuffix /$(1).tcl,$(STAGE_DIRS))) flow/$(1).tcl)
+
 LAYOUT_STAGES := floorplan scan_swap pdn place_global scan_stitch place_detail cts route eco final
 FLOW_SETTINGS := $(FLOW_CONFIG) flow/ties.tcl $(FUNC_SDC) tools/tools.mk $(wildcard tools/hooks/*.tcl) $(GRADE_SETTINGS)
 
@@ -46,16 +50,16 @@ $(BUILD_DIR)/%.inputs: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 INPUTS.synth = $(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
-INPUTS.floorplan = flow/floorplan.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/synth.inputs
-INPUTS.scan_swap = flow/scan_swap.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/floorplan.inputs
-INPUTS.pdn = flow/pdn.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/scan_swap.inputs
-INPUTS.place_global = flow/place_global.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/pdn.inputs
-INPUTS.scan_stitch = flow/scan_stitch.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/place_global.inputs
-INPUTS.place_detail = flow/place_detail.tcl flow/spares.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/scan_stitch.inputs
-INPUTS.cts = flow/cts.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/place_detail.inputs
-INPUTS.route = flow/route.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/cts.inputs
-INPUTS.eco = flow/eco.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/route.inputs
-INPUTS.final = flow/final.tcl flow/stream.py $(FLOW_SETTINGS) $(BUILD_DIR)/eco.inputs
+INPUTS.floorplan = $(call stage_script,floorplan) $(FLOW_SETTINGS) $(BUILD_DIR)/synth.inputs
+INPUTS.scan_swap = $(call stage_script,scan_swap) $(FLOW_SETTINGS) $(BUILD_DIR)/floorplan.inputs
+INPUTS.pdn = $(call stage_script,pdn) $(FLOW_SETTINGS) $(BUILD_DIR)/scan_swap.inputs
+INPUTS.place_global = $(call stage_script,place_global) $(FLOW_SETTINGS) $(BUILD_DIR)/pdn.inputs
+INPUTS.scan_stitch = $(call stage_script,scan_stitch) $(FLOW_SETTINGS) $(BUILD_DIR)/place_global.inputs
+INPUTS.place_detail = $(call stage_script,place_detail) flow/spares.tcl $(FLOW_SETTINGS) $(BUILD_DIR)/scan_stitch.inputs
+INPUTS.cts = $(call stage_script,cts) $(FLOW_SETTINGS) $(BUILD_DIR)/place_detail.inputs
+INPUTS.route = $(call stage_script,route) $(FLOW_SETTINGS) $(BUILD_DIR)/cts.inputs
+INPUTS.eco = $(call stage_script,eco) $(FLOW_SETTINGS) $(BUILD_DIR)/route.inputs
+INPUTS.final = $(call stage_script,final) flow/stream.py $(FLOW_SETTINGS) $(BUILD_DIR)/eco.inputs
 
 $(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/synth.inputs
 $(BUILD_DIR)/scan_swap.inputs: $(BUILD_DIR)/floorplan.inputs
@@ -101,7 +105,7 @@ $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/eco.inputs $(BUILD_DIR)/route.odb
 $(BUILD_DIR)/final.odb: $(BUILD_DIR)/final.inputs $(BUILD_DIR)/eco.odb
 
 $(addprefix $(BUILD_DIR)/,$(addsuffix .odb,$(LAYOUT_STAGES))): $(BUILD_DIR)/%.odb:
-	@test -f flow/$*.tcl || { echo "$*: flow/$*.tcl is not written yet"; exit 1; }
+	@test -f $(call stage_script,$*) || { echo "$*: $(call stage_script,$*) is not written yet"; exit 1; }
 	@echo "$*: from $(filter %.odb %.v,$^)"
 	$(call layout,$*)
 
@@ -912,7 +916,7 @@ metal-rtl-folder: metal-source
 	ls $(METAL_RTL_DIR) | wc -l
 
 signoff-fast-eco: fast-change metal-source
-	sha256sum --check $(METAL_START_SUM)
+	sha256sum --check $(METAL_START_SUM) eco/release_1_4.sha256
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(METAL_SIGNOFF_RUN)
 	$(MAKE) own-checks-fast-eco
 	$(MAKE) metal-record-figures
@@ -977,3 +981,49 @@ metal-picture: metal-spares
 .PHONY: metal-port-slacks
 metal-port-slacks: fast-change
 	$(MAKE) port-slacks $(METAL_CHECKS)
+
+# Release 2.0: the compact derivative with four 1024x64 SRAMs
+# Release 1.1's sources with release 1.2's patches, applied to a copy, and the derivative's own modules, patches,
+# constraints and layout settings from compact/. Its stage scripts are compact/flow's where it has its own, else
+# release 1.1's. Every target above runs on the derivative as compact-TARGET, in its own build folder.
+COMPACT_DIR := build/compact
+COMPACT_SOURCE := $(COMPACT_DIR)/source
+COMPACT_PATCHES := $(ECO_PATCHES) compact/bench.patch compact/model.patch
+COMPACT_DESIGN_JSON := $(COMPACT_SOURCE)/compact/design.json
+COMPACT_BUILD_DIR := build/percale_enc_compact
+COMPACT_SIGNOFF_CONFIG := signoff/percale_enc_compact.toml
+COMPACT_SIGNOFF_RUN := build/signoff/$(TOP)_compact
+COMPACT_SRAM := RM_IHPSG13_1P_1024x64_c2_bm_bist
+COMPACT_HANDOFF_RECORD ?= release 2.0, make signoff in a clean checkout
+COMPACT_VARS = BUILD_DIR=$(COMPACT_BUILD_DIR) DESIGN_JSON=$(COMPACT_DESIGN_JSON) SRAM=$(COMPACT_SRAM) \
+    FLOW_CONFIG=compact/flow/config.tcl STAGE_DIRS="compact/flow flow" GRADE_SETTINGS="flow/config.tcl" \
+    SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) CLOCK_SIGNOFF_RUN=$(COMPACT_SIGNOFF_RUN) RECORD_RUN=$(COMPACT_SIGNOFF_RUN) \
+    HANDOFF_DIR=build/handoff_compact HANDOFF_CHECK_DIR=build/handoff_compact_checks HANDOFF_SIGNOFF=$(COMPACT_SIGNOFF_RUN) \
+    PORT_SIGNOFF=$(COMPACT_SIGNOFF_RUN) SIGNOFF_RUN=$(COMPACT_SIGNOFF_RUN) HANDOFF_REFERENCE_LEF=build/handoff/percale_enc.lef \
+    CLOCK_PLAN=doc/trunk_plan_compact.rst
+
+.PHONY: compact-source ci-compact
+
+$(COMPACT_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS.compact_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+INPUTS.compact_source = $(COMPACT_PATCHES) $(DESIGN_JSON) $(wildcard rtl/* tb/* model/*.py compact/design.json compact/rtl/* compact/tb/*) \
+    scripts/relocate_design.py
+
+# Patched copy of the sources, with the derivative's design.json naming the copy's files
+compact-source: $(COMPACT_DESIGN_JSON)
+
+$(COMPACT_DESIGN_JSON): $(COMPACT_DIR)/source.inputs
+	rm -rf $(COMPACT_SOURCE) && mkdir -p $(COMPACT_SOURCE)
+	cp -r rtl tb model compact $(DESIGN_JSON) $(COMPACT_SOURCE)/
+	for patch in $(COMPACT_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(COMPACT_SOURCE) < $$patch; done
+	python3 scripts/relocate_design.py $(COMPACT_DESIGN_JSON) $(COMPACT_SOURCE) rtl tb model compact
+
+compact-%: compact-source FORCE
+	$(MAKE) $* $(COMPACT_VARS)
+
+# Function checks of the derivative
+ci-compact: compact-source
+	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out $(COMPACT_SIGNOFF_RUN).function
