@@ -459,3 +459,96 @@ met in run 28.
      - ``make signoff`` on all four configurations (run 29), and release
        1.2's change rebuilt to the same DEF after the derivation's new
        options (run 28)
+
+Release 2.0 review
+------------------
+
+The compact derivative with four 1024x64 SRAMs was reviewed from the
+requirements and the specification, with the kit's SRAM and standard-cell
+views, before the work started. One reading walked clusters through the
+new transpose map in ordinary operation, at limits, errors and mode
+changes, and the other recomputed the budgets. The cases worked through
+were the map's one-to-one layout (rows in words 0 to 991, BIS bytes in
+992 to 1016), each phase's accesses against each macro's single port,
+drain frames 0, 4, 5, 122 and 123, the fill against the frame-123
+decision, early and missing ``s_axis_tlast``, ``DISCARD``, each reset
+alone, scan shift, the geometry (die 2,608 x 1,304 um, channels about
+265 um, strips about 470 um), the SRAMs' input hold tables, the trunk
+(about 2.1 mm to the east mouth), the 133 west-edge pins (AHB at about
+4.7 um pitch) and the macros' supply pins. No serious fault was found.
+The minor findings below changed the specification before the work
+started. Static IR drop was not computed, because the strap pitch was not
+yet set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CD-1
+     - With one row of eight codewords a slot, a raw beat puts two bytes
+       into each macro at two addresses, so it takes two cycles and four
+       macro writes. The SRAMs then draw about 13.3 mW against release
+       1.1's 9.8 mW (typical corner, back-to-back clusters), and
+       ``s_axis_tready`` is low in about 42% of the raw phase's fabric
+       cycles once the FIFO fills, unlike release 1.2.
+     - minor
+     - A slot holds a row pair of a codeword quad, so a beat is one write
+       cycle with two bytes in each macro, the encode phase reads both
+       macros every second cycle and the drain reads each row address
+       twice. The SRAMs draw about 9.4 mW, and the raw phase runs at the
+       stream's pace.
+     - the workload's power on the derivative's sign-off run beside
+       release 1.2's 42.39 mW (run 23); the raw phase's length in
+       ``ch_clk`` cycles, from a bench probe on the derivative's workload
+       run, beside release 1.2's
+   * - CD-2
+     - A drain that exchanges the macros' halves on an address bit also
+       exchanges the BIS words whose index has that bit set. Frame 20,
+       reading word 996, then takes BIS bytes 68 to 70 in place of 60 to
+       62, and frames 20 to 39, 60 to 79 and 100 to 119 are wrong.
+     - minor
+     - Only row reads exchange the halves, when the frame number is odd.
+       A BIS read never does, so the exchange follows the kind of read.
+     - the bench's bit-exact frames over whole clusters on the
+       derivative; two scratch faults in a copy of the derivative's frame
+       builder, one exchanging the BIS reads and one dropping the row
+       exchange, each of which must fail the bench
+   * - CD-3
+     - The register file alone carried ``MARK_POLARITY``. The synchronizer,
+       the modulator's load and the complement were only in release 1.2's
+       patch, so the polarity run (``RECORD`` and ``MARK_POLARITY``
+       written together, ``chan_bits`` complemented) fails.
+     - minor
+     - Release 1.2's RTL and model patches are applied to the derivative's
+       copy, and its own files change only what the map needs.
+     - bench ``test=polarity`` of release 1.2's bench patch, run on the
+       derivative with ``REVISION`` 0x20
+   * - CD-4
+     - After the clock tree the 1024x64's read keeps about +0.42 ns with
+       the SRAM clock lead, but at placement with ideal clocks the same
+       paths show about +0.3 ns, so the one- or two-cycle choice could
+       flip on placement noise and change the RTL after the outline is
+       frozen. The 7.27 ns first quoted was the table's fastest-slew row,
+       and at the tree's 0.23 ns slew the delay is 7.34 to 7.48 ns.
+     - minor
+     - The choice is taken on a trial layout after the clock tree, with
+       propagated clocks, before RTL freeze. At placement the lead may be
+       modelled as latency on the ``A_CLK`` pins.
+     - the read paths at the slow corner with OCV on the derivative's
+       trial layout run, in its run record
+   * - CD-5
+     - The die ceiling was argued from release 1.3's 756,169 um2 as the
+       largest routed area of any release, but release 1.0 had 772,633
+       um2, which at 56% with these macros needs about 3,500,000 um2, over
+       the specification's 3,470,000 um2.
+     - minor
+     - The ceiling is stated as routed standard cells of at most 756,169
+       um2, and the derivative's first placement reports against it.
+     - the routed standard-cell area and the die area against sign-off's
+       goals on the derivative's sign-off run, and the first placement's
+       area in the derivative's trial layout run

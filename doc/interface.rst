@@ -33,8 +33,8 @@ In the shift mode every port has 10 ns in and out against the shift clock.
      - 1
      -
      -
-     - Channel clock, 115 MHz, or 138 MHz in release 1.3 (see `Speed
-       grades`_), 25 MHz in shift
+     - Channel clock, 115 MHz, or 138 MHz in releases 1.3 and 1.4 (see
+       `Releases`_), 25 MHz in shift
    * - ``fab_clk``
      - in
      - 1
@@ -274,7 +274,7 @@ cycles. The bits themselves are defined in sections *Sync pattern and frame
 number* and *NRZI and running digital sum*. There is no back-pressure, so
 the write-strategy unit must take every cycle.
 
-From release 1.2, and in release 1.4, ``CTRL.MARK_POLARITY`` selects the mark polarity for media
+From release 1.2, and in releases 1.4 and 2.0, ``CTRL.MARK_POLARITY`` selects the mark polarity for media
 that write marks at the other NRZI level. With the bit set, ``chan_bits`` in
 every cycle with ``chan_valid`` high, the closing cycle included, is the
 bitwise complement of what it is with the bit clear. The modulator's choices,
@@ -417,7 +417,7 @@ though ``STATUS`` follows the channel domain. Every field exists from release
      - RW
      - 0
      - Complement ``chan_bits`` from the next recording, see `Channel output`_.
-       From release 1.2, in release 1.4, and not in release 1.3.
+       From release 1.2, in releases 1.4 and 2.0, and not in release 1.3.
    * - 0x008
      - ``COMMAND``
      - 0
@@ -516,8 +516,9 @@ though ``STATUS`` follows the channel domain. Every field exists from release
      -
      - RO
      - see text
-     - Release of the block, 0x12 in release 1.2 and 0x14 in release 1.4.
-       The address reads 0 in releases 1.0, 1.1 and 1.3.
+     - Release of the block, 0x12 in release 1.2, 0x14 in release 1.4 and
+       0x20 in release 2.0. The address reads 0 in releases 1.0, 1.1 and
+       1.3.
 
 The counters wrap at 16 bits. Each counts at the same time as its event
 sets its ``IRQ_STATUS`` bit, whether the bit is enabled or already set.
@@ -723,8 +724,8 @@ a channel event can take either of the outcomes given below.
    * - Beats offered while ``s_axis_tready`` is low
      - Not taken, see `Stream input`_.
 
-Speed grades
-------------
+Releases
+--------
 
 Release 1.3 is a 138 MHz speed grade of release 1.1, for drives that
 record at 1.2 times the channel rate. The two grades have the same ports,
@@ -738,75 +739,111 @@ in release 1.1. Release 1.4 is release 1.3's layout with both fields added
 in metal, ``REVISION`` reading 0x14, and ``MARK_POLARITY`` taken one cycle
 later than in release 1.2 (see `Concurrent requests`_).
 
+Release 2.0 is a smaller derivative of release 1.2 at 115 MHz, with its
+transpose buffer in four larger SRAMs. Its ports, register map and
+behaviour counted in clock cycles are release 1.2's, ``MARK_POLARITY``
+included, and ``REVISION`` reads 0x20. Its outline is smaller and its
+pins stand at new places, on the same sides and in the same order, so its
+abstract is new and a chip places it anew. The locked testbench runs on it
+with release 1.2's bench patch and the new ``REVISION`` value.
+
 What differs at the ports is given below. Output slacks are timed on
 sign-off's extraction with the budgets above, at the slow corner for
 setup and the fast corner for hold (runs 23, 27 and 28).
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 24 19 19 19 19
 
    * -
      - 115 MHz (releases 1.1 and 1.2)
      - 138 MHz (release 1.3)
      - 138 MHz (release 1.4)
+     - 115 MHz (release 2.0)
    * - ``ch_clk``
      - 115 MHz (8.695 ns)
      - 138 MHz (7.246 ns)
      - 138 MHz (7.246 ns)
+     - 115 MHz (8.695 ns)
    * - Channel rate
      - 1,380 Mb/s
      - 1,656 Mb/s
      - 1,656 Mb/s
+     - 1,380 Mb/s
    * - Frame, 137 cycles
      - 1,191.2 ns
      - 992.7 ns
      - 992.7 ns
+     - 1,191.2 ns
    * - Cluster, 124 frames
      - 147.7 us
      - 123.1 us
      - 123.1 us
+     - 147.7 us
    * - Minimum reset length at the nominal clocks (10 ``ch_clk`` and 8
        ``fab_clk`` cycles)
      - 87 ns
      - 80 ns
      - 80 ns
+     - 87 ns
+   * - Outline and pins
+     - 2,745.0 x 1,372.5 um
+     - as releases 1.1 and 1.2
+     - as releases 1.1 and 1.2
+     - about 2,608 x 1,304 um (estimate, set at its RTL freeze), pins at
+       new places on the same sides and in the same order
+   * - Stream in the raw phase
+     - one beat taken in every ``fab_clk`` cycle while the FIFO has room
+     - as releases 1.1 and 1.2
+     - as releases 1.1 and 1.2
+     - as release 1.2, one beat in every ``fab_clk`` cycle while the FIFO
+       has room
    * - ``chan_bits`` output slack, setup
      - +4.118 ns
      - +2.840 ns
      - +2.834 ns
+     - not yet measured
    * - ``chan_bits`` output slack, hold
      - +0.208 ns
      - +0.184 ns
      - +0.181 ns
+     - not yet measured
    * - ``ahb_hrdata`` output slack, setup
      - +3.887 ns
      - +3.964 ns
      - +3.945 ns
+     - not yet measured
    * - ``ahb_hrdata`` output slack, hold
      - +0.171 ns
      - +0.166 ns
      - +0.167 ns
+     - not yet measured
    * - Fill of a cluster at full stream rate (``P`` = 8, workload run)
      - 6,426 cycles
      - 7,228 cycles
      - 7,228 cycles
+     - about 6,400 cycles (estimate)
    * - Least average stream rate without an underrun (``P`` = 8,
        estimate)
      - about 28 million beats/s
      - about 33 million beats/s
      - about 33 million beats/s
+     - about 28 million beats/s
    * - ``REVISION`` (0x028) and ``CTRL.MARK_POLARITY``
      - present in release 1.2 (0x12), read 0 in release 1.1
      - read 0, as in release 1.1
      - present, ``REVISION`` reads 0x14
+     - present, ``REVISION`` reads 0x20
 
 The decision point stays the first cycle of frame 123. Inside the block
 the grade reads its SRAMs over two cycles, its read pipelines are one stage
 longer and its channel units leave reset one cycle later, so latencies move
 by a cycle or two. They stay inside their bounds: the testbench checks
 that a recording set again right after a closing cycle starts within 65
-cycles, and it passes unchanged on both grades.
+cycles, and it passes unchanged on both grades. Release 2.0 reads its
+SRAMs in one cycle, or in two if its trial layout calls for it, and makes
+17 reads a frame in place of 5, so its latencies can also move by a cycle
+or two inside the same bounds.
 The stream rate follows from the shorter drain, worked as in section
 *Stream rate* of the *percale-enc integration notes*. A cluster drains in
 123.1 us in place of 147.7 us, so the buffer manager must deliver a

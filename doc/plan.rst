@@ -1211,3 +1211,439 @@ releases 1.1, 1.2 and 1.3 against their committed checksums
 (``eco/release_1_1.sha256``, ``eco/release_1_2.sha256``,
 ``eco/release_1_3.sha256``). A shared script may take a new setting only
 while all three still match.
+
+Release 2.0 compact derivative
+------------------------------
+
+Release 2.0 is a smaller derivative of release 1.2 for chips whose die is
+cost-bound. It keeps release 1.2's function at 115 MHz and holds the
+transpose buffer in four ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros, two
+a bank, in place of eight 512x64 macros, inside a smaller outline. Its
+level is ``percale_enc_compact``, signed off by
+``signoff/percale_enc_compact.toml`` under the locked limits in
+``signoff/percale_enc_compact.limits.toml``. Every target of release 1.1
+holds unchanged: the clocks and modes, the port budgets, the
+uncertainties and 5% OCV at both corners, the clock targets in ns, 3%
+static IR drop per rail, Metal1 to Metal5 for signals and 137 cycles a
+frame. Clocks, modes, ports, regional gates and crossings keep release
+1.1's names, and ``P`` stays 8.
+
+``CTRL.MARK_POLARITY`` and ``REVISION`` are part of the derivative's RTL.
+Release 1.2's RTL and model patches (the register file, the polarity
+synchronizer on the free ``ch_clk``, the modulator's load at each start
+and the complement in front of the output registers) are applied to the
+derivative's copy of the sources, and ``REVISION`` reads 0x20 from tie
+cells that a metal edit can change. Everything seen at the ports and
+registers is release 1.2's, the stream's pace in the raw phase included,
+so release 1.2's bench patch with REVISION 0x20 runs on the locked
+testbench unchanged.
+
+SRAM macros
+~~~~~~~~~~~
+
+The figures below come from the kit's LEF of both macros and from their
+Liberty views at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m55C. Read
+delays are for a rising ``A_DOUT`` at the slow corner and the tree's
+0.23 ns clock slew, interpolated between the table's rows.
+
+=========================================  ====================  ====================
+Quantity                                   512x64 (release 1.1)  1024x64 (release 2.0)
+=========================================  ====================  ====================
+Size                                       784.48 x 191.34 um    784.48 x 336.46 um
+Area                                       150,102 um2           263,946 um2
+Macros in the block, their area            8, 1,200,819 um2      4, 1,055,785 um2
+Words, address bits                        512, 9                1,024, 10
+Signal pins, all on one long edge          348                   350
+Clock to ``A_DOUT``, 5 fF load             6.49 ns               7.36 ns
+Clock to ``A_DOUT``, 0.8 to 64 fF load     6.47 to 6.61 ns       7.34 to 7.48 ns
+Write energy, typical corner               80.0 pJ               110.9 pJ
+Read energy, typical corner                68.9 pJ               91.8 pJ
+Leakage, typical corner                    0.40 uW               0.79 uW
+=========================================  ====================  ====================
+
+The setup and hold tables of every input pin are the 512x64's to within
+4 ps at the slow and fast corners (6 ps at typical), so release 1.1's
+input-hold plan carries over: the SRAM clock lead, the bank trees behind
+the other regions, and one ``sg13g2_dlygate4sd3_1`` in front of each data,
+mask and address pin, 552 cells in place of 1,096. Each macro sits behind
+``percale_sram`` with a 10-bit address, ``A_BIST_*`` tied off and
+``A_DLY`` tied to 1.
+
+Transpose map
+~~~~~~~~~~~~~
+
+Each bank is two macros, 1,024 words of 128 bits. Codeword ``c`` belongs
+to quad ``u = c / 4`` (0 to 15) and row ``r`` to pair ``p = r / 2`` (0 to
+123), so frame ``p`` records pair ``p``. A 64-bit slot holds one pair of
+one quad, with row ``r`` of codeword ``c`` in byte ``2(c mod 4) + (r mod
+2)`` of the slot. Slot ``(p, u)`` lies in macro ``(p + u) mod 2`` at
+address ``8p + u / 2``. Pairs 0 to 123 take addresses 0 to 991, and frame
+``p``'s 128 LDC bytes are addresses ``8p`` to ``8p + 7`` of both macros.
+
+It helps to read an address as one 128-bit row word with macro ``p mod
+2`` in bits 63:0 and the other macro in bits 127:64. Address ``8p + a``
+then holds codewords ``8a`` to ``8a + 7`` of rows ``2p`` and ``2p + 1`` in
+codeword order, row ``r`` of codeword ``c`` in byte ``2(c mod 8) + (r mod
+2)``. The even bytes are row ``2p`` and the odd bytes row ``2p + 1``. The
+two macros change places between even and odd pairs, so every access of a
+whole row word, read or write, exchanges the macros' halves when ``p`` is
+odd.
+
+The 372 BIS bytes take addresses 992 to 1016, 15 a word (five frames), and
+are never exchanged. BIS byte ``s`` is byte ``q = s mod 15`` of address
+``992 + s / 15``, which is lane ``q`` of macro 0 for ``q`` below 8 and
+lane ``q - 8`` of macro 1 otherwise. Lane 7 of macro 1 in these words and
+addresses 1017 to 1023 are not used. A frame's three BIS bytes, ``3f`` to
+``3f + 2``, are bytes ``3(f mod 5)`` to ``3(f mod 5) + 2`` of address
+``992 + f / 5``, so they never straddle two words, though they can span
+both macros (frame 2 takes bytes 6 to 8).
+
+Each access of the fill and the drain is listed below, with ``u = c / 4``
+for a raw beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 16 14 16 16
+
+   * - Access
+     - Kind
+     - Address
+     - Macro
+     - Bytes written
+     - Pace
+   * - Raw phase, beat ``k`` of codeword ``c``, lanes 0 and 1 (rows
+       ``4k`` and ``4k + 1``)
+     - write
+     - ``16k + u / 2``
+     - ``u mod 2``
+     - ``2(c mod 4)`` and ``2(c mod 4) + 1``
+     - one beat a cycle
+   * - The same beat, lanes 2 and 3 (rows ``4k + 2`` and ``4k + 3``)
+     - write
+     - ``16k + 8 + u / 2``
+     - the other
+     - the same two
+     - in the same cycle
+   * - Encode phase, group ``g`` (codewords ``8g`` to ``8g + 7``), pair
+       ``p`` = 0 to 107
+     - read
+     - ``8p + g``
+     - both
+     -
+     - every second cycle
+   * - Parity, group ``g``, pair ``p`` = 108 to 123
+     - write
+     - ``8p + g``
+     - both
+     - all 16
+     - every second cycle
+   * - BIS phase, byte ``s``
+     - write
+     - ``992 + s / 15``
+     - 0 if ``s mod 15`` < 8, else 1
+     - ``(s mod 15) mod 8``
+     - one byte a cycle
+   * - Drain, frame ``f``
+     - read
+     - 17 reads, below
+     - both
+     -
+     - 17 in 137 cycles
+
+A raw beat carries rows ``4k`` to ``4k + 3`` of one codeword, which are
+pairs ``2k`` and ``2k + 1`` of its quad and so lie in different macros.
+Each beat is therefore one write cycle with two bytes in each macro under
+the bit mask, and the stream is taken at its full pace as in release 1.2.
+
+Group ``g`` of the encode phase is quads ``2g`` and ``2g + 1``, which lie
+in different macros at the same address. One read of both macros gives
+rows ``2p`` and ``2p + 1`` of the whole group. The encoders take row
+``2p`` in the cycle after the read is captured and row ``2p + 1``, held
+for a cycle, in the next, so they still take a row a cycle. The 32 parity
+rows leave the encoders a row a cycle and are written in pairs, one
+128-bit word with every byte enabled in every second cycle. A group takes
+216 + 5 + 32 = 253 cycles, 2,024 for the cluster, as in release 1.1.
+
+A frame makes seventeen 128-bit reads, in the order of release 1.1's
+frame builder (picket 0, BIS, pickets 1, 2 and 3):
+
+=====  ====================  ==================================================
+Read   Address               Bytes used
+=====  ====================  ==================================================
+1-4    ``8f`` to ``8f + 3``  even bytes, picket 0 (row ``2f``, codewords 0 to 31)
+5      ``992 + f / 5``       BIS bytes ``3f`` to ``3f + 2``
+6-9    ``8f + 4`` to         even bytes, picket 1 (row ``2f``, codewords 32 to
+       ``8f + 7``            63)
+10-13  ``8f`` to ``8f + 3``  odd bytes, picket 2 (row ``2f + 1``, codewords 0
+                             to 31)
+14-17  ``8f + 4`` to         odd bytes, picket 3 (row ``2f + 1``, codewords 32
+       ``8f + 7``            to 63)
+=====  ====================  ==================================================
+
+A row read exchanges the two macros' halves when ``f`` is odd. The BIS
+read never does, so the exchange follows the kind of read and not an
+address bit. Reading each row address twice costs 16 macro reads a frame
+more than a 64-byte hold register in the frame builder would, and saves
+its 512 flops. The read bus from each bank to the frame builder is 128
+bits wide, and the LDC encoder takes the same 128 bits.
+
+For example, frames 0, 1, 5 and 123 read as follows:
+
+=====  ==============  ===================  ============  ========================
+Frame  Row addresses   Bits 63:0 of a row   BIS address   BIS bytes ``s`` (word
+                       word from                          bytes, macro lanes)
+=====  ==============  ===================  ============  ========================
+0      0 to 7          macro 0              992           0 to 2 (0 to 2, macro 0
+                                                          lanes 0 to 2)
+1      8 to 15         macro 1, exchanged   992           3 to 5 (3 to 5, macro 0
+                                                          lanes 3 to 5)
+5      40 to 47        macro 1, exchanged   993           15 to 17 (0 to 2, macro
+                                                          0 lanes 0 to 2)
+123    984 to 991      macro 1, exchanged   1016          369 to 371 (9 to 11,
+                                                          macro 1 lanes 1 to 3)
+=====  ==============  ===================  ============  ========================
+
+To follow one byte through, take row 10 of codeword 13 (quad 3, pair 5).
+It arrives in lane 2 of beat 704 (codeword 13, ``k`` = 2), and the raw
+write puts it in slot (5, 3), byte 2 of macro 0 at address 41. Encode
+group 1 reads address 41 as ``8p + g`` for ``p`` = 5. Frame 5 reads
+address 41 as its second read, exchanges the halves because 5 is odd, and
+finds the byte at byte 10 of the row word, ``2(13 mod 8)``, which is byte
+13 of picket 0.
+
+A bank is either filling or draining, never both, and the three fill
+phases run one after another, so each macro's single port sees at most
+one access a cycle.
+
+Fill and drain
+~~~~~~~~~~~~~~
+
+A cluster fills in about 3,980 + 2,024 + 380 = 6,384 cycles (raw phase at
+the stream's full pace, encode phase, BIS phase with its commit), as in
+release 1.1, against a drain of 124 x 137 = 16,988 cycles. The decision
+point falls 16,851 cycles into the drain, so a bank that starts to fill
+when the other starts to drain is committed long before it. The raw phase
+writes one beat a ``ch_clk`` cycle, faster than the stream can deliver at
+100 MHz, so ``s_axis_tready`` stays high through the raw phase while the
+FIFO has room, as in release 1.2.
+
+SRAM read
+~~~~~~~~~
+
+At the 5 fF load of a capture register beside the pins, the 1024x64's
+clock to ``A_DOUT`` is 0.87 ns longer than the 512x64's, about 0.91 ns
+with the 5% derate. Release 1.1's capture paths kept +1.330 ns at the
+slow corner with the SRAM clock lead (run 20), so the derivative's
+one-cycle read is expected to keep about +0.42 ns.
+
+The derivative reads in one cycle, as release 1.1 does, with every
+``A_DOUT`` bit captured by a register beside the macro's pins at the next
+edge and the 128-bit word crossing to the frame builder (and the LDC
+encoder) in a later, full cycle. If the capture paths on the trial
+layout below show less than +0.3 ns at the slow corner with OCV, the
+derivative takes release 1.3's
+two-cycle read instead (section *Two-cycle SRAM reads*): a multicycle
+path of 2 for setup and 1 for hold from the macros' clock pins to their
+capture registers alone, in constraints of the derivative's own, no
+access to a macro in the cycle after its read, the assertions
+``a_read_spacing`` and ``a_capture_edge``, and a macro model that drives
+a wrong word on ``A_DOUT`` until the second edge. The map allows it,
+because the encode phase reads every second cycle, parity writes start
+after the read path has emptied, and the drain's 17 reads fit in 137
+cycles with a free cycle after each.
+
+The choice depends on the SRAM clock lead, which exists only once the
+tree is built. At placement with ideal clocks the same paths show about
++0.3 ns, so a choice made there could flip on placement noise. The choice
+is therefore made on a trial layout after the clock tree, with propagated
+clocks, at the slow corner with OCV, before RTL freeze. At placement the
+lead may be modelled as clock latency on the four ``A_CLK`` pins. The
+choice is taken on the trial layout, see the run record.
+
+Floorplan
+~~~~~~~~~
+
+The die is a 2:1 rectangle, long side east-west, with a 30 um ring
+margin. Its outline is frozen at the derivative's RTL freeze from its own
+routed standard-cell area (fill and decap aside), so that the standard
+cells and the four macros fill 56% of the core, as in release 1.1. The
+routed area is estimated at about 720,000 um2, release 1.1's 739,843 um2
+less half of the bank logic and SRAM input hold cells, plus the spares:
+
+=====================================  =============================
+Quantity                               Value (estimate)
+=====================================  =============================
+Routed standard-cell area              about 720,000 um2
+Macro area (4 x 784.48 x 336.46 um)    1,055,785 um2
+Core at 56%                            about 3,171,000 um2
+Die                                    about 2,608 x 1,304 um
+Core                                   about 2,548 x 1,244 um
+=====================================  =============================
+
+The die height ``H`` solves (2H - 60)(H - 60) = core area. The die is
+about 3.40 mm2, 10% below release 1.1's 3.77 mm2.
+
+The specification's limit on the die is 3,470,000 um2, which 56% gives
+with 756,169 um2 of routed standard cells (release 1.3's, spares
+included) and these macros, with a core of 3,235,631 um2 and a die of
+2,634.0 x 1,317.0 um. The derivative's routed standard-cell area must therefore
+stay at or below 756,169 um2. Release 1.0's 772,633 um2 would need a die
+of about 3,500,000 um2 and would not fit. The derivative's first
+placement reports its area against 756,169 um2.
+
+Each bank is one row of two macros, 2 x 784.48 um with a 40 um slot
+between them, centred east-west. Bank 0 is placed R0 (N, pins down) flush
+with the core's north edge and bank 1 MX (FS, pins up) flush with its
+south edge, so both face the middle band. The middle band, about 571 um
+high at the estimated core, holds bank 0's pin channel, a 40 um corridor
+on the die's centre line and bank 1's pin channel, about 265 um each. The
+west and east strips are about 470 um wide.
+
+=================  ==========================================================
+Region             Contents
+=================  ==========================================================
+west strip         register file (north), stream FIFO (south), stream input,
+                   LDC and BIS encoders, sequencer
+pin channel 0, 1   each bank's write and capture registers and SRAM input
+                   delay cells
+corridor           the clock trunk, its buffers, the bank gates and the
+                   repeaters of control lines that cross the middle band only
+east strip         frame builder and modulator, output registers at the
+                   middle of the east edge
+=================  ==========================================================
+
+Data flows west to east along the middle band. The stream input and the
+LDC encoder sit at the channels' west mouths, and the frame builder at
+their east mouths beside the modulator. Where a strip is short of room,
+its units may extend into the channel ends, but the corridor takes no
+other cell.
+
+Pins keep release 1.1's sides and order, at new places spread over edges
+that are shorter than release 1.1's. ``ch_clk`` sits at the middle of the
+west edge, the AHB ports and ``irq`` in the west's upper third, the stream
+in its lower third, ``fab_clk`` and the resets on the west, the channel
+outputs in the middle of the east edge, and the scan and test pins on the
+south edge. The west
+edge carries 133 pins, the AHB ports at about 4.7 um pitch. The abstract
+is new, and the integration notes say what moved.
+
+The grid is a ring and straps on TopMetal1 and TopMetal2, Metal1 rails
+along the rows, and Metal5 straps over the macros that cross their Metal4
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, every macro supply on ``VDD``
+and ``VSS``. Every TopMetal2 line stays under 5 um wide, or keeps 5 um to
+a parallel neighbour (the kit's TM2.bR). Static IR drop is held to 3% per
+rail. Signals use Metal1 to Metal5.
+
+Clock plan
+~~~~~~~~~~
+
+``ch_clk`` runs as in release 1.1, a trunk from its pin at the middle of
+the west edge along the corridor to the column slot, where it splits into
+a west and an east arm of equal length that end at the corridor's mouths,
+about 2.1 mm from the pin to the east mouth. The corridor now lies
+between the two pin channels, and the SRAM clock pins face their channel,
+so each bank's SRAM branch hangs from its bank gate inside the channel
+and no branch crosses the slot.
+
+==================================  ============================================
+Gate                                Place
+==================================  ============================================
+``u_cg_ldc``, ``u_cg_bis``          west mouth of the corridor
+``u_cg_bank0``, ``u_cg_bank1``      middle of the corridor at the column slot,
+                                    each on its bank's side
+``u_cg_frame``, ``u_cg_mod``        east mouth of the corridor
+==================================  ============================================
+
+Every gate is the same number of buffer stages from the pin, so their
+clock pins arrive within 150 ps of one another. Leaf trees, the free
+flops' tap at the west mouth and the ``fab_clk`` tree in the west strip
+are built as in release 1.1. The SRAM clock lead is sized by script for
+the macros' input hold and the read. With a two-cycle read it serves the
+input hold alone, as in release 1.3. ``doc/trunk_plan_compact.rst`` lists
+each gate's location and measured arrival.
+
+SRAM power
+~~~~~~~~~~
+
+The SRAMs' share of the power follows from the accesses of one cluster.
+An access costs the internal energy of ``A_CLK`` in the typical Liberty
+(a write with ``A_MEN`` and ``A_WEN`` high and ``A_REN`` low, a read with
+``A_MEN`` and ``A_REN`` high and ``A_WEN`` low). Power is one cluster's
+energy over its 16,988 cycles at 8.695 ns (147.7 us), the rate while
+clusters record back to back. The table compares release 1.1's map with
+the derivative's and with a map that puts one row of eight codewords in
+a slot.
+
+====================  ===================  ===================  ===================
+Per cluster           Release 1.1,         Release 2.0,         One row a slot,
+                      eight 512x64         four 1024x64         four 1024x64
+====================  ===================  ===================  ===================
+Raw writes            13,824 (4 a beat)    6,912 (2 a beat)     13,824 (4 a beat,
+                                                                two cycles)
+Encode reads          1,728                1,728                1,728
+Parity writes         256                  256                  256
+BIS writes            372                  372                  372
+Drain reads           2,480 (5 a frame,    4,216 (17 a frame,   2,232 (9 a frame,
+                      4 macros each)       2 macros each)       2 macros each)
+Write, read energy    80.0, 68.9 pJ        110.9, 91.8 pJ       110.9, 91.8 pJ
+Energy                1.446 uJ             1.382 uJ             1.967 uJ
+Power                 9.79 mW              9.36 mW              13.31 mW
+====================  ===================  ===================  ===================
+
+The derivative's map spends more energy on each access and makes fewer
+writes, and ends about 0.4 mW below release 1.1. The one-row map would
+also take two cycles a raw beat, which slows the stream in the raw phase.
+Toggles on the input pins (at most 0.23 pJ each, on the mask pins) and
+leakage (about 3.2 uW for either buffer) are left out. These are estimates
+from the typical corner alone. Sign-off's power on the workload reported
+1.841 mW for release 1.1's SRAMs (run 20), well under this count, and the
+cause is not traced. The derivative's measured power is therefore compared
+with release 1.2's on sign-off's own figures (42.39 mW in run 23), and the
+derivative aims at no more than that.
+
+Spare cells and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative is a new set of base masks, so it carries spare cells as
+release 1.3 does: about 1% of the cells, of release 1.3's kinds, in small
+groups through the west strip, both pin channels and the east strip, with
+larger groups beside the register file, the sequencer and the channel
+output registers. Spares sit outside the scan chains, every spare flop is
+clocked, those near the sequencer hang on the free ``ch_clk``, and the
+corridor takes none. ``compact/spare_cells.txt`` lists every spare with
+its kind, name and location.
+
+Scan uses ten chains, eight on ``ch_clk`` and two on ``fab_clk``,
+stitched by location, and no chain ends on a synchronizer's first stage.
+The polarity registers are ordinary registers of the derivative's RTL and
+sit on the chains like the others.
+
+Sources and build
+~~~~~~~~~~~~~~~~~
+
+Releases 1.1 to 1.4 stay buildable and byte for byte as released.
+``rtl/``, ``constraints/``, ``fast/``, ``eco/`` and ``eco_fast/`` are not
+edited, and ``make signoff`` checks the four DEF checksums. A shared
+script takes a new setting only while every earlier DEF still matches.
+
+The derivative's sources are release 1.1's with release 1.2's patches
+applied to a copy (``make compact-source``), and ``compact/bench.patch``
+and ``compact/model.patch`` set REVISION 0x20 in the bench and the
+reference model. A module that the derivative changes beyond that gets
+its own file under the same module name in ``compact/rtl/``, listed by
+``compact/design.json``: the buffer, bank and SRAM wrapper, the stream
+input's raw writes, the LDC encoder's paired reads and parity writes, the
+BIS writes, the frame builder's reads, the sequencer's counts where they
+move, and the REVISION value. Its layout settings are in
+``compact/flow/config.tcl``. ``make compact-TARGET`` runs any target on
+the derivative in ``build/percale_enc_compact/``, and ``make signoff``
+runs all five configurations.
+
+RTL freeze of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL freeze of release 2.0 is declared here with its commit once the
+trial layout has decided the read. The outline is then derived from the
+routed standard-cell area at freeze, as in the Floorplan table above, and
+stated here with it. From then on an RTL change of the derivative needs a
+reason from a report, a review or a failing test.
