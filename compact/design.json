@@ -19,9 +19,9 @@
     "compact/rtl/percale_regs.sv",
     "rtl/percale_reset_sync.sv",
     "rtl/percale_rs_encoder.sv",
-    "compact/rtl/percale_sequencer.sv",
+    "rtl/percale_sequencer.sv",
     "compact/rtl/percale_sram.sv",
-    "compact/rtl/percale_stream_in.sv",
+    "rtl/percale_stream_in.sv",
     "rtl/percale_sync.sv",
     "rtl/percale_tie.sv"
   ],

@@ -1,0 +1,408 @@
+// percale-enc write channel
+
+module percale_enc #(
+  parameter int PARALLEL_CODEWORDS = 8
+) (
+  input  logic        ch_clk,
+  input  logic        fab_clk,
+  input  logic        ch_rst_n,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        fab_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
+
+  input  logic [31:0] s_axis_tdata,
+  input  logic        s_axis_tvalid,
+  input  logic        s_axis_tlast,
+  output logic        s_axis_tready,
+
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [2:0]  ahb_hburst,
+  input  logic [3:0]  ahb_hprot,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+
+  output logic        irq,
+
+  output logic [11:0] chan_bits,
+  output logic        chan_frame,
+  output logic        chan_valid,
+
+  input  logic        scan_en,
+  input  logic        test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [9:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [9:0]  scan_out
+);
+
+  // Resets and clocks
+  /* verilator lint_off SYNCASYNCNET */
+  logic         ch_rst_sync_n;
+  /* verilator lint_on SYNCASYNCNET */
+  logic         fab_rst_in_ch;
+  logic         ch_rst_in_fab;
+  logic         ch_fab_reset;
+  logic         fab_ch_reset;
+  logic         ldc_clk;
+  logic         bis_clk;
+  logic         bank0_clk;
+  logic         bank1_clk;
+  logic         frame_clk;
+  logic         mod_clk;
+  logic         ldc_clock_enable;
+  logic         bis_clock_enable;
+  logic         bank0_clock_enable;
+  logic         bank1_clock_enable;
+  logic         frame_clock_enable;
+  logic         mod_clock_enable;
+
+  // Register file to sequencer
+  logic         record;
+  logic         mark_polarity;
+  logic         polarity;
+  logic         discard_toggle;
+  logic [4:0]   status;
+  logic         underrun_toggle;
+  logic         stopped_toggle;
+  logic [1:0]   early_tlast_count;
+  logic         missing_tlast_toggle;
+  logic         committed_toggle;
+  logic         recorded_toggle;
+
+  // Stream and fill
+  logic         beat_valid;
+  logic [31:0]  beat_data;
+  logic         beat_last;
+  logic         beat_pop;
+  logic         fifo_nonempty;
+  logic         fill_enable;
+  logic         fill_bank;
+  logic         fill_discard;
+  logic         fill_busy;
+  logic [1:0]   fill_phase;
+  logic         fill_commit;
+  logic         early_tlast;
+  logic         missing_tlast;
+  logic         bis_enable;
+  logic         bis_beat_valid;
+  logic [31:0]  bis_beat_data;
+  logic         bis_beat_take;
+  logic         bis_write;
+  logic         bis_write_macro;
+  logic [9:0]   bis_write_address;
+  logic [2:0]   bis_write_lane;
+  logic [7:0]   bis_write_data;
+  logic         bis_done;
+  logic         fill_port_bank;
+  logic [1:0]   fill_men;
+  logic         fill_wen;
+  logic [19:0]  fill_addr;
+  logic [127:0] fill_din;
+  logic [127:0] fill_bm;
+  logic [127:0] bank0_rdata;
+  logic [127:0] bank1_rdata;
+
+  // Drain and output
+  logic         drain_start;
+  logic         drain_start_bank;
+  logic         drain_busy;
+  logic         drain_done;
+  logic         drain_bank;
+  logic         drain_ren;
+  logic [9:0]   drain_addr;
+  logic [7:0]   fb_data;
+  logic         fb_valid;
+  logic         mod_ready;
+  logic         rec_start;
+  logic         mod_decision;
+  logic         rec_decided;
+  logic         rec_continue;
+  logic         rec_end;
+  logic         mod_recording;
+
+  // Synchronize the channel reset
+  percale_reset_sync u_ch_reset_sync (
+    .clk       (ch_clk),
+    .rst_n_in  (ch_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (ch_rst_sync_n)
+  );
+
+  // Carry each reset into the other domain, reading as asserted while the receiving side is in reset
+  percale_sync #(
+    .WIDTH (1)
+  ) u_fab_reset_to_ch (
+    .clk   (ch_clk),
+    .rst_n (ch_rst_sync_n),
+    .d     (fab_rst_n),
+    .q     (fab_rst_in_ch)
+  );
+
+  percale_sync #(
+    .WIDTH (1)
+  ) u_ch_reset_to_fab (
+    .clk   (fab_clk),
+    .rst_n (fab_rst_n),
+    .d     (ch_rst_sync_n),
+    .q     (ch_rst_in_fab)
+  );
+
+  assign ch_fab_reset = ~fab_rst_in_ch;
+  assign fab_ch_reset = ~ch_rst_in_fab;
+
+  // Gate the regional clocks
+  percale_clock_gate u_cg_ldc (
+    .clk         (ch_clk),
+    .enable      (ldc_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (ldc_clk)
+  );
+
+  percale_clock_gate u_cg_bis (
+    .clk         (ch_clk),
+    .enable      (bis_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bis_clk)
+  );
+
+  percale_clock_gate u_cg_bank0 (
+    .clk         (ch_clk),
+    .enable      (bank0_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank0_clk)
+  );
+
+  percale_clock_gate u_cg_bank1 (
+    .clk         (ch_clk),
+    .enable      (bank1_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank1_clk)
+  );
+
+  percale_clock_gate u_cg_frame (
+    .clk         (ch_clk),
+    .enable      (frame_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  percale_clock_gate u_cg_mod (
+    .clk         (ch_clk),
+    .enable      (mod_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (mod_clk)
+  );
+
+  // Connect the register file
+  percale_regs #(
+    .PARALLEL_CODEWORDS (PARALLEL_CODEWORDS)
+  ) u_regs (
+    .clk                  (fab_clk),
+    .rst_n                (fab_rst_n),
+    .fab_ch_reset         (fab_ch_reset),
+    .ahb_hsel             (ahb_hsel),
+    .ahb_haddr            (ahb_haddr),
+    .ahb_htrans           (ahb_htrans),
+    .ahb_hwrite           (ahb_hwrite),
+    .ahb_hsize            (ahb_hsize),
+    .ahb_hwdata           (ahb_hwdata),
+    .ahb_hready           (ahb_hready),
+    .ahb_hreadyout        (ahb_hreadyout),
+    .ahb_hresp            (ahb_hresp),
+    .ahb_hrdata           (ahb_hrdata),
+    .irq                  (irq),
+    .record               (record),
+    .mark_polarity        (mark_polarity),
+    .discard_toggle       (discard_toggle),
+    .status               (status),
+    .underrun_toggle      (underrun_toggle),
+    .stopped_toggle       (stopped_toggle),
+    .early_tlast_count    (early_tlast_count),
+    .missing_tlast_toggle (missing_tlast_toggle),
+    .committed_toggle     (committed_toggle),
+    .recorded_toggle      (recorded_toggle)
+  );
+
+  // Take the stream
+  percale_stream_in u_stream_in (
+    .fab_clk       (fab_clk),
+    .fab_rst_n     (fab_rst_n),
+    .fab_ch_reset  (fab_ch_reset),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .ch_clk        (ch_clk),
+    .ch_rst_n      (ch_rst_sync_n),
+    .ch_fab_reset  (ch_fab_reset),
+    .beat_valid    (beat_valid),
+    .beat_data     (beat_data),
+    .beat_last     (beat_last),
+    .beat_pop      (beat_pop),
+    .fifo_nonempty (fifo_nonempty)
+  );
+
+  // Fill the buffer
+  percale_ldc_encoder #(
+    .PARALLEL_CODEWORDS (PARALLEL_CODEWORDS)
+  ) u_ldc (
+    .clk               (ldc_clk),
+    .rst_n             (ch_rst_sync_n),
+    .clear             (ch_fab_reset),
+    .fill_enable       (fill_enable),
+    .fill_bank         (fill_bank),
+    .discard           (fill_discard),
+    .fill_busy         (fill_busy),
+    .fill_phase        (fill_phase),
+    .fill_commit       (fill_commit),
+    .early_tlast       (early_tlast),
+    .missing_tlast     (missing_tlast),
+    .beat_valid        (beat_valid),
+    .beat_data         (beat_data),
+    .beat_last         (beat_last),
+    .beat_pop          (beat_pop),
+    .bis_enable        (bis_enable),
+    .bis_beat_valid    (bis_beat_valid),
+    .bis_beat_data     (bis_beat_data),
+    .bis_beat_take     (bis_beat_take),
+    .bis_write         (bis_write),
+    .bis_write_macro   (bis_write_macro),
+    .bis_write_address (bis_write_address),
+    .bis_write_lane    (bis_write_lane),
+    .bis_write_data    (bis_write_data),
+    .bis_done          (bis_done),
+    .fill_port_bank    (fill_port_bank),
+    .fill_men          (fill_men),
+    .fill_wen          (fill_wen),
+    .fill_addr         (fill_addr),
+    .fill_din          (fill_din),
+    .fill_bm           (fill_bm),
+    .bank0_rdata       (bank0_rdata),
+    .bank1_rdata       (bank1_rdata)
+  );
+
+  percale_bis_encoder u_bis (
+    .clk               (bis_clk),
+    .rst_n             (ch_rst_sync_n),
+    .bis_enable        (bis_enable),
+    .bis_beat_valid    (bis_beat_valid),
+    .bis_beat_data     (bis_beat_data),
+    .bis_beat_take     (bis_beat_take),
+    .bis_write         (bis_write),
+    .bis_write_macro   (bis_write_macro),
+    .bis_write_address (bis_write_address),
+    .bis_write_lane    (bis_write_lane),
+    .bis_write_data    (bis_write_data),
+    .bis_done          (bis_done)
+  );
+
+  // Sequence the clusters
+  percale_sequencer u_sequencer (
+    .clk                  (ch_clk),
+    .rst_n                (ch_rst_sync_n),
+    .ch_fab_reset         (ch_fab_reset),
+    .record               (record),
+    .mark_polarity        (mark_polarity),
+    .polarity             (polarity),
+    .discard_toggle       (discard_toggle),
+    .status               (status),
+    .underrun_toggle      (underrun_toggle),
+    .stopped_toggle       (stopped_toggle),
+    .early_tlast_count    (early_tlast_count),
+    .missing_tlast_toggle (missing_tlast_toggle),
+    .committed_toggle     (committed_toggle),
+    .recorded_toggle      (recorded_toggle),
+    .fifo_nonempty        (fifo_nonempty),
+    .fill_busy            (fill_busy),
+    .fill_phase           (fill_phase),
+    .fill_commit          (fill_commit),
+    .early_tlast          (early_tlast),
+    .missing_tlast        (missing_tlast),
+    .fill_enable          (fill_enable),
+    .fill_bank            (fill_bank),
+    .fill_discard         (fill_discard),
+    .drain_busy           (drain_busy),
+    .drain_done           (drain_done),
+    .drain_start          (drain_start),
+    .drain_start_bank     (drain_start_bank),
+    .mod_decision         (mod_decision),
+    .rec_end              (rec_end),
+    .mod_recording        (mod_recording),
+    .rec_start            (rec_start),
+    .rec_decided          (rec_decided),
+    .rec_continue         (rec_continue),
+    .ldc_clock_enable     (ldc_clock_enable),
+    .bis_clock_enable     (bis_clock_enable),
+    .bank0_clock_enable   (bank0_clock_enable),
+    .bank1_clock_enable   (bank1_clock_enable),
+    .frame_clock_enable   (frame_clock_enable),
+    .mod_clock_enable     (mod_clock_enable)
+  );
+
+  // Hold the transpose buffer
+  percale_buffer u_buffer (
+    .clk_bank0      (bank0_clk),
+    .clk_bank1      (bank1_clk),
+    .rst_n          (ch_rst_sync_n),
+    .fill_port_bank (fill_port_bank),
+    .fill_men       (fill_men),
+    .fill_wen       (fill_wen),
+    .fill_addr      (fill_addr),
+    .fill_din       (fill_din),
+    .fill_bm        (fill_bm),
+    .drain_bank     (drain_bank),
+    .drain_ren      (drain_ren),
+    .drain_addr     (drain_addr),
+    .bank0_rdata    (bank0_rdata),
+    .bank1_rdata    (bank1_rdata)
+  );
+
+  // Drain and modulate
+  percale_frame_builder u_frame_builder (
+    .clk              (frame_clk),
+    .rst_n            (ch_rst_sync_n),
+    .drain_start      (drain_start),
+    .drain_start_bank (drain_start_bank),
+    .drain_busy       (drain_busy),
+    .drain_done       (drain_done),
+    .drain_bank       (drain_bank),
+    .drain_ren        (drain_ren),
+    .drain_addr       (drain_addr),
+    .bank0_rdata      (bank0_rdata),
+    .bank1_rdata      (bank1_rdata),
+    .fb_data          (fb_data),
+    .fb_valid         (fb_valid),
+    .mod_ready        (mod_ready)
+  );
+
+  percale_modulator u_modulator (
+    .clk          (mod_clk),
+    .rst_n        (ch_rst_sync_n),
+    .rec_start    (rec_start),
+    .polarity     (polarity),
+    .fb_data      (fb_data),
+    .fb_valid     (fb_valid),
+    .mod_ready    (mod_ready),
+    .mod_decision (mod_decision),
+    .rec_decided  (rec_decided),
+    .rec_continue (rec_continue),
+    .rec_end      (rec_end),
+    .chan_bits    (chan_bits),
+    .chan_frame   (chan_frame),
+    .chan_valid   (chan_valid),
+    .recording    (mod_recording)
+  );
+
+  // Tie off scan outputs until the chains are stitched after placement
+  assign scan_out = '0;
+
+endmodule
