@@ -186,3 +186,76 @@ change`` and the checksum in ``eco/release_1_2.sha256``).
 Not run here: another set of repeater groups, and a bench of a
 ``MARK_POLARITY`` write within two ``ch_clk`` cycles of a start, where
 either value is allowed.
+
+Control-logic survivors 106 and 107
+-----------------------------------
+
+Of the three survivors, only 107 is in the modulator's data-cycle term.
+It replaces ``running`` with 1 in the group source's
+``data_cycle = running & (cycle_q > 8'd2)`` (``percale_mod_source.sv``,
+line 160). Mutant 106 holds ``bis_condition`` in the sequencer (line 328)
+at 1, so ``bis_clock_enable`` stays high from the first edge after reset
+and the BIS clock gate never closes. Mutant 90 is of another kind. It holds
+the LDC encoder's ``encode_next`` at 0 in the encode phase, which adds
+shifts before a group's first absorb, when every remainder is already zero.
+That is the same answer as for mutant 99 in run 14.
+
+Mutant 107 changes no output. ``cycle_q`` counts only in ``STATE_RUN``. It
+is cleared by reset, by ``rec_start`` and in the ``frame_end`` cycle that
+leaves ``STATE_RUN`` for ``STATE_TAIL``, so it is 0 in every other state and
+``cycle_q > 8'd2`` already implies ``running``. A scratch copy of the group
+source, started from reset with free inputs, asserts that the mutant's term
+equals ``data_cycle``. It passed by k-induction (depth 4, smtbmc with z3) and
+by abc pdr, each in under a second. The same set-up with the term
+``running`` alone failed at step 11. Sign-off's own proof of the whole
+design (``mutants/proofs/proof107.log``) is empty, because it was cut at its
+20 s CPU limit. Run 14 answered its mutant 106, the same change, in the
+same way.
+
+Mutant 106 costs clock power only. Each output of the BIS unit
+(``bis_beat_take``, ``bis_write`` and its fields, ``bis_done``) is used only
+while ``bis_enable`` is high. ``bis_enable`` is high only in the BIS phase,
+when both designs have the gate open. With ``bis_enable`` low, a clocked
+unit clears its counters and beat flags and shifts its RS remainder. The
+unmutated design does the same for the two to three edges that the enable
+history keeps its gate open, and through the encode phase that always
+precedes a BIS phase (8 groups of 254 cycles, where 32 shifts clear the
+remainder). The unit therefore enters each BIS phase in the same state in
+both designs. Run 14's mutant 105 was the same change at the old line
+number.
+
+Each mutant was applied by hand to a scratch copy of the sources and
+simulated beside the unmutated design, with both driven from the bench's
+ports and every output compared in the middle of every ``ch_clk`` and
+``fab_clk`` cycle. Each got 94 runs: the twelve bench runs, the abort
+bench's two, seeds 100 to 109 of ``reset_ch``, ``reset_fab``,
+``reset_both``, ``phases``, ``framing``, ``stop`` and ``decision``, and
+seeds 100 to 104 of ``discard`` and ``clear``. The harness failed in all
+twelve bench runs with mutant 98 (``dc_here`` stuck at 0, which the bench
+catches):
+
+=======  ====  ==========  ==========  ============  =============
+Mutant   Runs  Samples     Output      Term changed  State changed
+                           mismatches  (cycles)      (cycles)
+=======  ====  ==========  ==========  ============  =============
+106      94    17,823,140  0           8,357,476     204,314
+107      94    17,823,140  0           2,842,192     0
+98       12    2,080,745   1,475,383
+=======  ====  ==========  ==========  ============  =============
+
+For 106 the changed state is in the BIS unit, and none of it falls in a
+cycle with ``bis_enable`` high. For 107 it is ``data_cycle`` itself, which
+never differed. Two lines of the ``phases`` run::
+
+   m106 percale_enc_tb phases 11 exit 0 : BENCH PASS : COMPARE 172057 samples, 0 output mismatches; mutated term changed 80747 cycles, state diverged 14642, of them in use 0
+   m107 percale_enc_tb phases 11 exit 0 : BENCH PASS : COMPARE 172057 samples, 0 output mismatches; mutated term changed 65761 cycles, state diverged 0, of them in use 0
+
+The bench passes with either mutant because neither changes an output:
+107 by the proof above, for any input, and 106 by the reasoning and the
+runs above, without a proof. No test was added, since none was found that
+could reach either.
+Release 2.0 uses the same sequencer, BIS encoder and group source, so these
+answers also hold there. Its LDC encoder has no ``encode_next``, so mutant
+90 has no counterpart there. The control draw still passes with 17 of 20,
+where 14 are needed. Not done: a formal proof of 106, which would have to
+include the LDC phase sequence.
