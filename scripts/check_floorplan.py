@@ -117,12 +117,123 @@ def overlaps(a, b):
     return a[0] < b[2] - TOLERANCE and b[0] < a[2] - TOLERANCE and a[1] < b[3] - TOLERANCE and b[1] < a[3] - TOLERANCE
 
 
+def cell_box(component, masters):
+    x, y, _ = component["place"]
+    size = masters[component["master"]]["size"]
+    return (x, y, x + size[0], y + size[1])
+
+
+def check_bank_rows(args, settings, summary, masters, components, blockages, die, core, boxes, sram, failures):
+    """Macro rows, middle band, corridor, keep-outs, area and spares of a layout whose banks are one row each."""
+    slot = float(settings["macro_slot"])
+    corridor = float(settings["macro_corridor"])
+    halo = float(settings["macro_halo"])
+    per_bank = int(settings["macro_count"]) // 2
+    rows = {bank: sorted((box for name, box in boxes.items() if f"u_bank{bank}_macro" in name), key=lambda box: box[0])
+            for bank in (0, 1)}
+    if any(len(rows[bank]) != per_bank for bank in (0, 1)):
+        failures.check(False, f"each bank has a row of {per_bank} macros, found {len(rows[0])} and {len(rows[1])}")
+        return
+    north, south = rows[0], rows[1]
+    failures.check(all(abs(box[3] - core[3]) < TOLERANCE for box in north), "bank 0's row is flush with the core's north edge")
+    failures.check(all(abs(box[1] - core[1]) < TOLERANCE for box in south), "bank 1's row is flush with the core's south edge")
+    failures.check(all(abs(row[index + 1][0] - row[index][2] - slot) < TOLERANCE for row in (north, south) for index in range(per_bank - 1)),
+                   f"the macros of a row are {slot:.0f} um apart")
+    failures.check(all(abs(north[index][0] - south[index][0]) < TOLERANCE for index in range(per_bank)), "columns are aligned")
+
+    # Middle band: two pin channels and the corridor on the die's centre line
+    band = (south[0][3], north[0][1])
+    corridor_box = (north[0][0], summary["corridor_y0_um"], north[-1][2], summary["corridor_y1_um"])
+    channels = [band[1] - corridor_box[3], corridor_box[1] - band[0]]
+    failures.check(abs(corridor_box[3] - corridor_box[1] - corridor) < TOLERANCE,
+                   f"corridor is {corridor_box[3] - corridor_box[1]:.2f} um, planned {corridor:.0f}")
+    centre = (die[1] + die[3]) / 2
+    failures.check(abs((corridor_box[1] + corridor_box[3]) / 2 - centre) < 1.0,
+                   f"corridor y {corridor_box[1]:.2f} to {corridor_box[3]:.2f} lies on the die's centre line ({centre:.2f})")
+    failures.check(all(channel > 4 * halo for channel in channels) and abs(channels[0] - channels[1]) < 1.0,
+                   f"pin channels are {channels[0]:.2f} and {channels[1]:.2f} um")
+    strips = (north[0][0] - core[0], core[2] - north[-1][2])
+    print(f"  note  strips are {strips[0]:.2f} um west and {strips[1]:.2f} um east of the macro rows")
+
+    # Keep-outs: the corridor and the slots hold no cell before the tree is built
+    print("keep-outs")
+    slot_boxes = [(row[index][2], row[index][1], row[index + 1][0], row[index][3]) for row in (north, south) for index in range(per_bank - 1)]
+    allowed = [pattern.strip().replace("\\", "") for pattern in args.corridor_cells.split(",") if pattern.strip()]
+    for region, label in [(corridor_box, "corridor")] + [(slot_box, "slot") for slot_box in slot_boxes]:
+        if args.routed:
+            intruders = sorted(f"{name.replace(chr(92), '')} ({component['master']})" for name, component in components.items()
+                               if masters[component["master"]]["class"] == "CORE" and component["place"] is not None
+                               and not masters[component["master"]].get("spacer")
+                               and overlaps(cell_box(component, masters), region)
+                               and not (label == "corridor" and any(fnmatch.fnmatchcase(name.replace(chr(92), ""), pattern) for pattern in allowed)))
+            failures.check(not intruders, f"{label} holds only " + ("the trunk, the bank gates and crossing repeaters" if label == "corridor" else "fill")
+                           + (f" ({len(intruders)} other cells, such as {intruders[0]})" if intruders else ""))
+            continue
+        covered = any(all(abs(blockage[side] - region[side]) < TOLERANCE for side in range(4)) for blockage in blockages)
+        failures.check(covered, f"{label} {region[0]:.1f},{region[1]:.1f} to {region[2]:.1f},{region[3]:.1f} has a placement blockage")
+        intruders = [name for name, component in components.items() if masters[component["master"]]["class"] == "CORE"
+                     and component["place"] is not None and overlaps(cell_box(component, masters), region)]
+        failures.check(not intruders, f"{label} holds no cell" + (f" ({len(intruders)}, such as {intruders[0]})" if intruders else ""))
+
+    # Area: the placed cells stay under the routed ceiling
+    if "area_budget" in settings:
+        budget = float(settings["area_budget"])
+        placed = sum(masters[component["master"]]["size"][0] * masters[component["master"]]["size"][1]
+                     for component in components.values()
+                     if masters[component["master"]]["class"] == "CORE" and "fill" not in component["master"])
+        failures.check(placed <= budget, f"placed standard cells take {placed:.0f} um2, within the routed ceiling of {budget:.0f} um2")
+
+    # Spares: groups in both strips and both channels
+    print("spares")
+    regions = {"west strip": (core[0], core[1], north[0][0], core[3]), "bank 0 channel": (north[0][0], corridor_box[3], north[-1][2], band[1]),
+               "bank 1 channel": (north[0][0], band[0], north[-1][2], corridor_box[1]), "east strip": (north[-1][2], core[1], core[2], core[3])}
+    spares = [component for name, component in components.items()
+              if name.replace("\\", "").startswith(args.spare_prefix) and component["place"] is not None]
+    for label, region in regions.items():
+        count = sum(1 for component in spares if overlaps(cell_box(component, masters), region))
+        failures.check(count > 0, f"the {label} holds {count} spare cells")
+
+
+def check_pin_order(path, pins, die, failures):
+    """Each pin stays on the side that an earlier release's pin script gives it, in the same order along the edge."""
+    print("pin order")
+    earlier = {}
+    for line in open(path):
+        match = re.match(r"place_pin -pin_name \{(\S+)\} -layer \S+ -location \{(\S+) (\S+)\}", line)
+        if match:
+            earlier[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+    if not earlier:
+        failures.check(False, f"{path} places pins")
+        return
+    width, height = max(x for x, _ in earlier.values()), max(y for _, y in earlier.values())
+
+    def side(x, y, right, top):
+        return "west" if x <= 1 else "east" if x >= right - 1 else "south" if y <= 1 else "north" if y >= top - 1 else "inside"
+
+    sides = {}
+    for name, (x, y) in earlier.items():
+        sides.setdefault(side(x, y, width, height), []).append(name)
+    for edge, names in sorted(sides.items()):
+        along = 1 if edge in ("west", "east") else 0
+        missing = [name for name in names if name not in pins or pins[name]["place"] is None]
+        if missing:
+            failures.check(False, f"the {edge} edge keeps its {len(names)} pins ({len(missing)} missing, such as {missing[0]})")
+            continue
+        moved = [name for name in names if side(*pins[name]["place"], die[2], die[3]) != edge]
+        failures.check(not moved, f"the {edge} edge keeps its {len(names)} pins" + (f" ({len(moved)} moved, such as {moved[0]})" if moved else ""))
+        before = sorted(names, key=lambda name: earlier[name][along])
+        now = sorted(names, key=lambda name: pins[name]["place"][along])
+        out = [name for name, other in zip(before, now) if name != other]
+        failures.check(not out, f"the {edge} edge keeps the earlier order" + (f" ({len(out)} out of place, such as {out[0]})" if out else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="layout settings; given again, a later file's values override an earlier one's")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--start", help="routed DEF that a change started from: the keep-outs then judge only the cells that it added")
     parser.add_argument("--routed", action="store_true",
@@ -130,9 +241,14 @@ def main():
     parser.add_argument("--corridor-cells", default=",".join(CORRIDOR_CELLS),
                         help="name patterns of the cells that the corridor may hold in a routed layout")
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of spare cells, which stay off the chains")
+    parser.add_argument("--bank-rows", action="store_true",
+                        help="each bank is one macro row, bank 0 flush with the core's north edge and bank 1 with its south edge")
+    parser.add_argument("--pin-order", help="pin script of an earlier release whose sides and order the pins keep")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     summary = {line.split()[0]: float(line.split()[1]) for line in open(args.summary) if line.strip()}
     masters = read_lef(args.lef)
     die, rows, components, pins, nets, blockages = read_def(args.def_file)
@@ -183,8 +299,13 @@ def main():
             failures.check(False, f"{name} is named as a bank macro")
             continue
         bank, index = int(match.group(1)), int(match.group(2))
-        row = "upper" if index < 2 else "lower"
-        failures.check(orientation == ORIENTATION[row], f"{name} faces its channel ({orientation}, {row} row)")
+        if args.bank_rows:
+            row = f"bank {bank}"
+            wanted = ORIENTATION["upper" if bank == 0 else "lower"]
+        else:
+            row = "upper" if index < 2 else "lower"
+            wanted = ORIENTATION[row]
+        failures.check(orientation == wanted, f"{name} faces its channel ({orientation}, {row} row)")
         inside = core[0] - TOLERANCE <= x and x + size[0] <= core[2] + TOLERANCE and core[1] - TOLERANCE <= y and y + size[1] <= core[3] + TOLERANCE
         failures.check(inside, f"{name} lies inside the core")
         on_grid = abs(x * 200 - round(x * 200)) < 1e-6 and abs(y * 200 - round(y * 200)) < 1e-6
@@ -261,6 +382,9 @@ def main():
                     intruders.append(name)
             failures.check(not intruders, f"{label} holds no cell" + (f" ({len(intruders)}, such as {intruders[0]})" if intruders else ""))
 
+    if args.bank_rows:
+        check_bank_rows(args, settings, summary, masters, components, blockages, die, core, boxes, sram, failures)
+
     # Pins
     print("pins")
     top_layer = int(settings["signal_layers"].split("-")[1].replace("Metal", ""))
@@ -288,6 +412,9 @@ def main():
     failures.check(all(pin["place"][1] >= 2 * third for name, pin in plain.items() if name.startswith("ahb_")), "AHB pins are in the west's upper third")
     failures.check(all(pin["place"][1] <= third for name, pin in plain.items() if name.startswith("s_axis_")), "stream pins are in the west's lower third")
     failures.check(all(third <= pin["place"][1] <= 2 * third for name, pin in plain.items() if name.startswith("chan_")), "channel pins are in the east's middle third")
+
+    if args.pin_order:
+        check_pin_order(args.pin_order, plain, die, failures)
 
     # Routing layers
     print("routing layers")
