@@ -122,18 +122,23 @@ $(BUILD_DIR)/equiv/pass: $(BUILD_DIR)/place_detail.odb scripts/remove_port.py $(
 	touch $@
 
 # Floorplan and scan targets on the placed design
+# A derivative adds its own settings and checks (FLOORPLAN_SETTINGS); CORRIDOR_POINT is a place inside its corridor.
+FLOORPLAN_SETTINGS ?= --settings flow/config.tcl
+CORRIDOR_POINT ?= 1200,680
+FLOORPLAN_BAD_CASE ?= tests/cases/floorplan_bad.py
+
 check-floorplan: $(BUILD_DIR)/place_detail.odb
 	python3 scripts/check_floorplan.py --def $(BUILD_DIR)/place_detail.def --summary $(BUILD_DIR)/floorplan.txt \
-	    --chains $(BUILD_DIR)/scan_chains.txt --settings flow/config.tcl --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF)
+	    --chains $(BUILD_DIR)/scan_chains.txt $(FLOORPLAN_SETTINGS) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF)
 
 # The bad case must fail, and on each fault that it plants
 CHECK_FLOORPLAN_BAD = $(BUILD_DIR)/cases/floorplan_bad
 
 check-floorplan-bad: $(BUILD_DIR)/place_detail.odb
 	mkdir -p $(BUILD_DIR)/cases
-	python3 tests/cases/floorplan_bad.py $(BUILD_DIR)/place_detail.def $(CHECK_FLOORPLAN_BAD).def $(CHECK_FLOORPLAN_BAD).expected
+	python3 $(FLOORPLAN_BAD_CASE) $(BUILD_DIR)/place_detail.def $(CHECK_FLOORPLAN_BAD).def $(CHECK_FLOORPLAN_BAD).expected
 	if python3 scripts/check_floorplan.py --def $(CHECK_FLOORPLAN_BAD).def --summary $(BUILD_DIR)/floorplan.txt \
-	    --chains $(BUILD_DIR)/scan_chains.txt --settings flow/config.tcl --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
+	    --chains $(BUILD_DIR)/scan_chains.txt $(FLOORPLAN_SETTINGS) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) \
 	    > $(CHECK_FLOORPLAN_BAD).log; then echo "check-floorplan-bad: the bad case passed"; exit 1; fi
 	while read -r fault; do grep -qF "FAIL  $$fault" $(CHECK_FLOORPLAN_BAD).log \
 	    || { echo "check-floorplan-bad: not caught: $$fault"; exit 1; }; done < $(CHECK_FLOORPLAN_BAD).expected
@@ -168,14 +173,21 @@ eco-derive-bad:
 ci-fast-eco: metal-source
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out $(METAL_SIGNOFF_RUN).function
 
-ci: check-tools ci-lock ci-eco ci-fast ci-fast-eco eco-derive-bad place_detail equiv early check-floorplan check-floorplan-bad check-flow-faults
+ci: check-tools ci-lock ci-eco ci-fast ci-fast-eco eco-derive-bad place_detail equiv early check-floorplan check-floorplan-bad check-flow-faults \
+    ci-compact-layout
+
+# The derivative's function checks, and its flow through placement with the proof, the early sign-off and the floorplan check
+.PHONY: ci-compact-layout
+ci-compact-layout: ci-compact
+	$(MAKE) compact-place_detail
+	$(MAKE) compact-equiv compact-early compact-check-floorplan compact-check-floorplan-bad
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_OPTIONS ?=
 
-# Every layout: release 1.1 as released, the release 1.2 change on it, the 138 MHz grade and the release 1.4 change on
-# it (make -j4 runs them side by side); each release's DEF must match its committed checksum
-signoff: signoff-release signoff-eco signoff-fast signoff-fast-eco
+# Every layout: release 1.1 as released, the release 1.2 change on it, the 138 MHz grade, the release 1.4 change on
+# it and the compact derivative (make -j5 runs them side by side); each release's DEF must match its committed checksum
+signoff: signoff-release signoff-eco signoff-fast signoff-fast-eco signoff-compact
 
 signoff-release: final
 	sha256sum --check $(ECO_START_SUM)
@@ -702,16 +714,16 @@ spare-map: $(BUILD_DIR)/final.odb
 # The routed corridor holds the trunk, the bank gates and crossing repeaters, and nothing else
 check-corridor: $(BUILD_DIR)/final.odb
 	python3 scripts/check_floorplan.py --routed --def $(BUILD_DIR)/final.def --summary $(BUILD_DIR)/floorplan.txt \
-	    --chains $(BUILD_DIR)/scan_chains.txt --settings flow/config.tcl $(SPARE_LEFS)
+	    --chains $(BUILD_DIR)/scan_chains.txt $(FLOORPLAN_SETTINGS) $(SPARE_LEFS)
 
 # A repair buffer moved into the corridor of the routed layout must fail
 CORRIDOR_BAD = $(BUILD_DIR)/cases/corridor_routed_bad
 
 check-corridor-bad: $(BUILD_DIR)/final.odb
 	mkdir -p $(BUILD_DIR)/cases
-	python3 tests/cases/corridor_routed_bad.py $(BUILD_DIR)/final.def $(CORRIDOR_BAD).def $(CORRIDOR_BAD).expected 1200,680
+	python3 tests/cases/corridor_routed_bad.py $(BUILD_DIR)/final.def $(CORRIDOR_BAD).def $(CORRIDOR_BAD).expected $(CORRIDOR_POINT)
 	if python3 scripts/check_floorplan.py --routed --def $(CORRIDOR_BAD).def --summary $(BUILD_DIR)/floorplan.txt \
-	    --chains $(BUILD_DIR)/scan_chains.txt --settings flow/config.tcl $(SPARE_LEFS) > $(CORRIDOR_BAD).log; then \
+	    --chains $(BUILD_DIR)/scan_chains.txt $(FLOORPLAN_SETTINGS) $(SPARE_LEFS) > $(CORRIDOR_BAD).log; then \
 	    echo "check-corridor-bad: the bad case passed"; exit 1; fi
 	grep -F "FAIL  corridor holds only" $(CORRIDOR_BAD).log | grep -qF "$$(cat $(CORRIDOR_BAD).expected) " \
 	    || { echo "check-corridor-bad: not caught: $$(cat $(CORRIDOR_BAD).expected)"; exit 1; }
@@ -1000,7 +1012,8 @@ COMPACT_VARS = BUILD_DIR=$(COMPACT_BUILD_DIR) DESIGN_JSON=$(COMPACT_DESIGN_JSON)
     SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) CLOCK_SIGNOFF_RUN=$(COMPACT_SIGNOFF_RUN) RECORD_RUN=$(COMPACT_SIGNOFF_RUN) \
     HANDOFF_DIR=build/handoff_compact HANDOFF_CHECK_DIR=build/handoff_compact_checks HANDOFF_SIGNOFF=$(COMPACT_SIGNOFF_RUN) \
     PORT_SIGNOFF=$(COMPACT_SIGNOFF_RUN) SIGNOFF_RUN=$(COMPACT_SIGNOFF_RUN) HANDOFF_REFERENCE_LEF=build/handoff/percale_enc.lef \
-    CLOCK_PLAN=doc/trunk_plan_compact.rst
+    CLOCK_PLAN=doc/trunk_plan_compact.rst CORRIDOR_POINT=1200,650 FLOORPLAN_BAD_CASE=tests/cases/floorplan_compact_bad.py \
+    FLOORPLAN_SETTINGS="--settings flow/config.tcl --settings compact/flow/config.tcl --bank-rows --pin-order fast/flow/release_1_1_pins.tcl"
 
 .PHONY: compact-source ci-compact
 
@@ -1027,3 +1040,79 @@ compact-%: compact-source FORCE
 # Function checks of the derivative
 ci-compact: compact-source
 	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out $(COMPACT_SIGNOFF_RUN).function
+
+# The derivative's RTL in one folder, its own modules with release 1.2's patched ones, for the four-state check
+COMPACT_RTL_DIR := $(COMPACT_BUILD_DIR)/rtl
+
+.PHONY: compact-rtl-folder signoff-compact own-checks-compact own-checks-compact-bad compact-layout
+
+compact-rtl-folder: compact-source
+	rm -rf $(COMPACT_RTL_DIR) && mkdir -p $(COMPACT_RTL_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("$(COMPACT_DESIGN_JSON)"))["files"]))' | while read -r file; do \
+	    test ! -e $(COMPACT_RTL_DIR)/$$(basename $$file) || { echo "compact-rtl-folder: two files named $$(basename $$file)"; exit 1; }; \
+	    cp $$file $(COMPACT_RTL_DIR)/; done
+	ls $(COMPACT_RTL_DIR) | wc -l
+
+# The derivative's layout, built once in a make run
+compact-layout:
+	$(MAKE) compact-final
+
+# Sign-off of the derivative, and the project's own checks on its layout
+signoff-compact: compact-layout
+	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(COMPACT_SIGNOFF_RUN)
+	$(MAKE) own-checks-compact
+	$(MAKE) compact-record-figures
+
+own-checks-compact: compact-rtl-folder
+	$(MAKE) compact-own-checks compact-check-floorplan compact-check-corridor XCHECK_RTL=$(COMPACT_RTL_DIR)
+
+own-checks-compact-bad: compact-rtl-folder
+	$(MAKE) compact-own-checks-bad compact-check-floorplan-bad compact-check-corridor-bad XCHECK_RTL=$(COMPACT_RTL_DIR)
+	$(MAKE) compact-swap-bad
+
+# Bad cases of the derivative's drain swap
+# Each case is a patch of the derivative's modules in tests/cases, applied to a copy of the patched sources, whose
+# testbench runs through sign-off and must fail.
+COMPACT_BAD_DIR := build/compact_bad
+
+# compact_bad_copy CASE DIR: the patched sources in DIR, with tests/cases/CASE.patch applied
+define compact_bad_copy
+	echo "$@: $(1) in $(2)"
+	rm -rf $(2) && mkdir -p $(2)/build/compact $(2)/tests
+	cp -r signoff $(2)/
+	cp -r tests/cases $(2)/tests/
+	cp -r $(COMPACT_SOURCE) $(2)/build/compact/source
+	patch -s -p1 -d $(2)/build/compact/source < tests/cases/$(1).patch
+endef
+
+# compact_bad_bench DIR PATTERN: run the testbench of DIR, whose workload run must fail with PATTERN in its log
+define compact_bad_bench
+	if (cd $(1) && signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only bench --out $(abspath $(1)).signoff) > $(1).log 2>&1; then \
+	    echo "$@: $(1) passed the testbench"; exit 1; fi
+	grep -E "$(2)" "$(1).signoff/bench/run.test=workload,seed=1.log" || { cat $(1).log; echo "$@: $(1) did not fail on $(2)"; exit 1; }
+endef
+
+.PHONY: compact-swap-bad
+compact-swap-bad: compact-source
+	$(call compact_bad_copy,compact_bis_swapped,$(COMPACT_BAD_DIR)/bis_swapped)
+	$(call compact_bad_bench,$(COMPACT_BAD_DIR)/bis_swapped,ERROR recording 1 .* first mismatch)
+	$(call compact_bad_copy,compact_swap_dropped,$(COMPACT_BAD_DIR)/swap_dropped)
+	$(call compact_bad_bench,$(COMPACT_BAD_DIR)/swap_dropped,ERROR recording 1 .* first mismatch)
+	echo "$@: the swap applied to BIS reads and the swap dropped were both caught by the testbench"
+
+# Raw phase length of release 1.2 and of the derivative on the workload run, from a probe bound beside the bench
+RAW_PHASE_DIR := build/raw_phase
+SRAM_MODELS = $(KIT)/sg13g2_sram/verilog/$(1).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: raw-phase
+raw-phase: eco-source compact-source
+	mkdir -p $(RAW_PHASE_DIR)
+	for pair in release_1_2=$(ECO_DESIGN_JSON):$(SRAM) release_2_0=$(COMPACT_DESIGN_JSON):$(COMPACT_SRAM); do \
+	    name=$${pair%%=*}; rest=$${pair#*=}; json=$${rest%%:*}; sram=$${rest#*:}; \
+	    files=$$(python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $$json); \
+	    mkdir -p $(RAW_PHASE_DIR)/$$name; \
+	    $(SIMULATE) percale_enc_tb --timescale 1ns/1ps $$files $(call SRAM_MODELS,$$sram) -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	        tb/sg13g2_slgcp_1.sv tests/cases/raw_phase_probe.sv +test=workload +seed=1 +period_ns=8.695 > $(RAW_PHASE_DIR)/$$name/run.log 2>&1 \
+	        || { tail -20 $(RAW_PHASE_DIR)/$$name/run.log; exit 1; }; \
+	    grep -q "RAW_PHASE cluster" $(RAW_PHASE_DIR)/$$name/run.log || { echo "raw-phase: $$name printed no figure"; exit 1; }; \
+	    sed -n "s/^RAW_PHASE /raw-phase: $$name /p" $(RAW_PHASE_DIR)/$$name/run.log; done
