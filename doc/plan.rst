@@ -1642,8 +1642,30 @@ runs all five configurations.
 RTL freeze of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL freeze of release 2.0 is declared here with its commit once the
-trial layout has decided the read. The outline is then derived from the
-routed standard-cell area at freeze, as in the Floorplan table above, and
-stated here with it. From then on an RTL change of the derivative needs a
-reason from a report, a review or a failing test.
+The derivative's RTL is frozen at commit 1a21a02. The trial layout of
+run 30, laid out at that commit on the planned outline (720,000 um2 of
+routed cells), decided the read: after the clock tree, with propagated
+clocks on extracted wires, the SRAM read paths have +0.574 ns of setup
+slack at the slow corner with OCV, above the +0.3 ns at which the
+two-cycle read would have been taken. The one-cycle read stays.
+
+The outline is frozen on that layout's routed standard-cell area, fill
+aside:
+
+=====================================  =======================
+Quantity                               Value
+=====================================  =======================
+Routed standard-cell area              677,947 um2
+Macro area (4 x 784.48 x 336.46 um)    1,055,785 um2
+Core at 56%                            3,096,045 um2
+Die                                    2,578.6 x 1,289.3 um (3,324,589 um2)
+Core                                   2,518.1 x 1,228.5 um
+Pin channels                           257.8 um each
+Corridor                               40 um, y 624.5 to 664.5 um
+West and east strips                   454.6 um each
+=====================================  =======================
+
+The die is 11.8% below release 1.1's 3,767,600 um2 and under the
+specification's ceiling of 3,470,000 um2. ``compact/flow/config.tcl``
+holds the area. From now on an RTL change of the derivative needs a reason
+from a report, a review or a failing test.

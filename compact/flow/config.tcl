@@ -19,9 +19,10 @@ set sdc_modes [dict create func $sdc_func shift $project_dir/constraints/shift.s
 
 # Floorplan
 # Each bank is one row of two macros, bank 0 flush with the core's north edge and bank 1 with its south edge, their
-# pins facing the middle band. The outline is sized on the planned routed cell area until the RTL is frozen.
+# pins facing the middle band. The outline is frozen on the routed cell area of the trial layout at RTL freeze,
+# fill aside.
 set macro_count 4
-set routed_cell_area 720000.0
+set routed_cell_area 677947.0
 set area_budget 756169.0
 
 # Pins keep release 1.1's sides and order, placed anew along the derivative's shorter edges
