@@ -423,7 +423,8 @@ HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff.py --handoff $(HANDOFF_DIR) 
 
 .PHONY: check-handoff check-handoff-bad
 check-handoff: $(BUILD_DIR)/final.v
-	$(HANDOFF_CHECK) --work $(HANDOFF_CHECK_DIR)/views $(if $(HANDOFF_REFERENCE_LEF),--reference-lef $(HANDOFF_REFERENCE_LEF))
+	$(HANDOFF_CHECK) --work $(HANDOFF_CHECK_DIR)/views $(if $(HANDOFF_REFERENCE_LEF),--reference-lef $(HANDOFF_REFERENCE_LEF)) \
+	    $(if $(HANDOFF_REFERENCE_SIDES),--reference-sides)
 
 # A constraint on a missing port, a slack that disagrees, early Liberty arcs and a sign-off run without slacks must each fail
 HANDOFF_BAD = $(HANDOFF_CHECK_DIR)/cases
@@ -441,6 +442,21 @@ define handoff_bad_lef
 	    echo "check-handoff-bad: moved_pin passed"; exit 1; fi
 	grep -F "FAIL  lef: pins stand in the reference's order" $(HANDOFF_BAD)/moved_pin.log
 	grep -F "FAIL  lef: 168 of 169 pins on the reference's layers and shapes" $(HANDOFF_BAD)/moved_pin.log
+endef
+
+# On a new outline: a LEF with a west pin put on the east edge and two west pins swapped must fail against the
+# reference's sides and order (HANDOFF_REFERENCE_SIDES)
+HANDOFF_REFERENCE_SIDES ?=
+
+define handoff_bad_lef_sides
+	mkdir -p $(HANDOFF_BAD)/moved_side
+	python3 tests/cases/handoff_bad_lef_sides.py $(HANDOFF_DIR)/percale_enc.lef $(HANDOFF_BAD)/moved_side/percale_enc.lef
+	cp $(HANDOFF_DIR)/percale_enc.gds $(HANDOFF_BAD)/moved_side/
+	if $(HANDOFF_CHECK) --handoff $(HANDOFF_BAD)/moved_side --work $(HANDOFF_BAD)/moved_side --reference-lef $(HANDOFF_REFERENCE_LEF) \
+	    --reference-sides --skip provenance netlist timing liberty > $(HANDOFF_BAD)/moved_side.log 2>&1; then \
+	    echo "check-handoff-bad: moved_side passed"; exit 1; fi
+	grep -F "FAIL  lef: pins stand in the reference's order along each side" $(HANDOFF_BAD)/moved_side.log
+	grep -F "FAIL  lef: 168 of 169 pins on the reference's sides and layers" $(HANDOFF_BAD)/moved_side.log
 endef
 
 check-handoff-bad: $(BUILD_DIR)/final.v
@@ -461,7 +477,7 @@ check-handoff-bad: $(BUILD_DIR)/final.v
 	    --skip provenance netlist timing lef liberty > $(HANDOFF_BAD)/no_slack.log 2>&1; then \
 	    echo "check-handoff-bad: no_slack passed"; exit 1; fi
 	grep -F "FAIL  sign-off func fast: no slack" $(HANDOFF_BAD)/no_slack.log
-	$(if $(HANDOFF_REFERENCE_LEF),$(call handoff_bad_lef))
+	$(if $(HANDOFF_REFERENCE_LEF),$(if $(HANDOFF_REFERENCE_SIDES),$(call handoff_bad_lef_sides),$(call handoff_bad_lef)))
 	echo "check-handoff-bad: every planted fault was caught"
 
 # Release 1.2 engineering change
@@ -1012,7 +1028,7 @@ COMPACT_VARS = BUILD_DIR=$(COMPACT_BUILD_DIR) DESIGN_JSON=$(COMPACT_DESIGN_JSON)
     SIGNOFF_CONFIG=$(COMPACT_SIGNOFF_CONFIG) CLOCK_SIGNOFF_RUN=$(COMPACT_SIGNOFF_RUN) RECORD_RUN=$(COMPACT_SIGNOFF_RUN) \
     HANDOFF_DIR=build/handoff_compact HANDOFF_CHECK_DIR=build/handoff_compact_checks HANDOFF_SIGNOFF=$(COMPACT_SIGNOFF_RUN) \
     PORT_SIGNOFF=$(COMPACT_SIGNOFF_RUN) SIGNOFF_RUN=$(COMPACT_SIGNOFF_RUN) HANDOFF_REFERENCE_LEF=build/handoff/percale_enc.lef \
-    CLOCK_PLAN=doc/trunk_plan_compact.rst CORRIDOR_POINT=1200,650 FLOORPLAN_BAD_CASE=tests/cases/floorplan_compact_bad.py \
+    HANDOFF_REFERENCE_SIDES=1 SPARE_LIST=compact/spare_cells.txt CLOCK_PLAN=doc/trunk_plan_compact.rst CORRIDOR_POINT=1200,650 FLOORPLAN_BAD_CASE=tests/cases/floorplan_compact_bad.py \
     FLOORPLAN_SETTINGS="--settings flow/config.tcl --settings compact/flow/config.tcl --bank-rows --pin-order fast/flow/release_1_1_pins.tcl"
 
 .PHONY: compact-source ci-compact
@@ -1116,3 +1132,12 @@ raw-phase: eco-source compact-source
 	        || { tail -20 $(RAW_PHASE_DIR)/$$name/run.log; exit 1; }; \
 	    grep -q "RAW_PHASE cluster" $(RAW_PHASE_DIR)/$$name/run.log || { echo "raw-phase: $$name printed no figure"; exit 1; }; \
 	    sed -n "s/^RAW_PHASE /raw-phase: $$name /p" $(RAW_PHASE_DIR)/$$name/run.log; done
+
+# Hand-off views of the derivative, and their check against its sign-off and against release 1.1's LEF pin sides and order
+.PHONY: handoff-compact check-handoff-compact
+handoff-compact: compact-layout
+	$(MAKE) compact-handoff HANDOFF_RECORD="$(COMPACT_HANDOFF_RECORD)"
+
+check-handoff-compact: compact-layout
+	test -s build/handoff/percale_enc.lef || $(MAKE) handoff
+	$(MAKE) compact-check-handoff compact-check-handoff-bad

@@ -184,6 +184,51 @@ def check_lef_pins(lef, reference):
            "and shapes" + (f" (differ: {', '.join(moved[:5])})" if moved else ""))
 
 
+# LEF pins against another release's LEF on another outline: the same sides, layers and order along each side
+def check_lef_sides(lef, reference):
+    if not Path(reference).is_file():
+        report(False, f"lef: no reference LEF {reference}")
+        return
+    size, pins, _ = lef_macro(lef)
+    reference_size, reference_pins, _ = lef_macro(reference)
+    report(len(reference_pins) > 0 and size is not None and reference_size is not None,
+           f"lef: {len(reference_pins)} signal pins and the outline read from the reference {reference}")
+    if size is None or reference_size is None:
+        return
+    missing = sorted(set(reference_pins) - set(pins))
+    extra = sorted(set(pins) - set(reference_pins))
+    report(not missing and not extra, f"lef: pin names equal the reference's"
+           + (f" (missing {', '.join(missing[:5])}; extra {', '.join(extra[:5])})" if missing or extra else ""))
+
+    # Side, layer and place along the side of each pin's first shape
+    def places(pin_shapes, width, height):
+        found = {}
+        for name, shapes in pin_shapes.items():
+            if not shapes:
+                continue
+            layer, box = shapes[0]
+            side = edge(box, width, height)
+            along = (box[1] + box[3]) / 2 if side in ("west", "east") else (box[0] + box[2]) / 2
+            found[name] = (side, layer, along)
+        return found
+
+    own = places(pins, *size)
+    theirs = places(reference_pins, *reference_size)
+    common = [name for name in theirs if name in own]
+    differ = [name for name in common if own[name][:2] != theirs[name][:2]]
+    report(len(common) == len(reference_pins) and not differ,
+           f"lef: {len(common) - len(differ)} of {len(reference_pins)} pins on the reference's sides and layers"
+           + (f" (differ: {', '.join(differ[:5])})" if differ else ""))
+    out_of_order = []
+    for side in ("west", "east", "south", "north"):
+        own_order = sorted((own[name][2], name) for name in common if own[name][0] == side)
+        their_order = sorted((theirs[name][2], name) for name in common if theirs[name][0] == side)
+        if [name for _, name in own_order] != [name for _, name in their_order]:
+            out_of_order.append(side)
+    report(not out_of_order, "lef: pins stand in the reference's order along each side"
+           + (f" (differ on {', '.join(out_of_order)})" if out_of_order else ""))
+
+
 def edge(box, width, height):
     x1, y1, x2, y2 = box
     gaps = {"west": x1, "east": width - x2, "south": y1, "north": height - y2}
@@ -627,6 +672,8 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--skip", nargs="*", default=[], choices=["provenance", "netlist", "timing", "lef", "liberty"])
     parser.add_argument("--reference-lef", type=Path, help="another release's LEF, whose outline, pins and pin order must be equal")
+    parser.add_argument("--reference-sides", action="store_true",
+                        help="hold the pins only to the reference LEF's sides, layers and order along each side, for a new outline")
     args = parser.parse_args()
 
     args.work.mkdir(parents=True, exist_ok=True)
@@ -651,7 +698,10 @@ def main():
         check_lef_gds(args.handoff / "percale_enc.lef", args.handoff / "percale_enc.gds")
         if args.reference_lef:
             print("check_handoff: LEF pins against the reference", flush=True)
-            check_lef_pins(args.handoff / "percale_enc.lef", args.reference_lef)
+            if args.reference_sides:
+                check_lef_sides(args.handoff / "percale_enc.lef", args.reference_lef)
+            else:
+                check_lef_pins(args.handoff / "percale_enc.lef", args.reference_lef)
     if "liberty" not in args.skip:
         print("check_handoff: Liberty", flush=True)
         for corner in args.corners:
