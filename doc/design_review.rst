@@ -502,10 +502,10 @@ yet set.
        macros every second cycle and the drain reads each row address
        twice. The SRAMs draw about 9.4 mW, and the raw phase runs at the
        stream's pace.
-     - the workload's power on the derivative's sign-off run beside
-       release 1.2's 42.39 mW (run 23); the raw phase's length in
-       ``ch_clk`` cycles, from a bench probe on the derivative's workload
-       run, beside release 1.2's
+     - run 31: 38.27 mW on the workload beside release 1.2's 42.39 mW
+       (run 29), the SRAMs 1.63 mW of it by sign-off; ``make raw-phase``:
+       3,975 cycles for the first cluster and 3,964 for the next three,
+       equal to release 1.2's
    * - CD-2
      - A drain that exchanges the macros' halves on an address bit also
        exchanges the BIS words whose index has that bit set. Frame 20,
@@ -514,10 +514,9 @@ yet set.
      - minor
      - Only row reads exchange the halves, when the frame number is odd.
        A BIS read never does, so the exchange follows the kind of read.
-     - the bench's bit-exact frames over whole clusters on the
-       derivative; two scratch faults in a copy of the derivative's frame
-       builder, one exchanging the BIS reads and one dropping the row
-       exchange, each of which must fail the bench
+     - the twelve bench runs, bit-exact over whole clusters (run 31);
+       ``make compact-swap-bad``: BIS reads exchanged fails at frame 1,
+       the exchange dropped at frame 0 of the workload run
    * - CD-3
      - The register file alone carried ``MARK_POLARITY``. The synchronizer,
        the modulator's load and the complement were only in release 1.2's
@@ -526,8 +525,9 @@ yet set.
      - minor
      - Release 1.2's RTL and model patches are applied to the derivative's
        copy, and its own files change only what the map needs.
-     - bench ``test=polarity`` of release 1.2's bench patch, run on the
-       derivative with ``REVISION`` 0x20
+     - bench ``test=polarity`` of release 1.2's bench patch with
+       ``REVISION`` 0x20, passing on the RTL, the synthesized and the
+       final netlist (run 31)
    * - CD-4
      - After the clock tree the 1024x64's read keeps about +0.42 ns with
        the SRAM clock lead, but at placement with ideal clocks the same
@@ -539,8 +539,9 @@ yet set.
      - The choice is taken on a trial layout after the clock tree, with
        propagated clocks, before RTL freeze. At placement the lead may be
        modelled as latency on the ``A_CLK`` pins.
-     - the read paths at the slow corner with OCV on the derivative's
-       trial layout run, in its run record
+     - run 30: +0.574 ns on the read paths after the tree, routed and
+       extracted, so the read stays one cycle; +0.546 ns on run 31's
+       layout
    * - CD-5
      - The die ceiling was argued from release 1.3's 756,169 um2 as the
        largest routed area of any release, but release 1.0 had 772,633
@@ -549,6 +550,6 @@ yet set.
      - minor
      - The ceiling is stated as routed standard cells of at most 756,169
        um2, and the derivative's first placement reports against it.
-     - the routed standard-cell area and the die area against sign-off's
-       goals on the derivative's sign-off run, and the first placement's
-       area in the derivative's trial layout run
+     - run 30: 660,440 um2 at the first placement; run 31: 675,590 um2
+       routed and a die of 3,324,589 um2, under sign-off's goal of
+       3,470,000 um2

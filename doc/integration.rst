@@ -6,7 +6,8 @@ synthesized standard cells (runs 15, 16 and 20 in ``runs/``) and eight ``RM_IHPS
 Release 1.2 is release 1.1's layout with 49 cells added (run 23),
 release 1.3 a 138 MHz grade of release 1.1 in the same outline and pins
 (run 27), and release 1.4 release 1.3's layout with release 1.2's register
-fields in metal alone (run 28).
+fields in metal alone (run 28), and release 2.0 a smaller derivative of
+release 1.2 with four 1024x64 SRAMs (run 31).
 It runs on two asynchronous clocks, takes clusters from the buffer manager
 on AXI4-Stream, is controlled over AHB-Lite and drives the write-strategy
 unit on its east edge. The ports and registers are described in
@@ -245,6 +246,81 @@ beside the revision bits. ``eco_fast/spares_left.txt`` lists the 244 left,
 by group and kind, for sizing the next change. The output group has one
 XOR2, one AND2, one MUX2 and one flop left, and the register group three
 A21O, one MUX2 and one flop.
+
+Release 2.0, the compact derivative
+-----------------------------------
+
+Release 2.0 is release 1.2's block in a smaller outline, for chips whose
+die is cost-bound. Its function, ports, register map and cycle behaviour
+are release 1.2's, so software and the buffer manager see no difference
+but ``REVISION``. It is a new set of base masks with a new abstract, and a
+chip places it anew. What changes for you between releases 1.2 and 2.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * -
+     - Release 1.2 (runs 23, 29)
+     - Release 2.0 (run 31)
+   * - Level
+     - ``percale_enc``
+     - ``percale_enc_compact`` (top module ``percale_enc``)
+   * - Die
+     - 2,745.0 x 1,372.5 um (3,767,512.5 um2)
+     - 2,578.6 x 1,289.3 um (3,324,589 um2), 11.8% smaller
+   * - SRAMs
+     - eight ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - four ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+   * - Pins
+     - release 1.1's places
+     - release 1.1's sides, layers and order, at new places
+   * - ``REVISION`` (0x028)
+     - 0x12
+     - 0x20
+   * - Power on the workload (typical corner)
+     - 42.39 mW
+     - 38.27 mW
+   * - ``chan_bits`` output, setup, slow
+     - +4.116 ns
+     - +4.306 ns
+   * - ``chan_bits`` output, hold, fast
+     - +0.208 ns
+     - +0.190 ns
+   * - ``ahb_hrdata`` output, setup, slow
+     - +3.882 ns
+     - +3.572 ns
+   * - ``ahb_hrdata`` output, hold, fast
+     - +0.171 ns
+     - +0.152 ns
+   * - Spare cells
+     - none
+     - 301, listed in ``compact/spare_cells.txt``
+   * - Views
+     - ``build/handoff_eco/``
+     - ``build/handoff_compact/``
+
+The output slacks are timed on sign-off's extraction with the hand-off
+budgets, by ``make port-slacks`` (run 23) and ``make compact-port-slacks``
+(run 31).
+
+The pins stand on release 1.1's edges in release 1.1's order: AHB in the
+upper third of the west edge (133 west pins from y 283.5 to 1,288.5 um),
+the stream in its lower third, ``ch_clk`` at the middle of the west edge,
+``chan_*`` at the middle of the east edge (y 667.0 to 682.5 um) and the
+test pins along the south edge. ``make check-handoff-compact`` holds the
+LEF to release 1.1's by side, layer and order along each side. The supply
+pins are the grid's TopMetal2 straps, as in release 1.1, 14 for each
+supply over the smaller die. The trunk plan with each
+gate's place and measured arrival is ``doc/trunk_plan_compact.rst``.
+
+Take the derivative's own views for timing: ``make handoff-compact``
+writes its GDS, LEF, Liberty for each corner, netlist, SPEF and SDC for
+both modes into ``build/handoff_compact/``. The constraints are release
+1.1's (``constraints/func.sdc`` and ``constraints/shift.sdc``), since the
+read stays one cycle. The spare cells serve a later metal-only change;
+their inputs are tied, their outputs open, and their flops clocked, off
+the scan chains.
 
 Clocks
 ------

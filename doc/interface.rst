@@ -749,7 +749,7 @@ with release 1.2's bench patch and the new ``REVISION`` value.
 
 What differs at the ports is given below. Output slacks are timed on
 sign-off's extraction with the budgets above, at the slow corner for
-setup and the fast corner for hold (runs 23, 27 and 28).
+setup and the fast corner for hold (runs 23, 27, 28 and 31).
 
 .. list-table::
    :header-rows: 1
@@ -790,39 +790,40 @@ setup and the fast corner for hold (runs 23, 27 and 28).
      - 2,745.0 x 1,372.5 um
      - as releases 1.1 and 1.2
      - as releases 1.1 and 1.2
-     - about 2,608 x 1,304 um (estimate, set at its RTL freeze), pins at
-       new places on the same sides and in the same order
+     - 2,578.6 x 1,289.3 um, pins at new places on the same sides and in
+       the same order
    * - Stream in the raw phase
      - one beat taken in every ``fab_clk`` cycle while the FIFO has room
      - as releases 1.1 and 1.2
      - as releases 1.1 and 1.2
      - as release 1.2, one beat in every ``fab_clk`` cycle while the FIFO
-       has room
+       has room (raw phase 3,975 cycles for the first cluster of the
+       workload run and 3,964 for the next three, as in release 1.2)
    * - ``chan_bits`` output slack, setup
      - +4.118 ns
      - +2.840 ns
      - +2.834 ns
-     - not yet measured
+     - +4.306 ns
    * - ``chan_bits`` output slack, hold
      - +0.208 ns
      - +0.184 ns
      - +0.181 ns
-     - not yet measured
+     - +0.190 ns
    * - ``ahb_hrdata`` output slack, setup
      - +3.887 ns
      - +3.964 ns
      - +3.945 ns
-     - not yet measured
+     - +3.572 ns
    * - ``ahb_hrdata`` output slack, hold
      - +0.171 ns
      - +0.166 ns
      - +0.167 ns
-     - not yet measured
+     - +0.152 ns
    * - Fill of a cluster at full stream rate (``P`` = 8, workload run)
      - 6,426 cycles
      - 7,228 cycles
      - 7,228 cycles
-     - about 6,400 cycles (estimate)
+     - 6,426 cycles
    * - Least average stream rate without an underrun (``P`` = 8,
        estimate)
      - about 28 million beats/s
@@ -841,9 +842,10 @@ longer and its channel units leave reset one cycle later, so latencies move
 by a cycle or two. They stay inside their bounds: the testbench checks
 that a recording set again right after a closing cycle starts within 65
 cycles, and it passes unchanged on both grades. Release 2.0 reads its
-SRAMs in one cycle, or in two if its trial layout calls for it, and makes
-17 reads a frame in place of 5, so its latencies can also move by a cycle
-or two inside the same bounds.
+SRAMs in one cycle, as its trial layout allowed (run 30), and makes 17
+reads a frame in place of 5. The twelve bench runs pass on it with
+release 1.2's figures: 137 cycles a frame, 6,426 cycles to fill a cluster
+and 74,683 cycles for the workload run.
 The stream rate follows from the shorter drain, worked as in section
 *Stream rate* of the *percale-enc integration notes*. A cluster drains in
 123.1 us in place of 147.7 us, so the buffer manager must deliver a

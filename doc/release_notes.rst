@@ -4,8 +4,104 @@ percale-enc release notes
 percale_enc is one flat level in IHP SG13G2, released in two speed grades
 with the same outline and pins. Releases 1.0, 1.1 and 1.2 run ``ch_clk``
 at 115 MHz (8.695 ns), and releases 1.3 and 1.4 at 138 MHz (7.246 ns).
-``runs/`` holds the record of each run named here, and the README gives
-the targets against the measured results of the current releases.
+Release 2.0 is a smaller derivative at 115 MHz with its own outline, level
+``percale_enc_compact``. ``runs/`` holds the record of each run named
+here, and the README gives the targets against the measured results of
+the current releases.
+
+Release 2.0
+-----------
+
+.. image:: images/percale_enc_compact_layout.png
+   :width: 600
+   :alt: routed percale_enc_compact, release 2.0
+
+Release 2.0 is release 1.2's function at 115 MHz with the transpose buffer
+in four ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` macros, two a bank, in place
+of eight 512x64, laid out anew on an outline frozen at its own RTL freeze
+(commit 1a21a02): 2,578.6 x 1,289.3 um, 11.8% below release 1.1's die.
+``REVISION`` reads 0x20, and the ports, registers and cycle behaviour are
+release 1.2's (*percale-enc specification*, section *Release 2.0 compact
+derivative*). The picture shows bank 0's two macros at the north edge and
+bank 1's at the south edge, their pins facing the middle band, the
+corridor with the trunk on the centre line, the input and encoders in the
+west strip and the frame builder and modulator in the east strip.
+
+Changes
+~~~~~~~
+
+* Sources: release 1.1's with release 1.2's patches, applied to a copy by
+  ``make compact-source``, and the derivative's own modules in
+  ``compact/rtl`` (SRAM wrapper, bank, buffer, LDC and BIS encoders, frame
+  builder, top level and register file). The map holds a row pair of a
+  codeword quad in each 64-bit slot, so a raw beat is one write cycle, the
+  encoders read both macros every second cycle, and the drain makes
+  seventeen reads a frame, swapping the macro halves on odd frames for row
+  reads only. New assertions in every bench run: one request a macro a
+  cycle, no access after a read, each drain address against the frame and
+  picket.
+* Read: one cycle, as the trial layout allowed (+0.574 ns at the slow
+  corner after the tree, run 30).
+* Layout: ``compact/flow`` holds the derivative's settings, floorplan and
+  clock tree scripts; the other stages are release 1.1's. The constraints
+  are release 1.1's. 301 spare cells, listed in ``compact/spare_cells.txt``.
+* Pins keep release 1.1's sides and order at new places, so the LEF is
+  new. The hand-off check holds it to release 1.1's LEF by side, layer and
+  order along each side.
+
+Targets
+~~~~~~~
+
+=========================================  ==================  =========================  =========================
+Target                                     Required            Release 1.2 (runs 23, 29)  Release 2.0 (run 31)
+=========================================  ==================  =========================  =========================
+Setup, every mode, slow, 5% OCV            >= 0                +0.705 ns                  +0.392 ns
+Hold, slow and fast                        >= 0                +0.062 ns (fast)           +0.083 ns (fast)
+ch_clk insertion, flops and SRAMs          <= 2.7 ns           2.568 ns                   2.341 ns
+ch_clk skew, SRAMs included                <= 0.6 ns           0.575 ns                   0.561 ns
+Regional gate clock pins                   within 150 ps       50 ps                      51 ps
+ch_clk flops behind a regional gate        >= 90%              98.7% (6,450 of 6,532)     98.5% (5,580 of 5,666)
+Gate enables, setup with OCV               met, no exception   +4.94 ns                   +5.52 ns (``u_cg_bank1``)
+Die area                                   <= 3,470,000 um2    3,767,512.5 um2            3,324,589 um2
+Routed standard-cell area, 56%             <= 756,169 um2      740,595 um2                675,590 um2
+Power on the workload (typical)            aim <= 42.39 mW     42.39 mW                   38.27 mW
+SRAMs' share of it (sign-off)              estimate 9.3 mW     1.84 mW                    1.63 mW
+Static IR drop, worst rail                 <= 3%               0.070%                     0.048%
+DRC and LVS, IHP decks                     clean               clean                      clean
+Frame, cycles (workload run)               137                 137                        137
+Synthesized cells (sign-off's count)       about 32,000        30,179                     29,269
+LEF pins                                   release 1.1's       release 1.1's LEF          sides and order equal
+=========================================  ==================  =========================  =========================
+
+The SRAMs' share is sign-off's power of the macro instances on the
+workload. The specification's estimate from the kit's energies per access
+is 9.36 mW for release 2.0 and 9.79 mW for release 1.1. The gap between
+sign-off's figure and that estimate was not traced. Release 1.2's clock
+figures are run 23's, its power and SRAM share run 29's.
+
+Verdict and open items
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off of run 31 passed 28 checks. It failed ``mutants`` (21 of 30 over
+all modules, where 26 are needed; control logic passes with 17 of 20) and
+``record``, which a ``--record`` run writes. No survivor changes an output
+in 59 side-by-side runs each, so no test was found that catches one
+(run 31's record): the item stands in ``signoff/pending``. Mutant 27 (a
+ring entry of the frame builder claimed early) is caught only by the RTL
+assertion ``a_entry_free``, which sign-off's mutant runs leave out. The
+equivalence proof of the derivative's placed netlist ends undecided in
+the equivalence checker (see below). The skew margin is 39 ps and the
+fast-corner hold margin 83 ps, on one placement seed.
+
+Building and checking
+~~~~~~~~~~~~~~~~~~~~~
+
+``make compact-final`` builds the layout into
+``build/percale_enc_compact/`` (about five minutes), and ``make
+signoff-compact`` signs it off with its own checks. ``make
+own-checks-compact-bad``, ``make handoff-compact``, ``make
+check-handoff-compact``, ``make compact-port-slacks`` and ``make
+raw-phase`` give the rest of the figures above.
 
 Release 1.4
 -----------

@@ -12,10 +12,10 @@ Synthesis and placement
 -----------------------
 
 Synthesis at 8.695 ns gives 29,273 cells by its own count (6,347
-registers) with 0.12 ns to spare by its own estimate. Sign-off's size check
-counts 26,925 cells in that netlist, against 30,179 in release 1.2's
-synthesized netlist (``runs/signoff.csv``), because the write, mask and
-capture registers halve with the macro count. The four
+registers) with 0.12 ns to spare by its own estimate. Sign-off counts
+29,269 synthesized cells (run 31), against 30,179 for release 1.2
+(``runs/signoff.csv``), because the write, mask and capture registers
+halve with the macro count. The four
 1024x64 macros take 1,055,785 um2. Global placement, with scan flops,
 clock gates, OCV and the specification's uncertainty, ended at an overflow
 of 0.096 with setup +0.178 ns at the slow corner (ideal clocks), and after

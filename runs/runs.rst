@@ -40,6 +40,8 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 27   ``r27_release_1_3``         sign-off      +0.404 sgn    0         +0.022 sgn  1005 adj  0      756,169
 28   ``r28_release_1_4_change``  sign-off      +0.403 sgn    0         +0.022 sgn  n/a       0      756,169
 29   ``r29_release_1_4``         sign-off      +0.403 sgn    0         +0.022 sgn  n/a       0      756,169
+30   ``r30_compact_trial``       GDS           +0.517 ext    0         +0.088 ext  none      n/a    677,947
+31   ``r31_compact_signoff``     sign-off      +0.392 sgn    0         +0.083 sgn  3 adj     0      675,590
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
 ``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and
@@ -77,3 +79,10 @@ nets, on Metal1 to Metal4, in a session that holds every other wire, and
 its record gives the router's violations round by round in place of an
 overflow figure.
 
+
+Runs 30 and 31 are release 2.0, the compact derivative, at 8.695 ns. Run
+30 is its trial layout on the planned outline, whose routed cell area froze
+the die, and run 31 its layout on that die. Run 30's global route wrote no
+congestion report. Run 31's left three grid cells one track over the
+adjusted capacity (``3 adj``), and its detailed route closed with 0
+violations.
