@@ -1669,3 +1669,12 @@ The die is 11.8% below release 1.1's 3,767,600 um2 and under the
 specification's ceiling of 3,470,000 um2. ``compact/flow/config.tcl``
 holds the area. From now on an RTL change of the derivative needs a reason
 from a report, a review or a failing test.
+
+One change followed the freeze. The equivalence reference of the RTL
+reported that the frame builder's pick of the three BIS bytes,
+``ordered_word[24 * offset +: 24]``, could read past the end of the word for
+offsets 5 to 7, which never occur. Such a read is unknown in simulation, and
+the proof of the placed netlist against the RTL ended undecided on it. The
+pick is now a case over the five offsets, with the fifth as the default,
+which changes no reachable behaviour, and the frame builder alone is proved
+equal to its netlist. The outline stays frozen.

@@ -74,6 +74,7 @@ module percale_frame_builder (
   logic [7:0]       entry_full;
   logic             last_landed;
   logic [23:0]      bis_bytes;
+  logic [23:0]      bis_slice;
   logic             bis_valid;
   logic             bis_busy;
 
@@ -285,9 +286,9 @@ module percale_frame_builder (
         end
       end
 
-      // Keep the frame's three BIS bytes, which sit at byte 3 x (f mod 5) of the word
+      // Keep the frame's three BIS bytes
       if (land_bis) begin
-        bis_bytes <= ordered_word[24 * tag_offset[READ_STAGES-1] +: 24];
+        bis_bytes <= bis_slice;
         bis_valid <= 1'b1;
       end else if (take && segment == 3'd5) begin
         bis_valid <= 1'b0;
@@ -308,6 +309,18 @@ module percale_frame_builder (
         last_landed <= 1'b0;
       end
     end
+  end
+
+  // Pick the frame's three BIS bytes, at byte 3 x (f mod 5) of the word
+  // The offset never passes 4, and the default keeps the select inside the word, so that no read falls past its end.
+  always_comb begin
+    case (tag_offset[READ_STAGES-1])
+      3'd0: bis_slice = ordered_word[23:0];
+      3'd1: bis_slice = ordered_word[47:24];
+      3'd2: bis_slice = ordered_word[71:48];
+      3'd3: bis_slice = ordered_word[95:72];
+      default: bis_slice = ordered_word[119:96];
+    endcase
   end
 
   // Select the next byte from the ring entry of the current quarter
