@@ -89,8 +89,11 @@ in 59 side-by-side runs each, so no test was found that catches one
 (run 31's record): the item stands in ``signoff/pending``. Mutant 27 (a
 ring entry of the frame builder claimed early) is caught only by the RTL
 assertion ``a_entry_free``, which sign-off's mutant runs leave out. The
-equivalence proof of the derivative's placed netlist ends undecided in
-the equivalence checker (see below). The skew margin is 39 ps and the
+equivalence proof of the placed netlist against the RTL ended undecided
+on run 31's RTL, because the frame builder's pick of the BIS bytes could
+read past the end of its word for offsets that never occur. Commit ada0cef
+makes the pick a case over the five offsets, and the proof then passes.
+The skew margin is 39 ps and the
 fast-corner hold margin 83 ps, on one placement seed.
 
 Building and checking
