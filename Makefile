@@ -357,8 +357,22 @@ record-figures: $(BUILD_DIR)/final.def macro-interface
 
 # SRAM interface: hold and setup into the SRAMs, the read paths out of them and the cells in front of each pin,
 # at the slow and fast corners on the hand-off extraction
-MACRO_INTERFACE = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) MACRO_SPEF=$(abspath $(BUILD_DIR)/final.spef) \
+MACRO_SPEF ?= $(abspath $(BUILD_DIR)/final.spef)
+MACRO_INTERFACE = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) MACRO_SPEF=$(MACRO_SPEF) \
 	$(PNR) $(PNR_OPTIONS) scripts/macro_interface.tcl
+
+# A SPEF whose capacitance is in another unit must stop the report
+MACRO_BAD = $(abspath $(CHECK_DIR)/cases/macro_spef_unit)
+
+.PHONY: macro-interface-bad
+macro-interface-bad: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
+	mkdir -p $(dir $(MACRO_BAD))
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 1 FF/' $(BUILD_DIR)/final.spef > $(MACRO_BAD).spef
+	if MACRO_CORNER=slow MACRO_REPORT=$(MACRO_BAD).txt BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) \
+	    MACRO_SPEF=$(MACRO_BAD).spef $(PNR) $(PNR_OPTIONS) scripts/macro_interface.tcl > $(MACRO_BAD).log 2>&1; then \
+	    echo "macro-interface-bad: the report ran on the bad SPEF"; exit 1; fi
+	grep -F "gives capacitance in another unit" $(MACRO_BAD).log
+	echo "macro-interface-bad: the SPEF in another unit stopped the report"
 
 .PHONY: macro-interface
 macro-interface: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
@@ -1083,7 +1097,8 @@ own-checks-compact: compact-rtl-folder
 	$(MAKE) compact-own-checks compact-check-floorplan compact-check-corridor XCHECK_RTL=$(COMPACT_RTL_DIR)
 
 own-checks-compact-bad: compact-rtl-folder
-	$(MAKE) compact-own-checks-bad compact-check-floorplan-bad compact-check-corridor-bad XCHECK_RTL=$(COMPACT_RTL_DIR)
+	$(MAKE) compact-own-checks-bad compact-check-floorplan-bad compact-check-corridor-bad compact-macro-interface-bad \
+	    XCHECK_RTL=$(COMPACT_RTL_DIR)
 	$(MAKE) compact-swap-bad
 
 # Bad cases of the derivative's drain swap
