@@ -1087,8 +1087,9 @@ compact-rtl-folder: compact-source
 compact-layout:
 	$(MAKE) compact-final
 
-# Sign-off of the derivative, and the project's own checks on its layout
+# Sign-off of the derivative, and the project's own checks on its layout; its DEF must match release 2.0's checksum
 signoff-compact: compact-layout
+	sha256sum --check compact/release_2_0.sha256
 	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(COMPACT_SIGNOFF_RUN)
 	$(MAKE) own-checks-compact
 	$(MAKE) compact-record-figures
