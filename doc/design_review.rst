@@ -502,8 +502,8 @@ yet set.
        macros every second cycle and the drain reads each row address
        twice. The SRAMs draw about 9.4 mW, and the raw phase runs at the
        stream's pace.
-     - run 31: 38.27 mW on the workload beside release 1.2's 42.39 mW
-       (run 29), the SRAMs 1.63 mW of it by sign-off; ``make raw-phase``:
+     - run 32: 38.26 mW on the workload beside release 1.2's 42.39 mW
+       (run 29), the SRAMs 1.62 mW of it by sign-off; ``make raw-phase``:
        3,975 cycles for the first cluster and 3,964 for the next three,
        equal to release 1.2's
    * - CD-2
@@ -514,7 +514,7 @@ yet set.
      - minor
      - Only row reads exchange the halves, when the frame number is odd.
        A BIS read never does, so the exchange follows the kind of read.
-     - the twelve bench runs, bit-exact over whole clusters (run 31);
+     - the twelve bench runs, bit-exact over whole clusters (run 32);
        ``make compact-swap-bad``: BIS reads exchanged fails at frame 1,
        the exchange dropped at frame 0 of the workload run
    * - CD-3
@@ -527,7 +527,7 @@ yet set.
        copy, and its own files change only what the map needs.
      - bench ``test=polarity`` of release 1.2's bench patch with
        ``REVISION`` 0x20, passing on the RTL, the synthesized and the
-       final netlist (run 31)
+       final netlist (runs 31 and 32)
    * - CD-4
      - After the clock tree the 1024x64's read keeps about +0.42 ns with
        the SRAM clock lead, but at placement with ideal clocks the same
@@ -540,7 +540,7 @@ yet set.
        propagated clocks, before RTL freeze. At placement the lead may be
        modelled as latency on the ``A_CLK`` pins.
      - run 30: +0.574 ns on the read paths after the tree, routed and
-       extracted, so the read stays one cycle; +0.546 ns on run 31's
+       extracted, so the read stays one cycle; +0.548 ns on run 32's
        layout
    * - CD-5
      - The die ceiling was argued from release 1.3's 756,169 um2 as the
@@ -550,6 +550,6 @@ yet set.
      - minor
      - The ceiling is stated as routed standard cells of at most 756,169
        um2, and the derivative's first placement reports against it.
-     - run 30: 660,440 um2 at the first placement; run 31: 675,590 um2
+     - run 30: 660,440 um2 at the first placement; run 32: 675,222 um2
        routed and a die of 3,324,589 um2, under sign-off's goal of
        3,470,000 um2

@@ -7,7 +7,7 @@ Release 1.2 is release 1.1's layout with 49 cells added (run 23),
 release 1.3 a 138 MHz grade of release 1.1 in the same outline and pins
 (run 27), and release 1.4 release 1.3's layout with release 1.2's register
 fields in metal alone (run 28), and release 2.0 a smaller derivative of
-release 1.2 with four 1024x64 SRAMs (run 31).
+release 1.2 with four 1024x64 SRAMs (run 32).
 It runs on two asynchronous clocks, takes clusters from the buffer manager
 on AXI4-Stream, is controlled over AHB-Lite and drives the write-strategy
 unit on its east edge. The ports and registers are described in
@@ -262,7 +262,7 @@ chip places it anew. What changes for you between releases 1.2 and 2.0:
 
    * -
      - Release 1.2 (runs 23, 29)
-     - Release 2.0 (run 31)
+     - Release 2.0 (run 32)
    * - Level
      - ``percale_enc``
      - ``percale_enc_compact`` (top module ``percale_enc``)
@@ -280,19 +280,19 @@ chip places it anew. What changes for you between releases 1.2 and 2.0:
      - 0x20
    * - Power on the workload (typical corner)
      - 42.39 mW
-     - 38.27 mW
+     - 38.26 mW
    * - ``chan_bits`` output, setup, slow
      - +4.116 ns
-     - +4.306 ns
+     - +4.184 ns
    * - ``chan_bits`` output, hold, fast
      - +0.208 ns
-     - +0.190 ns
+     - +0.211 ns
    * - ``ahb_hrdata`` output, setup, slow
      - +3.882 ns
-     - +3.572 ns
+     - +3.957 ns
    * - ``ahb_hrdata`` output, hold, fast
      - +0.171 ns
-     - +0.152 ns
+     - +0.161 ns
    * - Spare cells
      - none
      - 301, listed in ``compact/spare_cells.txt``
@@ -302,7 +302,7 @@ chip places it anew. What changes for you between releases 1.2 and 2.0:
 
 The output slacks are timed on sign-off's extraction with the hand-off
 budgets, by ``make port-slacks`` (run 23) and ``make compact-port-slacks``
-(run 31).
+(run 32).
 
 The pins stand on release 1.1's edges in release 1.1's order: AHB in the
 upper third of the west edge (133 west pins from y 283.5 to 1,288.5 um),

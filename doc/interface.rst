@@ -749,7 +749,7 @@ with release 1.2's bench patch and the new ``REVISION`` value.
 
 What differs at the ports is given below. Output slacks are timed on
 sign-off's extraction with the budgets above, at the slow corner for
-setup and the fast corner for hold (runs 23, 27, 28 and 31).
+setup and the fast corner for hold (runs 23, 27, 28 and 32).
 
 .. list-table::
    :header-rows: 1
@@ -803,22 +803,22 @@ setup and the fast corner for hold (runs 23, 27, 28 and 31).
      - +4.118 ns
      - +2.840 ns
      - +2.834 ns
-     - +4.306 ns
+     - +4.184 ns
    * - ``chan_bits`` output slack, hold
      - +0.208 ns
      - +0.184 ns
      - +0.181 ns
-     - +0.190 ns
+     - +0.211 ns
    * - ``ahb_hrdata`` output slack, setup
      - +3.887 ns
      - +3.964 ns
      - +3.945 ns
-     - +3.572 ns
+     - +3.957 ns
    * - ``ahb_hrdata`` output slack, hold
      - +0.171 ns
      - +0.166 ns
      - +0.167 ns
-     - +0.152 ns
+     - +0.161 ns
    * - Fill of a cluster at full stream rate (``P`` = 8, workload run)
      - 6,426 cycles
      - 7,228 cycles

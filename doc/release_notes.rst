@@ -53,23 +53,23 @@ Targets
 ~~~~~~~
 
 =========================================  ==================  =========================  =========================
-Target                                     Required            Release 1.2 (runs 23, 29)  Release 2.0 (run 31)
+Target                                     Required            Release 1.2 (runs 23, 29)  Release 2.0 (run 32)
 =========================================  ==================  =========================  =========================
-Setup, every mode, slow, 5% OCV            >= 0                +0.705 ns                  +0.392 ns
-Hold, slow and fast                        >= 0                +0.062 ns (fast)           +0.083 ns (fast)
-ch_clk insertion, flops and SRAMs          <= 2.7 ns           2.568 ns                   2.341 ns
-ch_clk skew, SRAMs included                <= 0.6 ns           0.575 ns                   0.561 ns
-Regional gate clock pins                   within 150 ps       50 ps                      51 ps
+Setup, every mode, slow, 5% OCV            >= 0                +0.705 ns                  +0.548 ns
+Hold, slow and fast                        >= 0                +0.062 ns (fast)           +0.082 ns (fast)
+ch_clk insertion, flops and SRAMs          <= 2.7 ns           2.568 ns                   2.338 ns
+ch_clk skew, SRAMs included                <= 0.6 ns           0.575 ns                   0.551 ns
+Regional gate clock pins                   within 150 ps       50 ps                      45 ps
 ch_clk flops behind a regional gate        >= 90%              98.7% (6,450 of 6,532)     98.5% (5,580 of 5,666)
-Gate enables, setup with OCV               met, no exception   +4.94 ns                   +5.52 ns (``u_cg_bank1``)
+Gate enables, setup with OCV               met, no exception   +4.94 ns                   +5.40 ns (``u_cg_frame``)
 Die area                                   <= 3,470,000 um2    3,767,512.5 um2            3,324,589 um2
-Routed standard-cell area, 56%             <= 756,169 um2      740,595 um2                675,590 um2
-Power on the workload (typical)            aim <= 42.39 mW     42.39 mW                   38.27 mW
-SRAMs' share of it (sign-off)              estimate 9.3 mW     1.84 mW                    1.63 mW
-Static IR drop, worst rail                 <= 3%               0.070%                     0.048%
+Routed standard-cell area, 56%             <= 756,169 um2      740,595 um2                675,222 um2
+Power on the workload (typical)            aim <= 42.39 mW     42.39 mW                   38.26 mW
+SRAMs' share of it (sign-off)              estimate 9.3 mW     1.84 mW                    1.62 mW
+Static IR drop, worst rail                 <= 3%               0.070%                     0.050%
 DRC and LVS, IHP decks                     clean               clean                      clean
 Frame, cycles (workload run)               137                 137                        137
-Synthesized cells (sign-off's count)       about 32,000        30,179                     29,269
+Synthesized cells (sign-off's count)       about 32,000        30,179                     29,054
 LEF pins                                   release 1.1's       release 1.1's LEF          sides and order equal
 =========================================  ==================  =========================  =========================
 
@@ -77,24 +77,25 @@ The SRAMs' share is sign-off's power of the macro instances on the
 workload. The specification's estimate from the kit's energies per access
 is 9.36 mW for release 2.0 and 9.79 mW for release 1.1. The gap between
 sign-off's figure and that estimate was not traced. Release 1.2's clock
-figures are run 23's, its power and SRAM share run 29's.
+figures are run 23's, its power and SRAM share run 29's. Release 2.0's
+figures are run 32's, from a clean checkout of commit dffd2b1.
 
 Verdict and open items
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off of run 31 passed 28 checks. It failed ``mutants`` (21 of 30 over
-all modules, where 26 are needed; control logic passes with 17 of 20) and
-``record``, which a ``--record`` run writes. No survivor changes an output
-in 59 side-by-side runs each, so no test was found that catches one
-(run 31's record): the item stands in ``signoff/pending``. Mutant 27 (a
+Sign-off of run 32 passed 28 checks and is open on ``mutants`` (21 of 30
+over all modules, where 26 are needed; control logic passes with 16 of
+20). No survivor changes an output in 59 side-by-side runs each, so no
+test was found that catches one (runs 31 and 32), and the item stands in
+``signoff/pending``. Mutant 27 (a
 ring entry of the frame builder claimed early) is caught only by the RTL
 assertion ``a_entry_free``, which sign-off's mutant runs leave out. The
 equivalence proof of the placed netlist against the RTL ended undecided
 on run 31's RTL, because the frame builder's pick of the BIS bytes could
 read past the end of its word for offsets that never occur. Commit ada0cef
 makes the pick a case over the five offsets, and the proof then passes.
-The skew margin is 39 ps and the
-fast-corner hold margin 83 ps, on one placement seed.
+The skew margin is 49 ps and the fast-corner hold margin 82 ps, on one
+placement seed.
 
 Building and checking
 ~~~~~~~~~~~~~~~~~~~~~

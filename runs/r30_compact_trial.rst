@@ -1,5 +1,5 @@
 Run 30: release 2.0 trial layout and the read choice
-===================================================
+====================================================
 
 This run lays out the compact derivative at the RTL of commit 1a21a02 on
 the planned outline (720,000 um2 of routed cells, die 2,608.6 x

@@ -42,6 +42,7 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 29   ``r29_release_1_4``         sign-off      +0.403 sgn    0         +0.022 sgn  n/a       0      756,169
 30   ``r30_compact_trial``       GDS           +0.517 ext    0         +0.088 ext  none      n/a    677,947
 31   ``r31_compact_signoff``     sign-off      +0.392 sgn    0         +0.083 sgn  3 adj     0      675,590
+32   ``r32_release_2_0``         sign-off      +0.548 sgn    0         +0.082 sgn  1 adj     0      675,222
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
 ``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and
@@ -85,4 +86,6 @@ Runs 30 and 31 are release 2.0, the compact derivative, at 8.695 ns. Run
 the die, and run 31 its layout on that die. Run 30's global route wrote no
 congestion report. Run 31's left three grid cells one track over the
 adjusted capacity (``3 adj``), and its detailed route closed with 0
-violations.
+violations. Run 32 signs off all five releases from a clean checkout, release
+2.0 with the frame builder's change of commit ada0cef. Its global route left one grid cell one track over the adjusted
+capacity.

@@ -15,6 +15,22 @@ percale_enc,setup_slack_ns,0.705227
 percale_enc,synth_cells,29793
 percale_enc,timed_endpoints,45745
 percale_enc,wire_length_um,3.6869e+06
+percale_enc_compact,bench_cycles,74683
+percale_enc_compact,bench_fill_cycles,6426
+percale_enc_compact,bench_frame_cycles,137
+percale_enc_compact,cell_area_um2,675222
+percale_enc_compact,core_area_um2,3.09346e+06
+percale_enc_compact,die_area_um2,3.32459e+06
+percale_enc_compact,excepted_endpoints,846
+percale_enc_compact,exceptions,14
+percale_enc_compact,hold_slack_ns,0.081574
+percale_enc_compact,max_delays_ns,28
+percale_enc_compact,period_ns,8.695
+percale_enc_compact,power_mw,38.2642
+percale_enc_compact,setup_slack_ns,0.547939
+percale_enc_compact,synth_cells,29054
+percale_enc_compact,timed_endpoints,39335
+percale_enc_compact,wire_length_um,2.53921e+06
 percale_enc_eco,bench_cycles,74683
 percale_enc_eco,bench_fill_cycles,6426
 percale_enc_eco,bench_frame_cycles,137
