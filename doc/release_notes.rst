@@ -87,7 +87,8 @@ Sign-off of run 32 passed 28 checks and is open on ``mutants`` (21 of 30
 over all modules, where 26 are needed; control logic passes with 16 of
 20). No survivor changes an output in 59 side-by-side runs each, so no
 test was found that catches one (runs 31 and 32), and the item stands in
-``signoff/pending``. Mutant 27 (a
+``signoff/pending``. The release run (``signoff run --release``, run 32)
+fails on that item alone, with 29 checks passed. Mutant 27 (a
 ring entry of the frame builder claimed early) is caught only by the RTL
 assertion ``a_entry_free``, which sign-off's mutant runs leave out. The
 equivalence proof of the placed netlist against the RTL ended undecided

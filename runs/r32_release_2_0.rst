@@ -113,7 +113,11 @@ corner. ``make raw-phase`` gave 3,975 ``ch_clk`` cycles for the first
 cluster of the workload run and 3,964 for each of the next three, for
 release 1.2 and release 2.0 alike (3,456 beats each).
 
-@RELEASE@
+``signoff run signoff/percale_enc_compact.toml --release`` in the same
+clone gave ``SIGNOFF FAIL percale_enc_compact (not signed off): 29
+passed; failed: mutants``, since a release run allows no open item. Every
+other check passed, ``record`` among them against the rows that the
+``--record`` run had just written.
 
 Not run here: a second placement seed, and ``signoff run --release`` on
 releases 1.1 to 1.4, whose layouts are byte for byte run 29's.
