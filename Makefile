@@ -1157,3 +1157,18 @@ handoff-compact: compact-layout
 check-handoff-compact: compact-layout
 	test -s build/handoff/percale_enc.lef || $(MAKE) handoff
 	$(MAKE) compact-check-handoff compact-check-handoff-bad
+
+# Standard-cell area of the derivative by unit and by strip, channel and corridor, from its routed database
+# The cells must add up to the routed cell area that the routed repair stage reported for the same layout, unless
+# REGION_AREA_TOTAL names another. The layout is built only when its database is missing.
+REGION_AREA_DIR := build/region_area_compact
+REGION_AREA_TOTAL ?=
+REGION_AREA_MACRO ?= $(COMPACT_SRAM)
+
+.PHONY: region-area-compact
+region-area-compact:
+	test -s $(COMPACT_BUILD_DIR)/final.odb || $(MAKE) compact-layout
+	mkdir -p $(REGION_AREA_DIR)
+	total="$(REGION_AREA_TOTAL)"; test -n "$$total" || total=$$(sed -n 's/^eco: eco cells \([0-9.]*\) um2.*/\1/p' $(COMPACT_BUILD_DIR)/eco.log); \
+	REGION_DB=$(abspath $(COMPACT_BUILD_DIR))/final.odb REGION_MACRO=$(REGION_AREA_MACRO) REGION_TOTAL=$$total \
+	    $(PNR) $(PNR_OPTIONS) scripts/region_area.tcl 2>&1 | tee $(REGION_AREA_DIR)/region_area.log | grep --line-buffered -E "^(region_area|Error)"

@@ -1534,6 +1534,73 @@ and ``VSS``. Every TopMetal2 line stays under 5 um wide, or keeps 5 um to
 a parallel neighbour (the kit's TM2.bR). Static IR drop is held to 3% per
 rail. Signals use Metal1 to Metal5.
 
+The table gives the standard-cell area of run 32's routed layout by unit
+and region, as ``make region-area-compact`` reads it from the routed
+database. A cell counts in the region that holds its centre, and the
+density is the cell area over the region's area, since no region contains
+a macro. Fill is left out and the two antenna diodes are counted, so the
+total is the routed cell area of 675,222 um2. Synthesis keeps
+hierarchical names only on registers and kept cells, so each of its
+21,781 unnamed cells is given the unit that most of its connected
+neighbours belong to, in the way that global placement assigns its
+regions. The split between the units of one strip rests on that vote.
+Apart from the LDC encoder's 1,386 um2 in pin channel 0, no unit has more
+than a few hundred um2 outside its own region, and some of that can be
+cells that the vote gave to a neighbouring unit. Entries are rounded to
+the um2.
+
+=========================================  =======  =========  ========  =========  =======  =======
+Unit (um2)                                 West     Pin        Corridor  Pin        East     Total
+                                           strip    channel 0            channel 1  strip
+=========================================  =======  =========  ========  =========  =======  =======
+Stream input                               51,660   0          0         0          0        51,660
+LDC encoder                                249,950  1,386      0         5          0        251,342
+BIS encoder                                35,892   0          0         0          22       35,914
+Bank 0 logic                               15       29,658     0         0          16       29,689
+Bank 1 logic                               51       5          0         29,651     11       29,718
+Frame builder                              158      189        0         73         82,764   83,183
+Modulator                                  9        5          0         0          113,447  113,462
+Register file                              12,706   0          0         0          0        12,706
+Sequencer, reset synchronizers             4,801    0          0         0          38       4,839
+Clock gates and tree                       8,230    1,970      526       1,620      5,164    17,511
+Repair, SRAM input delays, antenna diodes  15,636   8,417      0         7,744      8,860    40,657
+Spare cells                                2,506    388        0         388        1,259    4,541
+Total                                      381,614  42,020     526       39,481     211,581  675,222
+Region area                                558,427  414,774    64,358    414,774    558,427
+Density                                    68.3%    10.1%      0.8%      9.5%       37.9%
+=========================================  =======  =========  ========  =========  =======  =======
+
+The west strip carries 57% of the cell area (65.3% and 36.0% of the two
+strips' guide regions at run 32's global placement, before the tree and
+repair). The stream input, the register file and the sequencer sit there
+because their pins and clocks enter on the west edge, and the LDC and BIS
+encoders because they take the stream from the FIFO and fill the banks
+through the LDC encoder's write port at the channels' west mouths. The
+LDC encoder alone is 37% of the design, with its eight codeword encoders
+and their 2,048 remainder registers. The east strip holds only the frame
+builder and the modulator, which drain the banks at the east mouths and
+drive the channel outputs on the east edge. The pin channels, at about
+10%, hold each bank's registers, SRAM input delay cells and leaf tree.
+
+Evening the strips out at 53% would move about 85,000 um2 east. No such
+layout has been built. What follows is therefore judgement, and only the
+areas above and the run 32 figures quoted are measured. The BIS encoder
+(35,914 um2) is the one unit that could move whole, leaving 62% and 44%.
+Its 32-bit beats from the LDC encoder and its byte writes back into the
+LDC encoder's write port would then cross the 1.6 mm macro block, and
+``u_cg_bis`` would join ``u_cg_frame`` and ``u_cg_mod`` at the east
+mouth, where the trunk's equal arms keep its arrival. Each bank's 128-bit
+read bus and the LDC write path keep their length as long as the frame
+builder stays east and the LDC encoder west. Moving part of the LDC
+encoder east would stretch its write path and its read of those buses
+across the block, and spread its leaf tree over both strips. A lower west
+density would leave more room for repair buffers and the ``ldc`` leaf
+tree and ease routing there. Run 32 shows no need for either. Its first
+global route left one gcell edge over capacity, its worst setup path
+(+0.548 ns) is an SRAM read inside a pin channel, and its skew of
+0.551 ns leaves 49 ps to the limit, which a moved leaf tree could take.
+The layout therefore keeps this split.
+
 Clock plan
 ~~~~~~~~~~
 
