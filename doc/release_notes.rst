@@ -9,6 +9,13 @@ Release 2.0 is a smaller derivative at 115 MHz with its own outline, level
 here, and the README gives the targets against the measured results of
 the current releases.
 
+Each level is flat, so flat timing across a hierarchy does not apply.
+``make signoff`` runs the project's own checks on every layout, each with
+its bad case: scan shift through all 10 chains, the four-state reset
+check, the floorplan and scan check, the routed corridor check, the clock
+targets, the TopMetal2 spacing and the SRAM interface. They pass on every
+release, as do the checks of every release's hand-off views.
+
 Release 2.0
 -----------
 
@@ -83,20 +90,25 @@ figures are run 32's, from a clean checkout of commit dffd2b1.
 Verdict and open items
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off of run 32 passed 28 checks and is open on ``mutants`` (21 of 30
-over all modules, where 26 are needed; control logic passes with 16 of
-20). No survivor changes an output in 59 side-by-side runs each, so no
-test was found that catches one (runs 31 and 32), and the item stands in
-``signoff/pending``. The release run (``signoff run --release``, run 32)
-fails on that item alone, with 29 checks passed. Mutant 27 (a
-ring entry of the frame builder claimed early) is caught only by the RTL
-assertion ``a_entry_free``, which sign-off's mutant runs leave out. The
-equivalence proof of the placed netlist against the RTL ended undecided
-on run 31's RTL, because the frame builder's pick of the BIS bytes could
-read past the end of its word for offsets that never occur. Commit ada0cef
-makes the pick a case over the five offsets, and the proof then passes.
-The skew margin is 49 ps and the fast-corner hold margin 82 ps, on one
-placement seed.
+Run 32 ran ``make -j4 signoff`` in a clean checkout of commit dffd2b1. It
+built all five layouts from empty build folders, the four earlier ones
+byte for byte as released and with the same figures, and ran the project's
+own checks on each. Sign-off of release 2.0 passed 28 checks and is open
+on ``mutants`` (21 of 30 over all modules, where 26 are needed; control
+logic passes with 16 of 20). No survivor changes an output in 59
+side-by-side runs each, so no test was found that catches one (runs 31 and
+32), and the item stands in ``signoff/pending``. One of the survivors in
+the derivative's own modules is proved unreachable. The release run
+(``signoff run --release``, run 32) fails on that item alone, with 29
+checks passed. Mutant 27 (a ring entry of the frame builder claimed early)
+is caught only by the RTL assertion ``a_entry_free``, which sign-off's
+mutant runs leave out. The equivalence proof of the placed netlist against
+the RTL ended undecided on run 31's RTL, because the frame builder's pick
+of the BIS bytes could read past the end of its word for offsets that
+never occur. Commit ada0cef makes the pick a case over the five offsets,
+and the proof then passes. It is the only RTL change after the
+derivative's freeze. The skew margin is 49 ps and the fast-corner hold
+margin 82 ps, on one placement seed.
 
 Building and checking
 ~~~~~~~~~~~~~~~~~~~~~
@@ -106,7 +118,11 @@ Building and checking
 signoff-compact`` signs it off with its own checks. ``make
 own-checks-compact-bad``, ``make handoff-compact``, ``make
 check-handoff-compact``, ``make compact-port-slacks`` and ``make
-raw-phase`` give the rest of the figures above.
+raw-phase`` give the rest of the figures above. For release 2.0, ``make
+ci`` runs ``signoff run --only lock,design,bench`` on the patched copy, the
+flow through detailed placement, the equivalence proof of the placed
+netlist, ``signoff run --early`` and the floorplan check with its bad case
+(about five minutes alone).
 
 Release 1.4
 -----------
@@ -130,7 +146,9 @@ handoff-fast-eco`` (``build/handoff_fast_eco/``). The grade's sources in
 ``fast/`` stay as released. The patches in ``eco_fast/`` apply to a copy
 of them, and ``signoff/percale_enc_fast_eco.toml`` signs the change off
 under release 1.3's limits with a ``[frozen]`` table against release 1.3's
-DEF (*percale-enc specification*, section *Release 1.4 change*).
+DEF (*percale-enc specification*, section *Release 1.4 change*). ``make
+ci`` runs ``signoff run --only lock,design,bench`` on the patched copy,
+with its twelfth bench run (the mark polarity).
 
 Changes
 ~~~~~~~
@@ -177,10 +195,11 @@ Verdicts
 
 ``make -j4 signoff SIGNOFF_OPTIONS=--record`` in a clean checkout of
 commit 5f1e2d1 (run 29) gave ``SIGNOFF OPEN`` on release 1.4 (28 passed,
-open: ``mutants`` and ``goals``), with every own check and its bad case
-passing, and rebuilt releases 1.1, 1.2 and 1.3 byte for byte with the same
-verdicts as in run 27. The release run of release 1.4, which allows no
-open item, gave::
+open: ``mutants`` and ``goals``). Every other check passed, the frozen
+comparison of the layers above Metal4 among them, as did every own check
+and its bad case. The run rebuilt releases 1.1, 1.2 and 1.3 byte for byte
+with the same verdicts as in run 27. The release run of release 1.4, which
+allows no open item, gave::
 
    SIGNOFF FAIL percale_enc_fast_eco (not signed off): 29 passed;
          failed: mutants, goals; not applicable: rebuilt, levels, faults
@@ -253,7 +272,8 @@ Each change against release 1.1 answers a path class of run 24 or 25:
   cycle, and ``fab_rst_n`` at 7.0 ns, because its budget leaves nothing
   under 6.0 ns.
 * The SRAM clock lead is 0.45 ns, sized for the SRAMs' input hold alone.
-* 301 spare cells (4,541 um2 with their input ties) are listed in
+* 301 spare cells for later metal-only changes (4,541 um2 with their
+  input ties) are listed in
   ``fast/spare_cells.txt``. Release 1.2's change maps onto 53 of them, 46
   um on average and 163 um at most from where each of its cells went in
   release 1.2 (``make fast-spare-map``).
@@ -270,6 +290,12 @@ both modes at every corner on sign-off's own extraction of the routed
 layout, and the README gives the slow corner. The area limit of release
 1.3 is the outline's 56% less the macros, and its power limit is release
 1.1's 42.36 mW scaled by the clock, plus 2%.
+
+Run 27 ran ``make signoff`` in clean checkouts of commits a3cbf27 and
+547c579, and the second ended with exit code 0. Each built the layouts of
+releases 1.1, 1.2 and 1.3 from empty build folders, byte for byte alike,
+with the project's own checks on each. Runs 29 and 32 rebuilt all three
+byte for byte.
 
 Skew and insertion spend part of their limits on purpose. The SRAM clocks
 lead the bank flops, so that hold into the SRAMs needs one delay cell a
@@ -330,7 +356,9 @@ layout. ``make handoff-fast`` and ``make check-handoff-fast`` write its
 views into ``build/handoff_fast/`` and check them, with their LEF pins
 against release 1.1's. ``make own-checks-fast`` runs the project's own
 checks on the grade, and ``make own-checks-fast-bad`` shows them failing
-on their bad cases.
+on their bad cases. ``make ci`` runs ``signoff run --only
+lock,design,bench`` on the grade and its two SRAM read bad cases (a
+capture at the first edge, and reads of one SRAM in consecutive cycles).
 
 Release 1.2
 -----------
@@ -418,17 +446,21 @@ that the configuration cannot raise (runs 14, 20 and 23).
 Building and checking
 ~~~~~~~~~~~~~~~~~~~~~
 
-``make change`` checks release 1.1's layout against
-``eco/release_1_1.sha256``, builds the patched copy under ``build/eco/``,
-synthesizes it, derives the change list (``build/eco/change.eco``) and
-applies it to the layout in ``build/percale_enc_eco/``. ``make
+``make change`` takes about five minutes beyond release 1.1's build. It
+checks release 1.1's layout against ``eco/release_1_1.sha256``, builds
+the patched copy under ``build/eco/``, synthesizes it, derives the change
+list (``build/eco/change.eco``) and applies it to the layout in
+``build/percale_enc_eco/``. ``make
 handoff-eco`` writes the views into ``build/handoff_eco/``, and ``make
 check-handoff-eco`` reads them back, compares them with their sign-off run
 and shows the check failing on its planted faults. ``make own-checks-eco`` runs the project's own checks on the change,
 and ``make own-checks-eco-bad`` shows them failing on their bad cases,
 with a chain cut at a register that the change added and a changed cell
 moved into the clock corridor. ``scripts/eco_report.py`` and
-``scripts/eco_picture.py`` report and draw the change's cells.
+``scripts/eco_picture.py`` report and draw the change's cells. ``make
+ci`` runs ``signoff run --only lock,design,bench`` on the patched copy,
+with its twelfth bench run (the mark polarity), and the derivation's bad
+case.
 
 Release 1.1
 -----------
@@ -484,7 +516,9 @@ Its open item is the ``mutants`` check, as given under release 1.2.
 Building and checking
 ~~~~~~~~~~~~~~~~~~~~~
 
-``make final`` builds the layout to GDS under ``build/percale_enc/``.
+``make final`` builds the layout to GDS under ``build/percale_enc/`` in
+about three minutes, and ``make eco-start`` and ``make signoff`` check its
+DEF against ``eco/release_1_1.sha256``.
 ``make handoff`` writes the views for chip integration into
 ``build/handoff/`` (see *percale-enc integration notes*), and ``make
 check-handoff`` reads them back as a chip team would, compares them with
@@ -494,7 +528,11 @@ and TopMetal2 checks, and ``make own-checks-bad`` shows them failing on
 their bad cases. ``make macro-interface`` gives the SRAM interface's
 slacks and cells per pin. ``make port-slacks`` and
 ``scripts/slack_table.py`` give the output slacks and the worst slack of
-each mode and corner.
+each mode and corner. ``make ci`` runs ``signoff run --only
+lock,design,bench,coverage,mutants`` on release 1.1, the flow from
+synthesis through detailed placement, the equivalence proof of the placed
+netlist against the RTL, ``signoff run --early`` on the placed layout, the
+floorplan and scan check with its bad case, and the flow's planted faults.
 
 Release 1.0
 -----------
