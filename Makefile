@@ -174,7 +174,7 @@ ci-fast-eco: metal-source
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out $(METAL_SIGNOFF_RUN).function
 
 ci: check-tools ci-lock ci-eco ci-fast ci-fast-eco eco-derive-bad place_detail equiv early check-floorplan check-floorplan-bad check-flow-faults \
-    ci-compact-layout
+    ci-compact-layout sram-power-bad
 
 # The derivative's function checks, and its flow through placement with the proof, the early sign-off and the floorplan check
 .PHONY: ci-compact-layout
@@ -194,6 +194,72 @@ signoff-release: final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(SIGNOFF_RUN)
 	$(MAKE) own-checks
 	$(MAKE) record-figures
+	$(MAKE) sram-power
+
+# SRAM access power on the workload, counted by a probe on each SRAM in a run of the final netlist and priced
+# from the typical Liberty, beside sign-off's power of the same layout; the estimate is the specification's
+SRAM_POWER_DIR := build/sram_power
+SRAM_ESTIMATE_MW := 9.79
+FAST_SRAM_ESTIMATE_MW := 11.75
+COMPACT_SRAM_ESTIMATE_MW := 9.36
+
+# sram_power NAME FOLDER LAYOUT DESIGN MACRO SIGNOFF_RUN ESTIMATE
+define sram_power
+	SIMULATE="$(SIMULATE)" python3 scripts/sram_power.py --name "$(1)" --netlist $(3)/final.v --design $(4) \
+	    --macro $(5) --liberty $(KIT)/sg13g2_sram/lib/$(5)_typ_1p20V_25C.lib --kit $(KIT) --signoff $(6) \
+	    --estimate-mw $(7) --work $(SRAM_POWER_DIR)/$(2)
+endef
+
+.PHONY: sram-power sram-power-eco sram-power-fast sram-power-fast-eco sram-power-compact sram-power-table sram-power-bad
+sram-power:
+	$(call sram_power,release 1.1,release_1_1,$(BUILD_DIR),$(DESIGN_JSON),$(SRAM),$(SIGNOFF_RUN),$(SRAM_ESTIMATE_MW))
+
+sram-power-eco: eco-source
+	$(call sram_power,release 1.2,release_1_2,$(ECO_BUILD_DIR),$(ECO_DESIGN_JSON),$(SRAM),$(ECO_SIGNOFF_RUN),$(SRAM_ESTIMATE_MW))
+
+sram-power-fast:
+	$(call sram_power,release 1.3,release_1_3,$(FAST_BUILD_DIR),fast/design.json,$(SRAM),$(FAST_SIGNOFF_RUN),$(FAST_SRAM_ESTIMATE_MW))
+
+sram-power-fast-eco: metal-source
+	$(call sram_power,release 1.4,release_1_4,$(METAL_BUILD_DIR),$(METAL_DESIGN_JSON),$(SRAM),$(METAL_SIGNOFF_RUN),$(FAST_SRAM_ESTIMATE_MW))
+
+sram-power-compact: compact-source
+	$(call sram_power,release 2.0,release_2_0,$(COMPACT_BUILD_DIR),$(COMPACT_DESIGN_JSON),$(COMPACT_SRAM),$(COMPACT_SIGNOFF_RUN),$(COMPACT_SRAM_ESTIMATE_MW))
+
+# Table of every release's power to budget, once make signoff has run
+sram-power-table:
+	python3 -c 'import json,sys; rows=[json.load(open(f"$(SRAM_POWER_DIR)/{name}/figures.json")) for name in sys.argv[1:]]; \
+	    [print(f"sram-power: {row[\"name\"]}: sign-off {row[\"signoff_mw\"]:.2f} mW with {row[\"signoff_sram_mw\"]:.3f} mW of SRAM, counted SRAM {row[\"counted_sram_mw\"]:.3f} mW, to budget {row[\"budget_mw\"]:.2f} mW") for row in rows]' \
+	    release_1_1 release_1_2 release_1_3 release_1_4 release_2_0
+
+# The count must stop on a missing activity file, a missing SRAM instance and an unreadable probe line
+SRAM_POWER_CASE = python3 scripts/sram_power.py --name "bad case" --design $(DESIGN_JSON) --macro $(COMPACT_SRAM) \
+	--liberty $(KIT)/sg13g2_sram/lib/$(COMPACT_SRAM)_typ_1p20V_25C.lib --work $(SRAM_POWER_DIR)/bad
+sram_power_bad = if $(SRAM_POWER_CASE) $(1) > $(SRAM_POWER_DIR)/bad/$(2).log 2>&1; then \
+	    echo "sram-power-bad: $(2) passed"; exit 1; fi; \
+	grep -q "$(3)" $(SRAM_POWER_DIR)/bad/$(2).log || { cat $(SRAM_POWER_DIR)/bad/$(2).log; exit 1; }; \
+	echo "sram-power-bad: $(2) failed as it must: $$(tail -1 $(SRAM_POWER_DIR)/bad/$(2).log)"
+
+sram-power-bad:
+	mkdir -p $(SRAM_POWER_DIR)/bad
+	$(SRAM_POWER_CASE) --netlist tests/cases/sram_probe_pair.v --counts tests/cases/sram_probe_pair.log
+	head -1 tests/cases/sram_probe_pair.log > $(SRAM_POWER_DIR)/bad/one_instance.log
+	$(call sram_power_bad,--netlist tests/cases/sram_probe_pair.v --counts $(SRAM_POWER_DIR)/bad/absent.log,missing_activity,activity file .* is missing)
+	$(call sram_power_bad,--netlist tests/cases/sram_probe_pair.v --counts $(SRAM_POWER_DIR)/bad/one_instance.log,missing_instance,no count for the SRAM instance)
+	$(call sram_power_bad,--netlist tests/cases/sram_probe_pair.v --counts tests/cases/sram_probe_unreadable.log,unreadable_line,cannot read the probe line)
+
+# Static IR drop of releases 1.3 and 2.0 with the counted SRAM power added to each SRAM, after make signoff
+# Each configuration's committed addition must cover the largest difference that the count found.
+.PHONY: ir-counted
+ir-counted:
+	for pair in release_1_3:percale_enc_fast_ir release_2_0:percale_enc_compact_ir; do \
+	    figures=$(SRAM_POWER_DIR)/$${pair%%:*}/figures.json; config=signoff/$${pair#*:}.toml; \
+	    test -s $$figures || { echo "ir-counted: $$figures is missing, run make signoff first"; exit 1; }; \
+	    python3 -c 'import json,re,sys; need=json.load(open(sys.argv[1]))["largest_difference_mw"]; \
+	        given=float(re.search(r"^macro_mw\.\S+ = (\S+)", open(sys.argv[2]).read(), re.M).group(1)); \
+	        print(f"ir-counted: {sys.argv[2]} adds {given} mW to each SRAM, the count needs {need} mW"); \
+	        sys.exit(given < need)' $$figures $$config || { echo "ir-counted: $$config adds too little"; exit 1; }; \
+	    signoff run $$config $(SIGNOFF_JOBS) --only power,ir --out build/signoff/$${pair#*:} || exit 1; done
 
 FORCE:
 
@@ -574,6 +640,7 @@ signoff-eco: change eco-source
 	sha256sum --check eco/release_1_2.sha256
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(ECO_SIGNOFF_RUN)
 	$(MAKE) own-checks-eco
+	$(MAKE) sram-power-eco
 
 own-checks-eco: change eco-source
 	cp doc/trunk_plan.rst $(ECO_BUILD_DIR)/trunk_plan.rst
@@ -673,6 +740,7 @@ signoff-fast: fast-layout
 	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(FAST_SIGNOFF_RUN)
 	$(MAKE) own-checks-fast
 	$(MAKE) fast-record-figures
+	$(MAKE) sram-power-fast
 
 own-checks-fast: fast-rtl-folder
 	$(MAKE) fast-own-checks fast-check-floorplan fast-check-corridor XCHECK_RTL=$(FAST_RTL_DIR)
@@ -962,6 +1030,7 @@ signoff-fast-eco: fast-change metal-source
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(METAL_SIGNOFF_RUN)
 	$(MAKE) own-checks-fast-eco
 	$(MAKE) metal-record-figures
+	$(MAKE) sram-power-fast-eco
 
 # Record figures of release 1.4: worst paths, the SRAM interface, and the cells that the grade's flow added,
 # counted against the grade's synthesis, since the change adds none
@@ -1093,6 +1162,7 @@ signoff-compact: compact-layout
 	signoff run $(COMPACT_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(COMPACT_SIGNOFF_RUN)
 	$(MAKE) own-checks-compact
 	$(MAKE) compact-record-figures
+	$(MAKE) sram-power-compact
 
 own-checks-compact: compact-rtl-folder
 	$(MAKE) compact-own-checks compact-check-floorplan compact-check-corridor XCHECK_RTL=$(COMPACT_RTL_DIR)

@@ -585,6 +585,88 @@ cycle to that gap. The enables of ``u_cg_frame`` and ``u_cg_mod`` also cross
 the macro block, but still keep several nanoseconds of slack. No timing
 exception covers any enable.
 
+Power
+~~~~~
+
+Power is stated for the sustained workload run of the testbench
+(``+test=workload``, seed 1) on the final netlist at the typical corner
+(typ_1p20V_25C), averaged over the whole run: reset, the first cluster's
+fill and four clusters recorded back to back. That is 74,683 cycles
+(649.4 us) at 8.695 ns and 75,505 cycles (547.1 us) at 7.246 ns. Sign-off
+gives the power of every cell from the extracted parasitics and the run's
+activity on every pin.
+
+An SRAM spends its power on the rising edge of ``A_CLK``, and the Liberty
+gives that edge's energy for each state of ``A_MEN``, ``A_WEN`` and
+``A_REN``:
+
+=======================  ==================  ===================
+State at the edge        512x64 (typical)    1024x64 (typical)
+=======================  ==================  ===================
+Write (MEN, WEN)         80.0 pJ             110.9 pJ
+Read (MEN, REN)          68.9 pJ             91.8 pJ
+Write and read           91.4 pJ             118.1 pJ
+Idle, or MEN low         0 to 2.1 pJ         0 to 2.1 pJ
+=======================  ==================  ===================
+
+Sign-off takes the probability of each state as the product of the three
+enables' separate duties. The enables are far from independent, because
+an access raises ``A_MEN`` together with ``A_WEN`` or ``A_REN`` and the
+rest of the time all three are low. On the workload the product undercounts
+the accesses seven to ten times. For ``u_buffer.u_bank0_macro0`` it gives
+an edge a write with probability 0.0118 where 0.1131 of the edges are
+writes (release 1.2), and 0.0169 against 0.1181 (release 2.0). Its
+figure for that macro (0.263 mW and 0.467 mW of internal power) is the
+clock pin's energy weighted by those products plus the other pins' energy,
+to four digits. Run 33 in ``runs/`` gives the figures of both macros.
+
+The project therefore counts the accesses itself. ``make signoff`` runs the
+workload once more on each release's final netlist in the simulator, with
+``scripts/sram_access_probe.sv`` bound to every SRAM. The probe counts each
+clock edge by the state that the enables held before it, and each other
+input pin's rising and falling toggles by the state of ``A_MEN``, one
+change a time step. ``scripts/sram_power.py`` prices the counts from the
+typical Liberty, adds the cell leakage, and compares the run with
+sign-off's. Its window must be sign-off's within one cycle, and each SRAM's
+clock toggles and enable duties must match sign-off's activity within 0.2%.
+At 138 MHz the simulator resolves one clock crossing of the start of
+recording a cycle later than sign-off's, so that run is one cycle longer.
+The script stops on a missing activity file, a missing SRAM instance, an
+unreadable probe line, an energy table with an index, a clock edge whose
+enables changed in the same time step, and a clock glitch
+(``make sram-power-bad`` shows the first three).
+
+The power to budget for a release is sign-off's power less the internal
+and leakage power that sign-off gives the SRAMs, plus the counted SRAM
+power (the access, input pin and leakage energy). The switching power of
+the SRAM output nets stays sign-off's. It rests on the typical corner
+alone and is an estimate. The release notes and the integration notes give
+each release's figure.
+
+Every release's SRAMs make exactly the accesses of four clusters on the
+workload, the counts of section *SRAM power* of release 2.0. Releases 1.1
+to 1.4 make 57,808 writes and 16,832 reads (14,452 and 4,208 a cluster),
+release 2.0 makes 30,160 and 23,776 (7,540 and 5,944). The access energy
+per cluster is therefore the estimate's (1.446 uJ and 1.382 uJ), and the
+difference from the estimate comes from two terms that are left out of
+it:
+
+=====================  ==========  ==========  ==========  =========  ==========
+Release                Estimate    Access      Pins and    Counted    Difference
+                                               leakage
+=====================  ==========  ==========  ==========  =========  ==========
+1.1, 1.2 (115 MHz)     9.79 mW     8.909 mW    0.982 mW    9.891 mW   +1.0%
+1.3, 1.4 (138 MHz)     11.75 mW    10.574 mW   1.171 mW    11.745 mW  0.0%
+2.0 (115 MHz)          9.36 mW     8.514 mW    0.496 mW    9.010 mW   -3.7%
+=====================  ==========  ==========  ==========  =========  ==========
+
+The estimate spreads a cluster over its 16,988 cycles of drain, and the
+workload's window adds the reset and the first fill to four of them
+(67,952 cycles), so its access power is 9.0% lower at 115 MHz and 10.0%
+at 138 MHz. The input pins' toggles, which the estimate leaves out, add
+back 0.98 mW, 1.17 mW and 0.49 mW. The estimate at 138 MHz is the same
+energy per cluster over 16,988 cycles of 7.246 ns (123.1 us).
+
 Clocks, modes and constraints
 -----------------------------
 
@@ -1662,11 +1744,11 @@ writes, and ends about 0.4 mW below release 1.1. The one-row map would
 also take two cycles a raw beat, which slows the stream in the raw phase.
 Toggles on the input pins (at most 0.23 pJ each, on the mask pins) and
 leakage (about 3.2 uW for either buffer) are left out. These are estimates
-from the typical corner alone. Sign-off's power on the workload reported
-1.841 mW for release 1.1's SRAMs (run 20), well under this count, and the
-cause is not traced. The derivative's measured power is therefore compared
-with release 1.2's on sign-off's own figures (42.39 mW in run 23), and the
-derivative aims at no more than that.
+from the typical corner alone. The derivative aims at no more power than
+release 1.2, on sign-off's figure and on the power to budget. Sign-off
+gives the SRAMs far less than this count (1.841 mW for release 1.1's in
+run 20), because it prices an access from the enables' separate duties,
+and section *Power* gives the cause and the counted figures.
 
 Spare cells and scan
 ~~~~~~~~~~~~~~~~~~~~
