@@ -118,9 +118,12 @@ choose between:
    * - Channel rate
      - 1,380 Mb/s
      - 1,656 Mb/s
-   * - Power on the workload (slow corner)
+   * - Power on the workload (sign-off, typical corner)
      - 42.36 mW
      - 50.96 mW
+   * - Power to budget (counted SRAM energy, estimate)
+     - 50.41 mW
+     - 60.51 mW
    * - ``chan_bits`` output, setup, slow
      - +4.118 ns
      - +2.840 ns
@@ -278,9 +281,12 @@ chip places it anew. What changes for you between releases 1.2 and 2.0:
    * - ``REVISION`` (0x028)
      - 0x12
      - 0x20
-   * - Power on the workload (typical corner)
+   * - Power on the workload (sign-off, typical corner)
      - 42.39 mW
      - 38.26 mW
+   * - Power to budget (counted SRAM energy, estimate)
+     - 50.44 mW
+     - 45.65 mW
    * - ``chan_bits`` output, setup, slow
      - +4.116 ns
      - +4.184 ns
@@ -793,6 +799,47 @@ The block's figure is its own static drop, from its TopMetal2 pins to the
 cells, measured by sign-off at typ_1p20V_25C with the activity of the
 sustained workload, where the block draws 42.4 mW (run 20 in ``runs/``,
 layout of commit 3ec4206).
+
+Power to budget
+~~~~~~~~~~~~~~~
+
+Budget the chip's supply from the power to budget, not from sign-off's
+power on the workload. Sign-off prices each SRAM access from the enables'
+separate duties and gives the SRAMs a fifth of their access energy or
+less. The power to budget replaces the SRAMs' internal and leakage power
+in sign-off's figure with the accesses that a probe counts on the same
+workload run (*percale-enc specification*, section *Power*). Both figures
+are at the typical corner on the sustained workload. The power to budget
+is an estimate, because the SRAMs' energies are typical figures alone.
+
+=======  =======  =================  ================  ==============  ===============
+Release  ch_clk   Sign-off's power   Its SRAMs' share  Counted SRAMs   Power to budget
+=======  =======  =================  ================  ==============  ===============
+1.1      115 MHz  42.36 mW           1.84 mW           9.89 mW         50.41 mW
+1.2      115 MHz  42.39 mW           1.84 mW           9.89 mW         50.44 mW
+1.3      138 MHz  50.96 mW           2.22 mW           11.74 mW        60.51 mW
+1.4      138 MHz  50.97 mW           2.22 mW           11.74 mW        60.52 mW
+2.0      115 MHz  38.26 mW           1.62 mW           9.01 mW         45.65 mW
+=======  =======  =================  ================  ==============  ===============
+
+Sign-off's figures are those of runs 27, 29 and 32 (the layouts are the
+same byte for byte), and the counted ones are run 33's. At the power to
+budget, with each SRAM's missing share added to it, the block's static
+drop stays where it was, because the worst drops are on standard cells
+far from the SRAMs' straps:
+
+=======  ======  ==================  ==================  ====================
+Release  Rail    Sign-off's power    Power to budget     Worst SRAM pin,
+                                                         both powers
+=======  ======  ==================  ==================  ====================
+1.3      VDD     0.067% (0.799 mV)   0.067% (0.806 mV)   0.050, 0.106 mV
+1.3      VSS     0.069% (0.827 mV)   0.069% (0.827 mV)   0.040, 0.087 mV
+2.0      VDD     0.045% (0.536 mV)   0.045% (0.536 mV)   0.035, 0.105 mV
+2.0      VSS     0.050% (0.597 mV)   0.050% (0.599 mV)   0.022, 0.079 mV
+=======  ======  ==================  ==================  ====================
+
+Release 1.3 draws the most power and release 2.0 has the smallest grid.
+The limit is 3% for each rail, whole path.
 
 Routing layers
 --------------

@@ -1,0 +1,7 @@
+# Release 2.0 with the SRAMs' counted access power, for the static IR drop
+include = "signoff/percale_enc_compact.toml"
+
+# Sign-off prices an SRAM access from each enable's separate duty, which undercounts it, so every instance
+# gets the largest difference between its counted power and sign-off's own over the four (1.895 mW, run 33)
+[power]
+macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 1.90
