@@ -71,8 +71,10 @@ ch_clk flops behind a regional gate        >= 90%              98.7% (6,450 of 6
 Gate enables, setup with OCV               met, no exception   +4.94 ns                   +5.40 ns (``u_cg_frame``)
 Die area                                   <= 3,470,000 um2    3,767,512.5 um2            3,324,589 um2
 Routed standard-cell area, 56%             <= 756,169 um2      740,595 um2                675,222 um2
-Power on the workload (typical)            aim <= 42.39 mW     42.39 mW                   38.26 mW
+Power on the workload (sign-off)           aim <= 42.39 mW     42.39 mW                   38.26 mW
 SRAMs' share of it (sign-off)              estimate 9.3 mW     1.84 mW                    1.62 mW
+SRAMs, counted (run 33, estimate)          estimate 9.3 mW     9.89 mW                    9.01 mW
+Power to budget (run 33, estimate)         aim <= 50.44 mW     50.44 mW                   45.65 mW
 Static IR drop, worst rail                 <= 3%               0.070%                     0.050%
 DRC and LVS, IHP decks                     clean               clean                      clean
 Frame, cycles (workload run)               137                 137                        137
@@ -81,9 +83,16 @@ LEF pins                                   release 1.1's       release 1.1's LEF
 =========================================  ==================  =========================  =========================
 
 The SRAMs' share is sign-off's power of the macro instances on the
-workload. The specification's estimate from the kit's energies per access
-is 9.36 mW for release 2.0 and 9.79 mW for release 1.1. The gap between
-sign-off's figure and that estimate was not traced. Release 1.2's clock
+workload, which prices each access from the enables' separate duties and
+undercounts it. The counted figure prices the accesses that a probe
+counts on the same run from the typical Liberty, and the power to budget
+is sign-off's power with that figure in place of sign-off's SRAM share
+(*percale-enc specification*, section *Power*). Release 2.0 meets its aim
+of no more power than release 1.2 on both figures: 38.26 against 42.39
+mW on sign-off's, 45.65 against 50.44 mW to budget. Both counted figures
+agree with the specification's estimates (9.36 mW and 9.79 mW) within 4%,
+and the static drop at the power to budget stays 0.050% on the worst
+rail (run 33). Release 1.2's clock
 figures are run 23's, its power and SRAM share run 29's. Release 2.0's
 figures are run 32's, from a clean checkout of commit dffd2b1.
 
@@ -218,6 +227,10 @@ Open
 * One seed and one set of repeater groups. The bench does not write
   ``MARK_POLARITY`` within two ``ch_clk`` cycles of a start, where either
   value is allowed.
+* Power misses the grade's aim of 51.9 mW on the power to budget, as on
+  release 1.3: 60.52 mW against sign-off's 50.97 mW (run 33, an estimate
+  from the typical corner). The row stands in ``signoff/pending`` as
+  ``power_budget_release_1_4``.
 
 Release 1.3
 -----------
@@ -346,6 +359,14 @@ Open items
   lands it within one ``ch_clk`` cycle.
 * Back-to-back writes to one SRAM at 7.246 ns are not checked by timing,
   since the SRAMs' Liberty gives no minimum cycle time.
+* Power misses its aim of 51.9 mW on the power to budget. Sign-off's
+  figure of 50.96 mW meets it, but sign-off gives the SRAMs 2.22 mW where
+  the accesses counted on the same workload run cost 11.74 mW, so the
+  power to budget is 60.51 mW, an estimate from the typical corner (run
+  33). The aim was set from release 1.1's sign-off figure, which
+  undercounts its SRAMs in the same way. The row stands in
+  ``signoff/pending`` as ``power_budget_release_1_3``. The static drop at
+  the power to budget stays 0.069% on the worst rail.
 
 Building and checking
 ~~~~~~~~~~~~~~~~~~~~~
@@ -443,6 +464,10 @@ no output for any input, and the one mutant drawn in the changed logic is
 caught. Sign-off's proof that would show it stops at a fixed CPU limit
 that the configuration cannot raise (runs 14, 20 and 23).
 
+The power to budget of release 1.2 is 50.44 mW, sign-off's 42.39 mW with
+the SRAM accesses counted on the same workload run (run 33, an estimate
+from the typical corner). Release 2.0 is judged against it.
+
 Building and checking
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -489,6 +514,12 @@ Power, workload                            < 42.9 mW         42.9 mW           4
 
 The release 1.0 figures come from run 16 and the release 1.1 figures from
 run 20.
+
+The power aim was set and met on sign-off's figure, which undercounts the
+SRAMs' accesses. With the accesses counted on the same workload run, the
+power to budget of release 1.1 is 50.41 mW (run 33, an estimate from the
+typical corner), so on that figure the aim is not met. Release 1.0 was not
+counted.
 
 Release run
 ~~~~~~~~~~~
