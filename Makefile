@@ -186,8 +186,17 @@ ci-compact-layout: ci-compact
 SIGNOFF_OPTIONS ?=
 
 # Every layout: release 1.1 as released, the release 1.2 change on it, the 138 MHz grade, the release 1.4 change on
-# it and the compact derivative (make -j5 runs them side by side); each release's DEF must match its committed checksum
+# it and the compact derivative; each release's DEF must match its committed checksum
 signoff: signoff-release signoff-eco signoff-fast signoff-fast-eco signoff-compact
+	$(MAKE) sram-power-table
+
+# Run at most two sign-offs at a time in make signoff, in two lanes, whatever -j allows: one sign-off run peaks
+# at about 12 GB, so two of them beside two layout jobs keep over 8 GB of this 47 GB machine free (run 33)
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+signoff-fast: | signoff-release
+signoff-compact: | signoff-fast
+signoff-fast-eco: | signoff-eco
+endif
 
 signoff-release: final
 	sha256sum --check $(ECO_START_SUM)
@@ -228,9 +237,8 @@ sram-power-compact: compact-source
 
 # Table of every release's power to budget, once make signoff has run
 sram-power-table:
-	python3 -c 'import json,sys; rows=[json.load(open(f"$(SRAM_POWER_DIR)/{name}/figures.json")) for name in sys.argv[1:]]; \
-	    [print(f"sram-power: {row[\"name\"]}: sign-off {row[\"signoff_mw\"]:.2f} mW with {row[\"signoff_sram_mw\"]:.3f} mW of SRAM, counted SRAM {row[\"counted_sram_mw\"]:.3f} mW, to budget {row[\"budget_mw\"]:.2f} mW") for row in rows]' \
-	    release_1_1 release_1_2 release_1_3 release_1_4 release_2_0
+	python3 -c 'import json,sys; [print("sram-power: {name}: sign-off {signoff_mw:.2f} mW with {signoff_sram_mw:.3f} mW of SRAM, counted SRAM {counted_sram_mw:.3f} mW, to budget {budget_mw:.2f} mW".format(**json.load(open(path)))) for path in sys.argv[1:]]' \
+	    $(foreach name,release_1_1 release_1_2 release_1_3 release_1_4 release_2_0,$(SRAM_POWER_DIR)/$(name)/figures.json)
 
 # The count must stop on a missing activity file, a missing SRAM instance and an unreadable probe line
 SRAM_POWER_CASE = python3 scripts/sram_power.py --name "bad case" --design $(DESIGN_JSON) --macro $(COMPACT_SRAM) \

@@ -43,6 +43,7 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 30   ``r30_compact_trial``       GDS           +0.517 ext    0         +0.088 ext  none      n/a    677,947
 31   ``r31_compact_signoff``     sign-off      +0.392 sgn    0         +0.083 sgn  3 adj     0      675,590
 32   ``r32_release_2_0``         sign-off      +0.548 sgn    0         +0.082 sgn  1 adj     0      675,222
+33   ``r33_sram_power``          power, IR     n/a           n/a       n/a         n/a       n/a    n/a
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
 ``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and
@@ -89,3 +90,8 @@ adjusted capacity (``3 adj``), and its detailed route closed with 0
 violations. Run 32 signs off all five releases from a clean checkout, release
 2.0 with the frame builder's change of commit ada0cef. Its global route left one grid cell one track over the adjusted
 capacity.
+
+Run 33 builds no layout. It traces sign-off's SRAM power on run 32's
+layouts, counts the SRAMs' accesses on the workload, measures the static
+drop with the counted power added, and measures the memory of one
+sign-off run.
