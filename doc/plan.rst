@@ -643,8 +643,9 @@ the SRAM output nets stays sign-off's. It rests on the typical corner
 alone and is an estimate. The release notes and the integration notes give
 each release's figure.
 
-Every release's SRAMs make exactly the accesses of four clusters on the
-workload, the counts of section *SRAM power* of release 2.0. Releases 1.1
+In run 33, every release's SRAMs make exactly the accesses of four
+clusters on the workload, the counts of section *SRAM power* of release
+2.0. Releases 1.1
 to 1.4 make 57,808 writes and 16,832 reads (14,452 and 4,208 a cluster),
 release 2.0 makes 30,160 and 23,776 (7,540 and 5,944). The access energy
 per cluster is therefore the estimate's (1.446 uJ and 1.382 uJ), and the

@@ -10,11 +10,14 @@ here, and the README gives the targets against the measured results of
 the current releases.
 
 Each level is flat, so flat timing across a hierarchy does not apply.
-``make signoff`` runs the project's own checks on every layout, each with
-its bad case: scan shift through all 10 chains, the four-state reset
-check, the floorplan and scan check, the routed corridor check, the clock
-targets, the TopMetal2 spacing and the SRAM interface. They pass on every
-release, as do the checks of every release's hand-off views.
+``make signoff`` runs the project's own checks on every layout: scan shift
+through all 10 chains, the four-state reset check, the floorplan and scan
+check, the routed corridor check, the clock targets, the TopMetal2 spacing
+and the SRAM interface. Each has a bad case that must fail (``make
+own-checks-bad`` and its kin for each release). They pass on every
+release, as do the checks of every release's hand-off views. ``make
+signoff`` also counts each release's SRAM accesses on the workload and
+gives its power to budget (*percale-enc specification*, section *Power*).
 
 Release 2.0
 -----------
