@@ -44,10 +44,10 @@ all: place_detail
 # Content stamps
 # A stage's .inputs file holds the hashes of its inputs and of the stage before it, and is
 # rewritten only when one of them changes, so that a stage reruns on content and not on dates.
+# Each shell writes its own temporary file, because sub-makes that run side by side can renew one stamp at once.
 $(BUILD_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS.$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(INPUTS.$*) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 INPUTS.synth = $(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
 INPUTS.floorplan = $(call stage_script,floorplan) $(FLOW_SETTINGS) $(BUILD_DIR)/synth.inputs
@@ -589,8 +589,7 @@ ECO_OPTIONS := --near 'u_sequencer.u_polarity_sync.*=u_sequencer.u_record_sync.*
 
 $(ECO_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS.eco_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(INPUTS.eco_$*) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 INPUTS.eco_source = $(ECO_PATCHES) $(DESIGN_JSON) $(RTL_FILES) $(wildcard tb/* model/*.py) scripts/relocate_design.py
 INPUTS.eco_synth = $(ECO_RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc
@@ -867,8 +866,7 @@ METAL_SIGNOFF_RUN := build/signoff/$(TOP)_fast_eco
 
 $(METAL_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS.metal_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(INPUTS.metal_$*) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 INPUTS.metal_source = $(METAL_PATCHES) fast/design.json $(wildcard rtl/* fast/rtl/* fast/tb/* fast/sim/* tb/* model/*.py) \
     scripts/relocate_design.py
@@ -978,8 +976,7 @@ fast-change: $(METAL_BUILD_DIR)/final.odb
 
 $(METAL_BUILD_DIR)/metal_%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS.metal_stage_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(INPUTS.metal_stage_$*) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 INPUTS.metal_stage_reconnect = $(METAL_LIST) $(FAST_BUILD_DIR)/final.def flow/metal_reconnect.tcl $(METAL_SETTINGS)
 INPUTS.metal_stage_route = $(METAL_BUILD_DIR)/metal_reconnect.inputs flow/metal_route.tcl
@@ -1126,8 +1123,7 @@ COMPACT_VARS = BUILD_DIR=$(COMPACT_BUILD_DIR) DESIGN_JSON=$(COMPACT_DESIGN_JSON)
 
 $(COMPACT_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS.compact_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(INPUTS.compact_$*) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 INPUTS.compact_source = $(COMPACT_PATCHES) $(DESIGN_JSON) $(wildcard rtl/* tb/* model/*.py compact/design.json compact/rtl/* compact/tb/*) \
     scripts/relocate_design.py
