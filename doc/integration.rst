@@ -823,8 +823,8 @@ Release  ch_clk   Sign-off's power   Its SRAMs' share  Counted SRAMs   Power to 
 =======  =======  =================  ================  ==============  ===============
 
 Sign-off's figures are those of runs 27, 29 and 32 (the layouts are the
-same byte for byte), and the counted ones are run 33's. At the power to
-budget, with each SRAM's missing share added to it, the block's static
+same byte for byte), and the counted ones are run 33's, which run 34
+repeated. At the power to budget, with each SRAM's missing share added to it, the block's static
 drop stays where it was, because the worst drops are on standard cells
 far from the SRAMs' straps:
 

@@ -44,6 +44,7 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 31   ``r31_compact_signoff``     sign-off      +0.392 sgn    0         +0.083 sgn  3 adj     0      675,590
 32   ``r32_release_2_0``         sign-off      +0.548 sgn    0         +0.082 sgn  1 adj     0      675,222
 33   ``r33_sram_power``          power, IR     n/a           n/a       n/a         n/a       n/a    n/a
+34   ``r34_release_run``         sign-off      +0.548 sgn    0         +0.082 sgn  1 adj     0      675,222
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
 ``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and
@@ -94,4 +95,8 @@ capacity.
 Run 33 builds no layout. It traces sign-off's SRAM power on run 32's
 layouts, counts the SRAMs' accesses on the workload, measures the static
 drop with the counted power added, and measures the memory of one
-sign-off run.
+sign-off run. Run 34 signs off all five releases again from a clean
+checkout, with at most two sign-offs at a time and the power to budget,
+and its row gives release 2.0. Its ``make signoff`` stopped on a race of
+two sub-makes over one content stamp after four sign-offs, and the rest
+ran target by target in the same clone.
