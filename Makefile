@@ -174,7 +174,7 @@ ci-fast-eco: metal-source
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out $(METAL_SIGNOFF_RUN).function
 
 ci: check-tools ci-lock ci-eco ci-fast ci-fast-eco eco-derive-bad place_detail equiv early check-floorplan check-floorplan-bad check-flow-faults \
-    ci-compact-layout sram-power-bad
+    ci-compact-layout sram-power-bad checkout-writes-bad
 
 # The derivative's function checks, and its flow through placement with the proof, the early sign-off and the floorplan check
 .PHONY: ci-compact-layout
@@ -189,6 +189,24 @@ SIGNOFF_OPTIONS ?=
 # it and the compact derivative; each release's DEF must match its committed checksum
 signoff: signoff-release signoff-eco signoff-fast signoff-fast-eco signoff-compact
 	$(MAKE) sram-power-table
+	$(MAKE) checkout-writes
+
+# The build writes nothing into the checkout outside build/ (no bytecode, no stray reports); changed tracked files
+# are allowed, since --record renews runs/signoff.csv. The bad case is a clone of this commit with a stray file.
+CHECKOUT_BAD_DIR := build/checkout_writes_bad
+.PHONY: checkout-writes checkout-writes-bad
+checkout-writes:
+	scripts/checkout_writes.sh .
+
+checkout-writes-bad:
+	rm -rf $(CHECKOUT_BAD_DIR)
+	git clone --quiet . $(CHECKOUT_BAD_DIR)
+	mkdir -p $(CHECKOUT_BAD_DIR)/scripts/__pycache__
+	touch $(CHECKOUT_BAD_DIR)/scripts/__pycache__/eco_derive.cpython-311.pyc
+	if scripts/checkout_writes.sh $(CHECKOUT_BAD_DIR) > $(CHECKOUT_BAD_DIR).log; then \
+	  echo "checkout-writes-bad: FAIL, a stray file was not found"; exit 1; fi
+	grep -q '^?? scripts/__pycache__/eco_derive.cpython-311.pyc$$' $(CHECKOUT_BAD_DIR).log
+	echo "checkout-writes-bad: PASS, the stray bytecode file was listed"
 
 # Run at most two sign-offs at a time in make signoff, in two lanes, whatever -j allows: one sign-off run peaks
 # at about 12 GB, so two of them beside two layout jobs keep over 8 GB of this 47 GB machine free (run 33)

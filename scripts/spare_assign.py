@@ -7,6 +7,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+# The helper module is imported from this folder; no bytecode is written into the checkout
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from eco_derive import read_eco_list, write_eco_list  # noqa: E402
 
