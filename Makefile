@@ -174,7 +174,7 @@ ci-fast-eco: metal-source
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out $(METAL_SIGNOFF_RUN).function
 
 ci: check-tools ci-lock ci-eco ci-fast ci-fast-eco eco-derive-bad place_detail equiv early check-floorplan check-floorplan-bad check-flow-faults \
-    ci-compact-layout sram-power-bad checkout-writes-bad
+    ci-compact-layout sram-power-bad checkout-writes-bad unit-power-bad
 
 # The derivative's function checks, and its flow through placement with the proof, the early sign-off and the floorplan check
 .PHONY: ci-compact-layout
@@ -286,6 +286,51 @@ ir-counted:
 	        print(f"ir-counted: {sys.argv[2]} adds {given} mW to each SRAM, the count needs {need} mW"); \
 	        sys.exit(given < need)' $$figures $$config || { echo "ir-counted: $$config adds too little"; exit 1; }; \
 	    signoff run $$config $(SIGNOFF_JOBS) --only power,ir --out build/signoff/$${pair#*:} || exit 1; done
+
+# Power to budget by unit and by kind for releases 1.3 and 1.1, after make signoff: sign-off's per-cell power with
+# the counted SRAM power in its SRAMs' place; each cell's unit from its name or a vote of its neighbours in the
+# routed database, each register's clock from the buffers back to its gate, and the activity that sign-off used
+UNIT_POWER_DIR := build/unit_power
+UNIT_POWER_CHECK = python3 scripts/unit_power.py
+
+# unit_power NAME FOLDER LAYOUT DESIGN SIGNOFF_RUN
+define unit_power
+	test -s $(SRAM_POWER_DIR)/$(2)/counts.log || { echo "unit-power: $(SRAM_POWER_DIR)/$(2)/counts.log is missing, run make signoff first"; exit 1; }
+	mkdir -p $(UNIT_POWER_DIR)/$(2)
+	UNIT_DB=$(abspath $(3))/final.odb UNIT_TABLE=$(abspath $(UNIT_POWER_DIR)/$(2))/units.tsv \
+	    $(PNR) $(PNR_OPTIONS) scripts/unit_power.tcl 2>&1 | tee $(UNIT_POWER_DIR)/$(2)/units.log | grep --line-buffered -E "^(unit_power|Error)"
+	test -s $(UNIT_POWER_DIR)/$(2)/units.tsv
+	python3 scripts/sram_power.py --name "$(1)" --netlist $(3)/final.v --design $(4) --macro $(SRAM) \
+	    --liberty $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib --counts $(SRAM_POWER_DIR)/$(2)/counts.log \
+	    --signoff $(5) --work $(UNIT_POWER_DIR)/$(2)/sram > $(UNIT_POWER_DIR)/$(2)/sram.log
+	$(UNIT_POWER_CHECK) --name "$(1)" --units $(UNIT_POWER_DIR)/$(2)/units.tsv --instances $(5)/power/instances.tsv \
+	    --report $(5)/report.json --activity $(5)/activity/activity.tcl --sram-log $(UNIT_POWER_DIR)/$(2)/sram.log \
+	    --figures $(SRAM_POWER_DIR)/$(2)/figures.json --out $(UNIT_POWER_DIR)/$(2)/table.json | tee $(UNIT_POWER_DIR)/$(2)/table.txt
+endef
+
+.PHONY: unit-power unit-power-bad
+unit-power:
+	$(call unit_power,release 1.3,release_1_3,$(FAST_BUILD_DIR),fast/design.json,$(FAST_SIGNOFF_RUN))
+	$(call unit_power,release 1.1,release_1_1,$(BUILD_DIR),$(DESIGN_JSON),$(SIGNOFF_RUN))
+
+# The table must stop on a cell that the layout does not hold, a total that misses the power to budget and an
+# unreadable SRAM line; the good case is a three-cell design in tests/cases/unit_power
+UNIT_POWER_CASE := tests/cases/unit_power
+UNIT_POWER_BAD_DIR := $(UNIT_POWER_DIR)/bad
+unit_power_case = $(UNIT_POWER_CHECK) --name "$(2)" --units $(UNIT_POWER_CASE)/$(3) --instances $(UNIT_POWER_CASE)/instances.tsv \
+	--report $(UNIT_POWER_CASE)/report.json --activity $(UNIT_POWER_CASE)/activity.tcl --sram-log $(UNIT_POWER_CASE)/$(4) \
+	--figures $(UNIT_POWER_CASE)/$(5) --out $(UNIT_POWER_BAD_DIR)/$(1).json > $(UNIT_POWER_BAD_DIR)/$(1).log 2>&1
+unit_power_bad = if $(call unit_power_case,$(1),$(1),$(2),$(3),$(4)); then echo "unit-power-bad: $(1) passed"; exit 1; fi; \
+	grep -q "$(5)" $(UNIT_POWER_BAD_DIR)/$(1).log || { cat $(UNIT_POWER_BAD_DIR)/$(1).log; exit 1; }; \
+	echo "unit-power-bad: $(1) failed as it must: $$(tail -1 $(UNIT_POWER_BAD_DIR)/$(1).log)"
+
+unit-power-bad:
+	rm -rf $(UNIT_POWER_BAD_DIR) && mkdir -p $(UNIT_POWER_BAD_DIR)
+	$(call unit_power_case,good,good case,units.tsv,sram.log,figures.json) || { cat $(UNIT_POWER_BAD_DIR)/good.log; exit 1; }
+	grep -q "^unit_power: total 9.50 mW matches the power to budget 9.50 mW" $(UNIT_POWER_BAD_DIR)/good.log
+	$(call unit_power_bad,missing_cell,units_missing.tsv,sram.log,figures.json,which the layout's cell list does not hold)
+	$(call unit_power_bad,budget_missed,units.tsv,sram.log,figures_other.json,the power to budget is)
+	$(call unit_power_bad,unreadable_sram,units.tsv,sram_unreadable.log,figures.json,cannot read the SRAM line)
 
 FORCE:
 
