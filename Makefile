@@ -314,7 +314,7 @@ unit-power:
 	$(call unit_power,release 1.1,release_1_1,$(BUILD_DIR),$(DESIGN_JSON),$(SIGNOFF_RUN))
 
 # The table must stop on a cell that the layout does not hold, a total that misses the power to budget and an
-# unreadable SRAM line; the good case is a three-cell design in tests/cases/unit_power
+# unreadable SRAM line; the good case is a four-cell design in tests/cases/unit_power
 UNIT_POWER_CASE := tests/cases/unit_power
 UNIT_POWER_BAD_DIR := $(UNIT_POWER_DIR)/bad
 unit_power_case = $(UNIT_POWER_CHECK) --name "$(2)" --units $(UNIT_POWER_CASE)/$(3) --instances $(UNIT_POWER_CASE)/instances.tsv \
