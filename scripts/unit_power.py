@@ -27,6 +27,7 @@ ROWS = [
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 SRAM_LINE = re.compile(r"^(\S+)\s+(\d+)\s+(\d+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)\s+([0-9.]+)$")
 TOLERANCE_MW = 0.01
+GROUPS_SHOWN = 16
 
 
 def fail(message):
@@ -95,6 +96,11 @@ def read_activity(path):
     return activity
 
 
+def register_group(name):
+    """A register's name without indices and the suffix that synthesis adds: u_regs.word_address[3]$_DFF_ -> u_regs.word_address"""
+    return re.sub(r"\$.*$", "", re.sub(r"\[[0-9]+\]", "", name))
+
+
 def clock_rate(activity, clock):
     """Toggles per second of the clock at a gate's output or a port."""
     key = f"{clock}.u_cell.GCLK" if clock.startswith("u_cg_") else clock
@@ -134,10 +140,14 @@ def main():
     table = {row: {kind: 0.0 for kind in KINDS} for row, _ in ROWS}
     cells = {row: 0 for row, _ in ROWS}
     registers = {row: 0 for row, _ in ROWS}
-    clocked = {row: 0.0 for row, _ in ROWS}
-    changes = {row: 0.0 for row, _ in ROWS}
-    rises = {row: 0.0 for row, _ in ROWS}
-    tree_by_clock = {}
+    # Each clock (a gate's output or a port): its registers, their internal power, their output changes and the
+    # clock network that it feeds
+    by_clock = {}
+    groups = {}
+
+    def clock_entry(clock):
+        return by_clock.setdefault(clock, {"registers": 0, "register_mw": 0.0, "rises": 0.0, "changes": 0.0,
+                                           "tree_mw": 0.0, "tree_internal_mw": 0.0})
     clock_parts = {"trunk and bank roots (clock_*)": 0.0, "clock gates (u_cg_*)": 0.0, "tree buffers (clkbuf_*)": 0.0}
     signoff_mw = 0.0
     seen = set()
@@ -168,7 +178,9 @@ def main():
             part = next(part for part, prefix in zip(clock_parts, ("clock_", "u_cg_", "clkbuf_"))
                         if name.startswith(prefix))
             clock_parts[part] += internal + switching + leakage
-            tree_by_clock[clock_of[name]] = tree_by_clock.get(clock_of[name], 0.0) + internal + switching + leakage
+            entry = clock_entry(clock_of[name])
+            entry["tree_mw"] += internal + switching + leakage
+            entry["tree_internal_mw"] += internal
         elif kind_row == "spare cells":
             row = "spare cells"
             table[row]["combinational"] += internal + switching
@@ -182,10 +194,16 @@ def main():
                 registers[row] += 1
                 if f"{name}.Q" not in activity:
                     fail(f"sign-off's activity has no entry for {name}.Q")
-                root = "ch_clk" if clock_of[name].startswith("u_cg_") else clock_of[name]
-                clocked[row] += clock_rate(activity, clock_of[name]) / clock_rate(activity, root)
-                rises[row] += clock_rate(activity, clock_of[name]) / 2
-                changes[row] += activity[f"{name}.Q"][0]
+                entry = clock_entry(clock_of[name])
+                entry["registers"] += 1
+                entry["register_mw"] += internal
+                entry["rises"] += clock_rate(activity, clock_of[name]) / 2
+                entry["changes"] += activity[f"{name}.Q"][0]
+                group = groups.setdefault((register_group(name), clock_of[name]), [0, 0.0, 0.0, 0.0])
+                group[0] += 1
+                group[1] += internal
+                group[2] += clock_rate(activity, clock_of[name]) / 2
+                group[3] += activity[f"{name}.Q"][0]
             else:
                 table[row]["combinational"] += internal
             table[row]["combinational"] += switching
@@ -216,29 +234,39 @@ def main():
           + " ".join(f"{sums[kind]:>12.2f}" for kind in KINDS) + f" {total:>8.2f}")
     for part, value in clock_parts.items():
         print(f"{PROGRAM}: clock network, {part}: {value:.2f} mW")
-    for clock, value in sorted(tree_by_clock.items()):
-        print(f"{PROGRAM}: clock network fed by {clock}: {value:.2f} mW")
-    for gate in sorted({clock for clock in clock_of.values() if clock.startswith("u_cg_")}):
-        if f"{gate}.u_cell.GATE" not in activity:
-            fail(f"sign-off's activity has no entry for {gate}.u_cell.GATE")
-        print(f"{PROGRAM}: clock gate {gate} enabled {activity[gate + '.u_cell.GATE'][1] * 100:.1f}% of the time")
-    print(f"{PROGRAM}: registers by unit: share of their clock's rises that pass the gate, and share of the rises "
-          f"that reach them at which the output changes")
-    for row, _ in ROWS:
-        if registers[row]:
-            print(f"{PROGRAM}:   {row:<26} {registers[row]:>5} registers, clocked {clocked[row] / registers[row] * 100:5.1f}%, "
-                  f"output changes {changes[row] / rises[row] * 100:5.1f}%, "
-                  f"{table[row]['register internal'] / registers[row] * 1e3:.2f} uW each")
+    tree_internal = sum(entry["tree_internal_mw"] for entry in by_clock.values())
+    print(f"{PROGRAM}: clock network, cells' internal power {tree_internal:.2f} mW, "
+          f"the rest switching of the clock nets and leakage")
+    print(f"{PROGRAM}: by clock: share of its source's rises that pass the gate, registers, their internal power, "
+          f"share of their clock rises at which the output changes, clock network fed")
+    for clock in sorted(by_clock):
+        entry = by_clock[clock]
+        if clock.startswith("u_cg_"):
+            if f"{clock}.u_cell.GATE" not in activity:
+                fail(f"sign-off's activity has no entry for {clock}.u_cell.GATE")
+            entry["clocked"] = clock_rate(activity, clock) / clock_rate(activity, "ch_clk")
+            entry["gate_duty"] = activity[f"{clock}.u_cell.GATE"][1]
+        else:
+            entry["clocked"] = 1.0
+        changed = entry["changes"] / entry["rises"] if entry["rises"] else 0.0
+        entry["changed"] = changed
+        print(f"{PROGRAM}:   {clock:<11} clocked {entry['clocked'] * 100:5.1f}%, {entry['registers']:>5} registers "
+              f"{entry['register_mw']:6.2f} mW, output changes {changed * 100:5.1f}%, clock network {entry['tree_mw']:5.2f} mW")
+    print(f"{PROGRAM}: largest register groups by internal power: registers, clock, internal power, output changes")
+    for (group, clock), (count, internal, rises, changes) in sorted(groups.items(), key=lambda item: -item[1][1])[:GROUPS_SHOWN]:
+        print(f"{PROGRAM}:   {group:<44} {count:>5} {clock:<11} {internal:6.2f} mW, output changes {changes / rises * 100:5.1f}%")
     print(f"{PROGRAM}: total {total:.2f} mW matches the power to budget {figures['budget_mw']:.2f} mW; "
           f"cells add up to sign-off's {report['power_mw']:.2f} mW")
     result = {"name": args.name, "budget_mw": round(total, 3), "signoff_mw": round(signoff_mw, 3),
               "rows": {row: {"cells": cells[row], "registers": registers[row],
                              **{kind: round(table[row][kind], 4) for kind in KINDS}} for row, _ in ROWS},
               "kinds": {kind: round(value, 4) for kind, value in sums.items()},
-              "clock_network_by_clock": {clock: round(value, 4) for clock, value in sorted(tree_by_clock.items())},
-              "register_activity": {row: {"clocked": round(clocked[row] / registers[row], 4),
-                                          "changes": round(changes[row] / rises[row], 4)}
-                                    for row, _ in ROWS if registers[row]},
+              "by_clock": {clock: {key: round(value, 4) for key, value in entry.items() if key not in ("rises", "changes")}
+                           for clock, entry in sorted(by_clock.items())},
+              "register_groups": [{"group": group, "clock": clock, "registers": count, "internal_mw": round(internal, 4),
+                                   "changed": round(changes / rises, 4)}
+                                  for (group, clock), (count, internal, rises, changes)
+                                  in sorted(groups.items(), key=lambda item: -item[1][1])],
               "clock_parts": {part: round(value, 4) for part, value in clock_parts.items()}}
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text(json.dumps(result, indent=1) + "\n")
