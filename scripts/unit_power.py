@@ -11,6 +11,7 @@ from pathlib import Path
 PROGRAM = "unit_power"
 REGISTER = re.compile(r"^sg13g2_(s?df|dl[hl])")
 KINDS = ["clock network", "register internal", "combinational", "SRAM access", "leakage"]
+KIND_LABELS = ["clock network", "reg. internal", "combinational", "SRAM access", "leakage"]
 ROWS = [
     ("input and LDC", {"stream input", "LDC encoder"}),
     ("BIS encoder", {"BIS encoder"}),
@@ -223,15 +224,15 @@ def main():
         fail(f"the table adds up to {total:.3f} mW, the power to budget is {figures['budget_mw']:.2f} mW")
 
     print(f"{PROGRAM}: {args.name}, power to budget by unit and kind, mW (typical corner, an estimate)")
-    header = f"{'unit':<26} {'cells':>6} {'regs':>5} " + " ".join(f"{kind[:12]:>12}" for kind in KINDS) + f" {'total':>8}"
+    header = f"{'unit':<26} {'cells':>6} {'regs':>5} " + " ".join(f"{label:>13}" for label in KIND_LABELS) + f" {'total':>8}"
     print(header)
     for row, _ in ROWS:
         figures_row = table[row]
         print(f"{row:<26} {cells[row]:>6} {registers[row]:>5} "
-              + " ".join(f"{figures_row[kind]:>12.2f}" for kind in KINDS) + f" {sum(figures_row.values()):>8.2f}")
+              + " ".join(f"{figures_row[kind]:>13.2f}" for kind in KINDS) + f" {sum(figures_row.values()):>8.2f}")
     sums = {kind: sum(table[row][kind] for row, _ in ROWS) for kind in KINDS}
     print(f"{'total':<26} {sum(cells.values()):>6} {sum(registers.values()):>5} "
-          + " ".join(f"{sums[kind]:>12.2f}" for kind in KINDS) + f" {total:>8.2f}")
+          + " ".join(f"{sums[kind]:>13.2f}" for kind in KINDS) + f" {total:>8.2f}")
     for part, value in clock_parts.items():
         print(f"{PROGRAM}: clock network, {part}: {value:.2f} mW")
     tree_internal = sum(entry["tree_internal_mw"] for entry in by_clock.values())
