@@ -823,8 +823,8 @@ Release  ch_clk   Sign-off's power   Its SRAMs' share  Counted SRAMs   Power to 
 =======  =======  =================  ================  ==============  ===============
 
 Sign-off's figures are those of runs 27, 29 and 32 (the layouts are the
-same byte for byte), and the counted ones are run 33's, which run 34
-repeated. At the power to budget, with each SRAM's missing share added to it, the block's static
+same byte for byte), and the counted ones are run 33's, which runs 34
+and 35 repeated. At the power to budget, with each SRAM's missing share added to it, the block's static
 drop stays where it was, because the worst drops are on standard cells
 far from the SRAMs' straps:
 
@@ -840,6 +840,11 @@ Release  Rail    Sign-off's power    Power to budget     Worst SRAM pin,
 
 Release 1.3 draws the most power and release 2.0 has the smallest grid.
 The limit is 3% for each rail, whole path.
+
+The release notes split release 1.3's and release 1.1's power to budget
+by unit and by kind (section *Release 1.3*, *Power by unit*). Over two
+thirds of it follows the clock (clock network and registers' internal
+power), and the SRAM accesses are about a fifth.
 
 Routing layers
 --------------

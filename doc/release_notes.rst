@@ -19,6 +19,13 @@ release, as do the checks of every release's hand-off views. ``make
 signoff`` also counts each release's SRAM accesses on the workload and
 gives its power to budget (*percale-enc specification*, section *Power*).
 
+Run 35 confirms the released figures. ``make -j4 signoff`` ran as one
+command in a clean clone of commit 23e1837, the last commit that changes
+the build, and exited with code 0 after 2 h 45 min. It rebuilt all five
+layouts byte for byte, with every verdict, figure, own check and power to
+budget of runs 32 to 34, and ``make ir-counted`` gave the same drops
+(``runs/r35_release_run.rst``).
+
 Release 2.0
 -----------
 
@@ -369,7 +376,139 @@ Open items
   33). The aim was set from release 1.1's sign-off figure, which
   undercounts its SRAMs in the same way. The row stands in
   ``signoff/pending`` as ``power_budget_release_1_3``. The static drop at
-  the power to budget stays 0.069% on the worst rail.
+  the power to budget stays 0.069% on the worst rail. *Power by unit*
+  below splits the 60.51 mW by unit and kind and weighs what could remove
+  the 8.61 mW over the aim.
+
+Power by unit
+~~~~~~~~~~~~~
+
+The grade's power to budget, 60.51 mW, is over its 51.9 mW aim by 8.61
+mW. The tables below split it by unit and by kind, with release 1.1's
+beside it. Each is sign-off's per-cell power of the routed layout on the
+sustained workload, with the SRAMs' internal and leakage power replaced by
+the accesses counted on the same run, at the typical corner, and
+therefore an estimate. They come from ``make unit-power`` on run 35's
+sign-off folders. Each cell takes its unit from its name. The cells that
+synthesis leaves unnamed and the cells that the layout flow adds for
+repair take the unit of most of their neighbours in the routed database,
+as in the area by region (*percale-enc specification*, section *Release
+2.0 compact derivative*, *Floorplan*). The clock network is every cell from the trunk to the
+leaves: the trunk and bank root buffers, the six regional gates and the
+tree buffers. The table adds up to the power to budget within 0.01 mW, or
+the target stops.
+
+=============================  ===================  ===================
+Unit                           Release 1.3 (138     Release 1.1 (115
+                               MHz), mW             MHz), mW
+=============================  ===================  ===================
+Input and LDC                  14.17                11.84
+BIS encoder                    0.32                 0.26
+Bank 0 logic                   4.41                 3.57
+Bank 0 SRAMs (counted)         5.97                 5.02
+Bank 1 logic                   3.19                 2.56
+Bank 1 SRAMs (counted)         5.80                 4.88
+Frame builder                  4.04                 3.37
+Modulator                      9.86                 8.36
+Register file, sequencer       0.95                 0.88
+Clock network                  11.66                9.68
+Spare cells                    0.14                 none
+Total, power to budget         60.51                50.41
+=============================  ===================  ===================
+
+=============================  ===================  ===================
+Kind                           Release 1.3, mW      Release 1.1, mW
+=============================  ===================  ===================
+Clock network                  11.66                9.68
+Register internal              31.21                26.20
+Combinational                  5.88                 4.64
+SRAM access (counted)          11.74                9.89
+Leakage                        0.01                 0.01
+=============================  ===================  ===================
+
+The clock network is its cells' internal power and the switching power of
+the clock nets, register pins included. Register internal is the
+flip-flops' internal power, most of it the energy of each clock edge at
+the clock pin. Combinational is the internal power of every other cell
+and the switching power of every signal net, register outputs included.
+SRAM access is the counted energy of the SRAMs' clock edges by state and
+of their input pins. At the typical corner leakage is a few microwatts.
+Sign-off's own report of release 1.3 groups its 50.96 mW as clock 11.66,
+sequential 32.60, combinational 4.47 and macro 2.22 mW. Its clock figure
+is the clock network here, and its sequential figure adds the registers'
+output switching to their internal power.
+
+Most of the power follows the clock: the clock network and the
+registers' internal power are 42.87 mW of 60.51 (71%). By clock, for
+release 1.3 (the share of ``ch_clk`` rises that pass each gate, and the
+share of the rises reaching its registers at which their output changes,
+from sign-off's activity of the same run):
+
+===========  ========  =========  ==============  ========  ==============
+Clock        Clocked   Registers  Register        Output    Clock network
+                                  internal, mW    changes   fed, mW
+===========  ========  =========  ==============  ========  ==============
+u_cg_ldc     64.0%     2,481      9.94            8.6%      3.21
+u_cg_mod     90.1%     1,153      7.71            29.3%     1.97
+u_cg_bank0   87.0%     820        3.75            5.1%      1.68
+u_cg_frame   90.1%     870        3.70            2.0%      1.52
+u_cg_bank1   64.2%     820        2.84            5.5%      1.29
+fab_clk      100%      701        2.56            0.8%      0.98
+ch_clk       100%      82         0.44            1.3%      0.86
+u_cg_bis     12.8%     333        0.27            5.1%      0.16
+===========  ========  =========  ==============  ========  ==============
+
+``ch_clk`` feeds the six gates, the trunk and 82 ungated registers (the
+stream input's read side, the synchronizers and the sequencer). The largest register groups are the
+eight LDC encoders' remainders (1,984 registers, 8.02 mW, output changes
+7.7%), the stream input's FIFO entries on ``fab_clk`` (528, 1.85 mW,
+0.8%), each bank's write mask (256 each, 1.18 and 0.89 mW, 0.6%) and read
+capture (256 each, 1.05 and 0.78 mW, 1.6% and 2.2%), and the frame
+builder's two landing registers and picket register (256 each, 3.22 mW
+together, 1.2% to 1.5%). The modulator's registers change on 29% of their
+edges, and its largest group, ``u_final.delay_units``, on 50%.
+
+**What a recovery would have to remove.** Reaching 51.9 mW takes 8.61 mW
+off the power to budget. Every idea below is judgement, not a measured
+result, and no layout or RTL was changed for it. Each rests on the
+figures above and on one assumption: a register clocked only at the edges
+where it loads keeps the energy of those edges and loses the rest. Each
+would be a change of the RTL and the layout, and so a new release with its
+own sign-off.
+
+* LDC encoders, up to about 6.8 mW. The 1,984 remainder registers are
+  clocked on 64% of the ``ch_clk`` rises and change on 7.7% of those. A
+  remainder update flips about half of its bits on random data, so the
+  encoders absorb or shift on about 15% of their clock edges. One gate per
+  encoder, enabled by its own registered absorb and shift controls (the
+  change of design review SG-1), would keep about 15% of 8.02 mW. The
+  leaf trees below such gates would stop with them, part of the 3.21 mW
+  that ``u_cg_ldc`` feeds, if each gate drives its encoder's leaves in
+  place of a tree buffer.
+* Stream input FIFO, up to about 1.8 mW. Its 528 entry registers run on
+  the free ``fab_clk`` and change on 0.8% of its edges. A gate per entry,
+  enabled by that entry's write, would leave them about 1.6% of their
+  1.85 mW. This saving is the same in both grades, since ``fab_clk`` stays
+  at 100 MHz.
+* Frame builder, up to about 3.1 mW. The landing and picket registers
+  (3.22 mW) change on 1.2% to 1.5% of their edges; gates enabled by their
+  loads would keep a few percent of that.
+* Buffer banks, up to about 3.8 mW. The write masks (2.07 mW, 0.6%) and
+  the read capture registers (1.83 mW, 1.6% to 2.2%) of both banks load
+  rarely and could sit behind gates enabled by their loads.
+* Not from the modulator, whose registers change on 29% of their edges,
+  nor from the SRAMs' 10.57 mW of access energy, which the function's
+  57,808 writes and 16,832 reads of the run fix. The SRAMs' input pins add
+  1.17 mW; holding address and data still while a macro is idle would
+  save part of it.
+
+The first two together come to about 8.6 mW, the amount needed with no
+margin, and the frame builder's and banks' gates would add some. The cost is new
+clock gates below the regional gates: release 1.3 keeps 154 ps of its
+2.7 ns insertion limit and 56 ps of its skew limit, so each gate would
+have to replace a leaf buffer rather than add a stage. The limit that at
+least 90% of ``ch_clk`` flops sit behind a regional gate still holds with
+gates below the regional ones, and the 82 ungated registers do not move.
 
 Building and checking
 ~~~~~~~~~~~~~~~~~~~~~

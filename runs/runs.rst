@@ -45,6 +45,7 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 32   ``r32_release_2_0``         sign-off      +0.548 sgn    0         +0.082 sgn  1 adj     0      675,222
 33   ``r33_sram_power``          power, IR     n/a           n/a       n/a         n/a       n/a    n/a
 34   ``r34_release_run``         sign-off      +0.548 sgn    0         +0.082 sgn  1 adj     0      675,222
+35   ``r35_release_run``         sign-off      +0.548 sgn    0         +0.082 sgn  1 adj     0      675,222
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
 ``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and
@@ -99,4 +100,8 @@ sign-off run. Run 34 signs off all five releases again from a clean
 checkout, with at most two sign-offs at a time and the power to budget,
 and its row gives release 2.0. Its ``make signoff`` stopped on a race of
 two sub-makes over one content stamp after four sign-offs, and the rest
-ran target by target in the same clone.
+ran target by target in the same clone. Run 35 signs off all five releases from a clean
+clone of the final build commit with ``make -j4 signoff`` as one command
+(exit code 0), gives every figure and verdict of runs 32 to 34 again, and
+splits the power to budget of releases 1.3 and 1.1 by unit and kind; its
+row gives release 2.0.
