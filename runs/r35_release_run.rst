@@ -154,6 +154,23 @@ registers' internal power (31.21 mW) with the switching of their outputs,
 which the table counts as combinational. The same tables from run 34's
 folders are equal to the last digit.
 
+Hand-off views
+--------------
+
+After ``make unit-power``, in the same clone at commit 04e9f88, ``make
+handoff check-handoff handoff-eco check-handoff-eco handoff-fast
+check-handoff-fast handoff-fast-eco check-handoff-fast-eco handoff-compact
+check-handoff-compact`` wrote and checked every release's hand-off views
+from this run's layouts and sign-off folders (exit code 0, 1,655 s). Each
+of the five checks ended with ``check_handoff: PASS`` (provenance,
+netlist, LEF against GDS, Liberty, constraints and slack, and sign-off's
+figures; the LEF pins against release 1.1's on releases 1.3, 1.4 and
+2.0), and the planted faults of releases 1.2, 1.3, 1.4 and 2.0 were all
+caught
+(``check-handoff-bad: every planted fault was caught``). The ``FAIL``
+lines in that log are those of the planted faults. ``make
+checkout-writes`` passed again afterwards.
+
 Memory
 ------
 
