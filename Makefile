@@ -1309,3 +1309,38 @@ region-area-compact:
 	total="$(REGION_AREA_TOTAL)"; test -n "$$total" || total=$$(sed -n 's/^eco: eco cells \([0-9.]*\) um2.*/\1/p' $(COMPACT_BUILD_DIR)/eco.log); \
 	REGION_DB=$(abspath $(COMPACT_BUILD_DIR))/final.odb REGION_MACRO=$(REGION_AREA_MACRO) REGION_TOTAL=$$total \
 	    $(PNR) $(PNR_OPTIONS) scripts/region_area.tcl 2>&1 | tee $(REGION_AREA_DIR)/region_area.log | grep --line-buffered -E "^(region_area|Error)"
+
+# Release 1.5: the low-power 138 MHz grade
+# Release 1.4's patches and the revision patch apply to a copy of the grade's sources, and the release's own
+# modules (fast_lp/rtl) stand in fast_lp/design.json in place of the grade's. Its layout settings and stage
+# scripts are fast_lp/flow's where it has its own, else the grade's and release 1.1's. Every target above runs
+# on the release as lp-TARGET, in its own build folder.
+LP_DIR := build/fast_lp
+LP_SOURCE := $(LP_DIR)/source
+LP_PATCHES := $(METAL_PATCHES) fast_lp/revision.patch
+LP_DESIGN_JSON := $(LP_SOURCE)/fast_lp/design.json
+LP_BUILD_DIR := build/percale_enc_fast_lp
+LP_SIGNOFF_CONFIG := signoff/percale_enc_fast_lp.toml
+LP_SIGNOFF_RUN := build/signoff/$(TOP)_fast_lp
+
+.PHONY: lp-source ci-lp
+
+$(LP_DIR)/%.inputs: FORCE
+	@mkdir -p $(@D)
+	@new=$@.new.$$$$; sha256sum $(INPUTS.lp_$*) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+INPUTS.lp_source = $(LP_PATCHES) $(wildcard rtl/* fast/rtl/* fast/tb/* fast/sim/* fast_lp/design.json fast_lp/rtl/* tb/* model/*.py) \
+    scripts/relocate_design.py
+
+# Patched copy of the sources, with the release's design.json naming the copy's files
+lp-source: $(LP_DESIGN_JSON)
+
+$(LP_DESIGN_JSON): $(LP_DIR)/source.inputs
+	rm -rf $(LP_SOURCE) && mkdir -p $(LP_SOURCE)
+	cp -r rtl tb model fast fast_lp $(LP_SOURCE)/
+	for patch in $(LP_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(LP_SOURCE) < $$patch; done
+	python3 scripts/relocate_design.py $(LP_DESIGN_JSON) $(LP_SOURCE) rtl tb model fast fast_lp
+
+# Function checks of the release
+ci-lp: lp-source
+	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out $(LP_SIGNOFF_RUN).function
