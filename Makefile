@@ -287,9 +287,10 @@ ir-counted:
 	        sys.exit(given < need)' $$figures $$config || { echo "ir-counted: $$config adds too little"; exit 1; }; \
 	    signoff run $$config $(SIGNOFF_JOBS) --only power,ir --out build/signoff/$${pair#*:} || exit 1; done
 
-# Power to budget by unit and by kind for releases 1.3 and 1.1, after make signoff: sign-off's per-cell power with
-# the counted SRAM power in its SRAMs' place; each cell's unit from its name or a vote of its neighbours in the
-# routed database, each register's clock from the buffers back to its gate, and the activity that sign-off used
+# Power to budget by unit and by kind for releases 1.3, 1.1 and 1.5, after make signoff: sign-off's per-cell power
+# with the counted SRAM power in its SRAMs' place; each cell's unit from its name or a vote of its neighbours in the
+# routed database, each register's clock from the buffers back to its gate, regional or load, and the activity that
+# sign-off used
 UNIT_POWER_DIR := build/unit_power
 UNIT_POWER_CHECK = python3 scripts/unit_power.py
 
@@ -309,18 +310,21 @@ define unit_power
 endef
 
 .PHONY: unit-power unit-power-bad
-unit-power:
+unit-power: lp-source
 	$(call unit_power,release 1.3,release_1_3,$(FAST_BUILD_DIR),fast/design.json,$(FAST_SIGNOFF_RUN))
 	$(call unit_power,release 1.1,release_1_1,$(BUILD_DIR),$(DESIGN_JSON),$(SIGNOFF_RUN))
+	$(call unit_power,release 1.5,release_1_5,$(LP_BUILD_DIR),$(LP_DESIGN_JSON),$(LP_SIGNOFF_RUN))
 
-# The table must stop on a cell that the layout does not hold, a total that misses the power to budget and an
-# unreadable SRAM line; the good case is a four-cell design in tests/cases/unit_power
+# The table must stop on a cell that the layout does not hold, a total that misses the power to budget, an
+# unreadable SRAM line and a load gate's clock without activity; the good cases are a four-cell design and the same
+# with a load gate, its tree buffer and its register in tests/cases/unit_power (the files ending in _load)
 UNIT_POWER_CASE := tests/cases/unit_power
 UNIT_POWER_BAD_DIR := $(UNIT_POWER_DIR)/bad
-unit_power_case = $(UNIT_POWER_CHECK) --name "$(2)" --units $(UNIT_POWER_CASE)/$(3) --instances $(UNIT_POWER_CASE)/instances.tsv \
-	--report $(UNIT_POWER_CASE)/report.json --activity $(UNIT_POWER_CASE)/activity.tcl --sram-log $(UNIT_POWER_CASE)/$(4) \
+unit_power_case = $(UNIT_POWER_CHECK) --name "$(2)" --units $(UNIT_POWER_CASE)/$(3) \
+	--instances $(UNIT_POWER_CASE)/$(or $(6),instances.tsv) --report $(UNIT_POWER_CASE)/$(or $(7),report.json) \
+	--activity $(UNIT_POWER_CASE)/$(or $(8),activity.tcl) --sram-log $(UNIT_POWER_CASE)/$(4) \
 	--figures $(UNIT_POWER_CASE)/$(5) --out $(UNIT_POWER_BAD_DIR)/$(1).json > $(UNIT_POWER_BAD_DIR)/$(1).log 2>&1
-unit_power_bad = if $(call unit_power_case,$(1),$(1),$(2),$(3),$(4)); then echo "unit-power-bad: $(1) passed"; exit 1; fi; \
+unit_power_bad = if $(call unit_power_case,$(1),$(1),$(2),$(3),$(4),$(6),$(7),$(8)); then echo "unit-power-bad: $(1) passed"; exit 1; fi; \
 	grep -q "$(5)" $(UNIT_POWER_BAD_DIR)/$(1).log || { cat $(UNIT_POWER_BAD_DIR)/$(1).log; exit 1; }; \
 	echo "unit-power-bad: $(1) failed as it must: $$(tail -1 $(UNIT_POWER_BAD_DIR)/$(1).log)"
 
@@ -331,6 +335,12 @@ unit-power-bad:
 	$(call unit_power_bad,missing_cell,units_missing.tsv,sram.log,figures.json,which the layout's cell list does not hold)
 	$(call unit_power_bad,budget_missed,units.tsv,sram.log,figures_other.json,the power to budget is)
 	$(call unit_power_bad,unreadable_sram,units.tsv,sram_unreadable.log,figures.json,cannot read the SRAM line)
+	$(call unit_power_case,load_gate,load gate case,units_load.tsv,sram.log,figures_load.json,instances_load.tsv,report_load.json,activity_load.tcl) \
+	    || { cat $(UNIT_POWER_BAD_DIR)/load_gate.log; exit 1; }
+	grep -q "^unit_power: total 11.50 mW matches the power to budget 11.50 mW" $(UNIT_POWER_BAD_DIR)/load_gate.log
+	grep -qF "unit_power: clock network, load gates (*.u_load_gate): 0.30 mW" $(UNIT_POWER_BAD_DIR)/load_gate.log
+	grep -qF "u_ldc.g_encoder[0].u_encoder.u_load_gate clocked   5.0%," $(UNIT_POWER_BAD_DIR)/load_gate.log
+	$(call unit_power_bad,load_gate_ungated,units_load.tsv,sram.log,figures_load.json,no entry for the clock u_ldc.g_encoder\[0\].u_encoder.u_load_gate.u_cell.GCLK,instances_load.tsv,report_load.json,activity_load_ungated.tcl)
 
 FORCE:
 
@@ -356,6 +366,7 @@ $(BUILD_DIR)/place_detail.v $(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/place_det
 $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
 
 .PHONY: scan-shift scan-shift-bad xcheck xcheck-netlist xcheck-bad clock-report clock-report-bad check-tm2 check-tm2-bad own-checks own-checks-bad
+.PHONY: xcheck-gate-bad clock-report-load-bad
 
 own-checks: scan-shift xcheck xcheck-netlist clock-report check-tm2
 own-checks-bad: scan-shift-bad xcheck-bad clock-report-bad check-tm2-bad
@@ -398,6 +409,29 @@ xcheck-bad:
 	    | tee $(XCHECK_BAD).log; then echo "xcheck-bad: the case passed"; exit 1; fi
 	grep -q "^FAIL  chan_valid:" $(XCHECK_BAD).log || { echo "xcheck-bad: not caught: chan_valid"; exit 1; }
 	echo "xcheck-bad: the register without reset was caught"
+
+# A load gate's enable left unknown after reset must fail on the gated clock alone, while every control output stays
+# known: in the RTL the stream write pointer keeps its value through both resets, so all sixteen entry gates' enables
+# stay unknown, and in the netlist one entry gate's enable is left open (a layout with load gates)
+XCHECK_GATE_BAD = $(CHECK_DIR)/cases/xcheck_gate
+XCHECK_GATE_OPEN := u_stream_in.g_entry[5].u_load_gate
+
+xcheck-gate-bad: $(CHECK_NETLIST)
+	rm -rf $(XCHECK_GATE_BAD) && mkdir -p $(XCHECK_GATE_BAD)
+	cp -r $(XCHECK_RTL) $(XCHECK_GATE_BAD)/rtl
+	patch -p1 -d $(XCHECK_GATE_BAD) < tests/cases/xcheck_gate_enable.patch
+	if SIMULATE="$(SIMULATE)" python3 scripts/xcheck.py --rtl $(XCHECK_GATE_BAD)/rtl $(SIM_MODELS) --work $(XCHECK_GATE_BAD)/rtl_sim \
+	    | tee $(XCHECK_GATE_BAD)/rtl.log; then echo "xcheck-gate-bad: the RTL case passed"; exit 1; fi
+	grep -F "FAIL  gate u_stream_in.g_entry[0].u_load_gate:" $(XCHECK_GATE_BAD)/rtl.log \
+	    || { echo "xcheck-gate-bad: not caught in the RTL: u_stream_in.g_entry[0].u_load_gate"; exit 1; }
+	python3 tests/cases/xcheck_gate_open.py $(CHECK_NETLIST) '$(XCHECK_GATE_OPEN)' $(XCHECK_GATE_BAD)/net.v
+	if SIMULATE="$(SIMULATE)" python3 scripts/xcheck.py --netlist $(XCHECK_GATE_BAD)/net.v $(SIM_MODELS) --work $(XCHECK_GATE_BAD)/net_sim \
+	    | tee $(XCHECK_GATE_BAD)/net.log; then echo "xcheck-gate-bad: the netlist case passed"; exit 1; fi
+	grep -F "FAIL  gate $(XCHECK_GATE_OPEN):" $(XCHECK_GATE_BAD)/net.log \
+	    || { echo "xcheck-gate-bad: not caught in the netlist: $(XCHECK_GATE_OPEN)"; exit 1; }
+	if grep -E "^FAIL  [a-z_]+:" $(XCHECK_GATE_BAD)/rtl.log $(XCHECK_GATE_BAD)/net.log; then \
+	    echo "xcheck-gate-bad: a control output failed too"; exit 1; fi
+	echo "xcheck-gate-bad: both unknown gate enables were caught by the gated clocks alone"
 
 # extract_clock_parasitics DB CORNER SPEF: extract the wires of DB at CORNER into SPEF, and leave no SPEF where that fails
 extract_clock_parasitics = CLOCK_DB=$(abspath $(1)) CLOCK_CORNER=$(2) CLOCK_SPEF=$(3) $(CLOCK_EXTRACT) > $(3).log 2>&1 \
@@ -467,6 +501,37 @@ clock-report-bad: $(CLOCK_DB)
 	    $(CLOCK_CASES)/clock_trunk_cut.expected
 	$(call expect_clock_miss,clock_spef_trunk_cut,$(CLOCK_DB),$(CLOCK_CASES)/clock_trunk_cut.spef,,parasitics: $$(cat $(CLOCK_CASES)/clock_trunk_cut.expected) drivers without)
 	echo "clock-report-bad: every planted fault was caught"
+
+# Load gate faults on a layout with load gates: exceptions on three load gate enables (release 1.5's constraints),
+# a load gate's enable moved onto a register behind another load gate, and gate figures without one load gate,
+# from which the trunk plan must not be written
+clock-report-load-bad: $(CLOCK_DB)
+	mkdir -p $(CHECK_DIR)/cases
+	$(call extract_clock_parasitics,$(CLOCK_DB),slow,$(CLOCK_CASES)/clock_slow.spef)
+	$(call extract_clock_parasitics,$(CLOCK_DB),fast,$(CLOCK_CASES)/clock_fast.spef)
+	for corner in slow fast; do \
+	    rm -f $(CLOCK_CASES)/gates.$$corner.txt; \
+	    CLOCK_DB=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$(CLOCK_CASES)/clock_$$corner.spef CLOCK_MODE=func CLOCK_CORNER=$$corner \
+	        CLOCK_FIGURES=$(CLOCK_CASES)/gates.$$corner.txt $(CLOCK_REPORT) > $(CHECK_DIR)/cases/clock_figures.$$corner.log 2>&1 || true; \
+	    test -s $(CLOCK_CASES)/gates.$$corner.txt || { echo "clock-report-load-bad: no $$corner gate figures"; exit 1; }; \
+	    grep -v -F "load u_frame_builder.u_picket.u_load_gate " $(CLOCK_CASES)/gates.$$corner.txt > $(CLOCK_CASES)/gates_short.$$corner.txt || true; \
+	    test $$(grep -c "^load " $(CLOCK_CASES)/gates_short.$$corner.txt) -eq $$(($$(grep -c "^load " $(CLOCK_CASES)/gates.$$corner.txt) - 1)) \
+	        || { echo "clock-report-load-bad: the $$corner figures hold no line for u_frame_builder.u_picket.u_load_gate"; exit 1; }; done
+	tclsh scripts/trunk_plan.tcl $(CLOCK_CASES)/trunk_plan.rst $(CLOCK_CASES)/gates.slow.txt $(CLOCK_CASES)/gates.fast.txt
+	if tclsh scripts/trunk_plan.tcl $(CLOCK_CASES)/trunk_plan_short.rst $(CLOCK_CASES)/gates_short.slow.txt \
+	    $(CLOCK_CASES)/gates_short.fast.txt > $(CHECK_DIR)/cases/trunk_plan_short.log 2>&1; then \
+	    echo "clock-report-load-bad: the trunk plan was written without a load gate"; exit 1; fi
+	grep -F "trunk plan: FAIL" $(CHECK_DIR)/cases/trunk_plan_short.log
+	$(call expect_clock_miss,clock_load_enable_exception,$(CLOCK_DB),$(CLOCK_CASES)/clock_slow.spef,tests/cases/clock_load_enable_exception.sdc,u_ldc.g_encoder[3].u_encoder.u_load_gate: a multicycle path covers)
+	grep -F "FAIL  u_buffer.u_bank1.u_capture.u_load_gate: enable" $(CHECK_DIR)/cases/clock_load_enable_exception.log
+	grep -F "FAIL  u_stream_in.g_entry[5].u_load_gate: a path delay covers" $(CHECK_DIR)/cases/clock_load_enable_exception.log
+	BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) CASE_DB=$(abspath $(CLOCK_DB)) \
+	    CASE_OUT=$(CLOCK_CASES)/clock_load_enable_gated.odb $(PNR) $(PNR_OPTIONS) tests/cases/clock_load_enable_gated.tcl \
+	    > $(CHECK_DIR)/cases/clock_load_enable_gated_edit.log 2>&1 || { tail -20 $(CHECK_DIR)/cases/clock_load_enable_gated_edit.log; exit 1; }
+	grep "^case:" $(CHECK_DIR)/cases/clock_load_enable_gated_edit.log
+	$(call extract_clock_parasitics,$(CLOCK_CASES)/clock_load_enable_gated.odb,slow,$(CLOCK_CASES)/clock_load_enable_gated.spef)
+	$(call expect_clock_miss,clock_load_enable_gated,$(CLOCK_CASES)/clock_load_enable_gated.odb,$(CLOCK_CASES)/clock_load_enable_gated.spef,,u_frame_builder.u_picket.u_load_gate: enable launched from outside the free ch_clk)
+	echo "clock-report-load-bad: every planted load gate fault was caught"
 
 # TopMetal2 wide-line spacing on the final GDS and the grid's DEF
 check-tm2: $(TM2_LAYOUTS)
@@ -1310,6 +1375,74 @@ region-area-compact:
 	REGION_DB=$(abspath $(COMPACT_BUILD_DIR))/final.odb REGION_MACRO=$(REGION_AREA_MACRO) REGION_TOTAL=$$total \
 	    $(PNR) $(PNR_OPTIONS) scripts/region_area.tcl 2>&1 | tee $(REGION_AREA_DIR)/region_area.log | grep --line-buffered -E "^(region_area|Error)"
 
+# Load gate pulses of release 1.5 on the workload run, from a probe bound beside the bench
+# Each ch_clk load gate must pulse exactly as LOAD_PULSE_TABLE states in every cluster and never between clusters,
+# and each FIFO entry gate exactly at the fab_clk edges with tready high and the write pointer on its entry.
+LOAD_PULSE_DIR := build/lp_pulses
+LOAD_PULSE_TABLE ?= tests/cases/load_pulses.rst
+LOAD_PULSE_BAD := $(LOAD_PULSE_DIR)/remainder_gate_open
+
+# load_pulse_run SOURCE DIR: the workload run of the patched copy in SOURCE with the probe, logged in DIR/run.log
+define load_pulse_run
+	mkdir -p $(2)
+	design=$(1)/fast_lp/design.json; \
+	files=$$(python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $$design); \
+	period=$$(python3 -c 'import json,sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "ch_clk"][0])' $$design); \
+	echo "$@: workload run at $$period ns in $(2)"; \
+	$(SIMULATE) percale_enc_tb --timescale 1ns/1ps $$files $(1)/fast/sim/$(SRAM).sv -v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	    $(1)/tb/sg13g2_slgcp_1.sv tests/cases/load_pulse_probe.sv +test=workload +seed=1 +period_ns=$$period > $(2)/run.log 2>&1 \
+	    || { tail -20 $(2)/run.log; exit 1; }
+endef
+
+.PHONY: lp-load-pulses lp-load-pulses-bad
+lp-load-pulses: lp-source
+	$(call load_pulse_run,$(LP_SOURCE),$(LOAD_PULSE_DIR)/workload)
+	python3 scripts/load_pulses.py --table $(LOAD_PULSE_TABLE) --log $(LOAD_PULSE_DIR)/workload/run.log
+
+# One remainder gate held open, with its assertion taken out, must still pass the bench and fail the check on that gate
+lp-load-pulses-bad:
+	rm -rf $(LOAD_PULSE_BAD) && mkdir -p $(LOAD_PULSE_BAD)/source
+	cp -r rtl tb model fast fast_lp $(LOAD_PULSE_BAD)/source/
+	for patch in $(LP_PATCHES) tests/cases/lp_remainder_gate_open.patch; do \
+	    patch -s -p1 --no-backup-if-mismatch -d $(LOAD_PULSE_BAD)/source < $$patch; done
+	python3 scripts/relocate_design.py $(LOAD_PULSE_BAD)/source/fast_lp/design.json $(LOAD_PULSE_BAD)/source rtl tb model fast fast_lp
+	if grep -q a_remainder_load $(LOAD_PULSE_BAD)/source/fast_lp/rtl/percale_ldc_encoder.sv; then \
+	    echo "$@: a_remainder_load is still in the copy"; exit 1; fi
+	$(call load_pulse_run,$(LOAD_PULSE_BAD)/source,$(LOAD_PULSE_BAD))
+	grep -q "^BENCH PASS" $(LOAD_PULSE_BAD)/run.log || { echo "$@: the held gate failed the testbench"; exit 1; }
+	if python3 scripts/load_pulses.py --table $(LOAD_PULSE_TABLE) --log $(LOAD_PULSE_BAD)/run.log > $(LOAD_PULSE_BAD)/check.log 2>&1; then \
+	    cat $(LOAD_PULSE_BAD)/check.log; echo "$@: the check passed a gate held open"; exit 1; fi
+	grep "FAIL u_ldc.g_encoder\[5\].u_encoder.u_load_gate" $(LOAD_PULSE_BAD)/check.log \
+	    || { cat $(LOAD_PULSE_BAD)/check.log; echo "$@: the check did not name the held gate"; exit 1; }
+	if grep "FAIL" $(LOAD_PULSE_BAD)/check.log | grep -v "u_ldc.g_encoder\[5\]"; then \
+	    echo "$@: the check failed on other gates too"; exit 1; fi
+	echo "$@: the testbench passed encoder 5's remainder gate held open, and the pulse check caught it"
+
+# Own checks of release 1.5
+# The clock report, the trunk plan and the four-state check see the load gates on any layout that has them; these
+# targets run them on release 1.5 with the load gate bad cases, and count its SRAM accesses on the workload for its
+# power by unit. The release's variables are set in its section below.
+LP_RTL_DIR = $(LP_BUILD_DIR)/rtl
+
+.PHONY: lp-rtl-folder own-checks-lp own-checks-lp-bad sram-power-lp
+
+# The release's RTL in one folder, its own modules with the patched ones, for the four-state check
+lp-rtl-folder: lp-source
+	rm -rf $(LP_RTL_DIR) && mkdir -p $(LP_RTL_DIR)
+	python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(LP_DESIGN_JSON) | while read -r file; do \
+	    test ! -e $(LP_RTL_DIR)/$$(basename $$file) || { echo "lp-rtl-folder: two files named $$(basename $$file)"; exit 1; }; \
+	    cp $$file $(LP_RTL_DIR)/; done
+	ls $(LP_RTL_DIR) | wc -l
+
+own-checks-lp: lp-rtl-folder
+	$(MAKE) lp-own-checks XCHECK_RTL=$(LP_RTL_DIR)
+
+own-checks-lp-bad: lp-rtl-folder
+	$(MAKE) lp-own-checks-bad lp-clock-report-load-bad lp-xcheck-gate-bad XCHECK_RTL=$(LP_RTL_DIR)
+
+sram-power-lp: lp-source
+	$(call sram_power,release 1.5,release_1_5,$(LP_BUILD_DIR),$(LP_DESIGN_JSON),$(SRAM),$(LP_SIGNOFF_RUN),$(FAST_SRAM_ESTIMATE_MW))
+
 # Release 1.5: the low-power 138 MHz grade
 # Release 1.4's patches and the revision patch apply to a copy of the grade's sources, and the release's own
 # modules (fast_lp/rtl) stand in fast_lp/design.json in place of the grade's. Its layout settings and stage
@@ -1344,3 +1477,15 @@ $(LP_DESIGN_JSON): $(LP_DIR)/source.inputs
 # Function checks of the release
 ci-lp: lp-source
 	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out $(LP_SIGNOFF_RUN).function
+
+LP_HANDOFF_RECORD ?= release 1.5, make signoff in a clean checkout
+LP_VARS = BUILD_DIR=$(LP_BUILD_DIR) DESIGN_JSON=$(LP_DESIGN_JSON) FUNC_SDC=fast_lp/constraints/func.sdc \
+    FLOW_CONFIG=fast_lp/flow/config.tcl STAGE_DIRS="fast_lp/flow flow" \
+    GRADE_SETTINGS="flow/config.tcl fast/flow/config.tcl fast/flow/release_1_1_pins.tcl" \
+    SIGNOFF_CONFIG=$(LP_SIGNOFF_CONFIG) CLOCK_SIGNOFF_RUN=$(LP_SIGNOFF_RUN) RECORD_RUN=$(LP_SIGNOFF_RUN) \
+    HANDOFF_DIR=build/handoff_fast_lp HANDOFF_CHECK_DIR=build/handoff_fast_lp_checks HANDOFF_SIGNOFF=$(LP_SIGNOFF_RUN) \
+    PORT_SIGNOFF=$(LP_SIGNOFF_RUN) SIGNOFF_RUN=$(LP_SIGNOFF_RUN) HANDOFF_REFERENCE_LEF=build/handoff/percale_enc.lef \
+    SPARE_LIST=fast_lp/spare_cells.txt CLOCK_PLAN=doc/trunk_plan_fast_lp.rst
+
+lp-%: lp-source FORCE
+	$(MAKE) $* $(LP_VARS)

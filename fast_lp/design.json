@@ -88,7 +88,7 @@
   "flow": {
     "config": "fast_lp/flow/config.tcl",
     "sdc": [
-      "fast/constraints/func.sdc"
+      "fast_lp/constraints/func.sdc"
     ]
   },
   "goal": {

@@ -46,6 +46,7 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 33   ``r33_sram_power``          power, IR     n/a           n/a       n/a         n/a       n/a    n/a
 34   ``r34_release_run``         sign-off      +0.548 sgn    0         +0.082 sgn  1 adj     0      675,222
 35   ``r35_release_run``         sign-off      +0.548 sgn    0         +0.082 sgn  1 adj     0      675,222
+36   ``r36_release_1_5...``      GDS, timing   +0.078 sgn    0         +0.013 sgn  857 adj   0      741,759
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
 ``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and
@@ -105,3 +106,7 @@ clone of the final build commit with ``make -j4 signoff`` as one command
 (exit code 0), gives every figure and verdict of runs 32 to 34 again, and
 splits the power to budget of releases 1.3 and 1.1 by unit and kind; its
 row gives release 2.0.
+
+Run 36 lays out release 1.5 with its load gates and routes it. Its row
+gives sign-off's slack on the routed layout and the flow's routed cell
+area. Sign-off ran only its slack, electrical and clock checks there.

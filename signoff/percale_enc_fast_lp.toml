@@ -6,7 +6,7 @@ design = "build/fast_lp/source/fast_lp/design.json"
 patience = 3
 
 [files]
-synth = "build/fast_lp/synth/synth.v"
+synth = "build/percale_enc_fast_lp/synth/synth.v"
 def = "build/percale_enc_fast_lp/final.def"
 gds = "build/percale_enc_fast_lp/final.gds"
 
@@ -41,7 +41,7 @@ lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32
 # Modes
 [[mode]]
 name = "func"
-sdc = ["fast/constraints/func.sdc"]
+sdc = ["fast_lp/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
