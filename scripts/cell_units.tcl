@@ -25,17 +25,18 @@ proc cell_units::assign {block prefix row_array unit_array} {
                                u_fab_reset_to_ch.*}
     }
 
-    # Name the cells that the layout flow adds
+    # Name the cells that the layout flow adds, and the load gates
     set added {
-        "clock tree"        {u_cg_* clkbuf_* clock_*}
+        "clock tree"        {u_cg_* clkbuf_* clock_* *.u_load_gate.*}
         "repair, delays"    {macro_delay* hold* rebuffer* split* gate_clone* clone* remap* load_slew* max_cap* fanout*
-                             input* output* port_buffer_* scan_out_buffer_* ANTENNA_* tie_*}
+                             input* output* port_buffer_* port_sync_buffer_* scan_out_buffer_* ANTENNA_* tie_*}
         "spare cells"       {spare_*}
     }
 
     # Sort every cell by its name
     # Synthesis flattens the design and keeps hierarchical names on registers and kept cells alone, so its other cells
-    # are left for the vote below.
+    # are left for the vote below. The kinds that the flow adds are matched first, because a load gate keeps the
+    # name of the unit that holds it.
     array set unit_of {}
     array set row_of {}
     set synthesized {}
@@ -43,7 +44,7 @@ proc cell_units::assign {block prefix row_array unit_array} {
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set name [$inst getName]
-        foreach {row patterns} [concat $units $added] {
+        foreach {row patterns} [concat $added $units] {
             foreach pattern $patterns {
                 if {[string match $pattern $name]} {
                     set row_of($inst) $row

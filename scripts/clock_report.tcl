@@ -139,8 +139,11 @@ judge [expr {$unannotated == 0 && $partial == 0}] \
     "parasitics: $unannotated drivers without and $partial with partial parasitics in [file tail $spef_file]"
 
 # Walk the tree from a clock port
-# Each register or macro clock pin is a sink, tagged with the last clock gate above it.
-# Every pin passed on the way is kept for the slew check.
+# Each register or macro clock pin is a sink, tagged with the regional gate above it and the last clock gate
+# above it, which is a load gate where one hangs below the regional gate. Each gate passed is kept with its
+# clock and the regional gate above it. Every pin passed on the way is kept for the slew check.
+set reached_gates [dict create]
+
 proc load_pins {pin} {
     return [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
 }
@@ -151,11 +154,11 @@ proc walk_tree {port} {
     set seen [dict create]
     set queue {}
     foreach pin [load_pins $port] {
-        lappend queue [list $pin ""]
+        lappend queue [list $pin "" ""]
     }
     while {[llength $queue]} {
         set queue [lassign $queue item]
-        lassign $item pin gate
+        lassign $item pin regional gate
         if {[dict exists $seen $pin]} {
             continue
         }
@@ -164,8 +167,12 @@ proc walk_tree {port} {
         lappend tree_pins $pin
         if {[get_property $inst is_clock_gate]} {
             set gate [get_full_name $inst]
+            dict set ::reached_gates $gate [list [get_full_name $port] $regional]
+            if {[lindex [split $gate .] 0] in $::regional_gates} {
+                set regional $gate
+            }
         } elseif {[get_property $pin is_register_clock]} {
-            dict set sinks $pin $gate
+            dict set sinks $pin [list $regional $gate]
             continue
         } elseif {[get_property $inst is_sequential] || [get_property $inst is_memory] || [get_property $inst is_macro]} {
             puts "clock: [get_full_name $port] reaches data pin [get_full_name $pin]"
@@ -175,7 +182,7 @@ proc walk_tree {port} {
         foreach output [get_pins -of_objects $inst -filter "direction == output"] {
             lappend tree_pins $output
             foreach load [load_pins $output] {
-                lappend queue [list $load $gate]
+                lappend queue [list $load $regional $gate]
             }
         }
     }
@@ -218,7 +225,9 @@ set late_min 1e9
 set early_min 1e9
 set flops 0
 set gated 0
-dict for {pin gate} $sinks {
+set load_gated 0
+dict for {pin tags} $sinks {
+    lassign $tags regional gate
     set name [get_full_name $pin]
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
@@ -234,8 +243,11 @@ dict for {pin gate} $sinks {
     set inst [get_property $pin instance]
     if {![get_property $inst is_memory] && ![get_property $inst is_macro]} {
         incr flops
-        if {[lsearch -exact $regional_gates [lindex [split $gate .] 0]] >= 0} {
+        if {$regional ne ""} {
             incr gated
+        }
+        if {$gate ne $regional} {
+            incr load_gated
         }
     }
 }
@@ -251,6 +263,82 @@ puts [format "      late minus early arrival %.3f ns" [expr {$late_max - $early_
 set share [expr {$flops ? double($gated) / $flops : 0.0}]
 judge [expr {$share >= $gated_share_limit}] [format "gated share %.1f%% (limit %.0f%%), %d of %d ch_clk flops" \
     [expr {100 * $share}] [expr {100 * $gated_share_limit}] $gated $flops]
+
+# Time a gate's enable, and check that it is a plain single-cycle check
+# Returns the setup path, or nothing where no path is timed.
+proc time_enable {label name} {
+    set enable [get_pins $name/GATE]
+    set setup [find_timing_paths -to $enable -path_delay max]
+    set hold [find_timing_paths -to $enable -path_delay min]
+    if {[llength $setup] != 1 || [llength $hold] != 1} {
+        judge 0 "$label: enable $name/GATE has no timed path, so an exception or a gap covers it"
+        return ""
+    }
+    set period [get_property [$setup target_clk] period]
+    set exception ""
+    if {![$setup is_check] || ![$hold is_check] || [$setup is_path_delay] || [$hold is_path_delay]} {
+        set exception "a path delay"
+    } elseif {abs([$setup target_clk_time] * 1e9 - $period) > 0.001 || abs([$hold target_clk_time]) > 1e-12} {
+        set exception "a multicycle path"
+    }
+    if {$exception eq ""} {
+        judge 1 "$label: no exception on $name/GATE"
+    } else {
+        judge 0 "$label: $exception covers $name/GATE"
+    }
+    return $setup
+}
+
+# Name the registers that launch a gate's enable
+# Each must sit on the free clock of the gate's own clock port. A register behind a gate stops while that gate is
+# closed, so it could hold an enable closed for good.
+proc check_enable_launch {label name setup} {
+    lassign [dict get $::reached_gates $name] clock
+    set startpoint [get_property $setup startpoint]
+    set launching [get_full_name $startpoint]
+    if {[get_ports -quiet $launching] eq ""} {
+        set launching [get_full_name [get_property $startpoint instance]]
+    }
+    set registers 0
+    set faults {}
+    foreach start [get_fanin -to [get_pins $name/GATE] -startpoints_only -flat] {
+        set start_name [get_full_name $start]
+        if {[get_ports -quiet $start_name] ne ""} {
+            lappend faults "input port $start_name"
+        } elseif {![get_property $start is_register_clock]} {
+            lappend faults "$start_name, which is no register"
+        } elseif {![dict exists $::clock_of_sink $start]} {
+            lappend faults "$start_name, which no clock port reaches"
+        } else {
+            incr registers
+            lassign [dict get $::clock_of_sink $start] start_clock regional gate
+            set start_name [get_full_name [get_property $start instance]]
+            if {$start_clock ne $clock} {
+                lappend faults "$start_name on $start_clock"
+            } elseif {$gate ne ""} {
+                lappend faults "$start_name behind $gate"
+            }
+        }
+    }
+    if {$registers == 0 && [llength $faults] == 0} {
+        lappend faults "no register"
+    }
+    if {[llength $faults]} {
+        judge 0 "$label: enable launched from outside the free $clock: [join $faults {, }]"
+    } elseif {$registers == 1} {
+        judge 1 "$label: enable launched by $launching on the free $clock"
+    } else {
+        judge 1 "$label: enable launched by $launching and [expr {$registers - 1}] more registers, all on the free $clock"
+    }
+}
+
+# Every register clock pin with its clock port and the gates above it
+set clock_of_sink [dict create]
+foreach {clock clock_sinks} [list ch_clk $sinks fab_clk $fab_sinks] {
+    dict for {pin tags} $clock_sinks {
+        dict set clock_of_sink $pin [list $clock {*}$tags]
+    }
+}
 
 # Regional gates: clock arrival and enable timing
 set gate_rows {}
@@ -271,30 +359,20 @@ foreach region $regional_gates {
     set clock_pin [get_pins $name/CLK]
     set arrival [get_property $clock_pin arrival_max_rise]
     lappend arrivals $arrival
-    set behind [llength [lsearch -all -exact [dict values $sinks] $name]]
+    set behind 0
+    foreach tags [dict values $sinks] {
+        if {[lindex $tags 0] eq $name} {
+            incr behind
+        }
+    }
 
-    # Time the enable, and check that it is a plain single-cycle check
-    set enable [get_pins $name/GATE]
-    set setup [find_timing_paths -to $enable -path_delay max]
-    set hold [find_timing_paths -to $enable -path_delay min]
-    if {[llength $setup] != 1 || [llength $hold] != 1} {
-        judge 0 "$region: enable $name/GATE has no timed path, so an exception or a gap covers it"
+    set setup [time_enable $region $name]
+    if {$setup eq ""} {
         continue
-    }
-    set period [get_property [$setup target_clk] period]
-    set exception ""
-    if {![$setup is_check] || ![$hold is_check] || [$setup is_path_delay] || [$hold is_path_delay]} {
-        set exception "a path delay"
-    } elseif {abs([$setup target_clk_time] * 1e9 - $period) > 0.001 || abs([$hold target_clk_time]) > 1e-12} {
-        set exception "a multicycle path"
-    }
-    if {$exception eq ""} {
-        judge 1 "$region: no exception on $name/GATE"
-    } else {
-        judge 0 "$region: $exception covers $name/GATE"
     }
     set slack [get_property $setup slack]
     judge [expr {$slack >= 0}] [format "%s: enable setup slack %.3f ns, gate clock at %.3f ns" $region $slack $arrival]
+    check_enable_launch $region $name $setup
 
     set location [[sta::sta_to_db_inst $gate_cell] getLocation]
     lappend gate_rows [list $region $name {*}$location $arrival [get_property $clock_pin arrival_min_rise] $behind]
@@ -305,6 +383,54 @@ if {[llength $arrivals] == [llength $regional_gates]} {
     set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
     judge [expr {$spread <= $gate_spread_limit}] [format "gate clock pins within %.0f ps (limit %.0f)" \
         [expr {1000 * $spread}] [expr {1000 * $gate_spread_limit}]]
+}
+
+# Load gates: every other clock gate, on either clock
+# Each hangs below a regional gate or straight from its clock's tree, and its enable is timed as a regional gate's.
+set load_rows {}
+set load_gates 0
+set clock_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set cell [sta::db_to_sta_inst $inst]
+    if {![get_property $cell is_clock_gate]} {
+        continue
+    }
+    incr clock_gates
+    set name [get_full_name $cell]
+    if {[lindex [split $name .] 0] in $regional_gates} {
+        continue
+    }
+    set label [regsub {\.[^.]+$} $name {}]
+    incr load_gates
+    if {![dict exists $reached_gates $name]} {
+        judge 0 "$label: no clock port reaches $name/CLK"
+        continue
+    }
+    lassign [dict get $reached_gates $name] clock regional
+    set clock_pin [get_pins $name/CLK]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set behind 0
+    foreach tags [dict values [expr {$clock eq "ch_clk" ? $sinks : $fab_sinks}]] {
+        if {[lindex $tags 1] eq $name} {
+            incr behind
+        }
+    }
+
+    set setup [time_enable $label $name]
+    if {$setup eq ""} {
+        continue
+    }
+    set slack [get_property $setup slack]
+    set place [expr {$regional eq "" ? "on the free $clock" : "behind [regsub {\.[^.]+$} $regional {}]"}]
+    judge [expr {$slack >= 0}] [format "%s: enable setup slack %.3f ns, gate clock at %.3f ns, %s" $label $slack $arrival $place]
+    check_enable_launch $label $name $setup
+
+    set regional_name [expr {$regional eq "" ? "none" : [regsub {\.[^.]+$} $regional {}]}]
+    lappend load_rows [list $label $name $clock $regional_name {*}[$inst getLocation] $arrival \
+        [get_property $clock_pin arrival_min_rise] $behind]
+}
+if {$load_gates} {
+    puts "clock: $load_gates load gates, $load_gated ch_clk flops behind them, their trees among the pins for the slew"
 }
 
 # Slew on the clock tree
@@ -368,6 +494,26 @@ if {[info exists ::env(CLOCK_FIGURES)] && $::env(CLOCK_FIGURES) ne ""} {
     set corridor_y0 [dict get $floorplan corridor_y0_um]
     set corridor_y1 [dict get $floorplan corridor_y1_um]
 
+    # Name the part of the floorplan that holds a cell
+    proc floorplan_part {name} {
+        global block_x0 block_x1 corridor_y0 corridor_y1
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set box [[$block findInst $name] getBBox]
+        set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {$centre_x < $block_x0} {
+            return "west strip"
+        } elseif {$centre_x > $block_x1} {
+            return "east strip"
+        } elseif {$centre_y > $corridor_y0 && $centre_y < $corridor_y1} {
+            return corridor
+        } elseif {$centre_y >= $corridor_y1} {
+            return "bank 0 channel"
+        }
+        return "bank 1 channel"
+    }
+
     # Write the figures whole or not at all
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set figures [open $::env(CLOCK_FIGURES).part w]
@@ -380,22 +526,16 @@ if {[info exists ::env(CLOCK_FIGURES)] && $::env(CLOCK_FIGURES) ne ""} {
     if {[info exists spread]} {
         puts $figures [list spread [format %.4f $spread]]
     }
+    puts $figures [list clock_gates $clock_gates]
     foreach row $gate_rows {
         lassign $row region name x y late early behind
-        set box [[[ord::get_db_block] findInst $name] getBBox]
-        set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        if {$centre_x < $block_x0} {
-            set strip "west strip"
-        } elseif {$centre_x > $block_x1} {
-            set strip "east strip"
-        } elseif {$centre_y > $corridor_y0 && $centre_y < $corridor_y1} {
-            set strip corridor
-        } else {
-            set strip "macro block"
-        }
         puts $figures [list gate $region [format %.2f [expr {double($x) / $dbu}]] [format %.2f [expr {double($y) / $dbu}]] \
-            $strip [format %.4f $late] [format %.4f $early] $behind]
+            [floorplan_part $name] [format %.4f $late] [format %.4f $early] $behind]
+    }
+    foreach row $load_rows {
+        lassign $row label name clock regional x y late early behind
+        puts $figures [list load $label $clock $regional [format %.2f [expr {double($x) / $dbu}]] \
+            [format %.2f [expr {double($y) / $dbu}]] [floorplan_part $name] [format %.4f $late] [format %.4f $early] $behind]
     }
     foreach row [lsort -integer -index 2 $trunk_rows] {
         lassign $row name cell x y
@@ -403,7 +543,8 @@ if {[info exists ::env(CLOCK_FIGURES)] && $::env(CLOCK_FIGURES) ne ""} {
     }
     close $figures
     file rename -force $::env(CLOCK_FIGURES).part $::env(CLOCK_FIGURES)
-    puts "clock: gate figures written to $::env(CLOCK_FIGURES), [llength $gate_rows] gates, [llength $trunk_rows] trunk buffers"
+    set load_count [expr {[llength $load_rows] ? ", [llength $load_rows] load gates" : ""}]
+    puts "clock: gate figures written to $::env(CLOCK_FIGURES), [llength $gate_rows] gates$load_count, [llength $trunk_rows] trunk buffers"
 }
 
 set seconds [expr {([clock milliseconds] - $started) / 1000.0}]

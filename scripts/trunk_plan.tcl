@@ -30,7 +30,7 @@ proc read_figures {corner file_name} {
     set file [open $file_name]
     set lines [split [string trimright [read $file] \n] \n]
     close $file
-    set figures [dict create gates {} trunk {}]
+    set figures [dict create gates {} loads {} trunk {}]
     foreach line $lines {
         if {[catch {llength $line}] || [llength $line] == 0} {
             fail "unparsed line in $file_name: $line"
@@ -43,13 +43,19 @@ proc read_figures {corner file_name} {
                 }
                 dict set figures gates [lindex $values 0] [lrange $values 1 end]
             }
+            load {
+                if {[llength $values] != 9} {
+                    fail "unparsed load gate line in $file_name: $line"
+                }
+                dict set figures loads [lindex $values 0] [lrange $values 1 end]
+            }
             trunk {
                 if {[llength $values] != 4} {
                     fail "unparsed trunk line in $file_name: $line"
                 }
                 dict lappend figures trunk $values
             }
-            checkpoint - spef - capacitance_unit - corner - cell_view - mode - spread {
+            checkpoint - spef - capacitance_unit - corner - cell_view - mode - spread - clock_gates {
                 dict set figures $key [lindex $values 0]
             }
             default {
@@ -59,7 +65,7 @@ proc read_figures {corner file_name} {
     }
 
     # Check the run that wrote them
-    foreach key {checkpoint spef capacitance_unit corner cell_view mode spread} {
+    foreach key {checkpoint spef capacitance_unit corner cell_view mode spread clock_gates} {
         if {![dict exists $figures $key]} {
             fail "$file_name gives no $key"
         }
@@ -90,6 +96,29 @@ proc read_figures {corner file_name} {
             fail "$file_name places $gate nowhere"
         }
     }
+
+    # Check every load gate's figures, and that every clock gate of the layout has a line
+    dict for {gate values} [dict get $figures loads] {
+        lassign $values clock regional x y strip late early pins
+        if {$clock ni {ch_clk fab_clk} || ($regional ne "none" && ![dict exists $::regions $regional])} {
+            fail "$file_name puts $gate on $clock behind $regional"
+        }
+        foreach value [list $x $y $late $early] {
+            if {![string is double -strict $value]} {
+                fail "$file_name gives $gate a figure that is not a number: $value"
+            }
+        }
+        if {![string is integer -strict $pins] || $pins <= 0} {
+            fail "$file_name gives $gate $pins clock pins"
+        }
+        if {$strip eq ""} {
+            fail "$file_name places $gate nowhere"
+        }
+    }
+    set listed [expr {[dict size $::regions] + [dict size [dict get $figures loads]]}]
+    if {$listed != [dict get $figures clock_gates]} {
+        fail "$file_name has figures for $listed gates, but the layout holds [dict get $figures clock_gates]"
+    }
     if {[llength [dict get $figures trunk]] == 0} {
         fail "$file_name lists no trunk buffers"
     }
@@ -101,6 +130,9 @@ set slow [read_figures slow $slow_file]
 set fast [read_figures fast $fast_file]
 if {[dict get $slow checkpoint] ne [dict get $fast checkpoint]} {
     fail "the slow and fast figures come from different checkpoints"
+}
+if {[lsort [dict keys [dict get $slow loads]]] ne [lsort [dict keys [dict get $fast loads]]]} {
+    fail "the slow and fast figures list different load gates"
 }
 
 # Write the plan whole or not at all
@@ -151,6 +183,51 @@ dict for {gate region} $regions {
 }
 puts $plan $rule
 puts $plan ""
+
+# List the load gates by clock, regional gate and name
+set loads [dict get $slow loads]
+set order {}
+dict for {gate values} $loads {
+    lassign $values clock regional
+    lappend order [list $clock [lsearch -exact [concat [dict keys $regions] none] $regional] $gate]
+}
+set order [lsort -index 0 [lsort -integer -index 1 [lsort -dictionary -index 2 $order]]]
+if {[llength $order]} {
+    puts $plan "Load gates"
+    puts $plan "----------"
+    puts $plan ""
+    puts $plan "A load gate clocks one register group, which loads only on the edges that its gate passes. The gates on"
+    puts $plan "ch_clk hang from the roots of their regional gates' trees, and those on fab_clk from the fabric clock's tree."
+    puts $plan "Locations and clock pins are given as for the regional gates, and a regional gate's clock pins above"
+    puts $plan "include those behind its load gates."
+    puts $plan ""
+    set rule "========================================  =======  ==========  ==============  ========  ========  =========="
+    puts $plan $rule
+    puts $plan "Gate                                      Clock    Behind      Placed in       x (um)    y (um)    Clock pins"
+    puts $plan $rule
+    foreach entry $order {
+        set gate [lindex $entry 2]
+        lassign [dict get $loads $gate] clock regional x y strip late early pins
+        puts $plan [format "%-40s  %-7s  %-10s  %-14s  %8.2f  %8.2f  %10d" $gate $clock $regional $strip $x $y $pins]
+    }
+    puts $plan $rule
+    puts $plan ""
+    puts $plan "Arrivals are the late and early arrival of the clock at each load gate's clock pin."
+    puts $plan ""
+    set rule "========================================  ==============  ===============  ==============  ==============="
+    puts $plan $rule
+    puts $plan "Gate                                      Slow late (ns)  Slow early (ns)  Fast late (ns)  Fast early (ns)"
+    puts $plan $rule
+    foreach entry $order {
+        set gate [lindex $entry 2]
+        lassign [dict get $slow loads $gate] clock regional x y strip slow_late slow_early
+        lassign [dict get $fast loads $gate] clock regional x y strip fast_late fast_early
+        puts $plan [format "%-40s  %14.3f  %15.3f  %14.3f  %15.3f" $gate $slow_late $slow_early $fast_late $fast_early]
+    }
+    puts $plan $rule
+    puts $plan ""
+}
+
 puts $plan "Trunk buffers"
 puts $plan "-------------"
 puts $plan ""
@@ -167,4 +244,5 @@ foreach row [dict get $slow trunk] {
 puts $plan $rule
 close $plan
 file rename -force $plan_file.part $plan_file
-puts "trunk plan: written to $plan_file, [dict size $regions] gates at slow and fast, [llength [dict get $slow trunk]] trunk buffers"
+set load_count [expr {[llength $order] ? " and [llength $order] load gates" : ""}]
+puts "trunk plan: written to $plan_file, [dict size $regions] gates$load_count at slow and fast, [llength [dict get $slow trunk]] trunk buffers"

@@ -102,9 +102,10 @@ def register_group(name):
     return re.sub(r"\$.*$", "", re.sub(r"\[[0-9]+\]", "", name))
 
 
-def clock_rate(activity, clock):
-    """Toggles per second of the clock at a gate's output or a port."""
-    key = f"{clock}.u_cell.GCLK" if clock.startswith("u_cg_") else clock
+def clock_rate(activity, clock, clock_of):
+    """Toggles per second of the clock at a gate's output or a port. A gate, regional or load, is a wrapper whose
+    cell the layout lists with its own clock; a port is listed with none."""
+    key = f"{clock}.u_cell.GCLK" if f"{clock}.u_cell" in clock_of else clock
     if key not in activity:
         fail(f"sign-off's activity has no entry for the clock {key}")
     return activity[key][0]
@@ -125,7 +126,7 @@ def main():
     # The layout escapes brackets in names; sign-off's list does not
     units = {name.replace("\\", ""): (master, row, unit) for name, master, row, unit, _ in
              read_table(args.units, ["instance", "master", "row", "unit", "clock"])}
-    clock_of = {name.replace("\\", ""): clock for name, _, _, _, clock in
+    clock_of = {name.replace("\\", ""): clock.replace("\\", "") for name, _, _, _, clock in
                 read_table(args.units, ["instance", "master", "row", "unit", "clock"])}
     activity = read_activity(args.activity)
     power = read_table(args.instances, ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"])
@@ -176,8 +177,14 @@ def main():
             row = "clock network"
             table[row]["clock network"] += internal + switching
             table[row]["leakage"] += leakage
-            part = next(part for part, prefix in zip(clock_parts, ("clock_", "u_cg_", "clkbuf_"))
-                        if name.startswith(prefix))
+            if name.endswith(".u_load_gate.u_cell"):
+                part = "load gates (*.u_load_gate)"
+                clock_parts.setdefault(part, 0.0)
+            else:
+                part = next((part for part, prefix in zip(clock_parts, ("clock_", "u_cg_", "clkbuf_"))
+                             if name.startswith(prefix)), None)
+            if part is None:
+                fail(f"{name} is in the clock network, but in none of its parts")
             clock_parts[part] += internal + switching + leakage
             entry = clock_entry(clock_of[name])
             entry["tree_mw"] += internal + switching + leakage
@@ -198,12 +205,12 @@ def main():
                 entry = clock_entry(clock_of[name])
                 entry["registers"] += 1
                 entry["register_mw"] += internal
-                entry["rises"] += clock_rate(activity, clock_of[name]) / 2
+                entry["rises"] += clock_rate(activity, clock_of[name], clock_of) / 2
                 entry["changes"] += activity[f"{name}.Q"][0]
                 group = groups.setdefault((register_group(name), clock_of[name]), [0, 0.0, 0.0, 0.0])
                 group[0] += 1
                 group[1] += internal
-                group[2] += clock_rate(activity, clock_of[name]) / 2
+                group[2] += clock_rate(activity, clock_of[name], clock_of) / 2
                 group[3] += activity[f"{name}.Q"][0]
             else:
                 table[row]["combinational"] += internal
@@ -240,19 +247,28 @@ def main():
           f"the rest switching of the clock nets and leakage")
     print(f"{PROGRAM}: by clock: share of its source's rises that pass the gate, registers, their internal power, "
           f"share of their clock rises at which the output changes, clock network fed")
+    # A load gate's share is of its clock port's rises, like a regional gate's
+    sources = {}
     for clock in sorted(by_clock):
         entry = by_clock[clock]
-        if clock.startswith("u_cg_"):
+        if f"{clock}.u_cell" in clock_of:
             if f"{clock}.u_cell.GATE" not in activity:
                 fail(f"sign-off's activity has no entry for {clock}.u_cell.GATE")
-            entry["clocked"] = clock_rate(activity, clock) / clock_rate(activity, "ch_clk")
+            root = clock_of[f"{clock}.u_cell"]
+            while f"{root}.u_cell" in clock_of:
+                root = clock_of[f"{root}.u_cell"]
+            entry["clocked"] = clock_rate(activity, clock, clock_of) / clock_rate(activity, root, clock_of)
             entry["gate_duty"] = activity[f"{clock}.u_cell.GATE"][1]
+            if clock_of[f"{clock}.u_cell"] != root:
+                sources[clock] = clock_of[f"{clock}.u_cell"]
         else:
             entry["clocked"] = 1.0
         changed = entry["changes"] / entry["rises"] if entry["rises"] else 0.0
         entry["changed"] = changed
+        behind = f", behind {sources[clock]}" if clock in sources else ""
         print(f"{PROGRAM}:   {clock:<11} clocked {entry['clocked'] * 100:5.1f}%, {entry['registers']:>5} registers "
-              f"{entry['register_mw']:6.2f} mW, output changes {changed * 100:5.1f}%, clock network {entry['tree_mw']:5.2f} mW")
+              f"{entry['register_mw']:6.2f} mW, output changes {changed * 100:5.1f}%, clock network {entry['tree_mw']:5.2f} mW"
+              f"{behind}")
     print(f"{PROGRAM}: largest register groups by internal power: registers, clock, internal power, output changes")
     for (group, clock), (count, internal, rises, changes) in sorted(groups.items(), key=lambda item: -item[1][1])[:GROUPS_SHOWN]:
         print(f"{PROGRAM}:   {group:<44} {count:>5} {clock:<11} {internal:6.2f} mW, output changes {changes / rises * 100:5.1f}%")
@@ -262,7 +278,8 @@ def main():
               "rows": {row: {"cells": cells[row], "registers": registers[row],
                              **{kind: round(table[row][kind], 4) for kind in KINDS}} for row, _ in ROWS},
               "kinds": {kind: round(value, 4) for kind, value in sums.items()},
-              "by_clock": {clock: {key: round(value, 4) for key, value in entry.items() if key not in ("rises", "changes")}
+              "by_clock": {clock: {**{key: round(value, 4) for key, value in entry.items() if key not in ("rises", "changes")},
+                                   **({"behind": sources[clock]} if clock in sources else {})}
                            for clock, entry in sorted(by_clock.items())},
               "register_groups": [{"group": group, "clock": clock, "registers": count, "internal_mw": round(internal, 4),
                                    "changed": round(changes / rises, 4)}

@@ -13,6 +13,8 @@ sys.dont_write_bytecode = True
 from scan_shift_sim import run_simulation, write_cells  # noqa: E402
 
 OUTPUTS = ["s_axis_tready", "ahb_hreadyout", "ahb_hresp", "irq", "chan_valid", "chan_frame"]
+REGIONAL_GATES = ["u_cg_ldc", "u_cg_bis", "u_cg_bank0", "u_cg_bank1", "u_cg_frame", "u_cg_mod"]
+GATE_CELL = "sg13g2_slgcp_1"
 
 
 def main():
@@ -51,8 +53,10 @@ def main():
         write_cells(args.kit, used, work)
         lines += [str((work / "cells.v").resolve()), str(Path(args.kit) / "sg13g2_stdcell/verilog/sg13g2_udp.v"),
                   f"-y {design.resolve()}", "+libext+.sv"]
+        gate_cells = None
     else:
         netlist = design.read_text()
+        gate_cells = len(re.findall(rf"^\s*{GATE_CELL}\s", netlist, re.M))
         write_cells(args.kit, set(re.findall(r"^\s*(sg13g2_\w+)\s", netlist, re.M)), work)
         lines += [str((work / "cells.v").resolve()), str(Path(args.kit) / "sg13g2_stdcell/verilog/sg13g2_udp.v"),
                   str((work / "flops.v").resolve()), str(design.resolve())]
@@ -83,10 +87,35 @@ def main():
             failed += 1
         else:
             print(f"PASS  {name}: known in all {cycles} {clock} cycles")
-    verdict = "FAIL" if failed else "PASS"
-    print(f"xcheck: {verdict}, {len(OUTPUTS) - failed} of {len(OUTPUTS)} control outputs known after reset "
-          f"({elapsed:.0f} s)")
-    return 1 if failed else 0
+
+    # Judge each gated clock, named by its gate wrapper
+    gates = {}
+    for line in output:
+        found = re.match(r"XCHECK gate (\S+) samples (\d+) unknown (\d+) first (\S+)", line)
+        if found:
+            name = re.sub(r"^xcheck_tb\.dut\.|\.u_cell\.u_xcheck_probe$", "", found.group(1))
+            gates[name] = found.groups()[1:]
+    gates_failed = 0
+    for name in REGIONAL_GATES:
+        if name not in gates:
+            print(f"FAIL  gate {name}: no probe reported it")
+            gates_failed += 1
+    if gate_cells is not None and gate_cells != len(gates):
+        print(f"FAIL  gates: the netlist holds {gate_cells} {GATE_CELL} cells, {len(gates)} probes reported")
+        gates_failed += 1
+    for name, (samples, unknown, first) in sorted(gates.items(), key=lambda item: [
+            int(part) if part.isdigit() else part for part in re.split(r"(\d+)", item[0])]):
+        if int(unknown) or int(samples) == 0:
+            print(f"FAIL  gate {name}: gated clock unknown in {unknown} of {samples} samples, first at {first} ns")
+            gates_failed += 1
+        else:
+            print(f"PASS  gate {name}: gated clock known in all {samples} samples")
+    gates_known = sum(1 for samples, unknown, _ in gates.values() if int(samples) and not int(unknown))
+
+    verdict = "FAIL" if failed or gates_failed else "PASS"
+    print(f"xcheck: {verdict}, {len(OUTPUTS) - failed} of {len(OUTPUTS)} control outputs and {gates_known} of "
+          f"{len(gates)} gated clocks known after reset ({elapsed:.0f} s)")
+    return 1 if failed or gates_failed else 0
 
 
 if __name__ == "__main__":

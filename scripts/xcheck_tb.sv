@@ -129,10 +129,15 @@ module xcheck_tb;
     end
   end
 
-  // Report each output
+  // Report each output, the gate probes first
+  event report_gates;
+  bit checking = 1'b1;
+
   initial begin
     wait (released);
     wait (ch_checked == CYCLES && fab_checked == CYCLES);
+    checking = 1'b0;
+    -> report_gates;
     #1ns;
     foreach (fab_names[i])
       $display("XCHECK %s clock fab_clk cycles %0d unknown %0d first %0.1f ns",
@@ -145,3 +150,45 @@ module xcheck_tb;
   end
 
 endmodule
+
+// Gated clock probe
+// Bound into the clock gate cell, so that every gate of the RTL or of a netlist has one. The gated clock is
+// sampled 1 ns after each edge of either clock, from the release of both resets to the end of the check.
+module xcheck_gate_probe (
+  input logic GCLK
+);
+
+  int samples = 0;
+  int unknown = 0;
+  realtime first = 0;
+
+  task automatic sample();
+    if (xcheck_tb.released && xcheck_tb.checking) begin
+      samples++;
+      if ($isunknown(GCLK)) begin
+        if (unknown == 0) first = $realtime;
+        unknown++;
+      end
+    end
+  endtask
+
+  always begin
+    @(xcheck_tb.ch_clk);
+    #1ns;
+    sample();
+  end
+
+  always begin
+    @(xcheck_tb.fab_clk);
+    #1ns;
+    sample();
+  end
+
+  initial begin
+    @(xcheck_tb.report_gates);
+    $display("XCHECK gate %m samples %0d unknown %0d first %0.1f ns", samples, unknown, unknown ? first : 0);
+  end
+
+endmodule
+
+bind sg13g2_slgcp_1 xcheck_gate_probe u_xcheck_probe (.GCLK(GCLK));
