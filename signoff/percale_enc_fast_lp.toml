@@ -91,7 +91,7 @@ reason = "FIFO pointers are Gray coded; channel_ready is a level"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_stream_in.entry"]
+from = ["u_stream_in.g_entry"]
 reason = "FIFO words are read only behind the synchronized write pointer"
 
 [[crossing]]

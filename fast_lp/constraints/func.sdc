@@ -1,6 +1,6 @@
 # percale_enc functional mode, low-power 138 MHz grade (release 1.5)
-# Release 1.3's functional constraints. Only the SRAM capture registers are named anew, since they stand in each
-# bank's capture group behind its load gate.
+# Release 1.3's functional constraints. Only the SRAM capture registers are named anew, since each stands in a
+# group of its own behind a load gate.
 
 # ch_clk
 create_clock -name ch_clk -period 7.246 [get_ports ch_clk]
@@ -62,10 +62,10 @@ set_input_delay {*}$outside -min 0.0 [get_ports fab_rst_n]
 # Each macro's word is captured at the second edge after its read, because the macro's clock to output takes
 # nearly the whole cycle. No macro is accessed in the cycle after a read, so its output holds until then. The
 # RTL checks both in percale_bank, in every bench run: a_read_spacing (no access in the cycle after a read) and
-# a_capture_edge (each macro's capture flag rises exactly two edges after its read). The capture group loads all
-# four macros' words at each capture, and a word taken at another macro's capture is replaced before any use.
+# a_capture_edge (each macro's capture flag rises exactly two edges after its read). Each macro's capture
+# register has its own load gate, and a_capture_load checks that the gate opens exactly on that flag.
 set sram_clocks [get_pins u_buffer.u_bank*_macro*.u_macro/A_CLK]
-set sram_captures [get_cells u_buffer.u_bank*.u_capture.q*]
+set sram_captures [get_cells u_buffer.u_bank*.g_capture*.u_capture.q*]
 set_multicycle_path 2 -setup -from $sram_clocks -to $sram_captures
 set_multicycle_path 1 -hold -from $sram_clocks -to $sram_captures
 

@@ -30,9 +30,9 @@ module percale_bank #(
   output logic [255:0] read_data,
 
   input  logic         write_load_enable,
-  input  logic         capture_load_enable,
-  output logic         capture_load_next,
-  output logic         capture_load_now
+  input  logic [3:0]   capture_load_enable,
+  output logic [3:0]   capture_load_next,
+  output logic [3:0]   capture_load_now
 );
 
   logic            fill_select;
@@ -96,22 +96,24 @@ module percale_bank #(
     end
   end
 
-  assign capture_load_next = |read_flag;
-  assign capture_load_now = |capture_load;
+  assign capture_load_next = read_flag;
+  assign capture_load_now = capture_load;
 
-  // Load all four capture registers at each capture
-  // A macro that was not read in the same cycle keeps its last word, or shows
-  // one being read, which the next capture replaces before any use.
-  percale_load_register #(
-    .WIDTH (256)
-  ) u_capture (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .load_enable (capture_load_enable),
-    .test_enable (test_enable),
-    .d           (macro_read_data),
-    .q           (capture)
-  );
+  // Give each macro's capture register its own load gate
+  // A register must load only at the second edge after its own macro's read,
+  // because the multicycle path to it holds only for that edge.
+  for (genvar macro = 0; macro < 4; macro++) begin : g_capture
+    percale_load_register #(
+      .WIDTH (64)
+    ) u_capture (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .load_enable (capture_load_enable[macro]),
+      .test_enable (test_enable),
+      .d           (macro_read_data[64 * macro +: 64]),
+      .q           (capture[macro])
+    );
+  end
 
   assign read_data = capture;
 
@@ -122,8 +124,10 @@ module percale_bank #(
   // Open each load gate exactly on the edges that load its group
   a_write_load: assert property (@(posedge free_clk) disable iff (!rst_n)
     clock_enable |-> write_load_enable == write_now);
-  a_capture_load: assert property (@(posedge free_clk) disable iff (!rst_n)
-    clock_enable |-> capture_load_enable == capture_load_now);
+  for (genvar macro = 0; macro < 4; macro++) begin : g_capture_check
+    a_capture_load: assert property (@(posedge free_clk) disable iff (!rst_n)
+      clock_enable |-> capture_load_enable[macro] == capture_load_now[macro]);
+  end
 
   // Check the two-cycle reads of each macro
   // These run on the free clock, because the bank clock is gated off through a

@@ -24,9 +24,9 @@ module percale_buffer (
   output logic [255:0] bank1_rdata,
 
   input  logic [1:0]   write_load_enable,
-  input  logic [1:0]   capture_load_enable,
-  output logic [1:0]   capture_load_next,
-  output logic [1:0]   capture_load_now
+  input  logic [7:0]   capture_load_enable,
+  output logic [7:0]   capture_load_next,
+  output logic [7:0]   capture_load_now
 );
 
   logic [3:0]   bank0_enable;
@@ -69,9 +69,9 @@ module percale_buffer (
     .macro_read_data (bank0_macro_data),
     .read_data           (bank0_rdata),
     .write_load_enable   (write_load_enable[0]),
-    .capture_load_enable (capture_load_enable[0]),
-    .capture_load_next   (capture_load_next[0]),
-    .capture_load_now    (capture_load_now[0])
+    .capture_load_enable (capture_load_enable[3:0]),
+    .capture_load_next   (capture_load_next[3:0]),
+    .capture_load_now    (capture_load_now[3:0])
   );
 
   // Bank 0 macros
@@ -141,9 +141,9 @@ module percale_buffer (
     .macro_read_data (bank1_macro_data),
     .read_data           (bank1_rdata),
     .write_load_enable   (write_load_enable[1]),
-    .capture_load_enable (capture_load_enable[1]),
-    .capture_load_next   (capture_load_next[1]),
-    .capture_load_now    (capture_load_now[1])
+    .capture_load_enable (capture_load_enable[7:4]),
+    .capture_load_next   (capture_load_next[7:4]),
+    .capture_load_now    (capture_load_now[7:4])
   );
 
   // Bank 1 macros

@@ -138,9 +138,9 @@ module percale_enc #(
   logic [1:0]                    fill_write_next;
   logic [1:0]                    fill_write_now;
   logic [1:0]                    write_load_enable;
-  logic [1:0]                    capture_load_next;
-  logic [1:0]                    capture_load_now;
-  logic [1:0]                    capture_load_enable;
+  logic [7:0]                    capture_load_next;
+  logic [7:0]                    capture_load_now;
+  logic [7:0]                    capture_load_enable;
   logic [1:0]                    landing_load_next;
   logic [1:0]                    landing_load_now;
   logic [1:0]                    landing_load_enable;

@@ -53,15 +53,15 @@ module percale_sequencer #(
   input  logic       remainder_load_now,
   input  logic [1:0] fill_write_next,
   input  logic [1:0] fill_write_now,
-  input  logic [1:0] capture_load_next,
-  input  logic [1:0] capture_load_now,
+  input  logic [7:0] capture_load_next,
+  input  logic [7:0] capture_load_now,
   input  logic [1:0] landing_load_next,
   input  logic [1:0] landing_load_now,
   input  logic       picket_load_next,
   input  logic       picket_load_now,
   output logic [PARALLEL_CODEWORDS-1:0] remainder_load_enable,
   output logic [1:0] write_load_enable,
-  output logic [1:0] capture_load_enable,
+  output logic [7:0] capture_load_enable,
   output logic [1:0] landing_load_enable,
   output logic       picket_load_enable
 );
@@ -395,8 +395,8 @@ module percale_sequencer #(
     end else begin
       remainder_load_enable <= {PARALLEL_CODEWORDS{ldc_clock_enable ? remainder_load_next : remainder_load_now}};
       write_load_enable <= ldc_clock_enable ? fill_write_next : fill_write_now;
-      capture_load_enable[0] <= bank0_clock_enable ? capture_load_next[0] : capture_load_now[0];
-      capture_load_enable[1] <= bank1_clock_enable ? capture_load_next[1] : capture_load_now[1];
+      capture_load_enable[3:0] <= bank0_clock_enable ? capture_load_next[3:0] : capture_load_now[3:0];
+      capture_load_enable[7:4] <= bank1_clock_enable ? capture_load_next[7:4] : capture_load_now[7:4];
     end
   end
 

@@ -105,22 +105,16 @@ module percale_stream_in (
     // its own load gate, opened by the write pointer and tready, which are
     // both registers.
     for (genvar index = 0; index < 16; index++) begin : g_entry
-        logic load_clk;
-
-        percale_clock_gate u_load_gate (
+        percale_load_register #(
+            .WIDTH(33)
+        ) u_entry (
             .clk(fab_clk),
-            .enable(s_axis_tready & (write_pointer[3:0] == 4'(index))),
+            .rst_n(fab_rst_n),
+            .load_enable(s_axis_tready & (write_pointer[3:0] == 4'(index))),
             .test_enable(test_enable),
-            .gated_clk(load_clk)
+            .d({s_axis_tlast, s_axis_tdata}),
+            .q(entry[index])
         );
-
-        always_ff @(posedge load_clk or negedge fab_rst_n) begin
-            if (!fab_rst_n) begin
-                entry[index] <= 33'd0;
-            end else begin
-                entry[index] <= {s_axis_tlast, s_axis_tdata};
-            end
-        end
     end
 
     // Channel side

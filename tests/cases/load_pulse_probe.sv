@@ -10,7 +10,7 @@ module load_pulse_probe (
 
   input logic [7:0]  remainder_clk,
   input logic [1:0]  write_clk,
-  input logic [1:0]  capture_clk,
+  input logic [7:0]  capture_clk,
   input logic [1:0]  landing_clk,
   input logic        picket_clk,
   input logic [15:0] entry_clk,
@@ -31,10 +31,11 @@ module load_pulse_probe (
   input logic [4:0]  write_pointer
 );
 
-  localparam int GATES = 15;
+  localparam int GATES = 21;
   localparam int ENTRIES = 16;
 
-  // Gate order: remainders 0 to 7, writes 8 and 9, captures 10 and 11, landings 12 and 13, picket 14
+  // Gate order: remainders 0 to 7, writes 8 and 9, captures 10 to 17 (bank 0's macros, then bank 1's),
+  // landings 18 and 19, picket 20
   logic [GATES-1:0] gate_clk;
   logic [GATES-1:0] open_event;
   logic [GATES-1:0] close_event;
@@ -69,26 +70,30 @@ module load_pulse_probe (
       return $sformatf("u_ldc.g_encoder[%0d].u_encoder.u_load_gate", gate);
     if (gate < 10)
       return $sformatf("u_buffer.u_bank%0d.u_write.u_load_gate", gate - 8);
-    if (gate < 12)
-      return $sformatf("u_buffer.u_bank%0d.u_capture.u_load_gate", gate - 10);
-    if (gate < 14)
-      return $sformatf("u_frame_builder.u_landing%0d.u_load_gate", gate - 12);
+    if (gate < 18)
+      return $sformatf("u_buffer.u_bank%0d.g_capture[%0d].u_capture.u_load_gate", (gate - 10) / 4, (gate - 10) % 4);
+    if (gate < 20)
+      return $sformatf("u_frame_builder.u_landing%0d.u_load_gate", gate - 18);
     return "u_frame_builder.u_picket.u_load_gate";
+  endfunction
+
+  function automatic int gate_bank(input int gate);
+    return (gate < 10) ? gate - 8 : (gate - 10) / 4;
   endfunction
 
   function automatic string region_name(input int gate);
     if (gate < 8)
       return "u_cg_ldc";
-    if (gate < 12)
-      return (gate % 2 == 0) ? "u_cg_bank0" : "u_cg_bank1";
+    if (gate < 18)
+      return (gate_bank(gate) == 0) ? "u_cg_bank0" : "u_cg_bank1";
     return "u_cg_frame";
   endfunction
 
   function automatic longint region_edges(input int gate);
     if (gate < 8)
       return ldc_edges;
-    if (gate < 12)
-      return (gate % 2 == 0) ? bank0_edges : bank1_edges;
+    if (gate < 18)
+      return (gate_bank(gate) == 0) ? bank0_edges : bank1_edges;
     return frame_edges;
   endfunction
 
@@ -148,7 +153,7 @@ module load_pulse_probe (
 
   // Find the cluster boundaries of each gate
   // A fill starts with the raw write of codeword 0, row 0 and ends at its commit. A drain starts with the
-  // read of frame 0, picket 0 and ends at drain_done. A bank's capture gate serves both, from the fill
+  // read of frame 0, picket 0 and ends at drain_done. A bank's capture gates serve both, from the fill
   // start to the drain's end.
   assign fill_start = raw_pop && codeword == 6'd0 && row == 8'd0;
   assign drain_start = drain_issue && drain_first;
@@ -161,13 +166,15 @@ module load_pulse_probe (
     for (int bank = 0; bank < 2; bank++) begin
       open_event[8 + bank] = fill_start && fill_bank == 1'(bank);
       close_event[8 + bank] = fill_commit && commit_bank == 1'(bank);
-      open_event[10 + bank] = fill_start && fill_bank == 1'(bank);
-      close_event[10 + bank] = drain_done && drain_bank == 1'(bank);
-      open_event[12 + bank] = drain_start && drain_issue_bank == 1'(bank);
-      close_event[12 + bank] = drain_done && drain_bank == 1'(bank);
+      for (int macro = 0; macro < 4; macro++) begin
+        open_event[10 + 4 * bank + macro] = fill_start && fill_bank == 1'(bank);
+        close_event[10 + 4 * bank + macro] = drain_done && drain_bank == 1'(bank);
+      end
+      open_event[18 + bank] = drain_start && drain_issue_bank == 1'(bank);
+      close_event[18 + bank] = drain_done && drain_bank == 1'(bank);
     end
-    open_event[14] = drain_start;
-    close_event[14] = drain_done;
+    open_event[20] = drain_start;
+    close_event[20] = drain_done;
   end
 
   // Close and open windows between edges
@@ -201,7 +208,7 @@ module load_pulse_probe (
                real'(pulses[gate]) / real'(region_edges(gate)), real'(pulses[gate]) / real'(channel_edges));
     end
     for (int index = 0; index < ENTRIES; index++) begin
-      $display("LOAD_GATE u_stream_in.g_entry[%0d].u_load_gate clock fab_clk pulses %0d tready_edges %0d duty_free %0.4f",
+      $display("LOAD_GATE u_stream_in.g_entry[%0d].u_entry.u_load_gate clock fab_clk pulses %0d tready_edges %0d duty_free %0.4f",
                index, entry_pulses[index], entry_expected[index], real'(entry_pulses[index]) / real'(fabric_edges));
     end
     $display("LOAD_END gates %0d", GATES + ENTRIES);
@@ -226,27 +233,33 @@ bind percale_enc load_pulse_probe u_load_pulse_probe (
                       u_ldc.g_encoder[0].u_encoder.u_load_gate.gated_clk}),
   .write_clk        ({u_buffer.u_bank1.u_write.u_load_gate.gated_clk,
                       u_buffer.u_bank0.u_write.u_load_gate.gated_clk}),
-  .capture_clk      ({u_buffer.u_bank1.u_capture.u_load_gate.gated_clk,
-                      u_buffer.u_bank0.u_capture.u_load_gate.gated_clk}),
+  .capture_clk      ({u_buffer.u_bank1.g_capture[3].u_capture.u_load_gate.gated_clk,
+                      u_buffer.u_bank1.g_capture[2].u_capture.u_load_gate.gated_clk,
+                      u_buffer.u_bank1.g_capture[1].u_capture.u_load_gate.gated_clk,
+                      u_buffer.u_bank1.g_capture[0].u_capture.u_load_gate.gated_clk,
+                      u_buffer.u_bank0.g_capture[3].u_capture.u_load_gate.gated_clk,
+                      u_buffer.u_bank0.g_capture[2].u_capture.u_load_gate.gated_clk,
+                      u_buffer.u_bank0.g_capture[1].u_capture.u_load_gate.gated_clk,
+                      u_buffer.u_bank0.g_capture[0].u_capture.u_load_gate.gated_clk}),
   .landing_clk      ({u_frame_builder.u_landing1.u_load_gate.gated_clk,
                       u_frame_builder.u_landing0.u_load_gate.gated_clk}),
   .picket_clk       (u_frame_builder.u_picket.u_load_gate.gated_clk),
-  .entry_clk        ({u_stream_in.g_entry[15].u_load_gate.gated_clk,
-                      u_stream_in.g_entry[14].u_load_gate.gated_clk,
-                      u_stream_in.g_entry[13].u_load_gate.gated_clk,
-                      u_stream_in.g_entry[12].u_load_gate.gated_clk,
-                      u_stream_in.g_entry[11].u_load_gate.gated_clk,
-                      u_stream_in.g_entry[10].u_load_gate.gated_clk,
-                      u_stream_in.g_entry[9].u_load_gate.gated_clk,
-                      u_stream_in.g_entry[8].u_load_gate.gated_clk,
-                      u_stream_in.g_entry[7].u_load_gate.gated_clk,
-                      u_stream_in.g_entry[6].u_load_gate.gated_clk,
-                      u_stream_in.g_entry[5].u_load_gate.gated_clk,
-                      u_stream_in.g_entry[4].u_load_gate.gated_clk,
-                      u_stream_in.g_entry[3].u_load_gate.gated_clk,
-                      u_stream_in.g_entry[2].u_load_gate.gated_clk,
-                      u_stream_in.g_entry[1].u_load_gate.gated_clk,
-                      u_stream_in.g_entry[0].u_load_gate.gated_clk}),
+  .entry_clk        ({u_stream_in.g_entry[15].u_entry.u_load_gate.gated_clk,
+                      u_stream_in.g_entry[14].u_entry.u_load_gate.gated_clk,
+                      u_stream_in.g_entry[13].u_entry.u_load_gate.gated_clk,
+                      u_stream_in.g_entry[12].u_entry.u_load_gate.gated_clk,
+                      u_stream_in.g_entry[11].u_entry.u_load_gate.gated_clk,
+                      u_stream_in.g_entry[10].u_entry.u_load_gate.gated_clk,
+                      u_stream_in.g_entry[9].u_entry.u_load_gate.gated_clk,
+                      u_stream_in.g_entry[8].u_entry.u_load_gate.gated_clk,
+                      u_stream_in.g_entry[7].u_entry.u_load_gate.gated_clk,
+                      u_stream_in.g_entry[6].u_entry.u_load_gate.gated_clk,
+                      u_stream_in.g_entry[5].u_entry.u_load_gate.gated_clk,
+                      u_stream_in.g_entry[4].u_entry.u_load_gate.gated_clk,
+                      u_stream_in.g_entry[3].u_entry.u_load_gate.gated_clk,
+                      u_stream_in.g_entry[2].u_entry.u_load_gate.gated_clk,
+                      u_stream_in.g_entry[1].u_entry.u_load_gate.gated_clk,
+                      u_stream_in.g_entry[0].u_entry.u_load_gate.gated_clk}),
   .raw_pop          (u_ldc.raw_pop),
   .codeword         (u_ldc.codeword),
   .row              (u_ldc.row),
