@@ -174,7 +174,7 @@ ci-fast-eco: metal-source
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out $(METAL_SIGNOFF_RUN).function
 
 ci: check-tools ci-lock ci-eco ci-fast ci-fast-eco eco-derive-bad place_detail equiv early check-floorplan check-floorplan-bad check-flow-faults \
-    ci-compact-layout sram-power-bad checkout-writes-bad unit-power-bad
+    ci-compact-layout ci-lp-layout sram-power-bad checkout-writes-bad unit-power-bad
 
 # The derivative's function checks, and its flow through placement with the proof, the early sign-off and the floorplan check
 .PHONY: ci-compact-layout
@@ -186,8 +186,8 @@ ci-compact-layout: ci-compact
 SIGNOFF_OPTIONS ?=
 
 # Every layout: release 1.1 as released, the release 1.2 change on it, the 138 MHz grade, the release 1.4 change on
-# it and the compact derivative; each release's DEF must match its committed checksum
-signoff: signoff-release signoff-eco signoff-fast signoff-fast-eco signoff-compact
+# it, the compact derivative and the low-power grade; each release's DEF must match its committed checksum
+signoff: signoff-release signoff-eco signoff-fast signoff-fast-eco signoff-compact signoff-fast-lp
 	$(MAKE) sram-power-table
 	$(MAKE) checkout-writes
 
@@ -214,6 +214,7 @@ ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 signoff-fast: | signoff-release
 signoff-compact: | signoff-fast
 signoff-fast-eco: | signoff-eco
+signoff-fast-lp: | signoff-fast-eco
 endif
 
 signoff-release: final
@@ -256,7 +257,7 @@ sram-power-compact: compact-source
 # Table of every release's power to budget, once make signoff has run
 sram-power-table:
 	python3 -c 'import json,sys; [print("sram-power: {name}: sign-off {signoff_mw:.2f} mW with {signoff_sram_mw:.3f} mW of SRAM, counted SRAM {counted_sram_mw:.3f} mW, to budget {budget_mw:.2f} mW".format(**json.load(open(path)))) for path in sys.argv[1:]]' \
-	    $(foreach name,release_1_1 release_1_2 release_1_3 release_1_4 release_2_0,$(SRAM_POWER_DIR)/$(name)/figures.json)
+	    $(foreach name,release_1_1 release_1_2 release_1_3 release_1_4 release_2_0 release_1_5,$(SRAM_POWER_DIR)/$(name)/figures.json)
 
 # The count must stop on a missing activity file, a missing SRAM instance and an unreadable probe line
 SRAM_POWER_CASE = python3 scripts/sram_power.py --name "bad case" --design $(DESIGN_JSON) --macro $(COMPACT_SRAM) \
@@ -274,11 +275,11 @@ sram-power-bad:
 	$(call sram_power_bad,--netlist tests/cases/sram_probe_pair.v --counts $(SRAM_POWER_DIR)/bad/one_instance.log,missing_instance,no count for the SRAM instance)
 	$(call sram_power_bad,--netlist tests/cases/sram_probe_pair.v --counts tests/cases/sram_probe_unreadable.log,unreadable_line,cannot read the probe line)
 
-# Static IR drop of releases 1.3 and 2.0 with the counted SRAM power added to each SRAM, after make signoff
+# Static IR drop of releases 1.3, 2.0 and 1.5 with the counted SRAM power added to each SRAM, after make signoff
 # Each configuration's committed addition must cover the largest difference that the count found.
 .PHONY: ir-counted
 ir-counted:
-	for pair in release_1_3:percale_enc_fast_ir release_2_0:percale_enc_compact_ir; do \
+	for pair in release_1_3:percale_enc_fast_ir release_2_0:percale_enc_compact_ir release_1_5:percale_enc_fast_lp_ir; do \
 	    figures=$(SRAM_POWER_DIR)/$${pair%%:*}/figures.json; config=signoff/$${pair#*:}.toml; \
 	    test -s $$figures || { echo "ir-counted: $$figures is missing, run make signoff first"; exit 1; }; \
 	    python3 -c 'import json,re,sys; need=json.load(open(sys.argv[1]))["largest_difference_mw"]; \
@@ -414,7 +415,7 @@ xcheck-bad:
 # known: in the RTL the stream write pointer keeps its value through both resets, so all sixteen entry gates' enables
 # stay unknown, and in the netlist one entry gate's enable is left open (a layout with load gates)
 XCHECK_GATE_BAD = $(CHECK_DIR)/cases/xcheck_gate
-XCHECK_GATE_OPEN := u_stream_in.g_entry[5].u_load_gate
+XCHECK_GATE_OPEN := u_stream_in.g_entry[5].u_entry.u_load_gate
 
 xcheck-gate-bad: $(CHECK_NETLIST)
 	rm -rf $(XCHECK_GATE_BAD) && mkdir -p $(XCHECK_GATE_BAD)
@@ -422,8 +423,8 @@ xcheck-gate-bad: $(CHECK_NETLIST)
 	patch -p1 -d $(XCHECK_GATE_BAD) < tests/cases/xcheck_gate_enable.patch
 	if SIMULATE="$(SIMULATE)" python3 scripts/xcheck.py --rtl $(XCHECK_GATE_BAD)/rtl $(SIM_MODELS) --work $(XCHECK_GATE_BAD)/rtl_sim \
 	    | tee $(XCHECK_GATE_BAD)/rtl.log; then echo "xcheck-gate-bad: the RTL case passed"; exit 1; fi
-	grep -F "FAIL  gate u_stream_in.g_entry[0].u_load_gate:" $(XCHECK_GATE_BAD)/rtl.log \
-	    || { echo "xcheck-gate-bad: not caught in the RTL: u_stream_in.g_entry[0].u_load_gate"; exit 1; }
+	grep -F "FAIL  gate u_stream_in.g_entry[0].u_entry.u_load_gate:" $(XCHECK_GATE_BAD)/rtl.log \
+	    || { echo "xcheck-gate-bad: not caught in the RTL: u_stream_in.g_entry[0].u_entry.u_load_gate"; exit 1; }
 	python3 tests/cases/xcheck_gate_open.py $(CHECK_NETLIST) '$(XCHECK_GATE_OPEN)' $(XCHECK_GATE_BAD)/net.v
 	if SIMULATE="$(SIMULATE)" python3 scripts/xcheck.py --netlist $(XCHECK_GATE_BAD)/net.v $(SIM_MODELS) --work $(XCHECK_GATE_BAD)/net_sim \
 	    | tee $(XCHECK_GATE_BAD)/net.log; then echo "xcheck-gate-bad: the netlist case passed"; exit 1; fi
@@ -523,8 +524,8 @@ clock-report-load-bad: $(CLOCK_DB)
 	    echo "clock-report-load-bad: the trunk plan was written without a load gate"; exit 1; fi
 	grep -F "trunk plan: FAIL" $(CHECK_DIR)/cases/trunk_plan_short.log
 	$(call expect_clock_miss,clock_load_enable_exception,$(CLOCK_DB),$(CLOCK_CASES)/clock_slow.spef,tests/cases/clock_load_enable_exception.sdc,u_ldc.g_encoder[3].u_encoder.u_load_gate: a multicycle path covers)
-	grep -F "FAIL  u_buffer.u_bank1.u_capture.u_load_gate: enable" $(CHECK_DIR)/cases/clock_load_enable_exception.log
-	grep -F "FAIL  u_stream_in.g_entry[5].u_load_gate: a path delay covers" $(CHECK_DIR)/cases/clock_load_enable_exception.log
+	grep -F "FAIL  u_buffer.u_bank1.g_capture[2].u_capture.u_load_gate: enable" $(CHECK_DIR)/cases/clock_load_enable_exception.log
+	grep -F "FAIL  u_stream_in.g_entry[5].u_entry.u_load_gate: a path delay covers" $(CHECK_DIR)/cases/clock_load_enable_exception.log
 	BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) CASE_DB=$(abspath $(CLOCK_DB)) \
 	    CASE_OUT=$(CLOCK_CASES)/clock_load_enable_gated.odb $(PNR) $(PNR_OPTIONS) tests/cases/clock_load_enable_gated.tcl \
 	    > $(CHECK_DIR)/cases/clock_load_enable_gated_edit.log 2>&1 || { tail -20 $(CHECK_DIR)/cases/clock_load_enable_gated_edit.log; exit 1; }
@@ -1379,7 +1380,7 @@ region-area-compact:
 # Each ch_clk load gate must pulse exactly as LOAD_PULSE_TABLE states in every cluster and never between clusters,
 # and each FIFO entry gate exactly at the fab_clk edges with tready high and the write pointer on its entry.
 LOAD_PULSE_DIR := build/lp_pulses
-LOAD_PULSE_TABLE ?= tests/cases/load_pulses.rst
+LOAD_PULSE_TABLE ?= doc/plan.rst
 LOAD_PULSE_BAD := $(LOAD_PULSE_DIR)/remainder_gate_open
 
 # load_pulse_run SOURCE DIR: the workload run of the patched copy in SOURCE with the probe, logged in DIR/run.log
@@ -1485,7 +1486,30 @@ LP_VARS = BUILD_DIR=$(LP_BUILD_DIR) DESIGN_JSON=$(LP_DESIGN_JSON) FUNC_SDC=fast_
     SIGNOFF_CONFIG=$(LP_SIGNOFF_CONFIG) CLOCK_SIGNOFF_RUN=$(LP_SIGNOFF_RUN) RECORD_RUN=$(LP_SIGNOFF_RUN) \
     HANDOFF_DIR=build/handoff_fast_lp HANDOFF_CHECK_DIR=build/handoff_fast_lp_checks HANDOFF_SIGNOFF=$(LP_SIGNOFF_RUN) \
     PORT_SIGNOFF=$(LP_SIGNOFF_RUN) SIGNOFF_RUN=$(LP_SIGNOFF_RUN) HANDOFF_REFERENCE_LEF=build/handoff/percale_enc.lef \
-    SPARE_LIST=fast_lp/spare_cells.txt CLOCK_PLAN=doc/trunk_plan_fast_lp.rst
+    SPARE_LIST=fast_lp/spare_cells.txt CLOCK_PLAN=doc/trunk_plan_fast_lp.rst EQUIV_JOB=tools/eqcheck/percale_enc_fast_lp.yaml
 
 lp-%: lp-source FORCE
 	$(MAKE) $* $(LP_VARS)
+
+# The release's layout, built once in a make run
+.PHONY: lp-layout signoff-fast-lp ci-lp-layout
+lp-layout:
+	$(MAKE) lp-final
+
+# Sign-off of release 1.5, and the project's own checks on its layout; its DEF must match its committed checksum
+signoff-fast-lp: lp-layout
+	sha256sum --check fast_lp/release_1_5.sha256
+	signoff run $(LP_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(LP_SIGNOFF_RUN)
+	$(MAKE) own-checks-lp
+	$(MAKE) lp-check-floorplan lp-check-corridor lp-load-pulses
+	$(MAKE) lp-record-figures
+	$(MAKE) sram-power-lp
+
+# The release's function checks, its flow through placement with the proof, the early sign-off and the floorplan
+# check, the load gate pulses, and the load gate bad cases of the clock report and the four-state check, which need
+# the clock tree and so the routed layout (the clock report then reads the router's extraction)
+ci-lp-layout: ci-lp
+	$(MAKE) lp-place_detail
+	$(MAKE) lp-equiv lp-early lp-check-floorplan lp-check-floorplan-bad lp-load-pulses lp-load-pulses-bad
+	$(MAKE) lp-final
+	$(MAKE) lp-clock-report-load-bad lp-xcheck-gate-bad CLOCK_PARASITICS=router

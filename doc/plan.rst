@@ -1828,3 +1828,178 @@ the proof of the placed netlist against the RTL ended undecided on it. The
 pick is now a case over the five offsets, with the fifth as the default,
 which changes no reachable behaviour, and the frame builder alone is proved
 equal to its netlist. The outline stays frozen.
+
+Release 1.5 low-power grade
+---------------------------
+
+Release 1.5 is release 1.4's function at 138 MHz as a new layout on
+release 1.3's floorplan, for drives whose power budget the 138 MHz grade
+misses. Its rarely loaded register groups load only on the edges at which
+their value must change, and each group sits behind a clock gate of its
+own, a load gate. Its level is ``percale_enc_fast_lp``, signed off by
+``signoff/percale_enc_fast_lp.toml`` under the locked limits in
+``signoff/percale_enc_fast_lp.limits.toml``, which are release 1.3's.
+Every target of release 1.3 holds unchanged: the periods and
+uncertainties, the port budgets, both corners with 5% OCV, the crossings
+bounded at 6.0 ns, the two-cycle SRAM read, the clock targets, 3% static
+IR drop, Metal1 to Metal5 for signals, 137 cycles a frame, and the
+outline, macro places, pins, grid, trunk and corridor.
+
+Release 1.4's RTL and model patches are applied to the grade's copy of
+the sources, and ``REVISION`` reads 0x15 from tie cells that a metal edit
+can change. Everything seen at the ports and registers is release 1.4's,
+cycle for cycle, so release 1.4's bench patch with REVISION 0x15 runs on
+the locked testbench and on the grade's abort testbench unchanged. ``P``
+stays 8.
+
+Load conditions
+~~~~~~~~~~~~~~~
+
+In release 1.3 the largest groups load on nearly every edge that reaches
+them, and their outputs rarely change only because the data is still. An
+LDC remainder shifts in every phase but encode, a bank's write mask and
+data load the fill port on every edge, and the frame builder's landing
+registers load the read buses on every edge. In release 1.5 each group
+loads only where its value must change:
+
+================================  =========  ==================================================
+Group                             Registers  Load condition
+================================  =========  ==================================================
+LDC remainder, one per encoder    8 x 256    absorb or shift in the encode phase, and a flush
+                                             at the edge after a clear or discard
+Bank write data and mask          2 x 512    a write to its bank by the fill port
+Bank capture, one per macro       8 x 64     the second edge after its macro's read
+Landing register, one per bank    2 x 256    the edge at which a drain read of its bank lands
+Picket register and rotation      258        ``load_picket``
+Stream FIFO entry                 16 x 33    ``s_axis_tready`` high with the write pointer on
+                                             the entry
+================================  =========  ==================================================
+
+An LDC remainder absorbs the 216 read-back rows of its codeword and
+shifts its 32 parity bytes out as they are written, so a remainder is
+zero at the end of every group. A clear or discard flushes it to zero in
+one edge, one cycle after the abort, and its absorb and shift controls
+drop any absorb or shift that they would still give in that cycle. The
+write registers matter only on a write, because a macro ignores its data
+and mask otherwise, and they now hold between writes, so an idle macro's
+data and mask pins stand still. Each macro's capture register loads only
+at the second edge after its own read, which keeps the multicycle path
+from the SRAM clock pins exact (see `Two-cycle SRAM reads`_).
+
+Load gates and their enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each group is clocked through an instance of the gate wrapper
+(``percale_clock_gate``, cell ``sg13g2_slgcp_1``) named ``u_load_gate``
+inside the group, so that reports tell it from the six regional
+``u_cg_*`` gates, and its registers have no hold multiplexer. A load gate
+sits below its regional gate, so its flops still count as behind a
+regional gate. In scan shift every load gate is open through its test
+enable on ``scan_en``.
+
+Every ``ch_clk`` load gate's enable is a flop of the cluster sequencer on
+the free clock, placed beside the gate. The unit sends the load condition
+of its next cycle, worked out from the next values of its registers, and
+the present one. The flop takes the next cycle's condition while the
+unit's regional gate is open, and the present one while it is closed,
+because the unit's registers then keep their values through the edge.
+The bank write enables follow the fill port's registers, which the LDC
+clock drives, and the frame builder's enables are released with the east
+strip's reset.
+
+============================================  =====================================  ===============
+Enable flop                                   Gate                                   Regional gate
+============================================  =====================================  ===============
+``u_sequencer.remainder_load_enable[0..7]``   ``u_ldc.g_encoder[n].u_encoder``       ``u_cg_ldc``
+``u_sequencer.write_load_enable[b]``          ``u_buffer.u_bank{b}.u_write``         ``u_cg_bank{b}``
+``u_sequencer.capture_load_enable[4b+m]``     ``u_buffer.u_bank{b}.g_capture[m]``    ``u_cg_bank{b}``
+``u_sequencer.landing_load_enable[b]``        ``u_frame_builder.u_landing{b}``       ``u_cg_frame``
+``u_sequencer.picket_load_enable``            ``u_frame_builder.u_picket``           ``u_cg_frame``
+============================================  =====================================  ===============
+
+The 16 entry gates of the stream FIFO are on ``fab_clk``, outside the
+``ch_clk`` gating, and open on ``s_axis_tready`` and the write pointer,
+both registers on ``fab_clk``. Assertions in the units check in every
+bench run that each ``ch_clk`` load gate's enable equals its group's
+load condition at every edge that its regional gate passes
+(``a_remainder_load``, ``a_write_load``, ``a_capture_load``,
+``a_landing_load`` and ``a_picket_load``).
+
+Load gate pulses per cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate held open changes no output where the group's data is still (a
+zero remainder shifts in zeros), so the pulses of every gate are counted
+on the workload run and checked against this table by ``make
+lp-load-pulses``. Each count is for one cluster recorded without an
+abort. A bank's gates count the cluster that fills and drains through
+that bank, and a landing register's gate the cluster that drains from its
+bank. An entry gate pulses at every ``fab_clk`` edge with
+``s_axis_tready`` high and the write pointer on its entry.
+
+===================================================  ===================  ==================
+Load gate                                            Clock                Pulses per cluster
+===================================================  ===================  ==================
+u_ldc.g_encoder[*].u_encoder.u_load_gate             ch_clk (u_cg_ldc)    1,984
+u_buffer.u_bank0.u_write.u_load_gate                 ch_clk (u_cg_bank0)  4,084
+u_buffer.u_bank1.u_write.u_load_gate                 ch_clk (u_cg_bank1)  4,084
+u_buffer.u_bank0.g_capture[*].u_capture.u_load_gate  ch_clk (u_cg_bank0)  1,052
+u_buffer.u_bank1.g_capture[*].u_capture.u_load_gate  ch_clk (u_cg_bank1)  1,052
+u_frame_builder.u_landing*.u_load_gate               ch_clk (u_cg_frame)  620
+u_frame_builder.u_picket.u_load_gate                 ch_clk (u_cg_frame)  496
+u_stream_in.g_entry[*].u_entry.u_load_gate           fab_clk              per tready edge
+===================================================  ===================  ==================
+
+The counts follow from the map. An encoder absorbs 216 rows and shifts 32
+parity bytes for each of 8 groups. A bank takes 3,456 raw beats, 256
+parity writes and 372 BIS writes. Each macro is read 432 times in the
+encode phase (a quarter of the 1,728 row reads) and 620 times by the
+drain, which reads all four macros of the bank five times a frame. The
+picket register loads four times a frame.
+
+On the workload run (``+test=workload``, seed 1, 75,505 cycles) the gates
+are open on these shares of the ``ch_clk`` edges:
+
+=================================  ============================  ==================
+Group                              Of its regional gate's edges  Of all ``ch_clk``
+=================================  ============================  ==================
+LDC remainders                     16.4%                         10.5%
+Bank 0 and bank 1 write            12.4% and 16.9%               10.8%
+Bank 0 and bank 1 capture, each    3.2% and 4.3%                 2.8%
+Landing registers                  1.8%                          1.6%
+Picket register                    2.9%                          2.6%
+Stream FIFO entries                (``fab_clk``)                 3.9% of ``fab_clk``
+=================================  ============================  ==================
+
+Clock tree
+~~~~~~~~~~
+
+``sg13g2_slgcp_1`` drives about 0.03 pF within the leaf slew, so each load
+gate drives its group through an ``sg13g2_buf_16`` and a leaf tree, about
+0.8 ns at the slow corner. Hung as a leaf sink at release 1.3's latency
+its flops would arrive near 3.35 ns. Each load gate therefore hangs at the
+root of its regional tree: the LDC and frame builder gates on a root
+buffer beside their regional gate, and the bank gates on the bank's root
+buffer at the slot. The regional gate's own flops take a root buffer of
+their own. A group longer than 800 um is cut by place into parts of
+about 64 registers and at most 400 um, each below an arm buffer. Every
+tree (the ungated flops of each region, each load gate's group or part,
+and the free taps) is padded at its own top to the slowest tree as first
+built, and the enable flops of the bank and frame builder gates take
+small padded taps off the trunk.
+
+Release 1.3's latest sink arrives at 2.546 ns with a skew of 0.544 ns, so
+the load gates have 154 ps of insertion and 56 ps of skew to spend. The
+skew margin is the tighter one, because the SRAM clock pins are the
+earliest sinks and the lead (0.45 ns) must move with the banks' flops. The
+slowest tree as first built is now a load gate's (an LDC remainder's,
+about 2.28 ns), and the bank trees run 0.1 ns behind it, not release
+1.3's 0.2 ns: the SRAM branches still lead the banks' flops by the full
+lead through their delay buffers, and the lag sets the latest sinks.
+
+The 16 entry gates hang on two root buffers of the fabric clock at the
+middle of their registers, and ``fab_rst_n``'s channel synchronizer
+stands at its pin behind a buffer of its own, because the fabric budgets
+count from the fabric clock's mean arrival. The trunk plan of this
+release (``doc/trunk_plan_fast_lp.rst``) gives every gate, regional and
+load, with its location and measured arrival.

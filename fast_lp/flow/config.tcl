@@ -32,6 +32,8 @@ set far_tap_cell sg13g2_buf_4
 set load_arm_cell sg13g2_buf_8
 set load_arm_sinks 64
 set load_arm_span 800.0
+# A capture group has only 64 registers, but they can stand along the whole macro row of its bank.
+set load_arm_length 400.0
 set load_cluster_diameter 100.0
 
 # Padding
@@ -255,3 +257,9 @@ proc report_clock_tree {stage} {
         report_clock_skew -scenes $corner >> $build_dir/$stage.clock.rpt
     }
 }
+
+# Bank trees
+# The bank trees run 0.1 ns behind the others, not release 1.3's 0.2 ns. The SRAM branches still lead the banks'
+# flops by the full lead through their delay buffers, and the lag sets the release's latest sinks, since the load
+# gate trees are the slowest as first built.
+set bank_clock_lag 0.1

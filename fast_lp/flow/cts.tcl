@@ -299,8 +299,9 @@ proc split_by_place {iterms parts} {
 # Drive each load gate's group through a strong buffer of its own, and a long group's parts through arm buffers
 # The buffer stands beside the gate and drives the wire to the group. A bank group runs the whole length of its
 # channel, and left to itself the tree builder puts the top of its tree at the channel's edge and adds levels. So
-# a group longer than load_arm_span is cut by place into parts of about load_arm_sinks registers, each with an arm
-# buffer at its centre, and the tree builder hangs the leaves below the arms. The arms are padded one by one.
+# a group longer than load_arm_span is cut by place into parts of about load_arm_sinks registers and at most
+# load_arm_length long, each with an arm buffer at its centre, and the tree builder hangs the leaves below the arms.
+# The arms are padded one by one.
 set load_buffers [dict create]
 set arm_nets [dict create]
 set load_arms [dict create]
@@ -327,7 +328,8 @@ dict for {region insts} $load_regions {
             incr index
             continue
         }
-        set parts [expr {max(1, int(pow(2, round(log(double([llength $tree_pins]) / $load_arm_sinks) / log(2)))))}]
+        set parts [expr {max(1, int(pow(2, round(log(double([llength $tree_pins]) / $load_arm_sinks) / log(2)))),
+            int(pow(2, ceil(log($span / $load_arm_length) / log(2)))))}]
         set arm 0
         foreach part [split_by_place $tree_pins $parts] {
             set arm_buffer [trunk_buffer clock_${region}_load${index}_arm$arm $load_arm_cell [[$buffer findITerm X] getNet]]
