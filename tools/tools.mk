@@ -66,3 +66,5 @@ check-tools:
 # Simulations of the sign-off scripts
 # A script adds its testbench's top module and a file list (-f FILE).
 SIMULATE := $(SIM) sim -nospecify --threads $(TOOL_THREADS) --top
+# Options that make a simulation write the activity of a scope, with @FILE@ and @SCOPE@ filled in by the caller
+SIMULATE_ACTIVITY := --activity @FILE@ --activity-scope @SCOPE@
