@@ -1513,3 +1513,30 @@ ci-lp-layout: ci-lp
 	$(MAKE) lp-equiv lp-early lp-check-floorplan lp-check-floorplan-bad lp-load-pulses lp-load-pulses-bad
 	$(MAKE) lp-final
 	$(MAKE) lp-clock-report-load-bad lp-xcheck-gate-bad CLOCK_PARASITICS=router
+
+# Power of the release's layout at the clock tree, before routing: the workload run of the tree's netlist writes
+# its activity, and the placed and clocked database is priced at the typical corner on placement estimates, with
+# the SRAMs' accesses counted on the same run in place of their share
+LP_TRIAL_DIR := build/lp_trial
+LP_TRIAL = TRIAL_DB=$(abspath $(LP_BUILD_DIR))/cts.odb TRIAL_MACRO=$(SRAM) BUILD_DIR=$(abspath $(LP_BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) \
+    HOOK_DIR=$(abspath tools/hooks) FLOW_CONFIG=$(abspath fast_lp/flow/config.tcl) \
+    TRIAL_LIBS="$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib"
+
+.PHONY: lp-trial-power
+lp-trial-power: lp-source
+	test -s $(LP_BUILD_DIR)/cts.odb || $(MAKE) lp-cts
+	rm -rf $(LP_TRIAL_DIR) && mkdir -p $(LP_TRIAL_DIR)
+	$(LP_TRIAL) TRIAL_STEP=netlist TRIAL_NETLIST=$(abspath $(LP_TRIAL_DIR))/cts.v $(PNR) $(PNR_OPTIONS) scripts/trial_power.tcl \
+	    > $(LP_TRIAL_DIR)/netlist.log 2>&1 || { tail -5 $(LP_TRIAL_DIR)/netlist.log; exit 1; }
+	SIMULATE="$(SIMULATE)" SIMULATE_ACTIVITY="$(SIMULATE_ACTIVITY)" python3 scripts/sram_power.py --name "release 1.5 at the tree" \
+	    --netlist $(LP_TRIAL_DIR)/cts.v \
+	    --design $(LP_DESIGN_JSON) --macro $(SRAM) --liberty $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib --kit $(KIT) \
+	    --activity $(LP_TRIAL_DIR)/workload.saif --work $(LP_TRIAL_DIR)/sram | tee $(LP_TRIAL_DIR)/sram.log
+	$(LP_TRIAL) TRIAL_STEP=power TRIAL_SDC=$(abspath fast_lp/constraints/func.sdc) TRIAL_SAIF=$(abspath $(LP_TRIAL_DIR))/workload.saif \
+	    TRIAL_SCOPE=percale_enc_tb/dut SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(PNR) $(PNR_OPTIONS) scripts/trial_power.tcl \
+	    > $(LP_TRIAL_DIR)/power.log 2>&1 || { tail -20 $(LP_TRIAL_DIR)/power.log; exit 1; }
+	grep -q "^trial_power: total" $(LP_TRIAL_DIR)/power.log || { tail -20 $(LP_TRIAL_DIR)/power.log; exit 1; }
+	counted=$$(sed -n 's/^sram_power: counted SRAM power \([0-9.]*\) mW.*/\1/p' $(LP_TRIAL_DIR)/sram.log | tail -1); \
+	test -n "$$counted" || { echo "lp-trial-power: no counted SRAM power in $(LP_TRIAL_DIR)/sram.log"; exit 1; }; \
+	sed -n 's/^trial_power: total \([0-9.]*\) mW, .* \([0-9.]*\) mW, the rest \([0-9.]*\) mW$$/\3/p' $(LP_TRIAL_DIR)/power.log \
+	    | awk -v counted=$$counted '{printf "lp-trial-power: %.2f mW without the SRAMs, %.2f mW of counted SRAM accesses, %.2f mW to budget\n", $$1, counted, $$1 + counted}'

@@ -553,3 +553,83 @@ yet set.
      - run 30: 660,440 um2 at the first placement; run 32: 675,222 um2
        routed and a die of 3,324,589 um2, under sign-off's goal of
        3,470,000 um2
+
+Release 1.5 review
+------------------
+
+The low-power grade was reviewed from the requirements and the plan, with
+release 1.3's sources, release notes, specification and trunk plan,
+before the work started. The reading looked for faults in ordinary
+operation, at resets and mode changes, and against the clock and power
+budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP-1
+     - Release 1.3's LDC encoders shift in every phase but encode, each
+       bank's write mask loads the fill port on every edge, and the
+       landing registers load the read buses on every edge. Their outputs
+       change on 1 to 8% of edges only because the data is still, so gates
+       opened by these load conditions would be open on about 99% of the
+       edges and save about 4.5 mW, leaving the release near 56 mW.
+     - serious
+     - Each group first gets a load condition that holds only where its
+       value must change (remainders in the encode phase and flushed in one
+       edge on a clear or discard, write registers on a write to the bank,
+       captures at their own macro's capture edge, landing registers when
+       their word lands), and each saving is estimated from that
+       condition's duty on the workload run.
+     - the locked bench and abort bench on the new RTL and netlists, with
+       the load assertions; ``make lp-load-pulses`` on the workload run
+       (duties in the specification); the estimate before layout (run 37)
+   * - LP-2
+     - ``sg13g2_slgcp_1`` drives about 0.03 pF, so a load gate needs a
+       strong buffer and a leaf level below it (about 0.8 ns). Hung as a
+       leaf sink at 2.546 ns its flops would arrive near 3.35 ns, and even
+       at the depth of a buffer the gate costs about 0.15 ns, which with
+       the SRAM clock pins earliest at 2.002 ns takes skew to about 0.69 ns
+       against 0.6 ns.
+     - serious
+     - Each load gate hangs at the root of its regional tree and drives
+       its group through an ``sg13g2_buf_16`` and a leaf tree; every tree
+       and both SRAM branches are padded to one latency, with the SRAM lead
+       kept against the banks' flops; insertion and skew are measured at
+       the tree before routing.
+     - runs 36 and 37: the trial at the tree and the clock report of the
+       routed layout on sign-off's extraction, both modes and every
+       corner
+   * - LP-3
+     - The plan took each load gate's enable from the group's own control
+       flops, so none of the 15 new ``ch_clk`` gates was driven from the
+       cluster sequencer, which the requirements state for every enable.
+     - serious
+     - Each unit sends its next-cycle load condition and its present one,
+       and a sequencer flop on the free clock, placed beside the gate,
+       registers the one that applies into the enable. The 16 stream entry
+       gates are on ``fab_clk``, outside the ``ch_clk`` gating, and open on
+       ``s_axis_tready`` and the write pointer.
+     - the clock report, which times every gate's enable and names the
+       flop that launches it, and fails on a launch from a gated or other
+       clock (``make clock-report-load-bad``)
+   * - LP-4
+     - The clock report counted a flop as gated only when the last gate
+       above it was a ``u_cg_*`` (the load-gated flops would count as
+       ungated, about 41%), timed the six regional enables alone, and the
+       power by unit looked a gated clock up as a port and stopped on
+       ``u_load_gate``.
+     - minor
+     - The clock report tags each sink with the regional gate above it
+       through any load gate and times every gate's enable; the trunk plan
+       lists every gate; the power by unit counts load gates and their
+       trees as clock network; the four-state check covers every gated
+       clock.
+     - ``make clock-report-load-bad``, ``make xcheck-gate-bad`` and ``make
+       unit-power-bad`` in ``make ci``; the own checks in ``make signoff``
+       (run 37)

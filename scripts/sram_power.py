@@ -245,6 +245,12 @@ def simulate(args, work):
                                                "-DFUNCTIONAL", f"-DSRAM_MACRO={args.macro}", "-f",
                                                str((work / "files.f").resolve()), "+test=workload", "+seed=1",
                                                f"+period_ns={period}"]
+    if args.activity:
+        template = os.environ.get("SIMULATE_ACTIVITY", "")
+        if "@FILE@" not in template or "@SCOPE@" not in template:
+            fail("SIMULATE_ACTIVITY names no simulator options with @FILE@ and @SCOPE@ for the activity")
+        command += [word.replace("@FILE@", str(Path(args.activity).resolve())).replace("@SCOPE@", f"{design['bench']['top']}.dut")
+                    for word in shlex.split(template)]
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=1800)
     except subprocess.TimeoutExpired:
@@ -255,6 +261,10 @@ def simulate(args, work):
         print("\n".join(result.stdout.splitlines()[-20:]))
         fail(f"the workload simulation did not pass (exit {result.returncode}), see {work / 'counts.log'}")
     print(f"sram_power: {passed[0]}")
+    if args.activity:
+        if not Path(args.activity).is_file() or Path(args.activity).stat().st_size == 0:
+            fail(f"the simulation wrote no activity to {args.activity}")
+        print(f"sram_power: activity of the run in {args.activity}")
     return work / "counts.log"
 
 
@@ -267,6 +277,7 @@ def main():
     parser.add_argument("--kit", help="the kit's libs.ref folder")
     parser.add_argument("--clock-gate-model", default="tb/sg13g2_slgcp_1.sv")
     parser.add_argument("--counts", help="probe output of an earlier run, instead of a simulation")
+    parser.add_argument("--activity", help="SAIF file for the simulation to write, with the activity of the design")
     parser.add_argument("--signoff", help="sign-off's output folder of the same layout, for the budget")
     parser.add_argument("--estimate-mw", type=float, help="the specification's estimate for comparison")
     parser.add_argument("--name", required=True, help="release name for the figures")

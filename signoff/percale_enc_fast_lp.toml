@@ -91,7 +91,7 @@ reason = "FIFO pointers are Gray coded; channel_ready is a level"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_stream_in.g_entry"]
+from = ["u_stream_in.g_entry[*].u_entry.q"]
 reason = "FIFO words are read only behind the synchronized write pointer"
 
 [[crossing]]
