@@ -1540,3 +1540,13 @@ lp-trial-power: lp-source
 	test -n "$$counted" || { echo "lp-trial-power: no counted SRAM power in $(LP_TRIAL_DIR)/sram.log"; exit 1; }; \
 	sed -n 's/^trial_power: total \([0-9.]*\) mW, .* \([0-9.]*\) mW, the rest \([0-9.]*\) mW$$/\3/p' $(LP_TRIAL_DIR)/power.log \
 	    | awk -v counted=$$counted '{printf "lp-trial-power: %.2f mW without the SRAMs, %.2f mW of counted SRAM accesses, %.2f mW to budget\n", $$1, counted, $$1 + counted}'
+
+# Hand-off views of the release, and their check against its sign-off and against release 1.1's LEF pins, which are
+# release 1.3's
+.PHONY: handoff-lp check-handoff-lp
+handoff-lp:
+	$(MAKE) lp-handoff HANDOFF_RECORD="$(LP_HANDOFF_RECORD)"
+
+check-handoff-lp:
+	test -s build/handoff/percale_enc.lef || $(MAKE) handoff
+	$(MAKE) lp-check-handoff lp-check-handoff-bad
