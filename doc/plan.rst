@@ -2003,3 +2003,75 @@ stands at its pin behind a buffer of its own, because the fabric budgets
 count from the fabric clock's mean arrival. The trunk plan of this
 release (``doc/trunk_plan_fast_lp.rst``) gives every gate, regional and
 load, with its location and measured arrival.
+
+Power
+~~~~~
+
+Release 1.3's power to budget is 60.51 mW against the grade's 51.9 mW aim,
+and 42.87 mW of it is the clock network and the registers' internal power.
+Before any layout, each group's power was estimated from release 1.3's
+per-cell power on the workload run and the load duties above. A register's
+internal power was split into a part per clock edge and 54.5 fJ per output
+change (a fit over the 7,197 scan flops of release 1.3, within 10%), the
+part per edge and the group's share of its leaf tree were scaled by the
+gate's pulses over the edges that reached the group in release 1.3, and
+the gate, its buffer and its enable flop were added. The estimate was made
+with one capture gate a bank. A gate a macro only lowers it.
+
+=================================  =========  ============  ============  ======
+Group (mW)                         Registers  Release 1.3   Release 1.5   Saving
+=================================  =========  ============  ============  ======
+LDC remainders (8 gates)           1,984      9.72          2.32          7.41
+Stream FIFO entries (16 gates)     528        2.40          0.18          2.22
+Bank 0 and bank 1 write            1,024      5.43          1.13          4.29
+Bank 0 and bank 1 capture          512        2.36          0.26          2.10
+Landing registers                  512        2.79          0.12          2.67
+Picket register                    258        1.39          0.08          1.31
+Total                              4,818      24.09         4.09          20.00
+=================================  =========  ============  ============  ======
+
+The estimate is about 40.5 mW to budget. It leaves out the hold
+multiplexers that were removed, the new load-condition logic and the
+padding of the ungated trees. The modulator and the SRAM map stay as they
+are, so the counted SRAM access power does not change.
+
+At the clock tree, before routing, ``make lp-trial-power`` runs the
+workload on the tree's netlist, writes its activity, and prices the placed
+and clocked database at the typical corner on placement estimates, with
+the SRAMs' internal and leakage power replaced by their accesses counted
+on the same run. Run 37 gave 26.09 mW without the SRAMs and 11.25 mW of
+counted accesses, 37.34 mW to budget.
+
+Sources and build
+~~~~~~~~~~~~~~~~~
+
+Releases 1.1 to 2.0 stay buildable and byte for byte as released.
+``rtl/``, ``constraints/``, ``fast/``, ``eco/``, ``eco_fast/`` and
+``compact/`` are not edited, and ``make signoff`` checks the five earlier
+DEF checksums and release 1.5's own. The release adds:
+
+==========================================  ===================================================
+File                                        Content
+==========================================  ===================================================
+``fast_lp/design.json``                     release 1.4's RTL list, with ``fast_lp/rtl/`` in
+                                            place of the modules that the release changes
+``fast_lp/rtl/``                            ``percale_bank``, ``percale_buffer``, ``percale_enc``,
+                                            ``percale_frame_builder``, ``percale_ldc_encoder``,
+                                            ``percale_sequencer`` and ``percale_stream_in``, and
+                                            the release's own ``percale_ldc_remainder`` and
+                                            ``percale_load_register``
+``fast_lp/revision.patch``                  REVISION 0x15 in the register file, the bench patch
+                                            and the model, after release 1.4's patches
+``fast_lp/constraints/func.sdc``            release 1.3's functional constraints with the capture
+                                            registers named in their groups
+``fast_lp/flow/``                           settings (read after release 1.3's), and the
+                                            placement and clock tree stages of the release
+``fast_lp/spare_cells.txt``                 spare cells
+``fast_lp/release_1_5.sha256``              checksum of the release's DEF
+``signoff/percale_enc_fast_lp.toml``        sign-off configuration, with the locked
+                                            ``signoff/percale_enc_fast_lp.limits.toml``
+==========================================  ===================================================
+
+Every make target runs on the release as ``lp-TARGET``, in
+``build/percale_enc_fast_lp``. ``make lp-source`` writes the patched copy
+of the sources that its design file names.
