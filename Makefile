@@ -1511,8 +1511,8 @@ signoff-fast-lp: lp-layout
 ci-lp-layout: ci-lp
 	$(MAKE) lp-place_detail
 	$(MAKE) lp-equiv lp-early lp-check-floorplan lp-check-floorplan-bad lp-load-pulses lp-load-pulses-bad
-	$(MAKE) lp-final
-	$(MAKE) lp-clock-report-load-bad lp-xcheck-gate-bad CLOCK_PARASITICS=router
+	$(MAKE) lp-final lp-rtl-folder
+	$(MAKE) lp-clock-report-load-bad lp-xcheck-gate-bad CLOCK_PARASITICS=router XCHECK_RTL=$(LP_RTL_DIR)
 
 # Power of the release's layout at the clock tree, before routing: the workload run of the tree's netlist writes
 # its activity, and the placed and clocked database is priced at the typical corner on placement estimates, with
