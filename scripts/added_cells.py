@@ -15,7 +15,7 @@ KINDS = [
     ("slew repair", re.compile(r"^load_slew\d")),
     ("capacitance repair", re.compile(r"^max_cap\d")),
     ("fanout repair", re.compile(r"^fanout\d")),
-    ("port buffers", re.compile(r"^(input|output)\d|^port_buffer_|^scan_out_buffer_")),
+    ("port buffers", re.compile(r"^(input|output)\d|^port_buffer_|^port_sync_buffer_|^scan_out_buffer_")),
     ("spare cells", re.compile(r"^spare_")),
     ("antenna diodes", re.compile(r"^ANTENNA_")),
     ("fill", re.compile(r"^FILLER_")),
