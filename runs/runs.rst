@@ -47,6 +47,7 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 34   ``r34_release_run``         sign-off      +0.548 sgn    0         +0.082 sgn  1 adj     0      675,222
 35   ``r35_release_run``         sign-off      +0.548 sgn    0         +0.082 sgn  1 adj     0      675,222
 36   ``r36_release_1_5...``      GDS, timing   +0.078 sgn    0         +0.013 sgn  857 adj   0      741,759
+37   ``r37_release_1_5``         sign-off      +0.078 sgn    0         +0.068 sgn  1095 adj  0      737,887
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
 ``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and
@@ -110,3 +111,7 @@ row gives release 2.0.
 Run 36 lays out release 1.5 with its load gates and routes it. Its row
 gives sign-off's slack on the routed layout and the flow's routed cell
 area. Sign-off ran only its slack, electrical and clock checks there.
+
+Run 37 gives each capture register a load gate of its own, prices the
+layout at the clock tree and signs release 1.5 off. Every check passes but
+the mutants; its row gives sign-off's figures.
