@@ -6,8 +6,10 @@ synthesized standard cells (runs 15, 16 and 20 in ``runs/``) and eight ``RM_IHPS
 Release 1.2 is release 1.1's layout with 49 cells added (run 23),
 release 1.3 a 138 MHz grade of release 1.1 in the same outline and pins
 (run 27), and release 1.4 release 1.3's layout with release 1.2's register
-fields in metal alone (run 28), and release 2.0 a smaller derivative of
-release 1.2 with four 1024x64 SRAMs (run 32).
+fields in metal alone (run 28), release 2.0 a smaller derivative of
+release 1.2 with four 1024x64 SRAMs (run 32), and release 1.5 release
+1.4's function at 138 MHz in a new low-power layout on release 1.3's
+outline (run 37).
 It runs on two asynchronous clocks, takes clusters from the buffer manager
 on AXI4-Stream, is controlled over AHB-Lite and drives the write-strategy
 unit on its east edge. The ports and registers are described in
@@ -249,6 +251,76 @@ beside the revision bits. ``eco_fast/spares_left.txt`` lists the 244 left,
 by group and kind, for sizing the next change. The output group has one
 XOR2, one AND2, one MUX2 and one flop left, and the register group three
 A21O, one MUX2 and one flop.
+
+Release 1.5, the low-power 138 MHz grade
+----------------------------------------
+
+Release 1.5 has release 1.4's function and register map at 138 MHz in a
+new layout on release 1.3's outline, with its rarely loaded register
+groups behind load gates, so that its power to budget is 39.83 mW against
+the grade's 51.9 mW aim, where releases 1.3 and 1.4 spend 60.5 mW. It is
+a new set of base masks, so a chip that already holds release 1.3's masks
+takes release 1.4 instead. Its die, pins, pin layers, places and order,
+supply pins and grid are release 1.3's, and ``make check-handoff-lp``
+checks that its LEF's outline, pin names, order, layers and shapes equal
+release 1.1's, as release 1.3's do, so the chip's floorplan does not
+change. What changes for you against release 1.4:
+
+* ``REVISION`` reads 0x15. Every other register, port and cycle at the
+  ports is release 1.4's.
+* The fabric clock's mean arrival inside the block is 0.80 ns at the
+  slow corner, 0.2 ns later than in release 1.3, because 528 of its 705
+  registers stand behind the stream FIFO's entry gates. The fabric budgets
+  count from that arrival, and the hand-off views carry it.
+* The ``fab_clk`` pin carries 130.4 fF (67.8 fF in release 1.3), since
+  the stream FIFO's entry root buffers hang on the port net. Size the
+  chip's fabric clock driver for it. The block's Liberty view leaves your
+  driver out of its clock arcs, as every release's does, and with sign-off's
+  ``sg13g2_buf_4`` on the pin its fabric port arcs read up to 171 ps early
+  against sign-off (release notes, section *Release 1.5*).
+* The thinnest setup path is ``fab_rst_n`` into its channel synchronizer,
+  +0.078 ns against its 7.0 ns bound at the slow corner.
+* 37 load gates stand below the regional gates and on ``fab_clk``, each
+  open in scan shift through ``scan_en``. The ten chains are stitched anew
+  and the spare cells (301, ``fast_lp/spare_cells.txt``) are release
+  1.3's in kinds and groups but in new places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Path or figure, corner
+     - Release 1.3
+     - Release 1.5
+     - Change
+   * - ``chan_bits`` output, setup, slow
+     - +2.840 ns
+     - +2.938 ns
+     - +98 ps
+   * - ``chan_bits`` output, hold, fast
+     - +0.184 ns
+     - +0.166 ns
+     - -18 ps
+   * - ``ahb_hrdata`` output, setup, slow
+     - +3.964 ns
+     - +4.004 ns
+     - +40 ps
+   * - ``ahb_hrdata`` output, hold, fast
+     - +0.166 ns
+     - +0.138 ns
+     - -28 ps
+   * - Power to budget (counted SRAM energy, estimate)
+     - 60.51 mW
+     - 39.83 mW
+     - -20.68 mW
+
+The output slacks are timed on sign-off's extraction with the hand-off
+budgets by ``make fast-port-slacks`` (run 27) and ``make lp-port-slacks``
+(run 37). Take the release's own views for timing (``make handoff-lp``,
+``build/handoff_fast_lp/``), and its arrivals from
+``doc/trunk_plan_fast_lp.rst``, which lists every gate, regional and load,
+with its place and measured arrival. Release 1.5 is not signed off: its
+mutant check, like every release's, is open.
 
 Release 2.0, the compact derivative
 -----------------------------------

@@ -3,9 +3,10 @@ percale-enc release notes
 
 percale_enc is one flat level in IHP SG13G2, released in two speed grades
 with the same outline and pins. Releases 1.0, 1.1 and 1.2 run ``ch_clk``
-at 115 MHz (8.695 ns), and releases 1.3 and 1.4 at 138 MHz (7.246 ns).
-Release 2.0 is a smaller derivative at 115 MHz with its own outline, level
-``percale_enc_compact``. ``runs/`` holds the record of each run named
+at 115 MHz (8.695 ns), and releases 1.3, 1.4 and 1.5 at 138 MHz (7.246
+ns). Release 1.5 is the 138 MHz grade's low-power layout, level
+``percale_enc_fast_lp``. Release 2.0 is a smaller derivative at 115 MHz
+with its own outline, level ``percale_enc_compact``. ``runs/`` holds the record of each run named
 here, and the README gives the targets against the measured results of
 the current releases.
 
@@ -25,6 +26,159 @@ the build, and exited with code 0 after 2 h 45 min. It rebuilt all five
 layouts byte for byte, with every verdict, figure, own check and power to
 budget of runs 32 to 34, and ``make ir-counted`` gave the same drops
 (``runs/r35_release_run.rst``).
+
+Release 1.5
+-----------
+
+.. image:: images/percale_enc_fast_lp_layout.png
+   :width: 600
+   :alt: routed percale_enc_fast_lp, release 1.5
+
+Release 1.5 is the low-power 138 MHz grade: release 1.4's function at a
+``ch_clk`` period of 7.246 ns, laid out anew on release 1.3's outline,
+SRAM places, pins, trunk and corridor, with its rarely loaded register
+groups behind load gates of their own (*percale-enc specification*,
+section *Release 1.5 low-power grade*). ``REVISION`` reads 0x15. Its
+level is ``percale_enc_fast_lp``, signed off by
+``signoff/percale_enc_fast_lp.toml`` under release 1.3's limits. It is the
+layout that ``make lp-final`` writes into ``build/percale_enc_fast_lp/``
+at commit c9a101c (DEF checksum fa790af1), built and signed off in run
+37, with its hand-off views from ``make handoff-lp``
+(``build/handoff_fast_lp/``). Its sources that differ from release 1.4's
+stand in ``fast_lp/``.
+
+Changes
+~~~~~~~
+
+Against release 1.4, seen from the block's ports and registers, only
+``REVISION`` changes. Inside:
+
+* The LDC remainders absorb and shift only in the encode phase and are
+  flushed in one edge after a clear or discard. Each bank's write data and
+  mask load only on a write to the bank, each macro's capture register
+  only at its own capture, each landing register only when its word lands.
+* 37 load gates, the gate wrapper named ``u_load_gate`` in each group:
+  8 LDC remainders, 2 bank write groups, 8 capture registers, 2 landing
+  registers and the picket register on ``ch_clk``, and 16 stream FIFO
+  entries on ``fab_clk``. The groups have no hold multiplexers. 4,354
+  ``ch_clk`` flops and 528 ``fab_clk`` flops stand behind them.
+* Each ``ch_clk`` load gate's enable is a sequencer flop on the free clock
+  beside its gate (21 new flops), as for the regional gates.
+* Each load gate hangs at the root of its regional tree and drives its
+  group through a strong buffer, and every tree is padded to one latency.
+  The bank trees run 0.1 ns behind the others, not 0.2 ns.
+* The fabric reset's channel synchronizer stands at its pin, because the
+  entry gates hold the fabric clock's mean arrival 0.2 ns later.
+* The proof of the placed netlist against the RTL starts from both resets.
+
+Figures
+~~~~~~~
+
+The README gives the release's figures against the targets. All are
+sign-off's figures of run 37 or, for the five clock targets, the clock
+report's on sign-off's extraction of the same DEF, at the slow corner.
+The release keeps 0.078 ns of setup (the fabric reset into its
+synchronizer, bounded at 7.0 ns), 0.068 ns of hold, 171 ps of insertion
+and 85 ps of skew. Against release 1.3 it has 4,449 fewer synthesized
+cells and 18,282 um2 less routed cell area, because the groups lost their
+hold multiplexers.
+
+Power by unit
+~~~~~~~~~~~~~
+
+The power to budget is 39.83 mW (run 37, typical corner, an estimate),
+under the grade's 51.9 mW aim and 20.68 mW under release 1.3's. Sign-off's
+own figure is 30.28 mW. The trial at the clock tree gave 37.34 mW and the
+estimate before layout about 40.5 mW. ``make unit-power`` splits it as
+for release 1.3, with the load gates and their trees counted as clock
+network:
+
+=============================  ===================  ===================
+Unit                           Release 1.5, mW      Release 1.3, mW
+=============================  ===================  ===================
+Input and LDC                  6.46                 14.17
+BIS encoder                    0.31                 0.32
+Bank 0 logic                   1.34                 4.41
+Bank 0 SRAMs (counted)         5.64                 5.97
+Bank 1 logic                   1.12                 3.19
+Bank 1 SRAMs (counted)         5.64                 5.80
+Frame builder                  0.91                 4.04
+Modulator                      9.90                 9.86
+Register file, sequencer       1.10                 0.95
+Clock network                  7.26                 11.66
+Spare cells                    0.13                 0.14
+Total, power to budget         39.83                60.51
+=============================  ===================  ===================
+
+=============================  ===================  ===================
+Kind                           Release 1.5, mW      Release 1.3, mW
+=============================  ===================  ===================
+Clock network                  7.26                 11.66
+Register internal              15.87                31.21
+Combinational                  5.44                 5.88
+SRAM access (counted)          11.25                11.74
+Leakage                        0.01                 0.01
+=============================  ===================  ===================
+
+The LDC remainders' gates are open on 10.5% of the ``ch_clk`` edges, the
+bank write gates on 10.8%, each capture gate on 2.8%, the landing gates
+on 1.6% and the picket gate on 2.6%, and the remainders' 1,984 flops now
+take 2.2 mW of internal power, where they took 8.0 mW. The modulator,
+left as it is, is now the largest unit. The counted SRAM power fell by
+0.49 mW because an idle macro's data and mask pins stand still.
+
+Verdict and open items
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off passes every check but ``mutants`` (``SIGNOFF FAIL``, 28 passed),
+with 23 of 30 mutants caught where 26 are needed. No survivor changes an
+output. Two are in the release's own load gates: a capture gate's clock
+pin inverted, which a simulation without delays cannot tell, and the test
+enable of ``u_cg_bank0`` held at 1, which changes clock power only. The
+row stands in ``signoff/pending``. The release is therefore not signed
+off, like every other release. ``make -j4 signoff`` of all six
+configurations as one command in one clean clone has not yet been run.
+
+The hand-off views pass their check but for the Liberty view's early arcs
+at the fabric ports (``make check-handoff-lp``, run 37). The LEF, with
+release 1.1's pins, the netlist, the SDC and the timing of the views pass.
+At the slow corner the view reads the hold of ``s_axis_*`` and ``ahb_*``
+and the early clock to output of the fabric outputs 157 to 171 ps ahead
+of sign-off, against a tolerance of 150 ps. The ``fab_clk`` pin carries
+130.4 fF, where release 1.3's carries 67.8 fF, because the stream FIFO's
+two entry root buffers hang on the port net. Sign-off drives the pin
+through its ``sg13g2_buf_4``, and the view leaves the chip's driver out of
+every clock arc, so the offset that release 1.3 kept at about 60 ps grew by
+that driver's delay into the extra load. A feed buffer beside the pin for
+the entry roots put the fabric clock's mean arrival 51 ps later and left
+``fab_rst_n`` with +0.020 ns and the shift-mode removal of ``ch_rst_n``
+with -0.011 ns, so it was taken back. The row stands in
+``signoff/pending``.
+
+Which 138 MHz release to take
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Take release 1.5 for a new chip at 138 MHz: it has release 1.4's function
+and register map, the same outline, pins and LEF pins, and it meets the
+grade's power aim with 12 mW to spare, where releases 1.3 and 1.4 are
+8.6 mW over it. Take release 1.4 only where release 1.3's base masks are
+already made, since release 1.5 is a new set of base masks. The chip's
+floorplan and grid need no change between them (see the integration
+notes, section *Release 1.5*).
+
+Building and checking
+~~~~~~~~~~~~~~~~~~~~~
+
+``make lp-final`` builds the layout and ``make signoff-fast-lp`` signs it
+off and runs the own checks, the load gate pulses, the figures and the
+SRAM count. ``make own-checks-lp-bad`` and ``make lp-load-pulses-bad``
+show the extended checks failing on their bad cases, ``make
+lp-trial-power`` prices the layout at the clock tree, ``make handoff-lp``
+and ``make check-handoff-lp`` write and check the hand-off views, and
+``make ir-counted`` and ``make unit-power`` cover the release. ``make
+ci`` runs its function checks, its flow with the proof, ``signoff run
+--early``, the floorplan check, the pulse check and the load gate bad
+cases.
 
 Release 2.0
 -----------
@@ -306,8 +460,36 @@ Each change against release 1.1 answers a path class of run 24 or 25:
 Figures
 ~~~~~~~
 
-Timing, IR drop, power, area and the decks in the README's targets are
-sign-off's figures from run 27. The five clock targets come from the
+The targets against the measured results of releases 1.3 and 1.4 are
+below. Timing, IR drop, power, area and the decks are sign-off's figures
+from runs 27 and 29 (confirmed by run 35), and the power to budget comes
+from runs 33 to 35.
+
+.. csv-table::
+   :header: Target, Required, Release 1.3, "Release 1.4 (metal-only change)"
+   :widths: 30 22 24 24
+
+   "Setup, every mode, slow corner, 5% OCV", >= 0, +0.404 ns, +0.403 ns
+   "Hold, slow and fast corners", >= 0, "+0.022 ns (fast, shift)", "+0.022 ns (fast, shift)"
+   "ch_clk insertion delay, flops and SRAMs", <= 2.7 ns, 2.546 ns, 2.547 ns
+   "ch_clk skew, SRAMs included", <= 0.6 ns, 0.544 ns, 0.544 ns
+   Regional gate clock pins, within 150 ps, 44 ps, 44 ps
+   ch_clk flops behind a regional gate, >= 90%, "98.7% (6,492 of 6,580)", "98.7% (6,492 of 6,580)"
+   "Gate enables, setup with OCV", "met, no exception", +4.01 ns (``u_cg_frame``), +4.01 ns (``u_cg_frame``)
+   "Routed standard-cell area, spares included", "<= 771,159 um2 (2.0: 756,169)", "756,169 um2", "756,169 um2 (unchanged)"
+   "Power, workload, sign-off's figure (runs 27, 29, 32, 35)", "<= 51.9 mW (1.3), 42.39 mW (2.0)", 50.96 mW, 50.97 mW
+   "Power to budget, SRAM accesses counted (runs 33 to 35, estimate)", "<= 51.9 mW (1.3), 50.44 mW (2.0)", 60.51 mW (over), 60.52 mW (over)
+   "Static IR drop, worst rail", <= 3%, 0.069%, 0.069%
+   Output rate, 137 cycles a frame, 137, "137, polarity run too"
+   "Die area, outline fixed at RTL freeze", "<= 3,767,600 um2 (2.0: 3,470,000)", "3,767,512.5 um2", "3,767,512.5 um2"
+   "LEF pins (names, layers, places, order)", release 1.1's, equal (hand-off check), "equal (hand-off check), release 1.3's LEF byte for byte"
+   Size, "about 32,000", "30,029 cells", "29,625 cells (patched synthesis)"
+   "DRC and LVS, IHP decks", clean, "0 markers, 0 faults", "0 markers, 0 faults"
+   "Testbench, coverage", "pass, 90%", "11 runs, 99.5% lines", "12 runs, 99.5% lines"
+   Mutants over all modules, 26 of 30, 24 of 30 (open), 24 of 30 (open)
+
+Timing, IR drop, power, area and the decks are sign-off's figures from
+run 27. The five clock targets come from the
 clock report (``make own-checks``, ``make own-checks-fast``), which times
 both modes at every corner on sign-off's own extraction of the routed
 layout, and the README gives the slow corner. The area limit of release

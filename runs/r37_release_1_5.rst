@@ -158,11 +158,38 @@ netlist, the clock report in both modes at every corner, the TopMetal2
 spacing, the floorplan and scan check, the routed corridor and the load
 gate pulses.
 
+Hand-off views
+--------------
+
+``make handoff-lp check-handoff-lp`` wrote the views in 3 min 22 s. The
+provenance, the netlist (34,271 instances, cell for cell the final
+netlist), the timing of every mode at both corners (within 30 ps of
+sign-off) and the LEF (169 pins equal to release 1.1's by name, order,
+layer and shape) passed. Seven Liberty comparisons at the slow corner
+failed, every one an early arc at a fabric port::
+
+   FAIL  liberty slow s_axis_* hold: 0.250 ns against sign-off 0.413 ns (-163 ps) over 33 of 34 ports
+   FAIL  liberty slow ahb_* clock to output, early: 1.171 ns against sign-off 1.342 ns (-171 ps) over 34 of 34 ports
+   PASS  liberty slow fab_clk: 130.4 fF, latency 0.272 to 1.164 ns, holding sign-off's arrival at the port registers, 0.798 ns
+   check_handoff: FAIL, 7 checks missed
+
+Release 1.3's view reads the same arcs about 60 ps early, with 67.8 fF on
+the pin. The two entry root buffers on the port net doubled the pin load,
+and sign-off's ``sg13g2_buf_4`` on the pin is slower into it, a delay that
+the view leaves to the chip. A feed buffer beside the pin for the entry
+roots was tried on the layout (sign-off's slack, electrical and clock
+checks only): the fabric clock's mean arrival moved from 0.798 to 0.849
+ns, ``fab_rst_n`` kept +0.020 ns, and the shift-mode removal of ``ch_rst_n``
+into its synchronizer missed by 0.011 ns. The attempt was taken back, the
+layout rebuilt to the signed-off DEF (checksum fa790af1), and the miss
+stands in ``signoff/pending``.
+
 Open
 ----
 
 The fabric reset keeps +0.078 ns into its synchronizer, the thinnest
-setup margin of the layout. Seven mutants survive (see
+setup margin of the layout. The Liberty view's early fabric arcs miss
+their check. Seven mutants survive (see
 ``signoff/pending``). The run record of a full ``make signoff`` of all six
 configurations in one clean clone is still to come. No other placement
 seed was tried.
