@@ -44,7 +44,7 @@ set padding_trim_tolerance 0.025
 
 # Fabric clock and reset
 # The stream input's entry gates hang on root buffers of the fabric clock and drive their groups through buffers.
-set entry_root_cell sg13g2_buf_8
+set entry_root_cell sg13g2_buf_4
 set entry_tree_cell sg13g2_buf_8
 # The fabric reset's synchronizer into the channel clock stands at its pin (port, then its registers).
 set port_synchronizers {fab_rst_n u_fab_reset_to_ch.*}

@@ -484,15 +484,16 @@ puts "cts: leaf trees built on [expr {[llength $leaf_nets] + [llength $wide_nets
     [expr {[llength $entry_nets] + 1}] fabric clock nets"
 
 # Hang the entry gates on the fabric clock's root
-# Two root buffers beside the gates, eight gates each, keep the port's net within the fanout limit.
+# Two root buffers, eight gates each, keep the port's net within the fanout limit. They stand beside the pin and
+# drive the wire to their gates themselves, so that the clock pin's load stays near release 1.3's, because the
+# block's views leave the chip's driver out of every clock arc.
 set entry_roots 0
+set pin_box [[lindex [[$block findBTerm fab_clk] getBPins] 0] getBBox]
 for {set first 0} {$first < [llength $entry_gates]} {incr first $leaf_fanout} {
     set group [lrange $entry_gates $first [expr {$first + $leaf_fanout - 1}]]
     set root [trunk_buffer clock_entry_root$entry_roots $entry_root_cell $fabric_net]
-    set xs [lmap inst $group {lindex [$inst getLocation] 0}]
-    set ys [lmap inst $group {lindex [$inst getLocation] 1}]
-    place_at $block $dbu $root [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
-        [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+    place_at $block $dbu $root [expr {max([$pin_box xMin] / double($dbu), $core_x0) + 2.0 + 8.0 * $entry_roots}] \
+        [expr {[$pin_box yMin] / double($dbu)}]
     foreach inst $group {
         [$inst findITerm CLK] connect [[$root findITerm X] getNet]
     }
