@@ -1400,24 +1400,34 @@ lp-load-pulses: lp-source
 	$(call load_pulse_run,$(LP_SOURCE),$(LOAD_PULSE_DIR)/workload)
 	python3 scripts/load_pulses.py --table $(LOAD_PULSE_TABLE) --log $(LOAD_PULSE_DIR)/workload/run.log
 
-# One remainder gate held open, with its assertion taken out, must still pass the bench and fail the check on that gate
+# One remainder gate held open, with its assertion taken out, and one capture gate clocked from the inverted bank
+# clock must each still pass the bench and fail the check on that gate alone
+LOAD_PULSE_EDGE_BAD := $(LOAD_PULSE_DIR)/capture_clock_inverted
+
+# load_pulse_bad PATCH DIR GATE TEXT: the release's copy with PATCH in DIR passes the bench, and the check fails
+# on GATE with TEXT and on no other gate
+define load_pulse_bad
+	rm -rf $(2) && mkdir -p $(2)/source
+	cp -r rtl tb model fast fast_lp $(2)/source/
+	for patch in $(LP_PATCHES) tests/cases/$(1).patch; do \
+	    patch -s -p1 --no-backup-if-mismatch -d $(2)/source < $$patch; done
+	python3 scripts/relocate_design.py $(2)/source/fast_lp/design.json $(2)/source rtl tb model fast fast_lp
+	$(call load_pulse_run,$(2)/source,$(2))
+	grep -q "^BENCH PASS" $(2)/run.log || { echo "$@: $(1) failed the testbench"; exit 1; }
+	if python3 scripts/load_pulses.py --table $(LOAD_PULSE_TABLE) --log $(2)/run.log > $(2)/check.log 2>&1; then \
+	    cat $(2)/check.log; echo "$@: the check passed $(1)"; exit 1; fi
+	grep -F "FAIL $(3): " $(2)/check.log | grep -F "$(4)" \
+	    || { cat $(2)/check.log; echo "$@: the check did not name $(3) for $(1)"; exit 1; }
+	if grep "FAIL" $(2)/check.log | grep -v -F "$(3)"; then \
+	    echo "$@: the check failed on other gates too for $(1)"; exit 1; fi
+endef
+
 lp-load-pulses-bad:
-	rm -rf $(LOAD_PULSE_BAD) && mkdir -p $(LOAD_PULSE_BAD)/source
-	cp -r rtl tb model fast fast_lp $(LOAD_PULSE_BAD)/source/
-	for patch in $(LP_PATCHES) tests/cases/lp_remainder_gate_open.patch; do \
-	    patch -s -p1 --no-backup-if-mismatch -d $(LOAD_PULSE_BAD)/source < $$patch; done
-	python3 scripts/relocate_design.py $(LOAD_PULSE_BAD)/source/fast_lp/design.json $(LOAD_PULSE_BAD)/source rtl tb model fast fast_lp
+	$(call load_pulse_bad,lp_remainder_gate_open,$(LOAD_PULSE_BAD),u_ldc.g_encoder[5].u_encoder.u_load_gate,pulses)
 	if grep -q a_remainder_load $(LOAD_PULSE_BAD)/source/fast_lp/rtl/percale_ldc_encoder.sv; then \
 	    echo "$@: a_remainder_load is still in the copy"; exit 1; fi
-	$(call load_pulse_run,$(LOAD_PULSE_BAD)/source,$(LOAD_PULSE_BAD))
-	grep -q "^BENCH PASS" $(LOAD_PULSE_BAD)/run.log || { echo "$@: the held gate failed the testbench"; exit 1; }
-	if python3 scripts/load_pulses.py --table $(LOAD_PULSE_TABLE) --log $(LOAD_PULSE_BAD)/run.log > $(LOAD_PULSE_BAD)/check.log 2>&1; then \
-	    cat $(LOAD_PULSE_BAD)/check.log; echo "$@: the check passed a gate held open"; exit 1; fi
-	grep "FAIL u_ldc.g_encoder\[5\].u_encoder.u_load_gate" $(LOAD_PULSE_BAD)/check.log \
-	    || { cat $(LOAD_PULSE_BAD)/check.log; echo "$@: the check did not name the held gate"; exit 1; }
-	if grep "FAIL" $(LOAD_PULSE_BAD)/check.log | grep -v "u_ldc.g_encoder\[5\]"; then \
-	    echo "$@: the check failed on other gates too"; exit 1; fi
-	echo "$@: the testbench passed encoder 5's remainder gate held open, and the pulse check caught it"
+	$(call load_pulse_bad,lp_capture_clock_inverted,$(LOAD_PULSE_EDGE_BAD),u_buffer.u_bank1.g_capture[2].u_capture.u_load_gate,rose while ch_clk was low)
+	echo "$@: the testbench passed a remainder gate held open and a capture gate on the inverted clock, and the pulse check caught both"
 
 # Own checks of release 1.5
 # The clock report, the trunk plan and the four-state check see the load gates on any layout that has them; these

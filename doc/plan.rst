@@ -1997,10 +1997,14 @@ about 2.28 ns), and the bank trees run 0.1 ns behind it, not release
 1.3's 0.2 ns: the SRAM branches still lead the banks' flops by the full
 lead through their delay buffers, and the lag sets the latest sinks.
 
-The 16 entry gates hang on two root buffers of the fabric clock at the
-middle of their registers, and ``fab_rst_n``'s channel synchronizer
-stands at its pin behind a buffer of its own, because the fabric budgets
-count from the fabric clock's mean arrival. The trunk plan of this
+The 16 entry gates hang on two ``sg13g2_buf_4`` root buffers beside the
+``fab_clk`` pin, which drive the wire to their gates themselves, so that
+the pin carries about 100 fF. The block's views leave the chip's clock
+driver out of their arcs, and a heavier pin would put the fabric ports'
+early arcs further from sign-off, which drives the pin through an
+``sg13g2_buf_4``. ``fab_rst_n``'s channel synchronizer stands at its pin
+behind a buffer of its own, because the fabric budgets count from the
+fabric clock's mean arrival. The trunk plan of this
 release (``doc/trunk_plan_fast_lp.rst``) gives every gate, regional and
 load, with its location and measured arrival.
 

@@ -10,8 +10,9 @@ HEADER = ["load gate", "clock", "pulses per cluster"]
 
 CHANNEL_LINE = re.compile(
     r"^LOAD_GATE (\S+) clock (ch_clk) region (\S+) pulses (\d+) clusters (\d+) per_cluster [\d.]+ early (\d+) between (\d+)"
-    r" open (\d+) regional_edges (\d+) duty_regional ([\d.]+) duty_free ([\d.]+)$")
-FABRIC_LINE = re.compile(r"^LOAD_GATE (\S+) clock (fab_clk) pulses (\d+) tready_edges (\d+) duty_free ([\d.]+)$")
+    r" open (\d+) regional_edges (\d+) duty_regional ([\d.]+) duty_free ([\d.]+) off_edge (\d+)$")
+FABRIC_LINE = re.compile(
+    r"^LOAD_GATE (\S+) clock (fab_clk) pulses (\d+) tready_edges (\d+) duty_free ([\d.]+) off_edge (\d+)$")
 CLUSTER_LINE = re.compile(r"^LOAD_CLUSTER (\S+) cluster (\d+) pulses (\d+)$")
 EDGES_LINE = re.compile(r"^LOAD_EDGES ch_clk (\d+) fab_clk (\d+) ")
 END_LINE = re.compile(r"^LOAD_END gates (\d+)$")
@@ -118,10 +119,12 @@ def read_log(path):
             values = [int(value) for value in channel.groups()[3:9]]
             gates[name] = dict(zip(["pulses", "clusters", "early", "between", "open", "regional_edges"], values),
                                clock="ch_clk", region=channel.group(3),
-                               duty_regional=float(channel.group(10)), duty_free=float(channel.group(11)))
+                               duty_regional=float(channel.group(10)), duty_free=float(channel.group(11)),
+                               off_edge=int(channel.group(12)))
         elif fabric:
             gates[fabric.group(1)] = {"clock": "fab_clk", "pulses": int(fabric.group(3)),
-                                      "tready_edges": int(fabric.group(4)), "duty_free": float(fabric.group(5))}
+                                      "tready_edges": int(fabric.group(4)), "duty_free": float(fabric.group(5)),
+                                      "off_edge": int(fabric.group(6))}
         elif cluster:
             clusters.setdefault(cluster.group(1), []).append((int(cluster.group(2)), int(cluster.group(3))))
         elif found:
@@ -178,6 +181,8 @@ def main():
         if not rows:
             continue
         expected = rows[0]["expected"]
+        if gate["off_edge"]:
+            failures.append(f"{name}: {gate['off_edge']} pulses rose while {gate['clock']} was low")
         if gate["clock"] == "fab_clk":
             if gate["pulses"] != gate["tready_edges"] or gate["pulses"] == 0:
                 failures.append(f"{name}: {gate['pulses']} pulses, {gate['tready_edges']} fab_clk edges with tready "

@@ -51,6 +51,8 @@ module load_pulse_probe (
 
   longint entry_pulses [ENTRIES];
   longint entry_expected [ENTRIES];
+  longint off_edge [GATES];
+  longint entry_off_edge [ENTRIES];
 
   longint channel_edges = 0;
   longint fabric_edges = 0;
@@ -107,7 +109,8 @@ module load_pulse_probe (
 
   // Count each gated clock's rising edges
   // An edge from an unknown enable before reset is not a pulse, so only a rise to 1 counts. Pulses ahead of
-  // the first cluster (a flush at the fabric reset's release) are kept apart from those between clusters.
+  // the first cluster (a flush at the fabric reset's release) are kept apart from those between clusters. A
+  // pulse that rises while its source clock is low came from the wrong edge.
   for (genvar gate = 0; gate < GATES; gate++) begin : g_gate
     initial begin
       pulses[gate] = 0;
@@ -115,6 +118,7 @@ module load_pulse_probe (
       cluster_pulses[gate] = 0;
       early_pulses[gate] = 0;
       between_pulses[gate] = 0;
+      off_edge[gate] = 0;
       clusters[gate] = 0;
       window_open[gate] = 0;
       window_seen[gate] = 0;
@@ -123,6 +127,8 @@ module load_pulse_probe (
     always @(posedge gate_clk[gate]) begin
       if (gate_clk[gate] === 1'b1) begin
         pulses[gate]++;
+        if (ch_clk !== 1'b1)
+          off_edge[gate]++;
         if (window_open[gate])
           window_pulses[gate]++;
         else if (window_seen[gate])
@@ -138,11 +144,15 @@ module load_pulse_probe (
     initial begin
       entry_pulses[index] = 0;
       entry_expected[index] = 0;
+      entry_off_edge[index] = 0;
     end
 
     always @(posedge entry_clk[index]) begin
-      if (entry_clk[index] === 1'b1)
+      if (entry_clk[index] === 1'b1) begin
         entry_pulses[index]++;
+        if (fab_clk !== 1'b1)
+          entry_off_edge[index]++;
+      end
     end
 
     always @(posedge fab_clk) begin
@@ -204,12 +214,13 @@ module load_pulse_probe (
              gate_name(gate), region_name(gate), pulses[gate], clusters[gate],
              clusters[gate] ? real'(cluster_pulses[gate]) / real'(clusters[gate]) : 0.0, early_pulses[gate],
              between_pulses[gate], window_open[gate] ? window_pulses[gate] : 0);
-      $display(" regional_edges %0d duty_regional %0.4f duty_free %0.4f", region_edges(gate),
-               real'(pulses[gate]) / real'(region_edges(gate)), real'(pulses[gate]) / real'(channel_edges));
+      $display(" regional_edges %0d duty_regional %0.4f duty_free %0.4f off_edge %0d", region_edges(gate),
+               real'(pulses[gate]) / real'(region_edges(gate)), real'(pulses[gate]) / real'(channel_edges), off_edge[gate]);
     end
     for (int index = 0; index < ENTRIES; index++) begin
-      $display("LOAD_GATE u_stream_in.g_entry[%0d].u_entry.u_load_gate clock fab_clk pulses %0d tready_edges %0d duty_free %0.4f",
-               index, entry_pulses[index], entry_expected[index], real'(entry_pulses[index]) / real'(fabric_edges));
+      $display("LOAD_GATE u_stream_in.g_entry[%0d].u_entry.u_load_gate clock fab_clk pulses %0d tready_edges %0d duty_free %0.4f off_edge %0d",
+               index, entry_pulses[index], entry_expected[index], real'(entry_pulses[index]) / real'(fabric_edges),
+               entry_off_edge[index]);
     end
     $display("LOAD_END gates %0d", GATES + ENTRIES);
   end
