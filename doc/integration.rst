@@ -257,7 +257,7 @@ Release 1.5, the low-power 138 MHz grade
 
 Release 1.5 has release 1.4's function and register map at 138 MHz in a
 new layout on release 1.3's outline, with its rarely loaded register
-groups behind load gates, so that its power to budget is 39.83 mW against
+groups behind load gates, so that its power to budget is 39.81 mW against
 the grade's 51.9 mW aim, where releases 1.3 and 1.4 spend 60.5 mW. It is
 a new set of base masks, so a chip that already holds release 1.3's masks
 takes release 1.4 instead. Its die, pins, pin layers, places and order,
@@ -268,18 +268,18 @@ change. What changes for you against release 1.4:
 
 * ``REVISION`` reads 0x15. Every other register, port and cycle at the
   ports is release 1.4's.
-* The fabric clock's mean arrival inside the block is 0.80 ns at the
-  slow corner, 0.2 ns later than in release 1.3, because 528 of its 705
+* The fabric clock's mean arrival inside the block is 0.84 ns at the
+  slow corner, 0.26 ns later than in release 1.3, because 528 of its 705
   registers stand behind the stream FIFO's entry gates. The fabric budgets
   count from that arrival, and the hand-off views carry it.
-* The ``fab_clk`` pin carries 130.4 fF (67.8 fF in release 1.3), since
-  the stream FIFO's entry root buffers hang on the port net. Size the
-  chip's fabric clock driver for it. The block's Liberty view leaves your
-  driver out of its clock arcs, as every release's does, and with sign-off's
-  ``sg13g2_buf_4`` on the pin its fabric port arcs read up to 171 ps early
-  against sign-off (release notes, section *Release 1.5*).
+* The ``fab_clk`` pin carries 101.1 fF (67.8 fF in release 1.3), since
+  the stream FIFO's two entry root buffers stand beside it on the port
+  net. Size the chip's fabric clock driver for it: the block's Liberty
+  view leaves your driver out of its clock arcs, as every release's does.
 * The thinnest setup path is ``fab_rst_n`` into its channel synchronizer,
-  +0.078 ns against its 7.0 ns bound at the slow corner.
+  +0.046 ns against its 7.0 ns bound at the slow corner, and the thinnest
+  hold the shift-mode removal of ``ch_rst_n`` into its synchronizer,
+  +0.012 ns at the fast corner.
 * 37 load gates stand below the regional gates and on ``fab_clk``, each
   open in scan shift through ``scan_en``. The ten chains are stitched anew
   and the spare cells (301, ``fast_lp/spare_cells.txt``) are release
@@ -295,24 +295,24 @@ change. What changes for you against release 1.4:
      - Change
    * - ``chan_bits`` output, setup, slow
      - +2.840 ns
-     - +2.938 ns
-     - +98 ps
+     - +2.988 ns
+     - +148 ps
    * - ``chan_bits`` output, hold, fast
      - +0.184 ns
-     - +0.166 ns
-     - -18 ps
+     - +0.179 ns
+     - -5 ps
    * - ``ahb_hrdata`` output, setup, slow
      - +3.964 ns
-     - +4.004 ns
-     - +40 ps
+     - +3.825 ns
+     - -139 ps
    * - ``ahb_hrdata`` output, hold, fast
      - +0.166 ns
-     - +0.138 ns
-     - -28 ps
+     - +0.147 ns
+     - -19 ps
    * - Power to budget (counted SRAM energy, estimate)
      - 60.51 mW
-     - 39.83 mW
-     - -20.68 mW
+     - 39.81 mW
+     - -20.70 mW
 
 The output slacks are timed on sign-off's extraction with the hand-off
 budgets by ``make fast-port-slacks`` (run 27) and ``make lp-port-slacks``

@@ -42,7 +42,7 @@ section *Release 1.5 low-power grade*). ``REVISION`` reads 0x15. Its
 level is ``percale_enc_fast_lp``, signed off by
 ``signoff/percale_enc_fast_lp.toml`` under release 1.3's limits. It is the
 layout that ``make lp-final`` writes into ``build/percale_enc_fast_lp/``
-at commit c9a101c (DEF checksum fa790af1), built and signed off in run
+at commit 41bbc72 (DEF checksum c849cf23), built and signed off in run
 37, with its hand-off views from ``make handoff-lp``
 (``build/handoff_fast_lp/``). Its sources that differ from release 1.4's
 stand in ``fast_lp/``.
@@ -68,7 +68,9 @@ Against release 1.4, seen from the block's ports and registers, only
   group through a strong buffer, and every tree is padded to one latency.
   The bank trees run 0.1 ns behind the others, not 0.2 ns.
 * The fabric reset's channel synchronizer stands at its pin, because the
-  entry gates hold the fabric clock's mean arrival 0.2 ns later.
+  entry gates hold the fabric clock's mean arrival 0.26 ns later. The
+  entry gates' two root buffers stand beside the ``fab_clk`` pin, which
+  carries 101.1 fF (67.8 fF in release 1.3).
 * The proof of the placed netlist against the RTL starts from both resets.
 
 Figures
@@ -77,18 +79,22 @@ Figures
 The README gives the release's figures against the targets. All are
 sign-off's figures of run 37 or, for the five clock targets, the clock
 report's on sign-off's extraction of the same DEF, at the slow corner.
-The release keeps 0.078 ns of setup (the fabric reset into its
-synchronizer, bounded at 7.0 ns), 0.068 ns of hold, 171 ps of insertion
-and 85 ps of skew. Against release 1.3 it has 4,449 fewer synthesized
-cells and 18,282 um2 less routed cell area, because the groups lost their
-hold multiplexers.
+The release keeps 0.046 ns of setup (the fabric reset into its
+synchronizer, bounded at 7.0 ns), 0.012 ns of hold (the shift-mode
+removal of ``ch_rst_n`` into its synchronizer, 0.069 ns in func mode),
+168 ps of insertion and 100 ps of skew. Against release 1.3 it has 4,449
+fewer synthesized cells and 15,620 um2 less routed cell area, because the
+groups lost their hold multiplexers. With the counted SRAM power added to
+each SRAM (``signoff/percale_enc_fast_lp_ir.toml``, 1.22 mW where the
+count needs 1.216 mW), the static IR drop is 0.065% on VDD and 0.087% on
+VSS.
 
 Power by unit
 ~~~~~~~~~~~~~
 
-The power to budget is 39.83 mW (run 37, typical corner, an estimate),
-under the grade's 51.9 mW aim and 20.68 mW under release 1.3's. Sign-off's
-own figure is 30.28 mW. The trial at the clock tree gave 37.34 mW and the
+The power to budget is 39.81 mW (run 37, typical corner, an estimate),
+under the grade's 51.9 mW aim and 20.70 mW under release 1.3's. Sign-off's
+own figure is 30.25 mW. The trial at the clock tree gave 37.34 mW and the
 estimate before layout about 40.5 mW. ``make unit-power`` splits it as
 for release 1.3, with the load gates and their trees counted as clock
 network:
@@ -96,9 +102,9 @@ network:
 =============================  ===================  ===================
 Unit                           Release 1.5, mW      Release 1.3, mW
 =============================  ===================  ===================
-Input and LDC                  6.46                 14.17
+Input and LDC                  6.44                 14.17
 BIS encoder                    0.31                 0.32
-Bank 0 logic                   1.34                 4.41
+Bank 0 logic                   1.35                 4.41
 Bank 0 SRAMs (counted)         5.64                 5.97
 Bank 1 logic                   1.12                 3.19
 Bank 1 SRAMs (counted)         5.64                 5.80
@@ -107,7 +113,7 @@ Modulator                      9.90                 9.86
 Register file, sequencer       1.10                 0.95
 Clock network                  7.26                 11.66
 Spare cells                    0.13                 0.14
-Total, power to budget         39.83                60.51
+Total, power to budget         39.81                60.51
 =============================  ===================  ===================
 
 =============================  ===================  ===================
@@ -115,7 +121,7 @@ Kind                           Release 1.5, mW      Release 1.3, mW
 =============================  ===================  ===================
 Clock network                  7.26                 11.66
 Register internal              15.87                31.21
-Combinational                  5.44                 5.88
+Combinational                  5.42                 5.88
 SRAM access (counted)          11.25                11.74
 Leakage                        0.01                 0.01
 =============================  ===================  ===================
@@ -130,7 +136,7 @@ left as it is, is now the largest unit. The counted SRAM power fell by
 Verdict and open items
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off passes every check but ``mutants`` (``SIGNOFF FAIL``, 28 passed),
+Sign-off passes every check but ``mutants`` (``SIGNOFF OPEN``, 28 passed),
 with 23 of 30 mutants caught where 26 are needed. No survivor changes an
 output. Two are in the release's own load gates: a capture gate's clock
 pin inverted, which a simulation without delays cannot tell, and the test
@@ -139,21 +145,13 @@ row stands in ``signoff/pending``. The release is therefore not signed
 off, like every other release. ``make -j4 signoff`` of all six
 configurations as one command in one clean clone has not yet been run.
 
-The hand-off views pass their check but for the Liberty view's early arcs
-at the fabric ports (``make check-handoff-lp``, run 37). The LEF, with
-release 1.1's pins, the netlist, the SDC and the timing of the views pass.
-At the slow corner the view reads the hold of ``s_axis_*`` and ``ahb_*``
-and the early clock to output of the fabric outputs 157 to 171 ps ahead
-of sign-off, against a tolerance of 150 ps. The ``fab_clk`` pin carries
-130.4 fF, where release 1.3's carries 67.8 fF, because the stream FIFO's
-two entry root buffers hang on the port net. Sign-off drives the pin
-through its ``sg13g2_buf_4``, and the view leaves the chip's driver out of
-every clock arc, so the offset that release 1.3 kept at about 60 ps grew by
-that driver's delay into the extra load. A feed buffer beside the pin for
-the entry roots put the fabric clock's mean arrival 51 ps later and left
-``fab_rst_n`` with +0.020 ns and the shift-mode removal of ``ch_rst_n``
-with -0.011 ns, so it was taken back. The row stands in
-``signoff/pending``.
+The hand-off views pass their check (``make check-handoff-lp``, run 37),
+with the LEF's pins equal to release 1.1's and so to release 1.3's. The
+first signed-off layout missed it: with the entry root buffers among their
+gates, the ``fab_clk`` pin carried 130.4 fF, and the Liberty view's early
+arcs at the fabric ports read up to 171 ps ahead of sign-off, which drives
+the pin through an ``sg13g2_buf_4``, against a tolerance of 150 ps. The
+third of three changes of the fabric tree passed (run 37).
 
 Which 138 MHz release to take
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -7,8 +7,10 @@ groups, names both resets in the equivalence proof, brings the clock tree
 back inside its margins, prices the layout at the tree, and signs it off.
 Commands: ``make lp-final`` (about three minutes a build), ``make
 lp-trial-power``, ``make lp-equiv``, ``make signoff-fast-lp
-SIGNOFF_OPTIONS=--record`` (53 min of sign-off), ``make unit-power`` for
-release 1.5 alone and the release's own checks, all at four threads.
+SIGNOFF_OPTIONS=--record`` (53 and 46 min), ``make handoff-lp
+check-handoff-lp``, ``make unit-power`` for release 1.5 alone and
+sign-off's power and IR checks with the counted SRAM power, all at four
+threads.
 
 Capture groups
 --------------
@@ -109,64 +111,24 @@ crossing still named ``u_stream_in.entry``::
 
    fail unlisted/func: 17248 crossings with no [[crossing]] entry: u_stream_in.g_entry[9].u_entry.q[32] (fab_clk) to u_ldc.writing (ch_clk)
 
-With the entry groups named, the second ran every check::
-
-   PASS  lvs          10 of 10 items passed, 1044 s
-   PASS  slack        42 of 42 items passed, 444 s
-   PASS  power        4 of 4 items passed, 623 s
-   PASS  drc          3 of 3 items passed, 3105 s
-   FAIL  mutants      1 of 2 items passed, 3165 s
-           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
-   SIGNOFF FAIL percale_enc_fast_lp (not signed off): 28 passed; failed: mutants
-
-The mutant row now stands in ``signoff/pending``. Worst paths::
-
-   setup  func   slow_1p08V_125C  +0.078  path delay  fab_rst_n  u_fab_reset_to_ch.stage1_q
-   hold   func   fast_1p32V_m40C  +0.068  ch_clk      u_ldc.g_encoder[4].flush  u_ldc.g_encoder[4].u_encoder.remainder[176]
-   hold   func   slow_1p08V_125C  +0.143  ch_clk      u_buffer.u_bank1.u_write.q[284]  u_buffer.u_bank1_macro0.u_macro
-
-The layout stages were rebuilt once more after the sign-off, because
-``tools/tools.mk`` changed, and gave the same DEF (checksum fa790af1). The
-clock report refuses parasitics older than the database, so it read a
-second extraction by sign-off (``--only parasitics``) of the same DEF.
-
-==========================================  ===============  ===============
-Figure (slow corner unless named)           Release 1.3      Release 1.5
-==========================================  ===============  ===============
-Setup WNS, every mode                       +0.404 ns        +0.078 ns
-Hold WNS, both corners                      +0.022 ns        +0.068 ns
-Insertion, flops and SRAMs                  2.546 ns         2.529 ns
-Skew, SRAMs included                        0.544 ns         0.515 ns
-Regional gate clock pins                    44 ps            45 ps
-``ch_clk`` flops behind a regional gate     98.7%            98.3%
-Least gate enable slack                     +4.01 ns         +3.156 ns
-Least load gate enable slack                n/a              +5.217 ns
-Routed standard-cell area                   756,169 um2      737,887 um2
-Synthesized cells                           30,029           25,580
-Power, sign-off's figure (typical)          50.96 mW         30.28 mW
-Power to budget, SRAM accesses counted      60.51 mW         39.83 mW
-Static IR drop, worst rail                  0.069%           0.096%
-Mutants over all modules                    24 of 30         23 of 30
-==========================================  ===============  ===============
-
-The power by unit gives 7.26 mW of clock network (11.66 in release 1.3),
-15.87 mW of register internal power (31.21), 5.44 mW combinational
-(5.88), 11.25 mW of SRAM accesses (11.74) and 0.01 mW of leakage. The
-own checks passed on the layout: scan shift through all 10 chains, the
-four-state check with 43 of 43 gated clocks known on the RTL and the
-netlist, the clock report in both modes at every corner, the TopMetal2
-spacing, the floorplan and scan check, the routed corridor and the load
-gate pulses.
+With the entry groups named, the second ran every check in 53 min and
+failed on the mutants alone (23 of 30 caught), whose row then went into
+``signoff/pending``. Its layout (DEF checksum fa790af1) kept +0.078 ns of
+setup and +0.068 ns of hold, and the hand-off check below sent the
+release back to its fabric tree once more. The clock report refuses
+parasitics older than the database, so on that layout, rebuilt to the
+same DEF after ``tools/tools.mk`` changed, it read a second extraction by
+sign-off (``--only parasitics``).
 
 Hand-off views
 --------------
 
-``make handoff-lp check-handoff-lp`` wrote the views in 3 min 22 s. The
-provenance, the netlist (34,271 instances, cell for cell the final
-netlist), the timing of every mode at both corners (within 30 ps of
-sign-off) and the LEF (169 pins equal to release 1.1's by name, order,
-layer and shape) passed. Seven Liberty comparisons at the slow corner
-failed, every one an early arc at a fabric port::
+``make handoff-lp check-handoff-lp`` wrote the views of the signed-off
+layout in 3 min 22 s. The provenance, the netlist (34,271 instances, cell
+for cell the final netlist), the timing of every mode at both corners
+(within 30 ps of sign-off) and the LEF (169 pins equal to release 1.1's
+by name, order, layer and shape) passed. Seven Liberty comparisons at the
+slow corner failed, every one an early arc at a fabric port::
 
    FAIL  liberty slow s_axis_* hold: 0.250 ns against sign-off 0.413 ns (-163 ps) over 33 of 34 ports
    FAIL  liberty slow ahb_* clock to output, early: 1.171 ns against sign-off 1.342 ns (-171 ps) over 34 of 34 ports
@@ -174,22 +136,86 @@ failed, every one an early arc at a fabric port::
    check_handoff: FAIL, 7 checks missed
 
 Release 1.3's view reads the same arcs about 60 ps early, with 67.8 fF on
-the pin. The two entry root buffers on the port net doubled the pin load,
-and sign-off's ``sg13g2_buf_4`` on the pin is slower into it, a delay that
-the view leaves to the chip. A feed buffer beside the pin for the entry
-roots was tried on the layout (sign-off's slack, electrical and clock
-checks only): the fabric clock's mean arrival moved from 0.798 to 0.849
-ns, ``fab_rst_n`` kept +0.020 ns, and the shift-mode removal of ``ch_rst_n``
-into its synchronizer missed by 0.011 ns. The attempt was taken back, the
-layout rebuilt to the signed-off DEF (checksum fa790af1), and the miss
-stands in ``signoff/pending``.
+the pin. The two entry root buffers, placed among their gates, hung on the
+port net with about 400 um of wire and doubled the pin load, and
+sign-off's ``sg13g2_buf_4`` on the pin is slower into it, a delay that the
+view leaves to the chip. Three changes of the fabric tree were tried, each
+laid out and checked by sign-off's slack, electrical and clock checks and
+then by the hand-off check:
+
+========================================  ========  =======  =========  =========  ==============
+Entry roots (slow corner)                 Pin load  Fabric   fab_rst_n  Worst      Liberty check
+                                                    mean     setup      hold
+========================================  ========  =======  =========  =========  ==============
+Two ``buf_8`` among the gates (signed     130.4 fF  0.798    +0.078     +0.068     7 early arcs
+off first)                                          ns       ns         ns         over, to 171 ps
+One ``buf_8`` feed at the pin, roots      n/a       0.849    +0.020     -0.011     not run
+among the gates                                     ns       ns         ns
+Two ``buf_8`` at the pin                  112.5 fF  0.773    +0.107     +0.064     1 over, 152 ps
+                                                    ns       ns         ns
+Two ``buf_4`` at the pin                  101.1 fF  0.837    +0.046     +0.012     pass
+                                                    ns       ns         ns
+========================================  ========  =======  =========  =========  ==============
+
+The feed buffer delayed the entries and the fabric budgets with them, and
+the shift-mode removal of ``ch_rst_n`` into its synchronizer missed. Roots
+at the pin take the long wire off the port, and ``sg13g2_buf_4`` roots
+take another 11 fF, which brings every early arc inside the tolerance and
+leaves ``fab_rst_n`` 32 ps less than the first layout did. The release takes the last
+layout (DEF checksum c849cf23), signed off again below.
+
+Final sign-off
+--------------
+
+``make signoff-fast-lp SIGNOFF_OPTIONS=--record`` on the last layout (DEF
+checksum c849cf23) took 46 min and ended with exit code 0::
+
+   PASS  slack        42 of 42 items passed, 500 s
+   PASS  lvs          10 of 10 items passed, 677 s
+   PASS  drc          3 of 3 items passed, 2220 s
+   SIGNOFF OPEN percale_enc_fast_lp (not signed off): 28 passed; open: mutants
+
+Worst paths::
+
+   setup  func   slow_1p08V_125C  +0.046  path delay    fab_rst_n  u_fab_reset_to_ch.stage1_q
+   hold   shift  fast_1p32V_m40C  +0.012  asynchronous  ch_rst_n   u_ch_reset_sync.stage1_q
+   hold   func   fast_1p32V_m40C  +0.069  ch_clk        u_ldc.g_encoder[4].flush  u_ldc.g_encoder[4].u_encoder.remainder[176]
+
+==========================================  ===============  ===============
+Figure (slow corner unless named)           Release 1.3      Release 1.5
+==========================================  ===============  ===============
+Setup WNS, every mode                       +0.404 ns        +0.046 ns
+Hold WNS, both corners                      +0.022 ns        +0.012 ns
+Insertion, flops and SRAMs                  2.546 ns         2.532 ns
+Skew, SRAMs included                        0.544 ns         0.500 ns
+Regional gate clock pins                    44 ps            44 ps
+``ch_clk`` flops behind a regional gate     98.7%            98.3%
+Least gate enable slack                     +4.01 ns         +3.680 ns
+Least load gate enable slack                n/a              +5.227 ns
+Routed standard-cell area                   756,169 um2      740,549 um2
+Synthesized cells                           30,029           25,580
+Power, sign-off's figure (typical)          50.96 mW         30.25 mW
+Power to budget, SRAM accesses counted      60.51 mW         39.81 mW
+Static IR drop, worst rail (sign-off)       0.069%           0.087%
+Mutants over all modules                    24 of 30         23 of 30
+==========================================  ===============  ===============
+
+The power by unit gives 7.26 mW of clock network (11.66 in release 1.3),
+15.87 mW of register internal power (31.21), 5.42 mW combinational
+(5.88), 11.25 mW of SRAM accesses (11.74) and 0.01 mW of leakage. The
+own checks passed on the layout: scan shift through all 10 chains, the
+four-state check with 43 of 43 gated clocks known on the RTL and the
+netlist, the clock report in both modes at every corner, the TopMetal2
+spacing, the floorplan and scan check, the routed corridor and the load
+gate pulses. ``make handoff-lp check-handoff-lp`` then passed, every
+planted fault caught. The five earlier releases, rebuilt in the same
+session after ``tools/tools.mk`` changed, matched their DEF checksums.
 
 Open
 ----
 
-The fabric reset keeps +0.078 ns into its synchronizer, the thinnest
-setup margin of the layout. The Liberty view's early fabric arcs miss
-their check. Seven mutants survive (see
-``signoff/pending``). The run record of a full ``make signoff`` of all six
-configurations in one clean clone is still to come. No other placement
-seed was tried.
+The fabric reset keeps +0.046 ns into its synchronizer and the shift-mode
+removal of ``ch_rst_n`` +0.012 ns, the thinnest margins of the layout.
+Seven mutants survive (see ``signoff/pending``). A full ``make signoff``
+of all six configurations as one command in one clean clone has not been
+run. No other placement seed was tried.

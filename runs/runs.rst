@@ -47,7 +47,7 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 34   ``r34_release_run``         sign-off      +0.548 sgn    0         +0.082 sgn  1 adj     0      675,222
 35   ``r35_release_run``         sign-off      +0.548 sgn    0         +0.082 sgn  1 adj     0      675,222
 36   ``r36_release_1_5...``      GDS, timing   +0.078 sgn    0         +0.013 sgn  857 adj   0      741,759
-37   ``r37_release_1_5``         sign-off      +0.078 sgn    0         +0.068 sgn  1095 adj  0      737,887
+37   ``r37_release_1_5``         sign-off      +0.046 sgn    0         +0.012 sgn  925 adj   0      740,549
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
 ``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and

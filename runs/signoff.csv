@@ -84,17 +84,17 @@ percale_enc_fast_eco,wire_length_um,3.81447e+06
 percale_enc_fast_lp,bench_cycles,75504
 percale_enc_fast_lp,bench_fill_cycles,7228
 percale_enc_fast_lp,bench_frame_cycles,137
-percale_enc_fast_lp,cell_area_um2,737887
+percale_enc_fast_lp,cell_area_um2,740549
 percale_enc_fast_lp,core_area_um2,3.52133e+06
 percale_enc_fast_lp,die_area_um2,3.76751e+06
 percale_enc_fast_lp,excepted_endpoints,2383
 percale_enc_fast_lp,exceptions,17
-percale_enc_fast_lp,hold_slack_ns,0.067924
+percale_enc_fast_lp,hold_slack_ns,0.011969
 percale_enc_fast_lp,max_delays_ns,33
 percale_enc_fast_lp,multicycles,3
 percale_enc_fast_lp,period_ns,7.246
-percale_enc_fast_lp,power_mw,30.2769
-percale_enc_fast_lp,setup_slack_ns,0.0779
+percale_enc_fast_lp,power_mw,30.2536
+percale_enc_fast_lp,setup_slack_ns,0.046454
 percale_enc_fast_lp,synth_cells,25580
 percale_enc_fast_lp,timed_endpoints,46151
-percale_enc_fast_lp,wire_length_um,3.82272e+06
+percale_enc_fast_lp,wire_length_um,3.72807e+06
