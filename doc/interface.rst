@@ -251,14 +251,16 @@ discard*. At the ports they show as follows.
      - plus 1
      - the beat after the next one that carries ``s_axis_tlast``
    * - ``COMMAND.DISCARD`` while not recording, with beats of a partial
-       cluster taken
+       cluster taken by the fill logic
      - none
      - unchanged
      - the beat after that cluster's own ``s_axis_tlast``
 
 Dropped beats are taken at the port like any other beat. An event is
 raised when the fill logic reaches the beat that causes it. While no bank
-is free, that can be long after the beat was taken.
+is free, that can be long after the beat was taken. When a discard acts,
+beats that the fill logic has not taken yet are kept and begin the next
+cluster, apart from the rest of a partial cluster that it drops.
 
 Channel output
 --------------

@@ -286,10 +286,12 @@ No ``tlast`` on beat 3,500             ``MISSING_TLAST``. The cluster is discard
                                        and beats are dropped up to and including
                                        the next beat with ``tlast``.
 ``COMMAND.DISCARD`` while not          Committed clusters are dropped. A partial
-recording                              cluster is dropped. If the fill logic has
-                                       taken some of its beats but not its
-                                       ``tlast``, beats are dropped up to and
-                                       including the next ``tlast``.
+recording                              cluster that the fill logic has begun is
+                                       dropped. If the fill logic has not taken
+                                       its ``tlast``, beats are dropped up to and
+                                       including the next ``tlast``. Other beats
+                                       that the fill logic has not taken yet are
+                                       kept and begin the next cluster.
 ``COMMAND.DISCARD`` while recording    Ignored.
 =====================================  ============================================
 
