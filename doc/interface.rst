@@ -325,7 +325,9 @@ closing cycle are output and the recording ends.
      - ``UNDERRUN``
      - The side is disarmed and ``STATUS.WAIT_RESTART`` reads 1 until the
        channel domain sees the record bit clear. Clear and set the bit to
-       record again.
+       record again. The side is disarmed at the deciding edge, so a clear
+       that the channel domain sees after that edge, even before the
+       closing cycle, arms it again.
 
 Registers
 ---------
