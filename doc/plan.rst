@@ -386,7 +386,9 @@ at 4 and 2,024 at 8). With the raw phase (3,456 beats, about 3,960 cycles
 of ``ch_clk`` at the stream's full pace) and the BIS phase with its commit
 (about 380 cycles), a cluster fills in about 6,360 cycles at ``P`` = 8,
 8,390 at 4 and 12,440 at 2, against a drain of 124 x 137 = 16,988 cycles.
-``P`` changes only the encode phase and the number of encoders.
+In releases 1.3 to 1.5 the read path has four cycles, so a group takes 254
+cycles and the encode phase 2,032 at ``P`` = 8. ``P`` changes only the
+encode phase and the number of encoders.
 
 ``P`` is 8. Synthesis gave 21,331 cells at 2, 23,595 at 4 and 30,190 at 8
 (run 1 in ``runs/``), and 8 is the value nearest the planned 32,000 cells.
