@@ -231,8 +231,8 @@ Buffer banks
 ~~~~~~~~~~~~
 
 The transpose buffer has two banks. Each bank is empty, filling, committed
-or draining. The stream fills an empty bank in three phases, one after
-another:
+or draining. The stream fills an empty bank, bank 0 when both are empty,
+in three phases, one after another:
 
 #. Raw phase. Each LDC beat is written at once into the bank.
 #. Encode phase. The rows of each group of ``P`` codewords are read back,
