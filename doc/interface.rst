@@ -289,11 +289,11 @@ once, as in release 1.1, and the next recording takes the bit again.
 Start
 ~~~~~
 
-A recording starts at the first ``ch_clk`` edge at which the channel domain
-sees ``CTRL.RECORD`` set, the channel side is armed and a bank is
-committed (section *Start, continue and end*). ``chan_valid`` rises within
-64 ``ch_clk`` cycles of the start, with ``chan_frame`` high in its first
-cycle. A new recording starts only after the previous one has output its
+A recording starts at the ``ch_clk`` edge that ends the first cycle in
+which the channel domain sees ``CTRL.RECORD`` set, the channel side armed
+and a bank committed (section *Start, continue and end*). ``chan_valid``
+rises within 64 ``ch_clk`` cycles of the start, with ``chan_frame`` high
+in its first cycle. A new recording starts only after the previous one has output its
 closing cycle, and ``chan_valid`` is low for at least one cycle between two
 recordings.
 
@@ -644,8 +644,12 @@ Concurrent requests
 
 ``CTRL.RECORD``, ``CTRL.MARK_POLARITY`` and ``COMMAND.DISCARD`` reach the
 channel domain through a two-stage synchronizer each, 2 to 3 rising edges
-of ``ch_clk`` after the edge that ends the write's data phase. A request that arrives within that window of
-a channel event can take either of the outcomes given below.
+of ``ch_clk`` after the edge that ends the write's data phase (3 to 4 for
+``COMMAND.DISCARD``, which passes one register more). The channel domain
+sees the value in the cycle that this edge begins, and a start, a decision
+or a discard acts on it at the edge that ends that cycle. A request that
+arrives within that window of a channel event can take either of the
+outcomes given below.
 
 .. list-table::
    :header-rows: 1
