@@ -527,11 +527,12 @@ though ``STATUS`` follows the channel domain. Every field exists from release
 The counters wrap at 16 bits. Each counts at the same time as its event
 sets its ``IRQ_STATUS`` bit, whether the bit is enabled or already set.
 ``STATUS`` bits and events from the channel domain arrive with the delay
-given in section *Registers*. While ``fab_rst_n`` is asserted and for two
-``fab_clk`` cycles after it, ``STATUS`` reads 0x20: ``CHANNEL_RESET`` is set, so
-that software does not take a channel domain whose state has not yet
-arrived for a ready one. It then shows the channel state, for example
-banks that were committed before the reset. ``WAIT_RESTART`` and
+given in section *Registers*. While ``fab_rst_n`` is asserted, and to a
+read whose address phase is in the first ``fab_clk`` cycle after its
+release, ``STATUS`` reads 0x20. ``CHANNEL_RESET`` is set, so that software
+does not take a channel domain whose state has not yet arrived for a ready
+one. A later read shows the channel state, for example banks that were
+committed before the reset. ``WAIT_RESTART`` and
 ``CHANNEL_RESET`` both read 1 while the channel domain is in reset.
 
 Interrupt
