@@ -33,7 +33,7 @@ In the shift mode every port has 10 ns in and out against the shift clock.
      - 1
      -
      -
-     - Channel clock, 115 MHz, or 138 MHz in releases 1.3 and 1.4 (see
+     - Channel clock, 115 MHz, or 138 MHz in releases 1.3 to 1.5 (see
        `Releases`_), 25 MHz in shift
    * - ``fab_clk``
      - in
@@ -276,15 +276,17 @@ cycles. The bits themselves are defined in sections *Sync pattern and frame
 number* and *NRZI and running digital sum*. There is no back-pressure, so
 the write-strategy unit must take every cycle.
 
-From release 1.2, and in releases 1.4 and 2.0, ``CTRL.MARK_POLARITY`` selects the mark polarity for media
-that write marks at the other NRZI level. With the bit set, ``chan_bits`` in
-every cycle with ``chan_valid`` high, the closing cycle included, is the
-bitwise complement of what it is with the bit clear. The modulator's choices,
-``chan_frame``, ``chan_valid`` and the all-zero output between recordings do not
-change. A recording takes the bit as the channel domain sees it two
-``ch_clk`` cycles after its start (see `Start`_), three in release 1.4, and keeps it to the end of its
-closing cycle, through a ``fab_rst_n`` too. A ``ch_rst_n`` ends the recording at
-once, as in release 1.1, and the next recording takes the bit again.
+From release 1.2, and in releases 1.4, 1.5 and 2.0, ``CTRL.MARK_POLARITY``
+selects the mark polarity for media that write marks at the other NRZI
+level. With the bit set, ``chan_bits`` in every cycle with ``chan_valid``
+high, the closing cycle included, is the bitwise complement of what it is
+with the bit clear. The modulator's choices, ``chan_frame``, ``chan_valid``
+and the all-zero output between recordings do not change. A recording takes
+the bit as the channel domain sees it two ``ch_clk`` cycles after its start
+(see `Start`_), three in releases 1.4 and 1.5, and keeps it to the end of
+its closing cycle, through a ``fab_rst_n`` too. A ``ch_rst_n`` ends the
+recording at once, as in release 1.1, and the next recording takes the bit
+again.
 
 Start
 ~~~~~
@@ -421,7 +423,8 @@ though ``STATUS`` follows the channel domain. Every field exists from release
      - RW
      - 0
      - Complement ``chan_bits`` from the next recording, see `Channel output`_.
-       From release 1.2, in releases 1.4 and 2.0, and not in release 1.3.
+       From release 1.2, in releases 1.4, 1.5 and 2.0, and not in release
+       1.3.
    * - 0x008
      - ``COMMAND``
      - 0
@@ -520,9 +523,9 @@ though ``STATUS`` follows the channel domain. Every field exists from release
      -
      - RO
      - see text
-     - Release of the block, 0x12 in release 1.2, 0x14 in release 1.4 and
-       0x20 in release 2.0. The address reads 0 in releases 1.0, 1.1 and
-       1.3.
+     - Release of the block, 0x12 in release 1.2, 0x14 in release 1.4,
+       0x15 in release 1.5 and 0x20 in release 2.0. The address reads 0 in
+       releases 1.0, 1.1 and 1.3.
 
 The counters wrap at 16 bits. Each counts at the same time as its event
 sets its ``IRQ_STATUS`` bit, whether the bit is enabled or already set.
@@ -709,16 +712,16 @@ outcomes given below.
    * - ``CTRL.MARK_POLARITY`` written with ``RECORD``, or before it
      - The recording that ``RECORD`` starts takes the new value, because the
        start follows the record bit's crossing and the polarity is taken two
-       ``ch_clk`` cycles after the start (three in release 1.4).
+       ``ch_clk`` cycles after the start (three in releases 1.4 and 1.5).
    * - ``CTRL.MARK_POLARITY`` written while ``RECORD`` is set
      - A write that ends at least two rising edges of ``ch_clk`` before a
        recording's start applies to that recording. One that ends at the
        start edge or later applies from the next recording, and one that ends
-       in between can take either value. In release 1.4 each bound is one
-       edge later: a write that ends at least one edge before the start
-       applies, one that ends after the start edge does not, and one that
-       ends at the start edge can take either value. A running recording
-       never changes.
+       in between can take either value. In releases 1.4 and 1.5 each bound
+       is one edge later: a write that ends at least one edge before the
+       start applies, one that ends after the start edge does not, and one
+       that ends at the start edge can take either value. A running
+       recording never changes.
    * - ``CTRL`` written clear and then set by two back-to-back writes
      - The bit is clear for one ``fab_clk`` cycle, which is longer than a
        ``ch_clk`` cycle, so the channel domain sees it and the side arms.
@@ -746,7 +749,10 @@ release 1.3 is release 1.1's. ``CTRL.MARK_POLARITY`` and ``REVISION`` of
 release 1.2 are not in it, so ``CTRL`` bit 1 and address 0x028 read 0, as
 in release 1.1. Release 1.4 is release 1.3's layout with both fields added
 in metal, ``REVISION`` reading 0x14, and ``MARK_POLARITY`` taken one cycle
-later than in release 1.2 (see `Concurrent requests`_).
+later than in release 1.2 (see `Concurrent requests`_). Release 1.5 is
+release 1.4's function and register map in a new low-power layout of the
+grade, with the same outline and pins, ``REVISION`` reading 0x15 and
+``MARK_POLARITY`` taken as in release 1.4.
 
 Release 2.0 is a smaller derivative of release 1.2 at 115 MHz, with its
 transpose buffer in four larger SRAMs. Its ports, register map and
@@ -758,19 +764,21 @@ with release 1.2's bench patch and the new ``REVISION`` value.
 
 What differs at the ports is given below. Output slacks are timed on
 sign-off's extraction with the budgets above, at the slow corner for
-setup and the fast corner for hold (runs 23, 27, 28 and 32).
+setup and the fast corner for hold (runs 23, 27, 28, 32 and 37).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 19 19 19 19
+   :widths: 19 16 16 16 16 17
 
    * -
      - 115 MHz (releases 1.1 and 1.2)
      - 138 MHz (release 1.3)
      - 138 MHz (release 1.4)
+     - 138 MHz (release 1.5)
      - 115 MHz (release 2.0)
    * - ``ch_clk``
      - 115 MHz (8.695 ns)
+     - 138 MHz (7.246 ns)
      - 138 MHz (7.246 ns)
      - 138 MHz (7.246 ns)
      - 115 MHz (8.695 ns)
@@ -778,14 +786,17 @@ setup and the fast corner for hold (runs 23, 27, 28 and 32).
      - 1,380 Mb/s
      - 1,656 Mb/s
      - 1,656 Mb/s
+     - 1,656 Mb/s
      - 1,380 Mb/s
    * - Frame, 137 cycles
      - 1,191.2 ns
      - 992.7 ns
      - 992.7 ns
+     - 992.7 ns
      - 1,191.2 ns
    * - Cluster, 124 frames
      - 147.7 us
+     - 123.1 us
      - 123.1 us
      - 123.1 us
      - 147.7 us
@@ -794,15 +805,18 @@ setup and the fast corner for hold (runs 23, 27, 28 and 32).
      - 87 ns
      - 80 ns
      - 80 ns
+     - 80 ns
      - 87 ns
    * - Outline and pins
      - 2,745.0 x 1,372.5 um
+     - as releases 1.1 and 1.2
      - as releases 1.1 and 1.2
      - as releases 1.1 and 1.2
      - 2,578.6 x 1,289.3 um, pins at new places on the same sides and in
        the same order
    * - Stream in the raw phase
      - one beat taken in every ``fab_clk`` cycle while the FIFO has room
+     - as releases 1.1 and 1.2
      - as releases 1.1 and 1.2
      - as releases 1.1 and 1.2
      - as release 1.2, one beat in every ``fab_clk`` cycle while the FIFO
@@ -812,24 +826,29 @@ setup and the fast corner for hold (runs 23, 27, 28 and 32).
      - +4.118 ns
      - +2.840 ns
      - +2.834 ns
+     - +2.988 ns
      - +4.184 ns
    * - ``chan_bits`` output slack, hold
      - +0.208 ns
      - +0.184 ns
      - +0.181 ns
+     - +0.179 ns
      - +0.211 ns
    * - ``ahb_hrdata`` output slack, setup
      - +3.887 ns
      - +3.964 ns
      - +3.945 ns
+     - +3.825 ns
      - +3.957 ns
    * - ``ahb_hrdata`` output slack, hold
      - +0.171 ns
      - +0.166 ns
      - +0.167 ns
+     - +0.147 ns
      - +0.161 ns
    * - Fill of a cluster at full stream rate (``P`` = 8, workload run)
      - 6,426 cycles
+     - 7,228 cycles
      - 7,228 cycles
      - 7,228 cycles
      - 6,426 cycles
@@ -838,11 +857,13 @@ setup and the fast corner for hold (runs 23, 27, 28 and 32).
      - about 28 million beats/s
      - about 33 million beats/s
      - about 33 million beats/s
+     - about 33 million beats/s
      - about 28 million beats/s
    * - ``REVISION`` (0x028) and ``CTRL.MARK_POLARITY``
      - present in release 1.2 (0x12), read 0 in release 1.1
      - read 0, as in release 1.1
      - present, ``REVISION`` reads 0x14
+     - present, ``REVISION`` reads 0x15
      - present, ``REVISION`` reads 0x20
 
 The decision point stays the first cycle of frame 123. Inside the block
