@@ -14,7 +14,15 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/rtl/percale_enc.sv b/rtl/percale_enc.sv
 --- a/rtl/percale_enc.sv
 +++ b/rtl/percale_enc.sv
-@@ -67,6 +67,8 @@
+@@ -48,6 +48,7 @@
+   /* verilator lint_off SYNCASYNCNET */
+   logic         ch_rst_sync_n;
+   /* verilator lint_on SYNCASYNCNET */
++  logic         event_rst_n;
+   logic         fab_rst_in_ch;
+   logic         ch_rst_in_fab;
+   logic         ch_fab_reset;
+@@ -67,6 +68,8 @@
  
    // Register file to sequencer
    logic         record;
@@ -23,7 +31,31 @@ diff -ruN a/rtl/percale_enc.sv b/rtl/percale_enc.sv
    logic         discard_toggle;
    logic [4:0]   status;
    logic         underrun_toggle;
-@@ -219,6 +221,7 @@
+@@ -122,6 +125,8 @@
+   logic         mod_ready;
+   logic         rec_start;
+   logic         mod_decision;
++  logic         mod_frame_last;
++  logic         mod_closing;
+   logic         rec_decided;
+   logic         rec_continue;
+   logic         rec_end;
+@@ -157,6 +162,14 @@
+   assign ch_fab_reset = ~fab_rst_in_ch;
+   assign fab_ch_reset = ~ch_rst_in_fab;
+ 
++  // Reset the channel's recording event toggles with the fabric reset alone
++  percale_reset_sync u_event_reset_sync (
++    .clk       (ch_clk),
++    .rst_n_in  (fab_rst_n),
++    .test_mode (test_mode),
++    .rst_n_out (event_rst_n)
++  );
++
+   // Gate the regional clocks
+   percale_clock_gate u_cg_ldc (
+     .clk         (ch_clk),
+@@ -219,6 +232,7 @@
      .ahb_hrdata           (ahb_hrdata),
      .irq                  (irq),
      .record               (record),
@@ -31,8 +63,11 @@ diff -ruN a/rtl/percale_enc.sv b/rtl/percale_enc.sv
      .discard_toggle       (discard_toggle),
      .status               (status),
      .underrun_toggle      (underrun_toggle),
-@@ -308,6 +311,8 @@
+@@ -306,8 +320,11 @@
+   percale_sequencer u_sequencer (
+     .clk                  (ch_clk),
      .rst_n                (ch_rst_sync_n),
++    .event_rst_n          (event_rst_n),
      .ch_fab_reset         (ch_fab_reset),
      .record               (record),
 +    .mark_polarity        (mark_polarity),
@@ -40,7 +75,16 @@ diff -ruN a/rtl/percale_enc.sv b/rtl/percale_enc.sv
      .discard_toggle       (discard_toggle),
      .status               (status),
      .underrun_toggle      (underrun_toggle),
-@@ -383,6 +388,7 @@
+@@ -330,6 +347,8 @@
+     .drain_start          (drain_start),
+     .drain_start_bank     (drain_start_bank),
+     .mod_decision         (mod_decision),
++    .mod_frame_last       (mod_frame_last),
++    .mod_closing          (mod_closing),
+     .rec_end              (rec_end),
+     .mod_recording        (mod_recording),
+     .rec_start            (rec_start),
+@@ -383,10 +402,13 @@
      .clk          (mod_clk),
      .rst_n        (ch_rst_sync_n),
      .rec_start    (rec_start),
@@ -48,6 +92,12 @@ diff -ruN a/rtl/percale_enc.sv b/rtl/percale_enc.sv
      .fb_data      (fb_data),
      .fb_valid     (fb_valid),
      .mod_ready    (mod_ready),
+     .mod_decision (mod_decision),
++    .frame_last   (mod_frame_last),
++    .closing      (mod_closing),
+     .rec_decided  (rec_decided),
+     .rec_continue (rec_continue),
+     .rec_end      (rec_end),
 diff -ruN a/rtl/percale_mod_final.sv b/rtl/percale_mod_final.sv
 --- a/rtl/percale_mod_final.sv
 +++ b/rtl/percale_mod_final.sv
@@ -59,7 +109,48 @@ diff -ruN a/rtl/percale_mod_final.sv b/rtl/percale_mod_final.sv
    input  logic [2:0]  group_kind,
    input  logic [7:0]  group_units,
    input  logic        group_dc,
-@@ -213,7 +214,7 @@
+@@ -17,6 +18,8 @@
+   output logic        chan_frame,
+   output logic        chan_valid,
+   output logic        mod_decision,
++  output logic        frame_last,
++  output logic        close_q,
+   output logic        rec_end
+ );
+ 
+@@ -57,7 +60,6 @@
+   logic        decision_q;
+   logic        level_q;
+   logic [11:0] level;
+-  logic        close_q;
+ 
+   // Hold the groups until their DC bits are decided
+   always_ff @(posedge clk or negedge rst_n) begin
+@@ -173,18 +175,23 @@
+       nrz_q <= 12'd0;
+       kind_q <= KIND_IDLE;
+       decision_q <= 1'b0;
++      frame_last <= 1'b0;
+     end else if (clear) begin
+       role_q <= 7'd1;
+       flag_q <= 1'b0;
+       nrz_q <= 12'd0;
+       kind_q <= KIND_IDLE;
+       decision_q <= 1'b0;
++      frame_last <= 1'b0;
+     end else begin
+       role_q <= role_next;
+       flag_q <= flag_next;
+       nrz_q <= nrz;
+       kind_q <= kind;
+       decision_q <= decision;
++
++      // Mark the last output cycle of each frame, one stage ahead of chan_frame and close_q
++      frame_last <= frame_start;
+     end
+   end
+ 
+@@ -213,7 +220,7 @@
        rec_end <= 1'b0;
      end else begin
        level_q <= level[0];
@@ -71,7 +162,7 @@ diff -ruN a/rtl/percale_mod_final.sv b/rtl/percale_mod_final.sv
 diff -ruN a/rtl/percale_modulator.sv b/rtl/percale_modulator.sv
 --- a/rtl/percale_modulator.sv
 +++ b/rtl/percale_modulator.sv
-@@ -4,6 +4,7 @@
+@@ -4,10 +4,13 @@
    input  logic        clk,
    input  logic        rst_n,
    input  logic        rec_start,
@@ -79,7 +170,13 @@ diff -ruN a/rtl/percale_modulator.sv b/rtl/percale_modulator.sv
    input  logic [7:0]  fb_data,
    input  logic        fb_valid,
    output logic        mod_ready,
-@@ -37,6 +38,7 @@
+   output logic        mod_decision,
++  output logic        frame_last,
++  output logic        closing,
+   input  logic        rec_decided,
+   input  logic        rec_continue,
+   output logic        rec_end,
+@@ -37,6 +40,7 @@
    logic        start;
    logic        decided;
    logic        continued;
@@ -87,7 +184,7 @@ diff -ruN a/rtl/percale_modulator.sv b/rtl/percale_modulator.sv
  
    // Register the sequencer's controls, which arrive from across the die
    always_ff @(posedge clk or negedge rst_n) begin
-@@ -121,6 +123,7 @@
+@@ -121,6 +125,7 @@
      .clk            (clk),
      .rst_n          (rst_n),
      .clear          (start),
@@ -95,7 +192,12 @@ diff -ruN a/rtl/percale_modulator.sv b/rtl/percale_modulator.sv
      .group_kind     (group_kind),
      .group_units    (group_units),
      .group_dc       (group_tag[5]),
-@@ -135,6 +138,16 @@
+@@ -132,9 +137,21 @@
+     .chan_frame     (chan_frame),
+     .chan_valid     (chan_valid),
+     .mod_decision   (mod_decision),
++    .frame_last     (frame_last),
++    .close_q        (closing),
      .rec_end        (rec_end)
    );
  
@@ -175,7 +277,31 @@ diff -ruN a/rtl/percale_regs.sv b/rtl/percale_regs.sv
    // Synchronize channel status and events
    percale_sync #(
      .WIDTH (5)
-@@ -177,6 +192,7 @@
+@@ -154,12 +169,21 @@
+     end else begin
+       event_delayed <= event_sync;
+       event_seen <= event_delayed;
++
++      // Hold the recording events while the channel side is in reset
++      // Their toggles keep their values through a channel reset, so an event raised just before one
++      // is reported once the reset has ended instead of being lost under the mask.
++      if (fab_ch_reset) begin
++        event_seen[0] <= event_seen[0];
++        event_seen[1] <= event_seen[1];
++        event_seen[6] <= event_seen[6];
++      end
+     end
+   end
+ 
+   // Compare one stage past the synchronizer. A channel reset clears the
+-  // toggles and fab_ch_reset can follow a cycle late, so the extra stage
+-  // keeps that change inside the fab_ch_reset window.
++  // fill event toggles and fab_ch_reset can follow a cycle late, so the
++  // extra stage keeps that change inside the fab_ch_reset window.
+   assign early_count_now = {event_delayed[3], event_delayed[3] ^ event_delayed[2]};
+   assign early_count_seen = {event_seen[3], event_seen[3] ^ event_seen[2]};
+   assign early_delta = fab_ch_reset ? 2'd0 : early_count_now - early_count_seen;
+@@ -177,6 +201,7 @@
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        record <= 1'b0;
@@ -183,7 +309,7 @@ diff -ruN a/rtl/percale_regs.sv b/rtl/percale_regs.sv
        discard_toggle <= 1'b0;
        irq_enable <= '0;
        irq_status <= '0;
-@@ -184,6 +200,7 @@
+@@ -184,6 +209,7 @@
      end else begin
        if (write_phase && word_address == CTRL_WORD) begin
          record <= ahb_hwdata[0];
@@ -194,7 +320,11 @@ diff -ruN a/rtl/percale_regs.sv b/rtl/percale_regs.sv
 diff -ruN a/rtl/percale_sequencer.sv b/rtl/percale_sequencer.sv
 --- a/rtl/percale_sequencer.sv
 +++ b/rtl/percale_sequencer.sv
-@@ -6,6 +6,8 @@
+@@ -3,9 +3,12 @@
+ module percale_sequencer (
+   input  logic       clk,
+   input  logic       rst_n,
++  input  logic       event_rst_n,
    input  logic       ch_fab_reset,
  
    input  logic       record,
@@ -203,11 +333,35 @@ diff -ruN a/rtl/percale_sequencer.sv b/rtl/percale_sequencer.sv
    input  logic       discard_toggle,
    output logic [4:0] status,
    output logic       underrun_toggle,
-@@ -115,6 +117,15 @@
-   );
+@@ -31,6 +34,8 @@
+   output logic       drain_start_bank,
+ 
+   input  logic       mod_decision,
++  input  logic       mod_frame_last,
++  input  logic       mod_closing,
+   input  logic       rec_end,
+   input  logic       mod_recording,
+   output logic       rec_start,
+@@ -85,10 +90,14 @@
+   logic       start;
+   logic       decide;
+   logic       continue_now;
+-  logic       stop_now;
+   logic       underrun_now;
+   logic       launch;
+   logic       launch_bank;
++  logic       recorded_pending;
++  logic       ended_on_underrun;
++  logic       recorded_now;
++  logic       stopped_now;
++  logic       underrun_closed;
+ 
+   logic       ldc_condition;
+   logic       bis_condition;
+@@ -116,6 +125,15 @@
  
    percale_sync #(
-+    .WIDTH (1)
+     .WIDTH (1)
 +  ) u_polarity_sync (
 +    .clk   (clk),
 +    .rst_n (rst_n),
@@ -216,9 +370,96 @@ diff -ruN a/rtl/percale_sequencer.sv b/rtl/percale_sequencer.sv
 +  );
 +
 +  percale_sync #(
-     .WIDTH (1)
++    .WIDTH (1)
    ) u_discard_sync (
      .clk   (clk),
+     .rst_n (rst_n),
+@@ -140,16 +158,17 @@
+   assign discard_taken = discard_request & (record_state == IDLE);
+ 
+   // Ignore fill reports while the fill logic is cleared
+-  assign fill_commit_taken = fill_commit & fill_enable & ~ch_fab_reset;
+-  assign early_tlast_taken = early_tlast & ~ch_fab_reset;
+-  assign missing_tlast_taken = missing_tlast & ~ch_fab_reset;
++  // Refuse them also in the cycle after a discard, because the fill logic raised them before it saw
++  // fill_discard and they belong to the dropped cluster.
++  assign fill_commit_taken = fill_commit & fill_enable & ~ch_fab_reset & ~fill_discard;
++  assign early_tlast_taken = early_tlast & ~ch_fab_reset & ~fill_discard;
++  assign missing_tlast_taken = missing_tlast & ~ch_fab_reset & ~fill_discard;
+ 
+   // Decide start, continue and end
+   assign empty = ~committed & ~draining;
+   assign start = (record_state == IDLE) & ~discard_request & record_sync & ~wait_restart & (|committed) & ~(|draining);
+   assign decide = (record_state == RUNNING) & mod_decision;
+   assign continue_now = decide & record_sync & (|committed);
+-  assign stop_now = decide & ~record_sync;
+   assign underrun_now = decide & record_sync & ~(|committed);
+   assign launch = (record_state == STARTING) | continue_now;
+   assign launch_bank = (&committed) ? oldest_bank : committed[1];
+@@ -281,29 +300,54 @@
+     end
+   end
+ 
+-  // Toggle events for the register file
+-  // Clear them while the fabric side is in reset, so that it restarts from zero without a false event.
++  // Hold the ending events from the decision to the end of frame 123 and of the closing cycle
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
++      recorded_pending <= 1'b0;
++      ended_on_underrun <= 1'b0;
++    end else begin
++      if (decide) begin
++        recorded_pending <= 1'b1;
++        ended_on_underrun <= underrun_now;
++      end else if (mod_frame_last) begin
++        recorded_pending <= 1'b0;
++      end
++    end
++  end
++
++  assign recorded_now = recorded_pending & mod_frame_last;
++  assign stopped_now = mod_closing & ~ended_on_underrun;
++  assign underrun_closed = mod_closing & ended_on_underrun;
++
++  // Toggle the recording events
++  // Reset them with the fabric side alone, so that an event raised just before a channel reset
++  // still reaches the register file, which does not mask these three.
++  always_ff @(posedge clk or negedge event_rst_n) begin
++    if (!event_rst_n) begin
+       underrun_toggle <= 1'b0;
+       stopped_toggle <= 1'b0;
++      recorded_toggle <= 1'b0;
++    end else begin
++      underrun_toggle <= underrun_toggle ^ underrun_closed;
++      stopped_toggle <= stopped_toggle ^ stopped_now;
++      recorded_toggle <= recorded_toggle ^ recorded_now;
++    end
++  end
++
++  // Toggle the fill events
++  // Clear them while the fabric side is in reset, so that it restarts from zero without a false event.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
+       early_tlast_count <= 2'b00;
+       missing_tlast_toggle <= 1'b0;
+       committed_toggle <= 1'b0;
+-      recorded_toggle <= 1'b0;
+     end else if (ch_fab_reset) begin
+-      underrun_toggle <= 1'b0;
+-      stopped_toggle <= 1'b0;
+       early_tlast_count <= 2'b00;
+       missing_tlast_toggle <= 1'b0;
+       committed_toggle <= 1'b0;
+-      recorded_toggle <= 1'b0;
+     end else begin
+-      underrun_toggle <= underrun_toggle ^ underrun_now;
+-      stopped_toggle <= stopped_toggle ^ stop_now;
+       missing_tlast_toggle <= missing_tlast_toggle ^ missing_tlast_taken;
+       committed_toggle <= committed_toggle ^ fill_commit_taken;
+-      recorded_toggle <= recorded_toggle ^ decide;
+ 
+       // Count early tlast in Gray code because it can repeat on every beat
+       if (early_tlast_taken) begin
 diff -ruN a/rtl/percale_tie.sv b/rtl/percale_tie.sv
 --- a/rtl/percale_tie.sv
 +++ b/rtl/percale_tie.sv

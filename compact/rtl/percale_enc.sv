@@ -48,6 +48,7 @@ module percale_enc #(
   /* verilator lint_off SYNCASYNCNET */
   logic         ch_rst_sync_n;
   /* verilator lint_on SYNCASYNCNET */
+  logic         event_rst_n;
   logic         fab_rst_in_ch;
   logic         ch_rst_in_fab;
   logic         ch_fab_reset;
@@ -124,6 +125,8 @@ module percale_enc #(
   logic         mod_ready;
   logic         rec_start;
   logic         mod_decision;
+  logic         mod_frame_last;
+  logic         mod_closing;
   logic         rec_decided;
   logic         rec_continue;
   logic         rec_end;
@@ -158,6 +161,14 @@ module percale_enc #(
 
   assign ch_fab_reset = ~fab_rst_in_ch;
   assign fab_ch_reset = ~ch_rst_in_fab;
+
+  // Reset the channel's recording event toggles with the fabric reset alone
+  percale_reset_sync u_event_reset_sync (
+    .clk       (ch_clk),
+    .rst_n_in  (fab_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (event_rst_n)
+  );
 
   // Gate the regional clocks
   percale_clock_gate u_cg_ldc (
@@ -309,6 +320,7 @@ module percale_enc #(
   percale_sequencer u_sequencer (
     .clk                  (ch_clk),
     .rst_n                (ch_rst_sync_n),
+    .event_rst_n          (event_rst_n),
     .ch_fab_reset         (ch_fab_reset),
     .record               (record),
     .mark_polarity        (mark_polarity),
@@ -335,6 +347,8 @@ module percale_enc #(
     .drain_start          (drain_start),
     .drain_start_bank     (drain_start_bank),
     .mod_decision         (mod_decision),
+    .mod_frame_last       (mod_frame_last),
+    .mod_closing          (mod_closing),
     .rec_end              (rec_end),
     .mod_recording        (mod_recording),
     .rec_start            (rec_start),
@@ -393,6 +407,8 @@ module percale_enc #(
     .fb_valid     (fb_valid),
     .mod_ready    (mod_ready),
     .mod_decision (mod_decision),
+    .frame_last   (mod_frame_last),
+    .closing      (mod_closing),
     .rec_decided  (rec_decided),
     .rec_continue (rec_continue),
     .rec_end      (rec_end),

@@ -169,12 +169,21 @@ module percale_regs #(
     end else begin
       event_delayed <= event_sync;
       event_seen <= event_delayed;
+
+      // Hold the recording events while the channel side is in reset
+      // Their toggles keep their values through a channel reset, so an event raised just before one
+      // is reported once the reset has ended instead of being lost under the mask.
+      if (fab_ch_reset) begin
+        event_seen[0] <= event_seen[0];
+        event_seen[1] <= event_seen[1];
+        event_seen[6] <= event_seen[6];
+      end
     end
   end
 
   // Compare one stage past the synchronizer. A channel reset clears the
-  // toggles and fab_ch_reset can follow a cycle late, so the extra stage
-  // keeps that change inside the fab_ch_reset window.
+  // fill event toggles and fab_ch_reset can follow a cycle late, so the
+  // extra stage keeps that change inside the fab_ch_reset window.
   assign early_count_now = {event_delayed[3], event_delayed[3] ^ event_delayed[2]};
   assign early_count_seen = {event_seen[3], event_seen[3] ^ event_seen[2]};
   assign early_delta = fab_ch_reset ? 2'd0 : early_count_now - early_count_seen;

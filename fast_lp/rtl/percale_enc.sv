@@ -50,6 +50,7 @@ module percale_enc #(
   logic         ch_rst_west_n;
   logic         ch_rst_east_n;
   /* verilator lint_on SYNCASYNCNET */
+  logic         event_rst_n;
   logic         fab_rst_in_ch;
   logic         ch_rst_in_fab;
   logic         ch_fab_reset;
@@ -126,6 +127,8 @@ module percale_enc #(
   logic         mod_ready;
   logic         rec_start;
   logic         mod_decision;
+  logic         mod_frame_last;
+  logic         mod_closing;
   logic         rec_decided;
   logic         rec_continue;
   logic         rec_end;
@@ -195,6 +198,14 @@ module percale_enc #(
 
   assign ch_fab_reset = ~fab_rst_in_ch;
   assign fab_ch_reset = ~ch_rst_in_fab;
+
+  // Reset the channel's recording event toggles with the fabric reset alone
+  percale_reset_sync u_event_reset_sync (
+    .clk       (ch_clk),
+    .rst_n_in  (fab_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (event_rst_n)
+  );
 
   // Gate the regional clocks
   percale_clock_gate u_cg_ldc (
@@ -358,6 +369,7 @@ module percale_enc #(
     .clk                  (ch_clk),
     .rst_n                (ch_rst_west_n),
     .rst_east_n           (ch_rst_east_n),
+    .event_rst_n          (event_rst_n),
     .ch_fab_reset         (ch_fab_reset),
     .record               (record),
     .mark_polarity        (mark_polarity),
@@ -384,6 +396,8 @@ module percale_enc #(
     .drain_start          (drain_start),
     .drain_start_bank     (drain_start_bank),
     .mod_decision         (mod_decision),
+    .mod_frame_last       (mod_frame_last),
+    .mod_closing          (mod_closing),
     .rec_end              (rec_end),
     .mod_recording        (mod_recording),
     .rec_start            (rec_start),
@@ -474,6 +488,8 @@ module percale_enc #(
     .fb_valid     (fb_valid),
     .mod_ready    (mod_ready),
     .mod_decision (mod_decision),
+    .frame_last   (mod_frame_last),
+    .closing      (mod_closing),
     .rec_decided  (rec_decided),
     .rec_continue (rec_continue),
     .rec_end      (rec_end),

@@ -6,6 +6,7 @@ module percale_sequencer #(
   input  logic       clk,
   input  logic       rst_n,
   input  logic       rst_east_n,
+  input  logic       event_rst_n,
   input  logic       ch_fab_reset,
 
   input  logic       record,
@@ -36,6 +37,8 @@ module percale_sequencer #(
   output logic       drain_start_bank,
 
   input  logic       mod_decision,
+  input  logic       mod_frame_last,
+  input  logic       mod_closing,
   input  logic       rec_end,
   input  logic       mod_recording,
   output logic       rec_start,
@@ -106,10 +109,14 @@ module percale_sequencer #(
   logic       start;
   logic       decide;
   logic       continue_now;
-  logic       stop_now;
   logic       underrun_now;
   logic       launch;
   logic       launch_bank;
+  logic       recorded_pending;
+  logic       ended_on_underrun;
+  logic       recorded_now;
+  logic       stopped_now;
+  logic       underrun_closed;
 
   logic       ldc_condition;
   logic       bis_condition;
@@ -170,16 +177,17 @@ module percale_sequencer #(
   assign discard_taken = discard_request & (record_state == IDLE);
 
   // Ignore fill reports while the fill logic is cleared
-  assign fill_commit_taken = fill_commit & fill_enable & ~ch_fab_reset;
-  assign early_tlast_taken = early_tlast & ~ch_fab_reset;
-  assign missing_tlast_taken = missing_tlast & ~ch_fab_reset;
+  // Refuse them also in the cycle after a discard, because the fill logic raised them before it saw
+  // fill_discard and they belong to the dropped cluster.
+  assign fill_commit_taken = fill_commit & fill_enable & ~ch_fab_reset & ~fill_discard;
+  assign early_tlast_taken = early_tlast & ~ch_fab_reset & ~fill_discard;
+  assign missing_tlast_taken = missing_tlast & ~ch_fab_reset & ~fill_discard;
 
   // Decide start, continue and end
   assign empty = ~committed & ~draining;
   assign start = (record_state == IDLE) & ~discard_request & record_sync & ~wait_restart & (|committed) & ~(|draining);
   assign decide = (record_state == RUNNING) & mod_decision;
   assign continue_now = decide & record_sync & (|committed);
-  assign stop_now = decide & ~record_sync;
   assign underrun_now = decide & record_sync & ~(|committed);
   assign launch = (record_state == STARTING) | continue_now;
   assign launch_bank = (&committed) ? oldest_bank : committed[1];
@@ -311,29 +319,54 @@ module percale_sequencer #(
     end
   end
 
-  // Toggle events for the register file
+  // Hold the ending events from the decision to the end of frame 123 and of the closing cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recorded_pending <= 1'b0;
+      ended_on_underrun <= 1'b0;
+    end else begin
+      if (decide) begin
+        recorded_pending <= 1'b1;
+        ended_on_underrun <= underrun_now;
+      end else if (mod_frame_last) begin
+        recorded_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign recorded_now = recorded_pending & mod_frame_last;
+  assign stopped_now = mod_closing & ~ended_on_underrun;
+  assign underrun_closed = mod_closing & ended_on_underrun;
+
+  // Toggle the recording events
+  // Reset them with the fabric side alone, so that an event raised just before a channel reset
+  // still reaches the register file, which does not mask these three.
+  always_ff @(posedge clk or negedge event_rst_n) begin
+    if (!event_rst_n) begin
+      underrun_toggle <= 1'b0;
+      stopped_toggle <= 1'b0;
+      recorded_toggle <= 1'b0;
+    end else begin
+      underrun_toggle <= underrun_toggle ^ underrun_closed;
+      stopped_toggle <= stopped_toggle ^ stopped_now;
+      recorded_toggle <= recorded_toggle ^ recorded_now;
+    end
+  end
+
+  // Toggle the fill events
   // Clear them while the fabric side is in reset, so that it restarts from zero without a false event.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      underrun_toggle <= 1'b0;
-      stopped_toggle <= 1'b0;
       early_tlast_count <= 2'b00;
       missing_tlast_toggle <= 1'b0;
       committed_toggle <= 1'b0;
-      recorded_toggle <= 1'b0;
     end else if (ch_fab_reset) begin
-      underrun_toggle <= 1'b0;
-      stopped_toggle <= 1'b0;
       early_tlast_count <= 2'b00;
       missing_tlast_toggle <= 1'b0;
       committed_toggle <= 1'b0;
-      recorded_toggle <= 1'b0;
     end else begin
-      underrun_toggle <= underrun_toggle ^ underrun_now;
-      stopped_toggle <= stopped_toggle ^ stop_now;
       missing_tlast_toggle <= missing_tlast_toggle ^ missing_tlast_taken;
       committed_toggle <= committed_toggle ^ fill_commit_taken;
-      recorded_toggle <= recorded_toggle ^ decide;
 
       // Count early tlast in Gray code because it can repeat on every beat
       if (early_tlast_taken) begin
