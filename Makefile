@@ -711,8 +711,9 @@ ECO_BUILD_DIR := build/percale_enc_eco
 ECO_SIGNOFF_CONFIG := signoff/percale_enc_eco.toml
 ECO_START_SUM := eco/release_1_1.sha256
 ECO_OPTIONS := --near 'u_sequencer.u_polarity_sync.*=u_sequencer.u_record_sync.*' \
+    --near 'u_event_reset_sync.stage1*=u_fab_reset_to_ch.stage1*' --near 'u_event_reset_sync.stage2*=u_fab_reset_to_ch.q$$*' --match-register-kinds \
     --scan-twins 'sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1,sg13g2_dfrbp_1=sg13g2_sdfrbp_1,sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2' \
-    --first-stage '*stage1_q*' --max-fanout 8 --constant 'scan_en=0,test_mode=0'
+    --first-stage '*stage1_q*' --max-fanout 8 --constant 'scan_en=0,test_mode=0' --keep-unloaded --patterns 65536
 
 .PHONY: eco-source eco-synth eco-list eco-start change signoff-eco own-checks-eco own-checks-eco-bad check-floorplan-eco check-floorplan-eco-bad
 
@@ -999,9 +1000,9 @@ $(METAL_DIR)/%.inputs: FORCE
 
 INPUTS.metal_source = $(METAL_PATCHES) fast/design.json $(wildcard rtl/* fast/rtl/* fast/tb/* fast/sim/* tb/* model/*.py) \
     scripts/relocate_design.py
-INPUTS.metal_synth = $(METAL_RTL_FILES) tools/synth.tcl tools/tools.mk fast/constraints/func.sdc
+INPUTS.metal_synth = $(METAL_RTL_FILES) tools/synth.tcl tools/tools.mk fast/constraints/func.sdc $(METAL_DIR)/options.txt
 
-$(METAL_DIR)/synth.inputs: $(METAL_DESIGN_JSON)
+$(METAL_DIR)/synth.inputs: $(METAL_DESIGN_JSON) $(METAL_DIR)/options.txt
 
 # Patched copy of the grade's sources
 metal-source: $(METAL_DESIGN_JSON)
@@ -1015,7 +1016,15 @@ $(METAL_DESIGN_JSON): $(METAL_DIR)/source.inputs
 # Synthesis of the patched copy at the grade's clock
 metal-synth: $(METAL_DIR)/synth/synth.v
 
+# The patched copy is synthesized from the spare kinds alone, so that the logic the derivation copies from it
+# finds a spare of its own kind
+METAL_SYNTH_DONT_USE := sg13g2_a21o_2 sg13g2_a21oi_2 sg13g2_a221oi_1 sg13g2_a22oi_1 sg13g2_and2_2 sg13g2_and3* \
+    sg13g2_and4* sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_ebufn* \
+    sg13g2_einvn* sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_mux2_2 sg13g2_mux4_1 sg13g2_nand2_2 \
+    sg13g2_nand2b* sg13g2_nand3* sg13g2_nand4* sg13g2_nor2_2 sg13g2_nor2b* sg13g2_nor3* sg13g2_nor4* sg13g2_or* \
+    sg13g2_xnor2_1
 $(METAL_DIR)/synth/synth.v: FUNC_SDC := fast/constraints/func.sdc
+$(METAL_DIR)/synth/synth.v: SYNTH_DONT_USE := $(SYNTH_DONT_USE) $(METAL_SYNTH_DONT_USE)
 $(METAL_DIR)/synth/synth.v: $(METAL_DIR)/synth.inputs $(METAL_DESIGN_JSON)
 	@echo "synth: patched $(TOP) of the grade with $(PARAMETERS)"
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -1037,10 +1046,11 @@ metal-start: fast-layout
 comma := ,
 space := $(subst ,, )
 METAL_PATCH_CELLS := $(subst $(space),$(comma),sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_xor2_1 \
-    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a21o_1 sg13g2_mux2_1)
+    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a21o_1 sg13g2_mux2_1 sg13g2_buf_2)
 METAL_DERIVE_OPTIONS := --near 'u_sequencer.u_polarity_sync.*=u_sequencer.u_record_sync.*' --first-stage '*stage1_q*' \
+    --near 'u_event_reset_sync.stage1*=u_fab_reset_to_ch.stage1*' --near 'u_event_reset_sync.stage2*=u_fab_reset_to_ch.q$$*' --match-register-kinds \
     --max-fanout 8 --constant 'scan_en=0,test_mode=0' --off-chain --ignore 'spare_*' --buffer-crowded \
-    --patch-cells $(METAL_PATCH_CELLS)
+    --patch-cells $(METAL_PATCH_CELLS) --keep-unloaded --patterns 65536
 METAL_ASSIGN_OPTIONS := --repeat 'u_sequencer.u_polarity_sync.q=sequencer,west_8,bank0_1,bank0_2,east_3' \
     --max-fanout 8 --max-span 820
 METAL_DERIVED := $(METAL_DIR)/derived.eco
@@ -1056,7 +1066,7 @@ INPUTS.metal_list = $(METAL_DERIVED) $(SPARE_LIST) scripts/spare_assign.py $(MET
 # The options as a file, rewritten only when they change
 $(METAL_DIR)/options.txt: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' "derive $(METAL_DERIVE_OPTIONS)" "assign $(METAL_ASSIGN_OPTIONS)" > $@.new
+	@printf '%s\n' "synth $(METAL_SYNTH_DONT_USE)" "derive $(METAL_DERIVE_OPTIONS)" "assign $(METAL_ASSIGN_OPTIONS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(METAL_DERIVED): $(METAL_DIR)/derive.inputs | metal-start

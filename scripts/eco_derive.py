@@ -1628,6 +1628,21 @@ class Derivation:
                     rank = (self.single_gate(base, operation, following, True) is None, 1, gate["area"], gate["master"])
                     if best is None or rank < best[0]:
                         best = (rank, gate, following)
+            # Invert one literal on its own where no gate of the library takes it as it stands
+            if best is None:
+                for index, term in enumerate(terms):
+                    for literal in term:
+                        if literal[1]:
+                            continue
+                        gate = self.single_gate(None, "sum", [(literal,)], True)
+                        if gate is None:
+                            continue
+                        folded = tuple(other for other in term if other != literal) + ((signal, True),)
+                        following = terms[:index] + [folded] + terms[index + 1:]
+                        rank = (self.single_gate(base, operation, following, True) is None,
+                                len(expression_table(base, operation, following)[0]), gate["area"], gate["master"])
+                        if best is None or rank < best[0]:
+                            best = (rank, gate, following)
             if best is None:
                 return None
             best[1]["output"] = signal
@@ -2198,7 +2213,9 @@ class Derivation:
         if not self.options.off_chain:
             self.insert_scan(chains)
 
-        # Sweep start cells left without loads
+        # Sweep start cells left without loads, unless the change may remove none
+        if self.options.keep_unloaded:
+            return self.collect()
         records = self.collect()
         patched, _ = apply_eco(start, library, records)
         self.lines["remove"] += self.sweep(patched)
@@ -2742,6 +2759,35 @@ def summary(derivation, records, elapsed):
     say(f"simulation patterns: {derivation.options.patterns}, run time {elapsed:.1f} s")
 
 
+def match_register_names(start, new, library):
+    # Synthesis names a register after its signal and its inferred kind ($_DFF_ or $_DFFE_), so a register
+    # that gains or loses a hold keeps its signal name but not its cell name. Give such a new register the
+    # start register's name, so that the change patches its data pin instead of replacing the cell.
+    def base(name):
+        return name.split("$_", 1)[0] if "$_" in name else None
+
+    def registers(netlist):
+        found = defaultdict(list)
+        for name, cell in netlist.cells.items():
+            cell_type = library.cells.get(cell.master)
+            if cell_type is not None and cell_type.kind == "register" and base(name):
+                found[base(name)].append(name)
+        return found
+
+    start_registers = registers(start)
+    renamed = 0
+    for stem, names in sorted(registers(new).items()):
+        old = start_registers.get(stem, [])
+        if len(names) != 1 or len(old) != 1 or names[0] == old[0] or old[0] in new.cells:
+            continue
+        cell = new.cells.pop(names[0])
+        cell.name = old[0]
+        new.cells[old[0]] = cell
+        renamed += 1
+        say(f"  new register {names[0]} takes the start name {old[0]}")
+    say(f"{renamed} new registers renamed to their start names")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Derive a functional ECO list from a routed netlist and a "
                                                  "resynthesized one")
@@ -2773,6 +2819,10 @@ def main():
                         help="patterns for checking cut points and touched endpoints cone by cone")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--no-self-check", action="store_true")
+    parser.add_argument("--match-register-kinds", action="store_true",
+                        help="give a new register whose inferred kind changed its start register's name")
+    parser.add_argument("--keep-unloaded", action="store_true",
+                        help="leave start cells that lose their loads in place, unconnected at the output")
     options = parser.parse_args()
     if not options.first_stage:
         options.first_stage = ["*stage1_q*"]
@@ -2805,6 +2855,8 @@ def main():
         say(f"{len(ignored)} start cells left alone as {glob}")
     say(f"reading {options.new}")
     new = read_netlist(options.new, library)
+    if options.match_register_kinds:
+        match_register_names(start, new, library)
     chains = read_chains(options.chains)
     scan_ports = options.scan_ports.split(",")
     if len(scan_ports) != 2:
