@@ -68,3 +68,6 @@ check-tools:
 SIMULATE := $(SIM) sim -nospecify --threads $(TOOL_THREADS) --top
 # Options that make a simulation write the activity of a scope, with @FILE@ and @SCOPE@ filled in by the caller
 SIMULATE_ACTIVITY := --activity @FILE@ --activity-scope @SCOPE@
+# simulate_rtl_folder TOP DIR LIBRARIES: a testbench TOP on the design's modules as found in DIR by their file names,
+# with LIBRARIES read as model files whose modules are never tops; the caller adds the bench's files and plusargs
+simulate_rtl_folder = $(SIMULATE) $(1) --timescale 1ns/1ps -y $(2) +libext+.sv $(addprefix -v ,$(3))
