@@ -169,6 +169,52 @@ ci-fast:
 eco-derive-bad:
 	python3 tests/cases/eco_derive_bad.py
 
+# Event and discard tests at the ports, on each release's RTL folder with its SRAM model and ch_clk period
+# Releases 1.2, 1.4, 1.5 and 2.0 must pass every case in EVENT_CASES. Releases 1.1 and 1.3 are frozen with both
+# sequencer faults, so there every case must fail, and with the message that the list gives for it.
+EVENT_DIR := build/event_tests
+EVENT_CASES := tests/cases/event_cases.txt
+EVENT_BENCH := tb/sg13g2_slgcp_1.sv tb/percale_enc_event_tb.sv
+EVENT_CELLS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# event_release RELEASE RTL_DIR DESIGN SRAM_MODELS EXPECT: every case on one release, each to pass (EXPECT pass) or
+# to fail with its message (EXPECT fail); a case that does otherwise is listed in EVENT_DIR/TARGET.missed
+define event_release
+	mkdir -p $(EVENT_DIR)/$(1)
+	@period=$$(python3 -c 'import json,sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "ch_clk"][0])' $(3)); \
+	test "$$(grep -c -v '^#' $(EVENT_CASES) || true)" -gt 0 || { echo "$@: no cases in $(EVENT_CASES)"; exit 1; }; \
+	grep -v '^#' $(EVENT_CASES) | while read -r test seed message; do \
+	    log=$(EVENT_DIR)/$(1)/$$test.log; start=$$SECONDS; status=0; \
+	    $(call simulate_rtl_folder,percale_enc_event_tb,$(2),$(4) $(EVENT_CELLS)) $(EVENT_BENCH) \
+	        +test=$$test +seed=$$seed +period_ns=$$period < /dev/null > $$log 2>&1 || status=$$?; \
+	    errors=$$(grep -c "ERROR" $$log || true); first=$$(grep -m1 "ERROR" $$log | sed 's/^\[[^]]*\] //' || true); \
+	    if [ $(5) = pass ] && [ $$status = 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then result="passed"; \
+	    elif [ $(5) = pass ]; then result="FAILED, $$errors errors, first: $$first"; \
+	    elif [ $$status != 0 ] && grep -q "^BENCH FAIL" $$log && grep -q -E "ERROR .*$$message" $$log; then \
+	        result="failed as expected: $$(grep -m1 -E "ERROR .*$$message" $$log | sed 's/^\[[^]]*\] ERROR //')"; \
+	    else result="NOT CAUGHT, exit $$status, $$errors errors, first: $$first"; fi; \
+	    echo "$@: release $(1) $$test ($$((SECONDS - start)) s): $$result"; \
+	    case "$$result" in passed|"failed as expected"*) ;; *) echo "release $(1) $$test" >> $(EVENT_DIR)/$@.missed;; esac; \
+	done
+endef
+
+.PHONY: event-tests event-tests-bad
+event-tests: eco-source metal-rtl-folder lp-rtl-folder compact-rtl-folder
+	rm -f $(EVENT_DIR)/$@.missed
+	$(call event_release,1.2,$(ECO_SOURCE)/rtl,$(ECO_DESIGN_JSON),$(call SRAM_MODELS,$(SRAM)),pass)
+	$(call event_release,1.4,$(METAL_RTL_DIR),$(METAL_DESIGN_JSON),fast/sim/$(SRAM).sv,pass)
+	$(call event_release,1.5,$(LP_RTL_DIR),$(LP_DESIGN_JSON),fast/sim/$(SRAM).sv,pass)
+	$(call event_release,2.0,$(COMPACT_RTL_DIR),$(COMPACT_DESIGN_JSON),$(call SRAM_MODELS,$(COMPACT_SRAM)),pass)
+	test ! -e $(EVENT_DIR)/$@.missed || { echo "$@: $$(wc -l < $(EVENT_DIR)/$@.missed) cases failed"; exit 1; }
+	echo "$@: every case passed on releases 1.2, 1.4, 1.5 and 2.0"
+
+event-tests-bad: fast-rtl-folder
+	rm -f $(EVENT_DIR)/$@.missed
+	$(call event_release,1.1,rtl,$(DESIGN_JSON),$(call SRAM_MODELS,$(SRAM)),fail)
+	$(call event_release,1.3,$(FAST_RTL_DIR),fast/design.json,fast/sim/$(SRAM).sv,fail)
+	test ! -e $(EVENT_DIR)/$@.missed || { echo "$@: $$(wc -l < $(EVENT_DIR)/$@.missed) cases did not fail on the fault"; exit 1; }
+	echo "$@: every case failed on the faults of releases 1.1 and 1.3"
+
 # Everything that CI runs
 ci-fast-eco: metal-source
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out $(METAL_SIGNOFF_RUN).function
