@@ -169,31 +169,24 @@ module percale_regs #(
     end else begin
       event_delayed <= event_sync;
       event_seen <= event_delayed;
-
-      // Hold the recording events while the channel side is in reset
-      // Their toggles keep their values through a channel reset, so an event raised just before one
-      // is reported once the reset has ended instead of being lost under the mask.
-      if (fab_ch_reset) begin
-        event_seen[0] <= event_seen[0];
-        event_seen[1] <= event_seen[1];
-        event_seen[6] <= event_seen[6];
-      end
     end
   end
 
   // Compare one stage past the synchronizer. A channel reset clears the
   // fill event toggles and fab_ch_reset can follow a cycle late, so the
-  // extra stage keeps that change inside the fab_ch_reset window.
+  // extra stage keeps that change inside the fab_ch_reset window. The
+  // recording event toggles keep their values through a channel reset, so
+  // they are not masked and an event raised just before one is kept.
   assign early_count_now = {event_delayed[3], event_delayed[3] ^ event_delayed[2]};
   assign early_count_seen = {event_seen[3], event_seen[3] ^ event_seen[2]};
   assign early_delta = fab_ch_reset ? 2'd0 : early_count_now - early_count_seen;
 
-  assign events[UNDERRUN] = (event_delayed[0] ^ event_seen[0]) & ~fab_ch_reset;
-  assign events[STOPPED] = (event_delayed[1] ^ event_seen[1]) & ~fab_ch_reset;
+  assign events[UNDERRUN] = event_delayed[0] ^ event_seen[0];
+  assign events[STOPPED] = event_delayed[1] ^ event_seen[1];
   assign events[EARLY_TLAST] = |early_delta;
   assign events[MISSING_TLAST] = (event_delayed[4] ^ event_seen[4]) & ~fab_ch_reset;
   assign events[COMMITTED] = (event_delayed[5] ^ event_seen[5]) & ~fab_ch_reset;
-  assign events[RECORDED] = (event_delayed[6] ^ event_seen[6]) & ~fab_ch_reset;
+  assign events[RECORDED] = event_delayed[6] ^ event_seen[6];
 
   // Write control registers
   assign irq_clear = (write_phase && word_address == IRQ_STATUS_WORD) ? ahb_hwdata[5:0] : 6'd0;
