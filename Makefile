@@ -534,6 +534,79 @@ clock-report-load-bad: $(CLOCK_DB)
 	$(call expect_clock_miss,clock_load_enable_gated,$(CLOCK_CASES)/clock_load_enable_gated.odb,$(CLOCK_CASES)/clock_load_enable_gated.spef,,u_frame_builder.u_picket.u_load_gate: enable launched from outside the free ch_clk)
 	echo "clock-report-load-bad: every planted load gate fault was caught"
 
+# Channel reset latency in func mode at the slow and fast corners, with the clear arcs timed: the delays from the
+# fall of ch_rst_n to every chan_* pin and to the first stages of the synchronizers that lower s_axis_tready, and
+# the ch_clk and fab_clk edges that follow from them. The parasitics are sign-off's extraction where the run has
+# them, else the router's.
+RESET_DIR = $(abspath $(CHECK_DIR)/reset)
+RESET_LATENCY = BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) $(PNR) $(PNR_OPTIONS) scripts/reset_latency.tcl
+
+.PHONY: reset-latency reset-latency-bad reset-latency-eco reset-latency-fast-eco
+reset-latency: $(CLOCK_DB)
+	mkdir -p $(RESET_DIR)
+	rm -f $(RESET_DIR)/figures.*.txt
+	echo "reset: layout $(CLOCK_DB), DEF sha256 $$(sha256sum $(CLOCK_DB:.odb=.def) | cut -d' ' -f1)"
+	failed=0; for corner in slow fast; do \
+	    name=; for pair in $(CLOCK_CORNER_NAMES); do if [ $${pair%%=*} = $$corner ]; then name=$${pair#*=}; fi; done; \
+	    spef=$(abspath $(CLOCK_SIGNOFF_RUN))/parasitics/$$name.spef; \
+	    if [ -s "$$spef" ]; then \
+	        echo "reset: $$corner on sign-off's extraction $$spef"; \
+	    else \
+	        echo "reset: $$corner on the router's extraction, since $(CLOCK_SIGNOFF_RUN) has no parasitics"; \
+	        spef=$(RESET_DIR)/$(TOP)_$$corner.spef; \
+	        $(call extract_clock_parasitics,$(CLOCK_DB),$$corner,$$spef); \
+	    fi; \
+	    log=$(RESET_DIR)/$$corner.log; \
+	    RESET_DB=$(abspath $(CLOCK_DB)) RESET_SPEF=$$spef RESET_CORNER=$$corner RESET_FIGURES=$(RESET_DIR)/figures.$$corner.txt \
+	        $(RESET_LATENCY) > $$log 2>&1 || failed=1; \
+	    grep -E "^(reset:|FAIL|Error)" $$log || true; \
+	    grep -q "^reset: PASS" $$log || failed=1; done; \
+	tclsh scripts/reset_latency_figures.tcl $(RESET_DIR)/figures.slow.txt $(RESET_DIR)/figures.fast.txt \
+	    | tee $(RESET_DIR)/figures.txt || failed=1; \
+	if [ $$failed = 1 ]; then echo "reset-latency: FAIL"; exit 1; fi
+
+# Release 1.2's and release 1.4's layouts
+reset-latency-eco: change
+	$(MAKE) reset-latency $(ECO_CHECKS)
+
+reset-latency-fast-eco: fast-change
+	$(MAKE) reset-latency $(METAL_CHECKS)
+
+RESET_CASES = $(abspath $(CHECK_DIR)/cases)
+
+# expect_reset_miss CASE SPEF TEXT [VARIABLES]: the slow corner's run must fail on TEXT and leave no figures
+define expect_reset_miss
+	if $(4) RESET_DB=$(abspath $(CLOCK_DB)) RESET_SPEF=$(2) RESET_CORNER=slow RESET_FIGURES=$(RESET_CASES)/$(1).txt \
+	    $(RESET_LATENCY) > $(RESET_CASES)/$(1).log 2>&1; then echo "reset-latency-bad: $(1) passed"; exit 1; fi
+	grep "^FAIL  " $(RESET_CASES)/$(1).log | grep -F "$(3)" || { echo "reset-latency-bad: $(1) not caught: $(3)"; exit 1; }
+	test ! -e $(RESET_CASES)/$(1).txt || { echo "reset-latency-bad: $(1) left figures"; exit 1; }
+endef
+
+# expect_figures_miss CASE SLOW FAST TEXT: the figures must fail on TEXT
+define expect_figures_miss
+	if tclsh scripts/reset_latency_figures.tcl $(2) $(3) > $(RESET_CASES)/$(1).log 2>&1; then \
+	    echo "reset-latency-bad: $(1) passed"; exit 1; fi
+	grep "^FAIL  " $(RESET_CASES)/$(1).log | grep -F "$(4)" || { echo "reset-latency-bad: $(1) not caught: $(4)"; exit 1; }
+endef
+
+# The run without the clear arcs must find no path past the synchronizer, missing or empty parasitics must stop
+# it, and the figures must refuse a missing corner and a corner given twice
+reset-latency-bad: $(CLOCK_DB)
+	mkdir -p $(RESET_CASES)
+	$(call extract_clock_parasitics,$(CLOCK_DB),slow,$(RESET_CASES)/reset_slow.spef)
+	$(call expect_reset_miss,reset_no_clear_arcs,$(RESET_CASES)/reset_slow.spef,no path from the fall of ch_rst_n,RESET_CLEAR_ARCS=0)
+	rm -f $(RESET_CASES)/reset_missing.spef
+	$(call expect_reset_miss,reset_spef_missing,$(RESET_CASES)/reset_missing.spef,parasitics: no SPEF)
+	: > $(RESET_CASES)/reset_empty.spef
+	$(call expect_reset_miss,reset_spef_empty,$(RESET_CASES)/reset_empty.spef,parasitics: $(RESET_CASES)/reset_empty.spef is empty)
+	RESET_DB=$(abspath $(CLOCK_DB)) RESET_SPEF=$(RESET_CASES)/reset_slow.spef RESET_CORNER=slow \
+	    RESET_FIGURES=$(RESET_CASES)/reset_slow.txt $(RESET_LATENCY) > $(RESET_CASES)/reset_slow.log 2>&1 \
+	    || { grep -E "^(FAIL|Error)" $(RESET_CASES)/reset_slow.log; exit 1; }
+	rm -f $(RESET_CASES)/reset_absent.txt
+	$(call expect_figures_miss,reset_fast_missing,$(RESET_CASES)/reset_slow.txt,$(RESET_CASES)/reset_absent.txt,reset_absent.txt is missing or empty)
+	$(call expect_figures_miss,reset_slow_twice,$(RESET_CASES)/reset_slow.txt,$(RESET_CASES)/reset_slow.txt,holds the slow corner$(comma) not the fast corner)
+	echo "reset-latency-bad: every planted fault was caught"
+
 # TopMetal2 wide-line spacing on the final GDS and the grid's DEF
 check-tm2: $(TM2_LAYOUTS)
 	$(PYTHON_EXE) scripts/check_tm2_spacing.py $(TM2_LAYOUTS) --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --map $(KIT_LAYER_MAP)
