@@ -63,8 +63,12 @@ set_output_delay {*}$outside -max 3.3 $chan_out
 set_output_delay {*}$outside -min 0.0 $chan_out
 
 # Channel reset
-# ch_rst_n is asynchronous and enters only through its reset synchronizer. Bound it so that assertion
-# lands within one ch_clk cycle, and drop hold, which has no meaning for an asynchronous pin.
+# ch_rst_n is asynchronous and enters only through its reset synchronizer. The bound times the pin's rise into
+# the synchronizer's clear pins, whose recovery check it replaces, within one ch_clk cycle. The timer follows no
+# clear arc, so a fall ends at those pins, and its way on through the synchronizer's clear and OR gate, the reset
+# tree and the output registers' clears to chan_* is not bounded here. Timed with the clear arcs
+# (make reset-latency), chan_* are 0 at most 7.16 ns after the fall at the slow corner on the layouts of
+# releases 1.1 and 1.2. Hold is dropped, since it has no meaning for an asynchronous pin.
 set_max_delay -ignore_clock_latency 8.0 -from [get_ports ch_rst_n]
 set_false_path -hold -from [get_ports ch_rst_n]
 
