@@ -68,8 +68,11 @@ foreach {expected path} [list slow [lindex $argv 0] fast [lindex $argv 1]] {
 # A word captured at edge k is 0 where every pin settles by the setup end of the unit's window at that edge, for a
 # fall just before edge 1. It is whole where no pin moves before the hold end of the window, for a fall just after
 # edge 0, since edge k then stands k periods after the fall.
+# The pins of one die move within the corner's spread, so where that is shorter than the gap between two of the
+# unit's windows, a single reset leaves at most one word mixed.
 set sure_edge 1
 set whole_edge ""
+set mixed_words 1
 set last_ns 0.0
 set first_ns ""
 dict for {corner figures} $corners {
@@ -78,6 +81,8 @@ dict for {corner figures} $corners {
     set earliest ""
     set sure_need -1e9
     set whole_room ""
+    set window_open ""
+    set window_close ""
     foreach row [dict get $figures outputs] {
         lassign $row name late early setup_end hold_end
         if {$latest eq "" || $late > [lindex $latest 1]} {
@@ -88,12 +93,20 @@ dict for {corner figures} $corners {
         }
         set sure_need [expr {max($sure_need, $late - $setup_end)}]
         set whole_room [expr {$whole_room eq "" ? $early - $hold_end : min($whole_room, $early - $hold_end)}]
+        set window_open [expr {$window_open eq "" ? $setup_end : min($window_open, $setup_end)}]
+        set window_close [expr {$window_close eq "" ? $hold_end : max($window_close, $hold_end)}]
+    }
+    set spread [expr {[lindex $latest 1] - [lindex $earliest 1]}]
+    set gap [expr {$period - ($window_close - $window_open)}]
+    if {$spread >= $gap} {
+        set mixed_words 2
     }
     set corner_sure [expr {1 + max(0, int(ceil($sure_need / $period)))}]
     set corner_whole [expr {int(floor($whole_room / $period))}]
     puts [format "reset: %s corner: chan_* clear from %.3f ns (%s, early) to %.3f ns (%s, late) after ch_rst_n falls, spread %.3f ns" \
-        $corner [lindex $earliest 1] [lindex $earliest 0] [lindex $latest 1] [lindex $latest 0] \
-        [expr {[lindex $latest 1] - [lindex $earliest 1]}]]
+        $corner [lindex $earliest 1] [lindex $earliest 0] [lindex $latest 1] [lindex $latest 0] $spread]
+    puts [format "reset: %s corner: the unit's window spans %.3f to %.3f ns about each edge, leaving %.3f ns between two windows" \
+        $corner $window_open $window_close $gap]
     puts [format "reset: %s corner: the last pin needs %.3f ns before a ch_clk edge captures it (period %.3f ns), so edge %d is 0; words up to edge %d are whole" \
         $corner $sure_need $period $corner_sure $corner_whole]
     set sure_edge [expr {max($sure_edge, $corner_sure)}]
@@ -138,8 +151,8 @@ if {$last_ns <= 0 || $first_ns <= 0 || $ready_late <= 0} {
 puts [format "reset: every chan_* pin is 0 at most %.3f ns after ch_rst_n falls, and none moves before %.3f ns" $last_ns $first_ns]
 puts [format "reset: the word captured at ch_clk edge %d after the fall and every later word is 0" $sure_edge]
 if {$sure_edge - 1 > $whole_edge} {
-    puts [format "reset: words captured at edges %d to %d can hold any mix of cleared and old bits, with chan_valid high or low" \
-        [expr {$whole_edge + 1}] [expr {$sure_edge - 1}]]
+    puts [format "reset: words captured at edges %d to %d can hold any mix of cleared and old bits, with chan_valid high or low, at most %d of them in one reset" \
+        [expr {$whole_edge + 1}] [expr {$sure_edge - 1}] $mixed_words]
 }
 puts [format "reset: the word captured at edge %d and every earlier word is whole" $whole_edge]
 puts [format "reset: s_axis_tready loads 0 at fab_clk edge %d at the earliest and edge %d at the latest, and is low at the pin %.3f ns after it" \
