@@ -48,6 +48,7 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 35   ``r35_release_run``         sign-off      +0.548 sgn    0         +0.082 sgn  1 adj     0      675,222
 36   ``r36_release_1_5...``      GDS, timing   +0.078 sgn    0         +0.013 sgn  857 adj   0      741,759
 37   ``r37_release_1_5``         sign-off      +0.046 sgn    0         +0.012 sgn  925 adj   0      740,549
+38   ``r38_reset_latency``       timing        n/a           n/a       n/a         n/a       n/a    n/a
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
 ``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and
@@ -115,3 +116,8 @@ area. Sign-off ran only its slack, electrical and clock checks there.
 Run 37 gives each capture register a load gate of its own, prices the
 layout at the clock tree and signs release 1.5 off. Every check passes but
 the mutants; its row gives sign-off's figures.
+
+Run 38 changes no layout. It times the fall of ``ch_rst_n`` through the
+asynchronous clears to the channel outputs and into the fabric domain on
+releases 1.1 to 1.4 (``make reset-latency``), with figures for the
+documents and the constraints' comments.
