@@ -48,9 +48,6 @@ set entry_root_cell sg13g2_buf_4
 set entry_tree_cell sg13g2_buf_8
 # The fabric reset's synchronizer into the channel clock stands at its pin (port, then its registers).
 set port_synchronizers {fab_rst_n u_fab_reset_to_ch.*}
-# So does the event reset synchronizer, which the fabric reset clears directly and which keeps its
-# tied data pin.
-set port_reset_synchronizers {fab_rst_n u_event_reset_sync.*}
 
 # Find the regional gate that a clock pin hangs below, through buffers
 proc regional_gate_of {iterm} {

@@ -253,13 +253,9 @@ puts "place: $entry_gates entry gates moved to the middle of their registers"
 # Move each port's reset synchronizer beside its pin
 # The fabric reset is bounded on its way into the channel clock's synchronizer, and its budget counts from the
 # fabric registers' mean clock arrival, which the entry gates put later, so the synchronizer stands at the pin.
-set next_x [dict create]
-foreach {port pattern} [concat $port_synchronizers $port_reset_synchronizers] {
+foreach {port pattern} $port_synchronizers {
     set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set x [expr {max([$pin_box xMin], round($core_x0 * $dbu))}]
-    if {[dict exists $next_x $port]} {
-        set x [dict get $next_x $port]
-    }
     set y [expr {min(max([$pin_box yMin], round($core_y0 * $dbu)), round($core_y1 * $dbu))}]
     foreach inst [$block getInsts] {
         if {[string match $pattern [$inst getName]]} {
@@ -268,7 +264,6 @@ foreach {port pattern} [concat $port_synchronizers $port_reset_synchronizers] {
             puts "place: [$inst getName] beside $port"
         }
     }
-    dict set next_x $port $x
 }
 
 # Buffer the ports, then repair slew, load and fanout
