@@ -101,6 +101,11 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks ch_clk]
 # bounded at 7.0 ns instead, which still lands it within one ch_clk cycle of that edge.
 set_max_delay -ignore_clock_latency 7.0 -from [get_ports fab_rst_n] -to [get_clocks ch_clk]
 
+# The event reset synchronizer's clear pins take one fab_clk period instead. Its second stage holds its
+# registers in reset for a ch_clk cycle after its first stage releases, whatever that stage resolves to, and no
+# partner lands beside it, so its release needs only to fall within a known pair of ch_clk edges.
+set_max_delay -ignore_clock_latency 10.0 -from [get_ports fab_rst_n] -to [get_pins {u_event_reset_sync.*/RESET_B}]
+
 # Scan ports on their chains' clocks
 # The chains do not shift in this mode, so the budget is loose, but every scan endpoint stays timed.
 set ch_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
