@@ -170,8 +170,9 @@ eco-derive-bad:
 	python3 tests/cases/eco_derive_bad.py
 
 # Event and discard tests at the ports, on each release's RTL folder with its SRAM model and ch_clk period
-# Releases 1.2, 1.4, 1.5 and 2.0 must pass every case in EVENT_CASES. Releases 1.1 and 1.3 are frozen with both
-# sequencer faults, so there every case must fail, and with the message that the list gives for it.
+# Releases 1.2, 1.5 and 2.0 must pass every case in EVENT_CASES. Releases 1.1 and 1.3 are frozen with both
+# sequencer faults, and release 1.4, a metal-only change of release 1.3, keeps them, so there every case must
+# fail, and with the message that the list gives for it.
 EVENT_DIR := build/event_tests
 EVENT_CASES := tests/cases/event_cases.txt
 EVENT_BENCH := tb/sg13g2_slgcp_1.sv tb/percale_enc_event_tb.sv
@@ -199,28 +200,28 @@ define event_release
 endef
 
 .PHONY: event-tests event-tests-bad
-event-tests: eco-source metal-rtl-folder lp-rtl-folder compact-rtl-folder
+event-tests: eco-source lp-rtl-folder compact-rtl-folder
 	rm -f $(EVENT_DIR)/$@.missed
 	$(call event_release,1.2,$(ECO_SOURCE)/rtl,$(ECO_DESIGN_JSON),$(call SRAM_MODELS,$(SRAM)),pass)
-	$(call event_release,1.4,$(METAL_RTL_DIR),$(METAL_DESIGN_JSON),fast/sim/$(SRAM).sv,pass)
 	$(call event_release,1.5,$(LP_RTL_DIR),$(LP_DESIGN_JSON),fast/sim/$(SRAM).sv,pass)
 	$(call event_release,2.0,$(COMPACT_RTL_DIR),$(COMPACT_DESIGN_JSON),$(call SRAM_MODELS,$(COMPACT_SRAM)),pass)
 	test ! -e $(EVENT_DIR)/$@.missed || { echo "$@: $$(wc -l < $(EVENT_DIR)/$@.missed) cases failed"; exit 1; }
-	echo "$@: every case passed on releases 1.2, 1.4, 1.5 and 2.0"
+	echo "$@: every case passed on releases 1.2, 1.5 and 2.0"
 
-event-tests-bad: fast-rtl-folder
+event-tests-bad: fast-rtl-folder metal-rtl-folder
 	rm -f $(EVENT_DIR)/$@.missed
 	$(call event_release,1.1,rtl,$(DESIGN_JSON),$(call SRAM_MODELS,$(SRAM)),fail)
 	$(call event_release,1.3,$(FAST_RTL_DIR),fast/design.json,fast/sim/$(SRAM).sv,fail)
+	$(call event_release,1.4,$(METAL_RTL_DIR),$(METAL_DESIGN_JSON),fast/sim/$(SRAM).sv,fail)
 	test ! -e $(EVENT_DIR)/$@.missed || { echo "$@: $$(wc -l < $(EVENT_DIR)/$@.missed) cases did not fail on the fault"; exit 1; }
-	echo "$@: every case failed on the faults of releases 1.1 and 1.3"
+	echo "$@: every case failed on the faults of releases 1.1, 1.3 and 1.4"
 
 # Everything that CI runs
 ci-fast-eco: metal-source
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out $(METAL_SIGNOFF_RUN).function
 
 ci: check-tools ci-lock ci-eco ci-fast ci-fast-eco eco-derive-bad place_detail equiv early check-floorplan check-floorplan-bad check-flow-faults \
-    ci-compact-layout ci-lp-layout sram-power-bad checkout-writes-bad unit-power-bad
+    ci-compact-layout ci-lp-layout sram-power-bad checkout-writes-bad unit-power-bad event-tests event-tests-bad
 
 # The derivative's function checks, and its flow through placement with the proof, the early sign-off and the floorplan check
 .PHONY: ci-compact-layout
@@ -415,8 +416,8 @@ $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)
 .PHONY: scan-shift scan-shift-bad xcheck xcheck-netlist xcheck-bad clock-report clock-report-bad check-tm2 check-tm2-bad own-checks own-checks-bad
 .PHONY: xcheck-gate-bad clock-report-load-bad
 
-own-checks: scan-shift xcheck xcheck-netlist clock-report check-tm2
-own-checks-bad: scan-shift-bad xcheck-bad clock-report-bad check-tm2-bad
+own-checks: scan-shift xcheck xcheck-netlist clock-report check-tm2 reset-latency
+own-checks-bad: scan-shift-bad xcheck-bad clock-report-bad check-tm2-bad reset-latency-bad
 
 # Scan shift through every chain
 scan-shift: $(CHECK_NETLIST) $(SCAN_CHAINS)
@@ -830,7 +831,8 @@ ECO_BUILD_DIR := build/percale_enc_eco
 ECO_SIGNOFF_CONFIG := signoff/percale_enc_eco.toml
 ECO_START_SUM := eco/release_1_1.sha256
 ECO_OPTIONS := --near 'u_sequencer.u_polarity_sync.*=u_sequencer.u_record_sync.*' \
-    --near 'u_event_reset_sync.stage1*=u_fab_reset_to_ch.stage1*' --near 'u_event_reset_sync.stage2*=u_fab_reset_to_ch.q$$*' --match-register-kinds \
+    --near 'u_event_reset_sync.stage1*=u_fab_reset_to_ch.stage1*' --near 'u_event_reset_sync.stage2*=u_fab_reset_to_ch.q$$*' \
+    --near 'u_modulator.u_final.frame_last*=u_modulator.u_final.close_q*' --match-register-kinds \
     --scan-twins 'sg13g2_dfrbpq_1=sg13g2_sdfrbpq_1,sg13g2_dfrbp_1=sg13g2_sdfrbp_1,sg13g2_dfrbpq_2=sg13g2_sdfrbpq_2' \
     --first-stage '*stage1_q*' --max-fanout 8 --constant 'scan_en=0,test_mode=0' --keep-unloaded --patterns 65536
 
@@ -869,7 +871,13 @@ eco-start: $(BUILD_DIR)/final.odb
 # Cells and connections of the change, in the routed netlist's names
 eco-list: $(ECO_LIST)
 
-$(ECO_LIST): $(ECO_DIR)/synth/synth.v $(BUILD_DIR)/final.odb scripts/eco_derive.py | eco-start
+# The options as a file, rewritten only when they change
+$(ECO_DIR)/options.txt: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' "derive $(ECO_OPTIONS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_LIST): $(ECO_DIR)/synth/synth.v $(BUILD_DIR)/final.odb scripts/eco_derive.py $(ECO_DIR)/options.txt | eco-start
 	python3 scripts/eco_derive.py --start $(BUILD_DIR)/final.v --def $(BUILD_DIR)/final.def --chains $(BUILD_DIR)/scan_chains.txt \
 	    --new $(ECO_DIR)/synth/synth.v --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) $(ECO_OPTIONS) --out $@.new \
 	    | tee $(ECO_DIR)/change.log
@@ -1119,9 +1127,9 @@ $(METAL_DIR)/%.inputs: FORCE
 
 INPUTS.metal_source = $(METAL_PATCHES) fast/design.json $(wildcard rtl/* fast/rtl/* fast/tb/* fast/sim/* tb/* model/*.py) \
     scripts/relocate_design.py
-INPUTS.metal_synth = $(METAL_RTL_FILES) tools/synth.tcl tools/tools.mk fast/constraints/func.sdc $(METAL_DIR)/options.txt
+INPUTS.metal_synth = $(METAL_RTL_FILES) tools/synth.tcl tools/tools.mk fast/constraints/func.sdc
 
-$(METAL_DIR)/synth.inputs: $(METAL_DESIGN_JSON) $(METAL_DIR)/options.txt
+$(METAL_DIR)/synth.inputs: $(METAL_DESIGN_JSON)
 
 # Patched copy of the grade's sources
 metal-source: $(METAL_DESIGN_JSON)
@@ -1135,15 +1143,7 @@ $(METAL_DESIGN_JSON): $(METAL_DIR)/source.inputs
 # Synthesis of the patched copy at the grade's clock
 metal-synth: $(METAL_DIR)/synth/synth.v
 
-# The patched copy is synthesized from the spare kinds alone, so that the logic the derivation copies from it
-# finds a spare of its own kind
-METAL_SYNTH_DONT_USE := sg13g2_a21o_2 sg13g2_a21oi_2 sg13g2_a221oi_1 sg13g2_a22oi_1 sg13g2_and2_2 sg13g2_and3* \
-    sg13g2_and4* sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dfrbp_1 sg13g2_dfrbpq_2 sg13g2_ebufn* \
-    sg13g2_einvn* sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_mux2_2 sg13g2_mux4_1 sg13g2_nand2_2 \
-    sg13g2_nand2b* sg13g2_nand3* sg13g2_nand4* sg13g2_nor2_2 sg13g2_nor2b* sg13g2_nor3* sg13g2_nor4* sg13g2_or* \
-    sg13g2_xnor2_1
 $(METAL_DIR)/synth/synth.v: FUNC_SDC := fast/constraints/func.sdc
-$(METAL_DIR)/synth/synth.v: SYNTH_DONT_USE := $(SYNTH_DONT_USE) $(METAL_SYNTH_DONT_USE)
 $(METAL_DIR)/synth/synth.v: $(METAL_DIR)/synth.inputs $(METAL_DESIGN_JSON)
 	@echo "synth: patched $(TOP) of the grade with $(PARAMETERS)"
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -1165,11 +1165,10 @@ metal-start: fast-layout
 comma := ,
 space := $(subst ,, )
 METAL_PATCH_CELLS := $(subst $(space),$(comma),sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_xor2_1 \
-    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a21o_1 sg13g2_mux2_1 sg13g2_buf_2)
+    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a21o_1 sg13g2_mux2_1)
 METAL_DERIVE_OPTIONS := --near 'u_sequencer.u_polarity_sync.*=u_sequencer.u_record_sync.*' --first-stage '*stage1_q*' \
-    --near 'u_event_reset_sync.stage1*=u_fab_reset_to_ch.stage1*' --near 'u_event_reset_sync.stage2*=u_fab_reset_to_ch.q$$*' --match-register-kinds \
     --max-fanout 8 --constant 'scan_en=0,test_mode=0' --off-chain --ignore 'spare_*' --buffer-crowded \
-    --patch-cells $(METAL_PATCH_CELLS) --keep-unloaded --patterns 65536
+    --patch-cells $(METAL_PATCH_CELLS)
 METAL_ASSIGN_OPTIONS := --repeat 'u_sequencer.u_polarity_sync.q=sequencer,west_8,bank0_1,bank0_2,east_3' \
     --max-fanout 8 --max-span 820
 METAL_DERIVED := $(METAL_DIR)/derived.eco
@@ -1185,7 +1184,7 @@ INPUTS.metal_list = $(METAL_DERIVED) $(SPARE_LIST) scripts/spare_assign.py $(MET
 # The options as a file, rewritten only when they change
 $(METAL_DIR)/options.txt: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' "synth $(METAL_SYNTH_DONT_USE)" "derive $(METAL_DERIVE_OPTIONS)" "assign $(METAL_ASSIGN_OPTIONS)" > $@.new
+	@printf '%s\n' "derive $(METAL_DERIVE_OPTIONS)" "assign $(METAL_ASSIGN_OPTIONS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(METAL_DERIVED): $(METAL_DIR)/derive.inputs | metal-start
@@ -1590,7 +1589,7 @@ sram-power-lp: lp-source
 # on the release as lp-TARGET, in its own build folder.
 LP_DIR := build/fast_lp
 LP_SOURCE := $(LP_DIR)/source
-LP_PATCHES := $(METAL_PATCHES) fast_lp/revision.patch
+LP_PATCHES := $(METAL_PATCHES) fast_lp/events.patch fast_lp/revision.patch
 LP_DESIGN_JSON := $(LP_SOURCE)/fast_lp/design.json
 LP_BUILD_DIR := build/percale_enc_fast_lp
 LP_SIGNOFF_CONFIG := signoff/percale_enc_fast_lp.toml

@@ -48,12 +48,6 @@ top = "percale_enc_abort_tb"
 files = ["fast/tb/percale_enc_abort_tb.sv"]
 plusargs = ["+test=discard +seed=1", "+test=clear +seed=2"]
 
-# Sequencer events at the end of frame 123 and of the closing cycle, and DISCARD swept across a commit
-[[extra_bench]]
-top = "percale_enc_event_tb"
-files = ["tb/percale_enc_event_tb.sv"]
-plusargs = ["+test=discard_sweep +seed=1", "+test=discard_sweep_older +seed=2", "+test=event_stop +seed=3", "+test=event_underrun +seed=4", "+test=event_pair +seed=5", "+test=reset_frame +seed=6", "+test=reset_closing +seed=7"]
-
 # Corners, with the installed kit's cell Liberty that the flow and the hand-off views read
 [[corner]]
 name = "slow_1p08V_125C"
@@ -110,12 +104,6 @@ scheme = "other"
 from = ["ch_rst_n"]
 modes = ["shift"]
 reason = "test_mode passes the reset pin straight through, so scan controls every reset"
-
-[[crossing]]
-scheme = "reset"
-from = ["fab_rst_n"]
-to = ["u_event_reset_sync.stage1_q", "u_event_reset_sync.stage2_q"]
-reason = "the fabric reset clears the recording event toggles' own reset synchronizer at once, which releases them on the second ch_clk edge after it ends"
 
 [[crossing]]
 scheme = "synchroniser"
