@@ -1,1 +1,1 @@
-8f8e076cbdf21e90a933e8875de21f06a1594c7e8c55fdd2b33296599838373f  build/percale_enc_eco/final.def
+cf4a1fdfd79d9828890bdc2a4777273b2471319cf6a99fec8e0573a73134832a  build/percale_enc_eco/final.def
