@@ -339,10 +339,17 @@ minimum period), power or sign-off time.
      - serious
      - Both crossings and ``ch_rst_n`` are bounded at 6.0 ns, under one
        ``ch_clk`` cycle. ``fab_rst_n`` spends 6.57 ns before any wire, so
-       it is bounded at 7.0 ns, still under one cycle.
+       it is bounded at 7.0 ns, still under one cycle. The bound on
+       ``ch_rst_n`` reaches only the synchronizer's clear pins, because
+       the timer follows no clear arc, so ``chan_*`` are not bounded by it.
+       Their delay from the fall is timed with the clear arcs on each
+       routed layout, and the ports document states the ``ch_clk`` edge
+       from which they are 0.
      - sign-off ``constrained``, ``exceptions`` and ``slack`` on the
        grade's functional constraints (runs 26 and 27); run 24
-       (``fab_rst_n`` over 6.0 ns on both layouts)
+       (``fab_rst_n`` over 6.0 ns on both layouts); ``make
+       reset-latency`` and its release targets in ``make signoff``, with
+       ``make reset-latency-bad`` (runs 38 and 39)
    * - SG-3
      - The spacing assertion covers hold only. A capture register that
        still loads at the first edge passes static timing, the kit's SRAM
@@ -633,3 +640,61 @@ budgets.
      - ``make clock-report-load-bad``, ``make xcheck-gate-bad`` and ``make
        unit-power-bad`` in ``make ci``; the own checks in ``make signoff``
        (run 37)
+
+Faults found at the ports
+-------------------------
+
+Three faults of releases 1.1 to 1.5 and 2.0 were found by tests at the
+block's ports after release. They are mended in releases 1.2, 1.5 and 2.0
+and stay in releases 1.1, 1.3 and 1.4 (release notes, section *Sequencer
+mend*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SQ-1
+     - With RECORD clear, a ``COMMAND.DISCARD`` that acts at the edge at
+       which the fill logic completes a cluster drops the banks at once,
+       but the fill logic learns of it a cycle later, and the sequencer
+       takes the commit in that cycle. The cluster is committed and,
+       once RECORD is set, recorded.
+     - serious
+     - The sequencer refuses a commit, early-tlast or missing-tlast
+       report in the cycle after a discard acted, since the fill logic
+       raised it before it saw the discard.
+     - ``make event-tests``, cases ``discard_sweep`` and
+       ``discard_sweep_older`` (the discard swept across the commit in 48
+       ``fab_clk`` steps at changing ``ch_clk`` phases), failing on
+       releases 1.1, 1.3 and 1.4 (``make event-tests-bad``); run 39
+   * - SQ-2
+     - ``RECORDED`` and its count, ``STOPPED`` and ``UNDERRUN`` are raised
+       at the deciding edge, 136 and 137 cycles before the output that the
+       ports document names, and a ``ch_rst_n`` in frame 123 or in the
+       closing cycle leaves them raised.
+     - serious
+     - The modulator reports the last output cycle of each frame and the
+       closing cycle, and the sequencer holds the decision's events until
+       then. Their toggles are reset by ``fab_rst_n`` alone, through a
+       synchronizer of their own, and the register file does not mask
+       them, so an event raised just before a ``ch_rst_n`` still arrives.
+     - ``make event-tests``, cases ``event_stop``, ``event_underrun``,
+       ``event_pair``, ``reset_frame`` and ``reset_closing``, each timing
+       ``irq`` against the output edges; run 39
+   * - SQ-3
+     - The documents promise ``chan_*`` at 0 in the cycle in which
+       ``ch_rst_n`` falls. No constraint times that way, and for a fall
+       late in a cycle no layout can meet it.
+     - minor
+     - The ports document states, per release, the ``ch_clk`` edge from
+       which every ``chan_*`` is 0, the delays behind it and what a word
+       captured before it may hold, and the ``fab_clk`` edge at which
+       ``s_axis_tready`` falls.
+     - ``make reset-latency`` on every routed layout in ``make signoff``,
+       ``make reset-latency-bad`` (runs 38 and 39)
+

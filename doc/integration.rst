@@ -3,19 +3,41 @@ percale-enc integration notes
 
 percale_enc is delivered as one flat hard block in IHP SG13G2, with 29,793
 synthesized standard cells (runs 15, 16 and 20 in ``runs/``) and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs.
-Release 1.2 is release 1.1's layout with 49 cells added (run 23),
+Release 1.2 is release 1.1's layout with 139 cells added (run 39),
 release 1.3 a 138 MHz grade of release 1.1 in the same outline and pins
 (run 27), and release 1.4 release 1.3's layout with release 1.2's register
 fields in metal alone (run 28), release 2.0 a smaller derivative of
-release 1.2 with four 1024x64 SRAMs (run 32), and release 1.5 release
+release 1.2 with four 1024x64 SRAMs (runs 32 and 39), and release 1.5 release
 1.4's function at 138 MHz in a new low-power layout on release 1.3's
-outline (run 37).
+outline (runs 37 and 39).
 It runs on two asynchronous clocks, takes clusters from the buffer manager
 on AXI4-Stream, is controlled over AHB-Lite and drives the write-strategy
 unit on its east edge. The ports and registers are described in
 *percale-enc ports and registers*, and the behaviour in the *percale-enc
 specification*. These notes give what you need to place, power, clock and
 time the block in the chip.
+
+Sequencer mend
+--------------
+
+Releases 1.2, 1.5 and 2.0 carry the sequencer mend of run 39, in the
+layouts whose DEF checksums the release notes give. ``REVISION`` keeps its
+value, so a chip team that holds an earlier layout of one of these
+releases tells them apart by the checksum. What changes for software:
+
+* ``RECORDED`` and ``CLUSTERS_RECORDED`` follow the end of frame 123, and
+  ``STOPPED`` or ``UNDERRUN`` the end of the closing cycle, so you can
+  reset the channel domain or switch the write path off as soon as
+  ``STOPPED`` or ``UNDERRUN`` arrives. They came 136 and 137 cycles earlier
+  before the mend.
+* A ``COMMAND.DISCARD`` never lets the cluster that it meets be recorded.
+* An event raised just before a ``ch_rst_n`` still reaches ``IRQ_STATUS``.
+
+The ports, pins, abstract and register map do not change. Release 2.0's
+and release 1.5's layouts are new, with the same outline and pins as
+before, and release 1.2 stays an engineering change on release 1.1's layout,
+now with 139 cells added. Releases 1.1, 1.3 and 1.4 keep the earlier
+behaviour.
 
 Release 1.2
 -----------
@@ -277,9 +299,9 @@ change. What changes for you against release 1.4:
   net. Size the chip's fabric clock driver for it: the block's Liberty
   view leaves your driver out of its clock arcs, as every release's does.
 * The thinnest setup path is ``fab_rst_n`` into its channel synchronizer,
-  +0.046 ns against its 7.0 ns bound at the slow corner, and the thinnest
+  +0.134 ns against its 7.0 ns bound at the slow corner, and the thinnest
   hold the shift-mode removal of ``ch_rst_n`` into its synchronizer,
-  +0.012 ns at the fast corner.
+  +0.034 ns at the fast corner (run 39).
 * 37 load gates stand below the regional gates and on ``fab_clk``, each
   open in scan shift through ``scan_en``. The ten chains are stitched anew
   and the spare cells (301, ``fast_lp/spare_cells.txt``) are release
@@ -1085,9 +1107,14 @@ unit's input setup, nothing more.
    * - Signal
      - What the unit does with it
    * - ``chan_valid``
-     - Records while it is high. It falls at once on ``ch_rst_n``, in the
-       middle of a frame, so take a fall as the end of a recording whether
-       or not a closing cycle came first.
+     - Records while it is high. After ``ch_rst_n`` falls, it and every
+       other output are 0 from the third rising edge of ``ch_clk``, which
+       can come in the middle of a frame, so
+       take a fall as the end of a recording whether or not a closing
+       cycle came first. The outputs clear one by one, so the last word
+       that you capture with ``chan_valid`` high before such a fall can
+       hold a mix of cleared and old bits (*percale-enc ports and
+       registers*, section *Resets*, gives the delays).
    * - ``chan_bits``
      - Serializes the 12 bits with ``chan_bits[11]`` first. They are NRZI
        levels and need no further coding. They are 0 between recordings.

@@ -576,6 +576,17 @@ clear their enables. A recording cut short by ``ch_rst_n`` raises neither
 ``STOPPED`` nor ``UNDERRUN``, and events that occur while ``fab_rst_n`` is
 asserted are lost.
 
+Each event is raised at the rising edge of ``ch_clk`` that ends the cycle
+named in the table, and it reaches ``IRQ_STATUS`` and its counter three to
+four ``fab_clk`` cycles later. ``RECORDED`` is raised at the end of frame
+123 whether the recording continues or ends, and ``STOPPED`` and
+``UNDERRUN`` at the end of the closing cycle, after the decision that
+chose them. A ``ch_rst_n`` that falls in frame 123 therefore leaves no
+``RECORDED`` and no count, and one that falls in the closing cycle leaves
+``RECORDED`` and its count but no ``STOPPED`` or ``UNDERRUN``. An event
+that is raised before ``ch_rst_n`` falls still reaches ``IRQ_STATUS``.
+Releases 1.1, 1.3 and 1.4 differ here (see `Releases`_).
+
 Resets
 ------
 
@@ -595,8 +606,8 @@ or overlapping. Shorter resets are not supported.
    * - ``s_axis_tready`` while asserted
      - low at once
      - falls at the third or fourth rising edge of ``fab_clk`` after
-       ``ch_rst_n`` falls. Beats taken up to and including that edge are
-       discarded.
+       ``ch_rst_n`` falls, at both corners in every release (see below).
+       Beats taken up to and including that edge are discarded.
      - low at once
    * - ``s_axis_tready`` after release
      - rises within 4 ``ch_clk`` cycles followed by 4 ``fab_clk`` cycles of
@@ -621,13 +632,14 @@ or overlapping. Shorter resets are not supported.
      - reset values
    * - Channel outputs
      - continue
-     - 0 in the cycle in which ``ch_rst_n`` falls
-     - 0 in the cycle in which ``ch_rst_n`` falls
+     - 0 in every word from the third rising edge of ``ch_clk`` after
+       ``ch_rst_n`` falls (see below)
+     - as for ``ch_rst_n`` alone
    * - Recording
      - ends as a stop at its next decision point, because the record bit
        is cleared, and raises ``STOPPED``
-     - ends at once without an event. The side is disarmed.
-     - ends at once without an event
+     - ends without a closing cycle or an event. The side is disarmed.
+     - ends without a closing cycle or an event
    * - Banks
      - the cluster being filled is discarded. Committed and draining
        banks are kept.
@@ -638,6 +650,38 @@ or overlapping. Shorter resets are not supported.
      - needs the record bit seen clear and then set, and a new cluster
        committed
      - needs the record bit set and a new cluster committed
+
+The fall of ``ch_rst_n`` reaches the outputs through asynchronous clears:
+the reset synchronizer's, those along the reset tree across the die (in
+releases 1.3 to 1.5 also the east repeater's) and the output registers'.
+The outputs therefore clear several nanoseconds after the pin, and not all
+together. The delays below are timed on each routed layout with the clear
+arcs, from the fall at the pin, at the slow corner with late delays and at
+the fast corner with early ones. Edge 1 is the first rising edge of
+``ch_clk`` at the pin after the fall, and a word is taken as the
+write-strategy unit captures it within its 3.3 ns budget.
+
+=======  ======================  ======================  ==================
+Release  Every ``chan_*`` is 0   No ``chan_*`` moves     Words are 0 from
+         within (slow)           before (fast)           ch_clk edge
+=======  ======================  ======================  ==================
+1.1      7.15 ns                 2.13 ns                 3
+1.2      7.08 ns                 2.11 ns                 2
+1.3      7.39 ns                 2.29 ns                 3
+1.4      7.44 ns                 2.29 ns                 3
+1.5      7.49 ns                 2.33 ns                 3
+2.0      6.66 ns                 1.78 ns                 2
+=======  ======================  ======================  ==================
+
+Releases 1.2, 1.5 and 2.0 are timed on sign-off's extraction of their
+layouts, and releases 1.1, 1.3 and 1.4 on the router's (runs 38 and 39).
+The word captured at the last edge at or before the fall is whole. At most
+one of the words captured between it and the first edge of the last
+column can hold a mix of cleared and old bits, with ``chan_valid`` high or
+low, so the last word that you capture with ``chan_valid`` high before
+such a fall may be corrupt. The fabric domain sees the reset at
+``fab_clk`` edge 1 or 2 through its two-stage synchronizer, and the
+register behind ``s_axis_tready`` loads 0 two edges later.
 
 A buffer manager that was in the middle of a cluster when either reset
 came sends the rest of it as a short cluster. That cluster ends as
@@ -692,6 +736,10 @@ outcomes given below.
        command then drops that cluster with the other committed ones. No
        beat is dropped, because the cluster's ``s_axis_tlast`` has been
        taken.
+   * - ``COMMAND.DISCARD`` acting at the edge at which the fill logic
+       completes a cluster or finds a framing error in it
+     - The discard wins. The cluster is dropped without ``COMMITTED``,
+       without a count and without a framing event.
    * - ``COMMAND.DISCARD`` during a cluster's encode or BIS phase
      - The cluster is dropped. If the fill logic has not yet taken the
        cluster's ``s_axis_tlast`` (the encode phase, and the BIS phase up
@@ -761,6 +809,18 @@ included, and ``REVISION`` reads 0x20. Its outline is smaller and its
 pins stand at new places, on the same sides and in the same order, so its
 abstract is new and a chip places it anew. The locked testbench runs on it
 with release 1.2's bench patch and the new ``REVISION`` value.
+
+Releases 1.1, 1.3 and 1.4 raise ``RECORDED``, ``STOPPED`` and
+``UNDERRUN``, and count ``CLUSTERS_RECORDED``, at the edge that ends the
+first cycle of frame 123, 136 and 137 cycles before the output that
+`Interrupt`_ names. They lose an ending event raised in the last cycles
+before a ``ch_rst_n``, and they commit and record a cluster that the fill
+logic completes at the edge at which a ``COMMAND.DISCARD`` acts, which the
+row of `Concurrent requests`_ on that edge gives otherwise. Releases 1.2,
+1.5 and 2.0 behave as this document says, in the layouts that the release
+notes name. Release 1.4 is a metal-only change of release 1.3, and release
+1.3's spare cells cannot hold this behaviour, so for a new chip at 138 MHz
+take release 1.5.
 
 What differs at the ports is given below. Output slacks are timed on
 sign-off's extraction with the budgets above, at the slow corner for

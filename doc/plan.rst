@@ -269,6 +269,13 @@ Underrun (record bit set)  ``UNDERRUN`` event. The side is disarmed, so output
                            record bit (``STATUS.WAIT_RESTART`` meanwhile).
 =========================  =====================================================
 
+The decision, and the disarm on an underrun, take effect at the deciding
+edge, but the events wait for the output. ``RECORDED`` is raised, and
+``CLUSTERS_RECORDED`` counts, at the edge that ends the last cycle of frame
+123, whether the recording continues or ends. ``STOPPED`` or ``UNDERRUN``
+is raised at the edge that ends the closing cycle. A ``ch_rst_n`` before
+that edge cancels the event.
+
 ``chan_valid`` is high in every cycle of a recording, sync, data and closing
 cycles alike, and low with ``chan_bits`` at 0 between recordings.
 ``chan_frame`` is high in the first sync cycle of each frame. A bank that has
@@ -313,12 +320,19 @@ two-stage synchronizer, asserted and released on ``ch_clk``. It clears the
 channel half of the stream FIFO and the fill logic there, so the cluster
 being filled is discarded, while committed and draining banks are kept.
 
-``ch_rst_n`` is asynchronous. The channel domain enters reset at once and
-leaves it through a reset synchronizer. It ends a recording at once
-(``chan_valid`` falls in the same cycle) and empties both banks. The fabric
-domain sees it through a two-stage synchronizer: ``s_axis_tready`` falls from a
-``fab_clk`` register first, then the fabric half of the FIFO is cleared.
-Beats taken before ``s_axis_tready`` falls belong to the discarded cluster.
+``ch_rst_n`` is asynchronous. Its fall clears the channel domain through
+the registers' asynchronous clears, and the domain leaves reset through a
+reset synchronizer. The fall ends a recording without a closing cycle and
+empties both banks. It reaches the outputs through the synchronizer's
+clear and OR gate, the reset tree (in releases 1.3 to 1.5 also the east
+repeater's clear) and the output registers' clears, so ``chan_*`` are 0
+from the third rising ``ch_clk`` edge after the fall (*percale-enc ports
+and registers*, section *Resets*, gives the delays). The fabric domain sees
+the reset through a two-stage synchronizer whose first stage samples the
+synchronizer's output as data. The register behind ``s_axis_tready`` loads
+0 at the third or fourth rising ``fab_clk`` edge after the fall, and the
+fabric half of the FIFO is cleared at the same edge or the next. Beats
+taken before ``s_axis_tready`` falls belong to the discarded cluster.
 Registers keep their values, but the channel side is disarmed, so a
 recording needs the record bit cleared and set again.
 
@@ -366,7 +380,13 @@ Offset  Name                Access  Fields
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE`` from a register. An event and a
 write of 1 to the same ``IRQ_STATUS`` bit in one cycle leave the bit set.
 Status bits and events cross from the channel domain through two-stage
-synchronizers, so they appear three to four ``fab_clk`` cycles late. A
+synchronizers, so they appear three to four ``fab_clk`` cycles late. The
+toggles that carry ``STOPPED``, ``UNDERRUN`` and ``RECORDED`` are reset by
+``fab_rst_n`` alone, through a reset synchronizer of their own on
+``ch_clk``, so a channel reset leaves them as they are and the register
+file does not mask them. The other events' toggles are cleared by a
+channel reset, and the register file masks their changes while it sees the
+channel in reset. A
 ``STATUS`` read shows the channel state of three to four ``fab_clk`` cycles
 before the edge that ends its data phase. The channel domain counts as in
 reset from ``ch_rst_n`` falling until the second ``ch_clk`` edge after it
@@ -955,7 +975,14 @@ Release 1.1 bounds both clock crossings and ``ch_rst_n`` at 8.0 ns, which
 is under either of its periods but over 7.246 ns. The grade bounds them at
 6.0 ns with ``-ignore_clock_latency``, under one ``ch_clk`` cycle, so that
 the bits of a Gray pointer land within one destination cycle of each
-other and ``chan_*`` fall to 0 in the cycle in which ``ch_rst_n`` asserts.
+other. On ``ch_rst_n`` the bound times only the pin's rise into the reset
+synchronizer's clear pins, in place of their recovery check. The timer
+follows no clear arc, so the fall ends at those pins, and nothing in the
+constraints bounds its way on to ``chan_*``. ``make reset-latency`` and its
+release targets time that way with the clear arcs on each routed layout
+(*percale-enc ports and registers*, section *Resets*). No layout can bring
+``chan_*`` to 0 in the cycle in which ``ch_rst_n`` falls when the fall
+comes late in it.
 
 ``fab_rst_n`` is a single level into its channel synchronizer, with no
 partner bit. Its input budget ends 5.5 ns after the fabric registers' mean
@@ -2053,10 +2080,7 @@ counted accesses, 37.34 mW to budget.
 Sources and build
 ~~~~~~~~~~~~~~~~~
 
-Releases 1.1 to 2.0 stay buildable and byte for byte as released.
-``rtl/``, ``constraints/``, ``fast/``, ``eco/``, ``eco_fast/`` and
-``compact/`` are not edited, and ``make signoff`` checks the five earlier
-DEF checksums and release 1.5's own. The release adds:
+``make signoff`` checks every release's DEF checksum. The release adds:
 
 ==========================================  ===================================================
 File                                        Content
@@ -2068,8 +2092,11 @@ File                                        Content
                                             ``percale_sequencer`` and ``percale_stream_in``, and
                                             the release's own ``percale_ldc_remainder`` and
                                             ``percale_load_register``
+``fast_lp/events.patch``                    the sequencer mend's modulator and register file
+                                            changes, after release 1.4's patches (section
+                                            *Sequencer mend*)
 ``fast_lp/revision.patch``                  REVISION 0x15 in the register file, the bench patch
-                                            and the model, after release 1.4's patches
+                                            and the model, after the events patch
 ``fast_lp/constraints/func.sdc``            release 1.3's functional constraints with the capture
                                             registers named in their groups
 ``fast_lp/flow/``                           settings (read after release 1.3's), and the
@@ -2083,3 +2110,58 @@ File                                        Content
 Every make target runs on the release as ``lp-TARGET``, in
 ``build/percale_enc_fast_lp``. ``make lp-source`` writes the patched copy
 of the sources that its design file names.
+
+Sequencer mend
+--------------
+
+Releases 1.2, 1.5 and 2.0 raise the ending events at the output and let a
+discard win over a commit that the fill logic completes at the same edge,
+as sections *Start, continue and end* and *Registers* state. Releases 1.1
+and 1.3 are frozen without it, and release 1.4, a metal-only change of
+release 1.3, cannot hold it (see below).
+
+In the sequencer (``rtl/percale_sequencer.sv`` through ``eco/rtl.patch``,
+and ``fast_lp/rtl/percale_sequencer.sv``):
+
+- A commit, early-tlast or missing-tlast report in the cycle after a
+  discard acted is refused. The fill logic raised it at the edge at which
+  the discard acted, before it saw ``fill_discard``, so it belongs to the
+  dropped cluster.
+- ``recorded_pending`` and ``ended_on_underrun`` take the decision and
+  hold it to the end of frame 123 and of the closing cycle, which the
+  modulator reports with ``frame_last`` (a register beside ``kind_q`` that
+  marks the last output cycle of each frame) and ``close_q``. Both are
+  cleared by ``ch_rst_n``.
+- The toggles of ``STOPPED``, ``UNDERRUN`` and ``RECORDED`` are reset by
+  ``u_event_reset_sync``, a reset synchronizer on ``ch_clk`` that
+  ``fab_rst_n`` clears, and the register file no longer masks them.
+
+The mend costs one register in the modulator, two in the sequencer, the
+event reset synchronizer's two and the control logic around them.
+
+=============  =======================================  ============================================
+Release        Made as                                  Sources
+=============  =======================================  ============================================
+1.2            engineering change on release 1.1's      ``eco/rtl.patch``, derived and applied by
+               routed layout                            ``make change``
+2.0            new layout                               ``eco/rtl.patch`` and ``compact/rtl``
+1.5            new layout                               ``fast_lp/rtl`` and ``fast_lp/events.patch``
+1.4            not mended                               ``eco_fast/rtl.patch`` as released
+=============  =======================================  ============================================
+
+In release 1.5 the fabric reset's 7.0 ns bound would also cover the
+event synchronizer's clear pins. Its second stage holds the toggles in
+reset for a ``ch_clk`` cycle after the first stage releases, whatever that
+stage resolves to, so the clear pins are bounded at one ``fab_clk`` period
+instead. Releases 1.2 and 2.0 keep release 1.1's 8.0 ns on every crossing.
+
+Release 1.4 would need the mend on release 1.3's spare cells. With the
+register file's part, the copy of the 16-bit ``CLUSTERS_RECORDED``
+counter, whose count condition changes, needs 36 XOR2 where 31 spares
+exist, or 41 NOR2 where 20 exist when it is synthesized without XOR2.
+Without that part, the 97 cells fit the spare kinds, but the spares near
+the sequencer and the register file are taken, so the release's own
+polarity and revision patches move to spares up to 1,640 um from their
+nets, where the assignment allows 820 um. Release 1.4 therefore stays as
+released, and the release notes name release 1.5 for the 138 MHz grade.
+

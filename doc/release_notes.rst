@@ -20,12 +20,69 @@ release, as do the checks of every release's hand-off views. ``make
 signoff`` also counts each release's SRAM accesses on the workload and
 gives its power to budget (*percale-enc specification*, section *Power*).
 
-Run 35 confirms the released figures. ``make -j4 signoff`` ran as one
-command in a clean clone of commit 23e1837, the last commit that changes
-the build, and exited with code 0 after 2 h 45 min. It rebuilt all five
-layouts byte for byte, with every verdict, figure, own check and power to
-budget of runs 32 to 34, and ``make ir-counted`` gave the same drops
-(``runs/r35_release_run.rst``).
+Run 39 mends the cluster sequencer in releases 1.2, 1.5 and 2.0 (section
+*Sequencer mend* below) and signs their new layouts off. Releases 1.1, 1.3
+and 1.4 are unchanged: their DEFs rebuild to the checksums of run 35, which
+ran ``make -j4 signoff`` of the first five configurations as one command
+in a clean clone of commit 23e1837 and exited with code 0 after 2 h 45 min
+(``runs/r35_release_run.rst``), and their figures are those of runs 27 to
+35.
+
+Sequencer mend
+--------------
+
+Three faults that tests at the ports found in every release are mended in
+releases 1.2, 1.5 and 2.0 (*percale-enc specification*, section *Sequencer
+mend*; design review, section *Faults found at the ports*):
+
+* A ``COMMAND.DISCARD`` that acted at the edge at which the fill logic
+  completed a cluster dropped the banks but let the commit through, so the
+  cluster was committed and, once ``RECORD`` was set, recorded. The
+  discard now wins.
+* ``RECORDED`` and its count, ``STOPPED`` and ``UNDERRUN`` were raised at
+  the deciding edge, 136 and 137 cycles before the output that the ports
+  document names, and a ``ch_rst_n`` in frame 123 or in the closing cycle
+  left them raised. They are now raised at the end of frame 123 and of the
+  closing cycle, and an event raised just before a ``ch_rst_n`` still
+  arrives.
+* The documents promised ``chan_*`` at 0 in the cycle in which ``ch_rst_n``
+  falls, which nothing timed. The ports document now gives, for each
+  release, the ``ch_clk`` edge from which they are 0 and the delays behind
+  it (``make reset-latency``, run 38).
+
+``make event-tests`` runs the seven event cases on releases 1.2, 1.5 and
+2.0, where every case passes, and ``make event-tests-bad`` on releases 1.1,
+1.3 and 1.4, where every case fails with its fault. Both are in ``make
+ci``. ``REVISION`` keeps its value in each release, so read the DEF
+checksum below, not the register, to tell a mended layout.
+
+=======  ==========================  =================  ====================================================
+Release  Layout                      DEF checksum       Sign-off (run 39)
+=======  ==========================  =================  ====================================================
+1.2      change on release 1.1,      cf4a1fdf           ``SIGNOFF OPEN``: 29 passed; open: mutants
+         139 cells added
+1.5      new layout                  ceda7818           ``SIGNOFF FAIL``: 25 passed; open: bench, mutants,
+                                                        gatesim; failed: coverage (both now pending, below)
+2.0      new layout                  f9525cfb           ``SIGNOFF OPEN``: 28 passed; open: mutants
+=======  ==========================  =================  ====================================================
+
+Release 1.4 is not mended. It is a metal-only change of release 1.3, and
+release 1.3's spare cells cannot hold the mend: with the register file's
+part, the copied ``CLUSTERS_RECORDED`` counter needs more XOR2 or NOR2
+spares than exist, and without it the spares near the sequencer run out,
+so the release's own patches would move up to 1,640 um from their nets.
+Take release 1.5 for the 138 MHz grade. Releases 1.1 and 1.3 are frozen
+with the faults, so for new chips take releases 1.2, 1.5 or 2.0.
+
+On release 1.5 the locked bench's decision test (seed 8) and the
+coverage run that needs it stay open. The test writes ``IRQ_STATUS`` clear
+as soon as a stopped recording's output has ended, and when an underrun
+follows it expects ``UNDERRUN`` alone, but ``STOPPED`` is specified to
+reach ``IRQ_STATUS`` three to four ``fab_clk`` cycles after the closing
+cycle, so the clear lands first and the bit stays set. At 138 MHz seed 8
+meets that order. At 115 MHz no seed does, so releases 1.2 and 2.0 pass,
+and release 1.4 keeps the old timing.
+The rows stand in ``signoff/pending``.
 
 Release 1.5
 -----------
@@ -42,10 +99,13 @@ section *Release 1.5 low-power grade*). ``REVISION`` reads 0x15. Its
 level is ``percale_enc_fast_lp``, signed off by
 ``signoff/percale_enc_fast_lp.toml`` under release 1.3's limits. It is the
 layout that ``make lp-final`` writes into ``build/percale_enc_fast_lp/``
-at commit 41bbc72 (DEF checksum c849cf23), built and signed off in run
-37, with its hand-off views from ``make handoff-lp``
+(DEF checksum ceda7818), with the sequencer mend since run 39 (section
+*Sequencer mend*), with its hand-off views from ``make handoff-lp``
 (``build/handoff_fast_lp/``). Its sources that differ from release 1.4's
-stand in ``fast_lp/``.
+stand in ``fast_lp/``. The figures and power by unit below are run 37's,
+of its layout before the mend (DEF checksum c849cf23, commit 41bbc72).
+Run 39's figures of the mended layout are in the README: setup +0.134 ns,
+hold +0.034 ns, 743,282 um2 and 39.65 mW to budget.
 
 Changes
 ~~~~~~~
@@ -191,7 +251,11 @@ of eight 512x64, laid out anew on an outline frozen at its own RTL freeze
 (commit 1a21a02): 2,578.6 x 1,289.3 um, 11.8% below release 1.1's die.
 ``REVISION`` reads 0x20, and the ports, registers and cycle behaviour are
 release 1.2's (*percale-enc specification*, section *Release 2.0 compact
-derivative*). The picture shows bank 0's two macros at the north edge and
+derivative*). It is the layout that ``make compact-final`` writes (DEF
+checksum f9525cfb), with the sequencer mend since run 39. The figures
+below are run 32's, of its layout before the mend. Run 39's are in the
+README: setup +0.465 ns, hold +0.059 ns, 673,723 um2 and 45.43 mW to
+budget. The picture shows bank 0's two macros at the north edge and
 bank 1's at the south edge, their pins facing the middle band, the
 corridor with the trunk on the centre line, the input and encoders in the
 west strip and the frame builder and modulator in the east strip.
@@ -714,12 +778,16 @@ Release 1.2
    :width: 600
    :alt: cells of the release 1.2 change
 
-The pictures show release 1.2's routed block and, in red, the 49 cells
-that it added to release 1.1's layout. They stand at the register file and
-sequencer on the west edge, and at the channel output on the east edge.
+The pictures show release 1.2's routed block and, in red, the 147 cells
+that it adds to release 1.1's layout (139 that sign-off counts and the 8
+free ties beside the ``REVISION`` ties). They stand at the register file
+and sequencer on the west edge, and at the modulator and channel output
+on the east edge.
 
-Release 1.2 is the layout that ``make change`` writes at commit 2a7a944
-into ``build/percale_enc_eco/``, built and checked in run 23, with its
+Release 1.2 is the layout that ``make change`` writes into
+``build/percale_enc_eco/`` (DEF checksum cf4a1fdf), with the sequencer
+mend since run 39 (section *Sequencer mend*), and first built and checked
+in run 23 at commit 2a7a944, with its
 hand-off views from ``make handoff-eco`` (``build/handoff_eco/``). It adds
 ``CTRL.MARK_POLARITY``, which complements ``chan_bits`` for a whole
 recording, and ``REVISION`` (0x028, 0x12), as specified in *percale-enc
@@ -735,26 +803,31 @@ a ``[frozen]`` table against release 1.1's DEF.
 Figures
 ~~~~~~~
 
-=============================  ==========  ========================================
-Figure of the change           Goal        Release 1.2 (run 23)
-=============================  ==========  ========================================
-Cells moved                    0           0
-Cells removed                  0           0
-Cells added                    <= 150      41 (40 of the list, 1 repair buffer)
-Nets routed again              <= 500      103
-Cells resized                  reported    0
-Router violations, overflow    none        0, none
-=============================  ==========  ========================================
+=============================  ==========  =====================  ======================================
+Figure of the change           Goal        Run 23                 Run 39, with the sequencer mend
+=============================  ==========  =====================  ======================================
+Cells moved                    0           0                      0
+Cells removed                  0           0                      0
+Cells added                    <= 150      41 (1 repair buffer)   139 (5 repair buffers)
+Nets routed again              <= 500      103                    345
+Cells resized                  reported    0                      0
+Router violations, overflow    none        0, none                0, none
+Setup, slow                    >= 0        +0.705 ns              +0.108 ns (``fab_rst_n`` into
+                                                                  ``u_event_reset_sync``, 8.0 ns bound)
+=============================  ==========  =====================  ======================================
 
-The 41 cells are 4 registers (``mark_polarity``, the two stages of
+In run 23 the 41 cells were 4 registers (``mark_polarity``, the two stages of
 ``u_sequencer.u_polarity_sync`` and ``u_modulator.polarity_held``), 8
 ``REVISION`` ties, 28 gates that patch the old drivers of ``chan_bits`` and
 ``ahb_hrdata`` and load the new registers, and one repeater on the
 synchronized polarity. Eight spare ties of the other value stand beside
 the ``REVISION`` ties (1.9 to 26.8 um away) and drive nothing, so sign-off
-does not count them. Against release 1.1, setup and hold are unchanged to
-the ps, power on the workload rose from 42.36 mW to 42.39 mW, and the
-routed cell area from 739,843 um2 to 740,595 um2.
+does not count them. Against release 1.1, setup and hold stayed unchanged
+to the ps, power on the workload rose from 42.36 mW to 42.39 mW, and the
+routed cell area from 739,843 um2 to 740,595 um2. With the mend (run 39)
+the power is 42.42 mW, the routed cell area 741,848 um2 and the power to
+budget 50.47 mW, and the thinnest setup path is the fabric reset into the
+event reset synchronizer.
 
 Release run
 ~~~~~~~~~~~
