@@ -49,6 +49,9 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 36   ``r36_release_1_5...``      GDS, timing   +0.078 sgn    0         +0.013 sgn  857 adj   0      741,759
 37   ``r37_release_1_5``         sign-off      +0.046 sgn    0         +0.012 sgn  925 adj   0      740,549
 38   ``r38_reset_latency``       timing        n/a           n/a       n/a         n/a       n/a    n/a
+39   ``r39_sequencer_mend``      sign-off      +0.108 sgn    0         +0.062 sgn  n/a       0      741,848
+39   ``r39_sequencer_mend``      sign-off      +0.465 sgn    0         +0.059 sgn  2 adj     0      673,723
+39   ``r39_sequencer_mend``      sign-off      +0.134 sgn    0         +0.034 sgn  1043 adj  0      743,282
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
 ``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and
@@ -121,3 +124,7 @@ Run 38 changes no layout. It times the fall of ``ch_rst_n`` through the
 asynchronous clears to the channel outputs and into the fabric domain on
 releases 1.1 to 1.4 (``make reset-latency``), with figures for the
 documents and the constraints' comments.
+
+Run 39 mends the cluster sequencer and signs off the new layouts of
+releases 1.2, 2.0 and 1.5, one row each in that order. Release 1.4 could
+not take the mend on its spare cells and is unchanged.

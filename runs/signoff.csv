@@ -18,35 +18,35 @@ percale_enc,wire_length_um,3.6869e+06
 percale_enc_compact,bench_cycles,74683
 percale_enc_compact,bench_fill_cycles,6426
 percale_enc_compact,bench_frame_cycles,137
-percale_enc_compact,cell_area_um2,675222
+percale_enc_compact,cell_area_um2,673723
 percale_enc_compact,core_area_um2,3.09346e+06
 percale_enc_compact,die_area_um2,3.32459e+06
-percale_enc_compact,excepted_endpoints,846
+percale_enc_compact,excepted_endpoints,860
 percale_enc_compact,exceptions,14
-percale_enc_compact,hold_slack_ns,0.081574
+percale_enc_compact,hold_slack_ns,0.059146
 percale_enc_compact,max_delays_ns,28
 percale_enc_compact,period_ns,8.695
-percale_enc_compact,power_mw,38.2642
-percale_enc_compact,setup_slack_ns,0.547939
-percale_enc_compact,synth_cells,29054
-percale_enc_compact,timed_endpoints,39335
-percale_enc_compact,wire_length_um,2.53921e+06
+percale_enc_compact,power_mw,38.0452
+percale_enc_compact,setup_slack_ns,0.465437
+percale_enc_compact,synth_cells,28663
+percale_enc_compact,timed_endpoints,39363
+percale_enc_compact,wire_length_um,2.48377e+06
 percale_enc_eco,bench_cycles,74683
 percale_enc_eco,bench_fill_cycles,6426
 percale_enc_eco,bench_frame_cycles,137
-percale_enc_eco,cell_area_um2,740595
+percale_enc_eco,cell_area_um2,741848
 percale_enc_eco,core_area_um2,3.52133e+06
 percale_enc_eco,die_area_um2,3.76751e+06
-percale_enc_eco,excepted_endpoints,1358
+percale_enc_eco,excepted_endpoints,1372
 percale_enc_eco,exceptions,14
-percale_enc_eco,hold_slack_ns,0.062292
+percale_enc_eco,hold_slack_ns,0.062463
 percale_enc_eco,max_delays_ns,28
 percale_enc_eco,period_ns,8.695
-percale_enc_eco,power_mw,42.3874
-percale_enc_eco,setup_slack_ns,0.705209
-percale_enc_eco,synth_cells,30179
-percale_enc_eco,timed_endpoints,45769
-percale_enc_eco,wire_length_um,3.69213e+06
+percale_enc_eco,power_mw,42.4177
+percale_enc_eco,setup_slack_ns,0.108352
+percale_enc_eco,synth_cells,29759
+percale_enc_eco,timed_endpoints,45797
+percale_enc_eco,wire_length_um,3.70287e+06
 percale_enc_fast,bench_cycles,75504
 percale_enc_fast,bench_fill_cycles,7228
 percale_enc_fast,bench_frame_cycles,137
@@ -84,17 +84,17 @@ percale_enc_fast_eco,wire_length_um,3.81447e+06
 percale_enc_fast_lp,bench_cycles,75504
 percale_enc_fast_lp,bench_fill_cycles,7228
 percale_enc_fast_lp,bench_frame_cycles,137
-percale_enc_fast_lp,cell_area_um2,740549
+percale_enc_fast_lp,cell_area_um2,743282
 percale_enc_fast_lp,core_area_um2,3.52133e+06
 percale_enc_fast_lp,die_area_um2,3.76751e+06
-percale_enc_fast_lp,excepted_endpoints,2383
-percale_enc_fast_lp,exceptions,17
-percale_enc_fast_lp,hold_slack_ns,0.011969
-percale_enc_fast_lp,max_delays_ns,33
+percale_enc_fast_lp,excepted_endpoints,2401
+percale_enc_fast_lp,exceptions,18
+percale_enc_fast_lp,hold_slack_ns,0.033733
+percale_enc_fast_lp,max_delays_ns,43
 percale_enc_fast_lp,multicycles,3
 percale_enc_fast_lp,period_ns,7.246
-percale_enc_fast_lp,power_mw,30.2536
-percale_enc_fast_lp,setup_slack_ns,0.046454
-percale_enc_fast_lp,synth_cells,25580
-percale_enc_fast_lp,timed_endpoints,46151
-percale_enc_fast_lp,wire_length_um,3.72807e+06
+percale_enc_fast_lp,power_mw,30.1021
+percale_enc_fast_lp,setup_slack_ns,0.134363
+percale_enc_fast_lp,synth_cells,25670
+percale_enc_fast_lp,timed_endpoints,46179
+percale_enc_fast_lp,wire_length_um,3.78002e+06
