@@ -824,7 +824,9 @@ take release 1.5.
 
 What differs at the ports is given below. Output slacks are timed on
 sign-off's extraction with the budgets above, at the slow corner for
-setup and the fast corner for hold (runs 23, 27, 28, 32 and 37).
+setup and the fast corner for hold (runs 23, 27 and 28, and run 39 for
+releases 1.5 and 2.0). In run 39 release 1.2 stays within 2 ps of run
+23.
 
 .. list-table::
    :header-rows: 1
@@ -886,26 +888,26 @@ setup and the fast corner for hold (runs 23, 27, 28, 32 and 37).
      - +4.118 ns
      - +2.840 ns
      - +2.834 ns
-     - +2.988 ns
-     - +4.184 ns
+     - +2.883 ns
+     - +4.275 ns
    * - ``chan_bits`` output slack, hold
      - +0.208 ns
      - +0.184 ns
      - +0.181 ns
-     - +0.179 ns
-     - +0.211 ns
+     - +0.203 ns
+     - +0.190 ns
    * - ``ahb_hrdata`` output slack, setup
      - +3.887 ns
      - +3.964 ns
      - +3.945 ns
-     - +3.825 ns
-     - +3.957 ns
+     - +3.924 ns
+     - +3.771 ns
    * - ``ahb_hrdata`` output slack, hold
      - +0.171 ns
      - +0.166 ns
      - +0.167 ns
-     - +0.147 ns
-     - +0.161 ns
+     - +0.151 ns
+     - +0.170 ns
    * - Fill of a cluster at full stream rate (``P`` = 8, workload run)
      - 6,426 cycles
      - 7,228 cycles

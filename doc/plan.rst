@@ -374,7 +374,8 @@ Offset  Name                Access  Fields
 0x020   FRAMING_ERRORS      RO      [15:0] count of EARLY_TLAST and
                                     MISSING_TLAST events
 0x024   PARAMETERS          RO      [3:0] PARALLEL_CODEWORDS
-0x028   REVISION            RO      [7:0] 0x12 (from 1.2)
+0x028   REVISION            RO      [7:0] the release, from 1.2 (see
+                                    *percale-enc ports and registers*)
 ======  ==================  ======  =========================================
 
 ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE`` from a register. An event and a
