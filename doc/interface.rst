@@ -576,15 +576,17 @@ clear their enables. A recording cut short by ``ch_rst_n`` raises neither
 ``STOPPED`` nor ``UNDERRUN``, and events that occur while ``fab_rst_n`` is
 asserted are lost.
 
-Each event is raised at the rising edge of ``ch_clk`` that ends the cycle
-named in the table, and it reaches ``IRQ_STATUS`` and its counter three to
-four ``fab_clk`` cycles later. ``RECORDED`` is raised at the end of frame
-123 whether the recording continues or ends, and ``STOPPED`` and
-``UNDERRUN`` at the end of the closing cycle, after the decision that
-chose them. A ``ch_rst_n`` that falls in frame 123 therefore leaves no
+Each event reaches ``IRQ_STATUS`` and its counter three to four
+``fab_clk`` cycles after the rising edge of ``ch_clk`` that raises it.
+``RECORDED`` is raised at the edge that ends the last cycle of frame 123,
+whether the recording continues or ends, and ``STOPPED`` and ``UNDERRUN``
+at the edge that ends the closing cycle, after the decision that chose
+them. A ``ch_rst_n`` that falls in frame 123 therefore leaves no
 ``RECORDED`` and no count, and one that falls in the closing cycle leaves
-``RECORDED`` and its count but no ``STOPPED`` or ``UNDERRUN``. An event
-that is raised before ``ch_rst_n`` falls still reaches ``IRQ_STATUS``.
+``RECORDED`` and its count but no ``STOPPED`` or ``UNDERRUN``. These three
+events still reach ``IRQ_STATUS`` when ``ch_rst_n`` falls after they are
+raised. A ``COMMITTED``, ``EARLY_TLAST`` or ``MISSING_TLAST`` raised less
+than about two ``fab_clk`` cycles before ``ch_rst_n`` falls can be lost.
 Releases 1.1, 1.3 and 1.4 differ here (see `Releases`_).
 
 Resets

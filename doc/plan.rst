@@ -2121,8 +2121,8 @@ as sections *Start, continue and end* and *Registers* state. Releases 1.1
 and 1.3 are frozen without it, and release 1.4, a metal-only change of
 release 1.3, cannot hold it (see below).
 
-In the sequencer (``rtl/percale_sequencer.sv`` through ``eco/rtl.patch``,
-and ``fast_lp/rtl/percale_sequencer.sv``):
+The mend touches the sequencer, the modulator's output stage, the register
+file and the top level:
 
 - A commit, early-tlast or missing-tlast report in the cycle after a
   discard acted is refused. The fill logic raised it at the edge at which
