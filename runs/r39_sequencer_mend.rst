@@ -141,8 +141,14 @@ shift-mode removal of ``ch_rst_n`` into its synchronizer.
 Not run
 -------
 
-``make ir-counted`` and ``make unit-power`` were not run, since they read
-release 1.3's sign-off, which this run did not repeat. The hand-off views
+``make ir-counted`` and ``make unit-power`` were not run as targets, since
+they read release 1.3's sign-off, which this run did not repeat.
+Sign-off's power and IR checks with the counted SRAM power
+(``signoff/percale_enc_compact_ir.toml`` and
+``signoff/percale_enc_fast_lp_ir.toml``, 1.9 and 1.22 mW an SRAM where the
+counts need 1.895 and 1.216 mW) were run by hand on releases 2.0 and 1.5.
+Both pass, with the worst rail at 0.057% and 0.100%, as at sign-off's own
+power. The power by unit of release 1.5 was not split again. The hand-off views
 of releases 1.2, 1.5 and 2.0 were written and checked with ``make
 handoff-*`` and ``make check-handoff-*``, and all three checks pass, with the LEF pins of releases 1.2 and 1.5 equal to release 1.1's and those of release 2.0 on its sides, layers and order. Releases 1.1, 1.3 and 1.4
 were not signed off again; their layouts rebuild to their checksums, and
