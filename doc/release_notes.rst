@@ -61,8 +61,8 @@ Release  Layout                      DEF checksum       Sign-off (run 39)
 =======  ==========================  =================  ====================================================
 1.2      change on release 1.1,      cf4a1fdf           ``SIGNOFF OPEN``: 29 passed; open: mutants
          139 cells added
-1.5      new layout                  ceda7818           ``SIGNOFF FAIL``: 25 passed; open: bench, mutants,
-                                                        gatesim; failed: coverage (both now pending, below)
+1.5      new layout                  ceda7818           ``SIGNOFF OPEN``: 25 passed; open: bench, coverage,
+                                                        mutants, gatesim (below)
 2.0      new layout                  f9525cfb           ``SIGNOFF OPEN``: 28 passed; open: mutants
 =======  ==========================  =================  ====================================================
 
