@@ -82,7 +82,10 @@ Sequencer and modulator only      97 cells of the spare kinds, but a patch of th
                                   1,000 um and 1,640 um as the allowed span was widened
 ================================  ==============================================================
 
-``make fast-change`` rebuilds release 1.4's DEF to its checksum again.
+``make fast-change`` rebuilds release 1.4's DEF to its checksum again. In a
+fresh clone of commit 2e6bf04 with an empty build folder, ``make change``,
+``make compact-final`` and ``make lp-final`` rebuilt releases 1.1, 1.2,
+2.0 and 1.5 to the checksums that the tree holds.
 
 Sign-off
 --------
