@@ -682,7 +682,8 @@ mend*).
        closing cycle, and the sequencer holds the decision's events until
        then. Their toggles are reset by ``fab_rst_n`` alone, through a
        synchronizer of their own, and the register file does not mask
-       them, so an event raised just before a ``ch_rst_n`` still arrives.
+       them, so a ``RECORDED``, ``STOPPED`` or ``UNDERRUN`` raised before a
+       ``ch_rst_n`` still arrives.
      - ``make event-tests``, cases ``event_stop``, ``event_underrun``,
        ``event_pair``, ``reset_frame`` and ``reset_closing``, each timing
        ``irq`` against the output edges; run 39

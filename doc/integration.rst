@@ -30,8 +30,10 @@ releases tells them apart by the checksum. What changes for software:
   reset the channel domain or switch the write path off as soon as
   ``STOPPED`` or ``UNDERRUN`` arrives. They came 136 and 137 cycles earlier
   before the mend.
-* A ``COMMAND.DISCARD`` never lets the cluster that it meets be recorded.
-* An event raised just before a ``ch_rst_n`` still reaches ``IRQ_STATUS``.
+* A ``COMMAND.DISCARD`` that acts at the edge at which the fill logic
+  completes a cluster drops that cluster, without ``COMMITTED``.
+* A ``RECORDED``, ``STOPPED`` or ``UNDERRUN`` raised before a ``ch_rst_n``
+  still reaches ``IRQ_STATUS``.
 
 The ports, pins, abstract and register map do not change. Release 2.0's
 and release 1.5's layouts are new, with the same outline and pins as

@@ -43,8 +43,8 @@ mend*; design review, section *Faults found at the ports*):
   the deciding edge, 136 and 137 cycles before the output that the ports
   document names, and a ``ch_rst_n`` in frame 123 or in the closing cycle
   left them raised. They are now raised at the end of frame 123 and of the
-  closing cycle, and an event raised just before a ``ch_rst_n`` still
-  arrives.
+  closing cycle, and a ``RECORDED``, ``STOPPED`` or ``UNDERRUN`` raised
+  before a ``ch_rst_n`` still arrives.
 * The documents promised ``chan_*`` at 0 in the cycle in which ``ch_rst_n``
   falls, which nothing timed. The ports document now gives, for each
   release, the ``ch_clk`` edge from which they are 0 and the delays behind
