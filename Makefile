@@ -170,9 +170,8 @@ eco-derive-bad:
 	python3 tests/cases/eco_derive_bad.py
 
 # Event and discard tests at the ports, on each release's RTL folder with its SRAM model and ch_clk period
-# Releases 1.2, 1.5 and 2.0 must pass every case in EVENT_CASES. Releases 1.1 and 1.3 are frozen with both
-# sequencer faults, and release 1.4, a metal-only change of release 1.3, keeps them, so there every case must
-# fail, and with the message that the list gives for it.
+# Releases 1.2, 1.4, 1.5 and 2.0 must pass every case in EVENT_CASES. Releases 1.1 and 1.3 are frozen with both
+# sequencer faults, so there every case must fail, and with the message that the list gives for it.
 EVENT_DIR := build/event_tests
 EVENT_CASES := tests/cases/event_cases.txt
 EVENT_BENCH := tb/sg13g2_slgcp_1.sv tb/percale_enc_event_tb.sv
@@ -200,25 +199,25 @@ define event_release
 endef
 
 .PHONY: event-tests event-tests-bad
-event-tests: eco-source lp-rtl-folder compact-rtl-folder
+event-tests: eco-source fast-eco-rtl-folder lp-rtl-folder compact-rtl-folder
 	rm -f $(EVENT_DIR)/$@.missed
 	$(call event_release,1.2,$(ECO_SOURCE)/rtl,$(ECO_DESIGN_JSON),$(call SRAM_MODELS,$(SRAM)),pass)
+	$(call event_release,1.4,$(FAST_ECO_RTL_DIR),$(FAST_ECO_DESIGN_JSON),fast/sim/$(SRAM).sv,pass)
 	$(call event_release,1.5,$(LP_RTL_DIR),$(LP_DESIGN_JSON),fast/sim/$(SRAM).sv,pass)
 	$(call event_release,2.0,$(COMPACT_RTL_DIR),$(COMPACT_DESIGN_JSON),$(call SRAM_MODELS,$(COMPACT_SRAM)),pass)
 	test ! -e $(EVENT_DIR)/$@.missed || { echo "$@: $$(wc -l < $(EVENT_DIR)/$@.missed) cases failed"; exit 1; }
-	echo "$@: every case passed on releases 1.2, 1.5 and 2.0"
+	echo "$@: every case passed on releases 1.2, 1.4, 1.5 and 2.0"
 
-event-tests-bad: fast-rtl-folder metal-rtl-folder
+event-tests-bad: fast-rtl-folder
 	rm -f $(EVENT_DIR)/$@.missed
 	$(call event_release,1.1,rtl,$(DESIGN_JSON),$(call SRAM_MODELS,$(SRAM)),fail)
 	$(call event_release,1.3,$(FAST_RTL_DIR),fast/design.json,fast/sim/$(SRAM).sv,fail)
-	$(call event_release,1.4,$(METAL_RTL_DIR),$(METAL_DESIGN_JSON),fast/sim/$(SRAM).sv,fail)
 	test ! -e $(EVENT_DIR)/$@.missed || { echo "$@: $$(wc -l < $(EVENT_DIR)/$@.missed) cases did not fail on the fault"; exit 1; }
-	echo "$@: every case failed on the faults of releases 1.1, 1.3 and 1.4"
+	echo "$@: every case failed on the faults of releases 1.1 and 1.3"
 
 # Everything that CI runs
-ci-fast-eco: metal-source
-	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out $(METAL_SIGNOFF_RUN).function
+ci-fast-eco: fast-eco-source
+	signoff run $(FAST_ECO_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) --only lock,design,bench --out $(FAST_ECO_SIGNOFF_RUN).function
 
 ci: check-tools ci-lock ci-eco ci-fast ci-fast-eco eco-derive-bad place_detail equiv early check-floorplan check-floorplan-bad check-flow-faults \
     ci-compact-layout ci-lp-layout sram-power-bad checkout-writes-bad unit-power-bad event-tests event-tests-bad
@@ -295,8 +294,8 @@ sram-power-eco: eco-source
 sram-power-fast:
 	$(call sram_power,release 1.3,release_1_3,$(FAST_BUILD_DIR),fast/design.json,$(SRAM),$(FAST_SIGNOFF_RUN),$(FAST_SRAM_ESTIMATE_MW))
 
-sram-power-fast-eco: metal-source
-	$(call sram_power,release 1.4,release_1_4,$(METAL_BUILD_DIR),$(METAL_DESIGN_JSON),$(SRAM),$(METAL_SIGNOFF_RUN),$(FAST_SRAM_ESTIMATE_MW))
+sram-power-fast-eco: fast-eco-source
+	$(call sram_power,release 1.4,release_1_4,$(FAST_ECO_BUILD_DIR),$(FAST_ECO_DESIGN_JSON),$(SRAM),$(FAST_ECO_SIGNOFF_RUN),$(FAST_SRAM_ESTIMATE_MW))
 
 sram-power-compact: compact-source
 	$(call sram_power,release 2.0,release_2_0,$(COMPACT_BUILD_DIR),$(COMPACT_DESIGN_JSON),$(COMPACT_SRAM),$(COMPACT_SIGNOFF_RUN),$(COMPACT_SRAM_ESTIMATE_MW))
@@ -617,7 +616,7 @@ reset-latency-eco: change
 	$(MAKE) reset-latency $(ECO_CHECKS)
 
 reset-latency-fast-eco: fast-change
-	$(MAKE) reset-latency $(METAL_CHECKS)
+	$(MAKE) reset-latency $(FAST_ECO_CHECKS)
 
 RESET_CASES = $(abspath $(CHECK_DIR)/cases)
 
@@ -1000,7 +999,7 @@ fast-rtl-folder:
 
 # Sign-off of the grade, and the project's own checks on its layout
 signoff-fast: fast-layout
-	sha256sum --check $(METAL_START_SUM)
+	sha256sum --check $(FAST_START_SUM)
 	signoff run $(FAST_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(FAST_SIGNOFF_RUN)
 	$(MAKE) own-checks-fast
 	$(MAKE) fast-record-figures
@@ -1106,48 +1105,58 @@ check-handoff-fast:
 	test -s build/handoff/percale_enc.lef || $(MAKE) handoff
 	$(MAKE) fast-check-handoff fast-check-handoff-bad
 
-# Release 1.4: the register fields of release 1.2 on the grade, in metal alone
-# The grade's sources stay as released. The patches in eco_fast/ apply to a copy of the grade's sources, and the
-# change uses only the grade's spare cells (fast/spare_cells.txt) on its routed layout.
-METAL_DIR := build/fast_eco
-METAL_SOURCE := $(METAL_DIR)/source
-METAL_PATCHES := $(sort $(wildcard eco_fast/*.patch))
-METAL_DESIGN_JSON := $(METAL_SOURCE)/fast/design.json
-METAL_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_DESIGN_JSON)"))["files"]))')
-METAL_START_SUM := eco/release_1_3.sha256
-METAL_BUILD_DIR := build/percale_enc_fast_eco
-METAL_SIGNOFF_CONFIG := signoff/percale_enc_fast_eco.toml
-METAL_SIGNOFF_RUN := build/signoff/$(TOP)_fast_eco
+# Release 1.4: release 1.2's register fields and sequencer mend on the grade, as an engineering change
+# The grade's sources stay as released. The patches in eco_fast/ apply to a copy of the grade's sources, which is
+# synthesized with the release's own constraints (eco_fast/constraints/func.sdc), derived into a list of cells
+# and connections against the grade's routed netlist, and applied to the grade's routed layout by flow/change.tcl.
+FAST_ECO_DIR := build/fast_eco
+FAST_ECO_SOURCE := $(FAST_ECO_DIR)/source
+FAST_FIELD_PATCHES := eco_fast/bench.patch eco_fast/design.patch eco_fast/model.patch eco_fast/rtl.patch
+FAST_ECO_PATCHES := $(FAST_FIELD_PATCHES) eco_fast/events.patch
+FAST_ECO_DESIGN_JSON := $(FAST_ECO_SOURCE)/fast/design.json
+FAST_ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(FAST_ECO_DESIGN_JSON)"))["files"]))')
+FAST_ECO_SDC := eco_fast/constraints/func.sdc
+FAST_ECO_CONFIG := eco_fast/flow/config.tcl
+FAST_START_SUM := eco/release_1_3.sha256
+FAST_ECO_LIST := $(FAST_ECO_DIR)/change.eco
+FAST_ECO_BUILD_DIR := build/percale_enc_fast_eco
+FAST_ECO_SIGNOFF_CONFIG := signoff/percale_enc_fast_eco.toml
+FAST_ECO_SIGNOFF_RUN := build/signoff/$(TOP)_fast_eco
+# The patch of the AHB read data loads the register file's word address bit 0 from a register, which no copy can
+# relieve, so its ninth load is left to the change's repair, which buffers the net.
+FAST_ECO_OPTIONS := $(ECO_OPTIONS) --ignore 'spare_*' --buffer-crowded
 
-.PHONY: metal-source metal-synth metal-start
+.PHONY: fast-eco-source fast-eco-synth fast-eco-list fast-eco-start fast-change
 
-$(METAL_DIR)/%.inputs: FORCE
+$(FAST_ECO_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@new=$@.new.$$$$; sha256sum $(INPUTS.metal_$*) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+	@new=$@.new.$$$$; sha256sum $(INPUTS.fast_eco_$*) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
-INPUTS.metal_source = $(METAL_PATCHES) fast/design.json $(wildcard rtl/* fast/rtl/* fast/tb/* fast/sim/* tb/* model/*.py) \
+INPUTS.fast_eco_source = $(FAST_ECO_PATCHES) fast/design.json $(wildcard rtl/* fast/rtl/* fast/tb/* fast/sim/* tb/* model/*.py) \
     scripts/relocate_design.py
-INPUTS.metal_synth = $(METAL_RTL_FILES) tools/synth.tcl tools/tools.mk fast/constraints/func.sdc
+INPUTS.fast_eco_synth = $(FAST_ECO_RTL_FILES) tools/synth.tcl tools/tools.mk $(FAST_ECO_SDC)
+INPUTS.fast_eco_derive = $(FAST_ECO_DIR)/synth/synth.v $(FAST_BUILD_DIR)/final.def scripts/eco_derive.py $(FAST_ECO_DIR)/options.txt
 
-$(METAL_DIR)/synth.inputs: $(METAL_DESIGN_JSON)
+$(FAST_ECO_DIR)/synth.inputs: $(FAST_ECO_DESIGN_JSON)
+$(FAST_ECO_DIR)/derive.inputs: $(FAST_ECO_DIR)/synth/synth.v $(FAST_ECO_DIR)/options.txt | fast-eco-start
 
 # Patched copy of the grade's sources
-metal-source: $(METAL_DESIGN_JSON)
+fast-eco-source: $(FAST_ECO_DESIGN_JSON)
 
-$(METAL_DESIGN_JSON): $(METAL_DIR)/source.inputs
-	rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE)
-	cp -r rtl tb model fast $(METAL_SOURCE)/
-	for patch in $(METAL_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(METAL_SOURCE) < $$patch; done
-	python3 scripts/relocate_design.py $(METAL_DESIGN_JSON) $(METAL_SOURCE) rtl tb model fast
+$(FAST_ECO_DESIGN_JSON): $(FAST_ECO_DIR)/source.inputs
+	rm -rf $(FAST_ECO_SOURCE) && mkdir -p $(FAST_ECO_SOURCE)
+	cp -r rtl tb model fast $(FAST_ECO_SOURCE)/
+	for patch in $(FAST_ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(FAST_ECO_SOURCE) < $$patch; done
+	python3 scripts/relocate_design.py $(FAST_ECO_DESIGN_JSON) $(FAST_ECO_SOURCE) rtl tb model fast
 
 # Synthesis of the patched copy at the grade's clock
-metal-synth: $(METAL_DIR)/synth/synth.v
+fast-eco-synth: $(FAST_ECO_DIR)/synth/synth.v
 
-$(METAL_DIR)/synth/synth.v: FUNC_SDC := fast/constraints/func.sdc
-$(METAL_DIR)/synth/synth.v: $(METAL_DIR)/synth.inputs $(METAL_DESIGN_JSON)
+$(FAST_ECO_DIR)/synth/synth.v: FUNC_SDC := $(FAST_ECO_SDC)
+$(FAST_ECO_DIR)/synth/synth.v: $(FAST_ECO_DIR)/synth.inputs $(FAST_ECO_DESIGN_JSON)
 	@echo "synth: patched $(TOP) of the grade with $(PARAMETERS)"
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call synthesize,$(@D),$(METAL_RTL_FILES))
+	$(call synthesize,$(@D),$(FAST_ECO_RTL_FILES))
 
 # The grade's layout, built once in a make run for its own sign-off and for the change
 .PHONY: fast-layout
@@ -1155,205 +1164,124 @@ fast-layout:
 	$(MAKE) fast-final
 
 # The start must be the grade's routed layout, to the byte
-metal-start: fast-layout
-	sha256sum --check $(METAL_START_SUM)
+fast-eco-start: fast-layout
+	sha256sum --check $(FAST_START_SUM)
 
-# Cells and connections of the change on the grade's routed netlist, and their spares
-# The derivation maps the patch logic onto the spare kinds alone and keeps the new registers off the chains;
-# the assignment puts each cell on a spare by distance to its pins, each register on a spare flop of its clock,
-# and repeats the synchronized polarity through bank 0's pin channel.
-comma := ,
-space := $(subst ,, )
-METAL_PATCH_CELLS := $(subst $(space),$(comma),sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_and2_1 sg13g2_xor2_1 \
-    sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a21o_1 sg13g2_mux2_1)
-METAL_DERIVE_OPTIONS := --near 'u_sequencer.u_polarity_sync.*=u_sequencer.u_record_sync.*' --first-stage '*stage1_q*' \
-    --max-fanout 8 --constant 'scan_en=0,test_mode=0' --off-chain --ignore 'spare_*' --buffer-crowded \
-    --patch-cells $(METAL_PATCH_CELLS)
-METAL_ASSIGN_OPTIONS := --repeat 'u_sequencer.u_polarity_sync.q=sequencer,west_8,bank0_1,bank0_2,east_3' \
-    --max-fanout 8 --max-span 820
-METAL_DERIVED := $(METAL_DIR)/derived.eco
-METAL_LIST := $(METAL_DIR)/metal.eco
-METAL_REPORT := eco_fast/spare_change.txt
-METAL_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF)
+# Cells and connections of the change, in the grade's routed names; the grade's spare cells stay as they are
+fast-eco-list: $(FAST_ECO_LIST)
 
-.PHONY: metal-list fast-change metal-assign-bad
-
-INPUTS.metal_derive = $(METAL_DIR)/synth/synth.v $(FAST_BUILD_DIR)/final.def scripts/eco_derive.py $(METAL_DIR)/options.txt
-INPUTS.metal_list = $(METAL_DERIVED) $(SPARE_LIST) scripts/spare_assign.py $(METAL_DIR)/options.txt
-
-# The options as a file, rewritten only when they change
-$(METAL_DIR)/options.txt: FORCE
+$(FAST_ECO_DIR)/options.txt: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' "derive $(METAL_DERIVE_OPTIONS)" "assign $(METAL_ASSIGN_OPTIONS)" > $@.new
+	@printf '%s\n' "derive $(FAST_ECO_OPTIONS)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(METAL_DERIVED): $(METAL_DIR)/derive.inputs | metal-start
+$(FAST_ECO_LIST): $(FAST_ECO_DIR)/derive.inputs
 	python3 scripts/eco_derive.py --start $(FAST_BUILD_DIR)/final.v --def $(FAST_BUILD_DIR)/final.def \
-	    --chains $(FAST_BUILD_DIR)/scan_chains.txt --new $(METAL_DIR)/synth/synth.v --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
-	    $(METAL_DERIVE_OPTIONS) --out $@.new | tee $(METAL_DIR)/derive.log
+	    --chains $(FAST_BUILD_DIR)/scan_chains.txt --new $(FAST_ECO_DIR)/synth/synth.v --lib $(CELL_LIB_SLOW) --lib $(SRAM_LIB_SLOW) \
+	    $(FAST_ECO_OPTIONS) --out $@.new | tee $(FAST_ECO_DIR)/change.log
 	mv $@.new $@
 
-$(METAL_DIR)/derive.inputs: $(METAL_DIR)/synth/synth.v $(METAL_DIR)/options.txt | metal-start
-$(METAL_DIR)/list.inputs: $(METAL_DERIVED)
+# The change on the grade's routed layout
+FAST_ECO_SETTINGS := $(FAST_ECO_CONFIG) fast/flow/config.tcl flow/config.tcl flow/ties.tcl fast/constraints/func.sdc $(FAST_ECO_SDC) \
+    tools/tools.mk \
+    $(wildcard tools/hooks/*.tcl)
+INPUTS.fast_eco_change = $(FAST_ECO_LIST) $(FAST_BUILD_DIR)/final.def flow/change.tcl flow/change_extract.tcl flow/stream.py \
+    $(FAST_ECO_SETTINGS)
 
-metal-list: $(METAL_LIST)
+$(FAST_ECO_DIR)/change.inputs: $(FAST_ECO_LIST) | fast-eco-start
 
-$(METAL_LIST): $(METAL_DIR)/list.inputs
-	python3 scripts/spare_assign.py --change $(METAL_DERIVED) --spares $(SPARE_LIST) --def $(FAST_BUILD_DIR)/final.def \
-	    $(METAL_LEFS) $(METAL_ASSIGN_OPTIONS) --out $@.new --report $(METAL_REPORT) | tee $(METAL_DIR)/assign.log
-	mv $@.new $@
+fast-change: $(FAST_ECO_BUILD_DIR)/final.odb
 
-# The assignment must refuse a register on a spare flop of another clock, and a cell kind that no spare has
-METAL_BAD := $(METAL_DIR)/bad
+$(FAST_ECO_BUILD_DIR)/final.odb: BUILD_DIR := $(FAST_BUILD_DIR)
+$(FAST_ECO_BUILD_DIR)/final.odb: FLOW_CONFIG := $(FAST_ECO_CONFIG)
+$(FAST_ECO_BUILD_DIR)/final.odb: $(FAST_ECO_DIR)/change.inputs
+	mkdir -p $(FAST_ECO_BUILD_DIR)
+	CHANGE_LIST=$(abspath $(FAST_ECO_LIST)) CHANGE_DIR=$(abspath $(FAST_ECO_BUILD_DIR)) \
+	EXTRACTOR="$(EXTRACTOR) -no_init -no_splash -threads $(TOOL_THREADS) -exit" $(call layout,change)
+	cp $(FAST_BUILD_DIR)/floorplan.txt $(@D)/
 
-metal-assign-bad: $(METAL_DERIVED)
-	mkdir -p $(METAL_BAD)
-	if python3 scripts/spare_assign.py --change $(METAL_DERIVED) --spares $(SPARE_LIST) --def $(FAST_BUILD_DIR)/final.def \
-	    $(METAL_LEFS) $(METAL_ASSIGN_OPTIONS) --assign 'u_regs.mark_polarity$$_DFFE_PN0P_=spare_sequencer_flop_0' \
-	    --out $(METAL_BAD)/clock.eco --report $(METAL_BAD)/clock.txt > $(METAL_BAD)/clock.log 2>&1; then \
-	    echo "metal-assign-bad: a register on a spare of another clock was taken"; exit 1; fi
-	grep -F "new register u_regs.mark_polarity\$$_DFFE_PN0P_ is clocked from port fab_clk, but spare spare_sequencer_flop_0" \
-	    $(METAL_BAD)/clock.log
-	python3 tests/cases/spare_kind_bad.py $(METAL_DERIVED) $(METAL_BAD)/kind.eco
-	if python3 scripts/spare_assign.py --change $(METAL_BAD)/kind.eco --spares $(SPARE_LIST) --def $(FAST_BUILD_DIR)/final.def \
-	    $(METAL_LEFS) $(METAL_ASSIGN_OPTIONS) --out $(METAL_BAD)/kind_out.eco --report $(METAL_BAD)/kind.txt \
-	    > $(METAL_BAD)/kind.log 2>&1; then echo "metal-assign-bad: a cell kind without spares was taken"; exit 1; fi
-	grep -F "is a sg13g2_nor3_1, a kind that no spare cell has" $(METAL_BAD)/kind.log
-	echo "metal-assign-bad: both bad assignments were refused"
-
-# The change on the grade's routed layout, in stages with checkpoints
-# Reconnect the spares and take the wires off the touched nets, route those nets below Metal5 in a scratch
-# session that holds every other wire, put their wires into the reconnected database, then check and stream.
-METAL_STAGE = CHANGE_DIR=$(abspath $(METAL_BUILD_DIR)) BUILD_DIR=$(abspath $(FAST_BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) \
-    HOOK_DIR=$(abspath tools/hooks) FLOW_CONFIG=$(abspath fast/flow/config.tcl) \
-    EXTRACTOR="$(EXTRACTOR) -no_init -no_splash -threads $(TOOL_THREADS) -exit"
-METAL_SETTINGS := fast/flow/config.tcl flow/config.tcl fast/constraints/func.sdc tools/tools.mk
-
-fast-change: $(METAL_BUILD_DIR)/final.odb
-
-$(METAL_BUILD_DIR)/metal_%.inputs: FORCE
-	@mkdir -p $(@D)
-	@new=$@.new.$$$$; sha256sum $(INPUTS.metal_stage_$*) > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
-
-INPUTS.metal_stage_reconnect = $(METAL_LIST) $(FAST_BUILD_DIR)/final.def flow/metal_reconnect.tcl $(METAL_SETTINGS)
-INPUTS.metal_stage_route = $(METAL_BUILD_DIR)/metal_reconnect.inputs flow/metal_route.tcl
-INPUTS.metal_stage_wires = $(METAL_BUILD_DIR)/metal_route.inputs flow/metal_wires.py
-INPUTS.metal_stage_final = $(METAL_BUILD_DIR)/metal_wires.inputs flow/metal_final.tcl flow/change_extract.tcl flow/stream.py
-
-$(METAL_BUILD_DIR)/metal_reconnect.inputs: $(METAL_LIST) | metal-start
-$(METAL_BUILD_DIR)/metal_route.inputs: $(METAL_BUILD_DIR)/reconnect.odb
-$(METAL_BUILD_DIR)/metal_wires.inputs: $(METAL_BUILD_DIR)/route.def
-$(METAL_BUILD_DIR)/metal_final.inputs: $(METAL_BUILD_DIR)/wires.txt
-
-$(METAL_BUILD_DIR)/reconnect.odb: $(METAL_BUILD_DIR)/metal_reconnect.inputs
-	CHANGE_LIST=$(abspath $(METAL_LIST)) $(METAL_STAGE) $(PNR) $(PNR_OPTIONS) flow/metal_reconnect.tcl > $(@D)/reconnect.log 2>&1 \
-	    || { tail -5 $(@D)/reconnect.log; exit 1; }
-	grep "^metal" $(@D)/reconnect.log
-
-$(METAL_BUILD_DIR)/route.def: $(METAL_BUILD_DIR)/metal_route.inputs
-	$(METAL_STAGE) $(PNR) $(PNR_OPTIONS) flow/metal_route.tcl > $(@D)/route.log 2>&1 || { tail -5 $(@D)/route.log; exit 1; }
-	grep "^metal" $(@D)/route.log
-
-$(METAL_BUILD_DIR)/wires.txt: $(METAL_BUILD_DIR)/metal_wires.inputs
-	python3 flow/metal_wires.py $(@D)/reconnect.def $(@D)/route.def $(@D)/routed.txt $@
-
-$(METAL_BUILD_DIR)/final.odb: $(METAL_BUILD_DIR)/metal_final.inputs
-	$(METAL_STAGE) $(PNR) $(PNR_OPTIONS) flow/metal_final.tcl > $(@D)/final.log 2>&1 || { tail -5 $(@D)/final.log; exit 1; }
-	grep "^metal" $(@D)/final.log
-	cp $(FAST_BUILD_DIR)/scan_chains.txt $(FAST_BUILD_DIR)/floorplan.txt $(@D)/
-
-$(METAL_BUILD_DIR)/final.def $(METAL_BUILD_DIR)/final.v $(METAL_BUILD_DIR)/final.gds: $(METAL_BUILD_DIR)/final.odb
+$(FAST_ECO_BUILD_DIR)/final.def $(FAST_ECO_BUILD_DIR)/final.v $(FAST_ECO_BUILD_DIR)/final.gds $(FAST_ECO_BUILD_DIR)/scan_chains.txt: \
+    $(FAST_ECO_BUILD_DIR)/final.odb
 
 # Sign-off of release 1.4, and the project's own checks on its layout
-METAL_RTL_DIR := $(METAL_BUILD_DIR)/rtl
-METAL_CHECKS = $(FAST_VARS) BUILD_DIR=$(METAL_BUILD_DIR) CHECK_DIR=$(METAL_BUILD_DIR)/checks \
-    CHECK_NETLIST=$(METAL_BUILD_DIR)/final.v SCAN_CHAINS=$(METAL_BUILD_DIR)/scan_chains.txt CLOCK_DB=$(METAL_BUILD_DIR)/final.odb \
-    SIGNOFF_CONFIG=$(METAL_SIGNOFF_CONFIG) CLOCK_SIGNOFF_RUN=$(METAL_SIGNOFF_RUN) RECORD_RUN=$(METAL_SIGNOFF_RUN) \
-    SIGNOFF_RUN=$(METAL_SIGNOFF_RUN) PORT_SIGNOFF=$(METAL_SIGNOFF_RUN) CLOCK_PLAN=$(METAL_BUILD_DIR)/trunk_plan.rst \
-    XCHECK_RTL=$(METAL_RTL_DIR) SCAN_CUT=u_sequencer.u_record_sync.q \
-    TM2_LAYOUTS="$(METAL_BUILD_DIR)/final.gds $(METAL_BUILD_DIR)/final.def" \
-    HANDOFF_DIR=build/handoff_fast_eco HANDOFF_CHECK_DIR=build/handoff_fast_eco_checks HANDOFF_SIGNOFF=$(METAL_SIGNOFF_RUN) \
-    -o $(METAL_BUILD_DIR)/final.odb -o $(METAL_BUILD_DIR)/scan_chains.txt
-METAL_HANDOFF_RECORD ?= release 1.4, make signoff in a clean checkout, metal-only change on release 1.3's layout
+FAST_ECO_RTL_DIR := $(FAST_ECO_BUILD_DIR)/rtl
+FAST_ECO_CHECKS = $(FAST_VARS) FUNC_SDC=$(FAST_ECO_SDC) FLOW_CONFIG=$(FAST_ECO_CONFIG) BUILD_DIR=$(FAST_ECO_BUILD_DIR) \
+    CHECK_DIR=$(FAST_ECO_BUILD_DIR)/checks CHECK_NETLIST=$(FAST_ECO_BUILD_DIR)/final.v \
+    SCAN_CHAINS=$(FAST_ECO_BUILD_DIR)/scan_chains.txt CLOCK_DB=$(FAST_ECO_BUILD_DIR)/final.odb \
+    SIGNOFF_CONFIG=$(FAST_ECO_SIGNOFF_CONFIG) CLOCK_SIGNOFF_RUN=$(FAST_ECO_SIGNOFF_RUN) RECORD_RUN=$(FAST_ECO_SIGNOFF_RUN) \
+    SIGNOFF_RUN=$(FAST_ECO_SIGNOFF_RUN) PORT_SIGNOFF=$(FAST_ECO_SIGNOFF_RUN) CLOCK_PLAN=$(FAST_ECO_BUILD_DIR)/trunk_plan.rst \
+    XCHECK_RTL=$(FAST_ECO_RTL_DIR) SCAN_CUT=u_sequencer.u_record_sync.q \
+    TM2_LAYOUTS="$(FAST_ECO_BUILD_DIR)/final.gds $(FAST_ECO_BUILD_DIR)/final.def" \
+    HANDOFF_DIR=build/handoff_fast_eco HANDOFF_CHECK_DIR=build/handoff_fast_eco_checks HANDOFF_SIGNOFF=$(FAST_ECO_SIGNOFF_RUN) \
+    -o $(FAST_ECO_BUILD_DIR)/final.odb -o $(FAST_ECO_BUILD_DIR)/scan_chains.txt
+FAST_ECO_HANDOFF_RECORD ?= release 1.4, make signoff in a clean checkout, engineering change on release 1.3's layout
 
-.PHONY: signoff-fast-eco own-checks-fast-eco own-checks-fast-eco-bad metal-rtl-folder check-floorplan-metal check-floorplan-metal-bad \
-    handoff-fast-eco check-handoff-fast-eco
+.PHONY: signoff-fast-eco own-checks-fast-eco own-checks-fast-eco-bad fast-eco-rtl-folder check-floorplan-fast-eco \
+    check-floorplan-fast-eco-bad handoff-fast-eco check-handoff-fast-eco fast-eco-record-figures fast-eco-port-slacks
 
-# The patched RTL in one folder, for the four-state check
-metal-rtl-folder: metal-source
-	rm -rf $(METAL_RTL_DIR) && mkdir -p $(METAL_RTL_DIR)
-	python3 -c 'import json; print("\n".join(json.load(open("$(METAL_DESIGN_JSON)"))["files"]))' | while read -r file; do \
-	    test ! -e $(METAL_RTL_DIR)/$$(basename $$file) || { echo "metal-rtl-folder: two files named $$(basename $$file)"; exit 1; }; \
-	    cp $$file $(METAL_RTL_DIR)/; done
-	ls $(METAL_RTL_DIR) | wc -l
+# The patched RTL in one folder, for the four-state check and the event tests
+fast-eco-rtl-folder: fast-eco-source
+	rm -rf $(FAST_ECO_RTL_DIR) && mkdir -p $(FAST_ECO_RTL_DIR)
+	python3 -c 'import json; print("\n".join(json.load(open("$(FAST_ECO_DESIGN_JSON)"))["files"]))' | while read -r file; do \
+	    test ! -e $(FAST_ECO_RTL_DIR)/$$(basename $$file) || { echo "fast-eco-rtl-folder: two files named $$(basename $$file)"; exit 1; }; \
+	    cp $$file $(FAST_ECO_RTL_DIR)/; done
+	ls $(FAST_ECO_RTL_DIR) | wc -l
 
-signoff-fast-eco: fast-change metal-source
-	sha256sum --check $(METAL_START_SUM) eco/release_1_4.sha256
-	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(METAL_SIGNOFF_RUN)
+signoff-fast-eco: fast-change fast-eco-source
+	sha256sum --check $(FAST_START_SUM) eco/release_1_4.sha256
+	signoff run $(FAST_ECO_SIGNOFF_CONFIG) $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out $(FAST_ECO_SIGNOFF_RUN)
 	$(MAKE) own-checks-fast-eco
-	$(MAKE) metal-record-figures
+	$(MAKE) fast-eco-record-figures
 	$(MAKE) sram-power-fast-eco
 
-# Record figures of release 1.4: worst paths, the SRAM interface, and the cells that the grade's flow added,
-# counted against the grade's synthesis, since the change adds none
-.PHONY: metal-record-figures
-metal-record-figures: fast-change
-	$(MAKE) macro-interface $(METAL_CHECKS)
-	python3 scripts/worst_paths.py $(METAL_SIGNOFF_RUN)
-	python3 scripts/added_cells.py --synth $(FAST_BUILD_DIR)/synth/synth.v --def $(METAL_BUILD_DIR)/final.def \
-	    --lef $(CELL_LEF) --lef $(SRAM_LEF)
+# Record figures of release 1.4: worst paths and the SRAM interface
+fast-eco-record-figures: fast-change
+	$(MAKE) macro-interface $(FAST_ECO_CHECKS)
+	python3 scripts/worst_paths.py $(FAST_ECO_SIGNOFF_RUN)
 
-own-checks-fast-eco: fast-change metal-rtl-folder
-	cp doc/trunk_plan_fast.rst $(METAL_BUILD_DIR)/trunk_plan.rst
-	$(MAKE) own-checks check-corridor $(METAL_CHECKS)
-	$(MAKE) check-floorplan-metal
+own-checks-fast-eco: fast-change fast-eco-rtl-folder
+	cp doc/trunk_plan_fast.rst $(FAST_ECO_BUILD_DIR)/trunk_plan.rst
+	$(MAKE) own-checks check-corridor $(FAST_ECO_CHECKS)
+	$(MAKE) check-floorplan-fast-eco
 
-own-checks-fast-eco-bad: fast-change metal-rtl-folder metal-assign-bad check-floorplan-metal-bad
-	cp doc/trunk_plan_fast.rst $(METAL_BUILD_DIR)/trunk_plan.rst
-	$(MAKE) own-checks-bad check-corridor-bad $(METAL_CHECKS)
+own-checks-fast-eco-bad: fast-change fast-eco-rtl-folder check-floorplan-fast-eco-bad
+	cp doc/trunk_plan_fast.rst $(FAST_ECO_BUILD_DIR)/trunk_plan.rst
+	$(MAKE) own-checks-bad check-corridor-bad $(FAST_ECO_CHECKS)
 
-# A used spare flop with scan must fail the floorplan and scan check
-FLOORPLAN_METAL_BAD = $(METAL_BUILD_DIR)/checks/cases/spare_scan_bad
+# A cell of the change moved into the clock corridor, and a spare flop given scan, must each fail the floorplan check
+FLOORPLAN_FAST_ECO_BAD = $(FAST_ECO_BUILD_DIR)/checks/cases
 
-check-floorplan-metal-bad: fast-change
-	mkdir -p $(dir $(FLOORPLAN_METAL_BAD))
-	python3 tests/cases/spare_scan_bad.py $(METAL_BUILD_DIR)/final.def spare_regs_flop_1 $(FLOORPLAN_METAL_BAD).def
-	if python3 scripts/check_floorplan.py --def $(FLOORPLAN_METAL_BAD).def --summary $(FAST_BUILD_DIR)/floorplan.txt \
-	    --chains $(METAL_BUILD_DIR)/scan_chains.txt --settings flow/config.tcl $(METAL_LEFS) --start $(FAST_BUILD_DIR)/final.def \
-	    > $(FLOORPLAN_METAL_BAD).log; then echo "check-floorplan-metal-bad: the bad case passed"; exit 1; fi
-	grep -F "FAIL  no spare register has scan" $(FLOORPLAN_METAL_BAD).log
-	echo "check-floorplan-metal-bad: the used spare with scan was caught"
+check-floorplan-fast-eco-bad: fast-change
+	mkdir -p $(FLOORPLAN_FAST_ECO_BAD)
+	python3 tests/cases/floorplan_eco_bad.py $(FAST_BUILD_DIR)/final.def $(FAST_ECO_BUILD_DIR)/final.def \
+	    $(FLOORPLAN_FAST_ECO_BAD)/floorplan_eco_bad.def 1200,680
+	if python3 scripts/check_floorplan.py --def $(FLOORPLAN_FAST_ECO_BAD)/floorplan_eco_bad.def --summary $(FAST_BUILD_DIR)/floorplan.txt \
+	    --chains $(FAST_ECO_BUILD_DIR)/scan_chains.txt --settings flow/config.tcl $(SPARE_LEFS) --start $(FAST_BUILD_DIR)/final.def \
+	    > $(FLOORPLAN_FAST_ECO_BAD)/floorplan_eco_bad.log; then echo "$@: the moved cell passed"; exit 1; fi
+	grep -F "FAIL  corridor holds no cell that the change added" $(FLOORPLAN_FAST_ECO_BAD)/floorplan_eco_bad.log
+	python3 tests/cases/spare_scan_bad.py $(FAST_ECO_BUILD_DIR)/final.def spare_regs_flop_1 $(FLOORPLAN_FAST_ECO_BAD)/spare_scan_bad.def
+	if python3 scripts/check_floorplan.py --def $(FLOORPLAN_FAST_ECO_BAD)/spare_scan_bad.def --summary $(FAST_BUILD_DIR)/floorplan.txt \
+	    --chains $(FAST_ECO_BUILD_DIR)/scan_chains.txt --settings flow/config.tcl $(SPARE_LEFS) --start $(FAST_BUILD_DIR)/final.def \
+	    > $(FLOORPLAN_FAST_ECO_BAD)/spare_scan_bad.log; then echo "$@: the spare with scan passed"; exit 1; fi
+	grep -F "FAIL  no spare register has scan" $(FLOORPLAN_FAST_ECO_BAD)/spare_scan_bad.log
+	echo "$@: the moved cell and the spare with scan were caught"
 
-# Floorplan and scan targets on the changed layout, the used spares among them
-check-floorplan-metal: fast-change
-	python3 scripts/check_floorplan.py --def $(METAL_BUILD_DIR)/final.def --summary $(FAST_BUILD_DIR)/floorplan.txt \
-	    --chains $(METAL_BUILD_DIR)/scan_chains.txt --settings flow/config.tcl $(METAL_LEFS) --start $(FAST_BUILD_DIR)/final.def
+# Floorplan and scan targets on the changed layout
+check-floorplan-fast-eco: fast-change
+	python3 scripts/check_floorplan.py --def $(FAST_ECO_BUILD_DIR)/final.def --summary $(FAST_BUILD_DIR)/floorplan.txt \
+	    --chains $(FAST_ECO_BUILD_DIR)/scan_chains.txt --settings flow/config.tcl $(SPARE_LEFS) --start $(FAST_BUILD_DIR)/final.def
 
 # Hand-off views of release 1.4, and their check against its sign-off and release 1.1's LEF pins
 handoff-fast-eco: fast-change
-	$(MAKE) handoff $(METAL_CHECKS) HANDOFF_RECORD="$(METAL_HANDOFF_RECORD)"
+	$(MAKE) handoff $(FAST_ECO_CHECKS) HANDOFF_RECORD="$(FAST_ECO_HANDOFF_RECORD)"
 
 check-handoff-fast-eco: fast-change
 	test -s build/handoff/percale_enc.lef || $(MAKE) handoff
-	$(MAKE) check-handoff check-handoff-bad $(METAL_CHECKS)
-
-# Spares used and left after release 1.4, and its picture with the used spares and the polarity route in red
-METAL_USAGE := eco_fast/spares_left.txt
-
-.PHONY: metal-spares metal-picture
-metal-spares: fast-change
-	python3 scripts/spare_usage.py --spares $(SPARE_LIST) --def $(METAL_BUILD_DIR)/final.def --report $(METAL_REPORT) \
-	    --out $(METAL_USAGE)
-
-metal-picture: metal-spares
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/metal_picture.py --gds $(METAL_BUILD_DIR)/final.gds --top $(TOP) \
-	    --def $(METAL_BUILD_DIR)/final.def --usage $(METAL_USAGE) --route 'u_sequencer\.u_polarity_sync\.q.*' \
-	    --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp --out $(METAL_BUILD_DIR)/change.png
+	$(MAKE) check-handoff check-handoff-bad $(FAST_ECO_CHECKS)
 
 # Output slacks of release 1.4 on its sign-off's parasitics
-.PHONY: metal-port-slacks
-metal-port-slacks: fast-change
-	$(MAKE) port-slacks $(METAL_CHECKS)
+fast-eco-port-slacks: fast-change
+	$(MAKE) port-slacks $(FAST_ECO_CHECKS)
 
 # Release 2.0: the compact derivative with four 1024x64 SRAMs
 # Release 1.1's sources with release 1.2's patches, applied to a copy, and the derivative's own modules, patches,
@@ -1583,13 +1511,13 @@ sram-power-lp: lp-source
 	$(call sram_power,release 1.5,release_1_5,$(LP_BUILD_DIR),$(LP_DESIGN_JSON),$(SRAM),$(LP_SIGNOFF_RUN),$(FAST_SRAM_ESTIMATE_MW))
 
 # Release 1.5: the low-power 138 MHz grade
-# Release 1.4's patches and the revision patch apply to a copy of the grade's sources, and the release's own
-# modules (fast_lp/rtl) stand in fast_lp/design.json in place of the grade's. Its layout settings and stage
-# scripts are fast_lp/flow's where it has its own, else the grade's and release 1.1's. Every target above runs
-# on the release as lp-TARGET, in its own build folder.
+# Release 1.4's register field patches, the release's events patch and the revision patch apply to a copy of the
+# grade's sources, and the release's own modules (fast_lp/rtl) stand in fast_lp/design.json in place of the
+# grade's. Its layout settings and stage scripts are fast_lp/flow's where it has its own, else the grade's and
+# release 1.1's. Every target above runs on the release as lp-TARGET, in its own build folder.
 LP_DIR := build/fast_lp
 LP_SOURCE := $(LP_DIR)/source
-LP_PATCHES := $(METAL_PATCHES) fast_lp/events.patch fast_lp/revision.patch
+LP_PATCHES := $(FAST_FIELD_PATCHES) fast_lp/events.patch fast_lp/revision.patch
 LP_DESIGN_JSON := $(LP_SOURCE)/fast_lp/design.json
 LP_BUILD_DIR := build/percale_enc_fast_lp
 LP_SIGNOFF_CONFIG := signoff/percale_enc_fast_lp.toml

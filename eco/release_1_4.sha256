@@ -1,1 +1,1 @@
-c8857a9da38885e140cbc0297838b7421778355dedb2bb3ac56a7118301acd15  build/percale_enc_fast_eco/final.def
+6fc1296a4d2df17a34e32abb185547660d518584db3504d9e1e8c9902d555f5d  build/percale_enc_fast_eco/final.def

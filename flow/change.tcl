@@ -9,7 +9,9 @@ file mkdir $change_dir
 
 open_stage $build_dir/final.odb
 set ::clock_tree_built 1
-read_sdc $sdc_func
+
+# Read the start's constraints where the release's own name cells that the change creates (change_start_sdc)
+read_sdc [expr {[info exists change_start_sdc] ? $change_start_sdc : $sdc_func}]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -353,6 +355,11 @@ refill
 
 # Tie the new cells to the supplies
 global_connect
+
+# Read the release's own constraints, now that every cell they name exists
+if {[info exists change_start_sdc]} {
+    read_sdc $sdc_func
+}
 
 # Route the new and changed nets again, and nothing else
 proc route_touched {round} {

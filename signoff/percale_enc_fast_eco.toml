@@ -1,4 +1,4 @@
-# Release 1.4: the register fields of release 1.2 on the 138 MHz grade, as a metal-only change on its spare cells
+# Release 1.4: the register fields and sequencer mend of release 1.2 on the 138 MHz grade, as an engineering change
 include = "signoff/percale_enc_fast_eco.limits.toml"
 design = "build/fast_eco/source/fast/design.json"
 
@@ -10,15 +10,14 @@ synth = "build/fast_eco/synth/synth.v"
 def = "build/percale_enc_fast_eco/final.def"
 gds = "build/percale_enc_fast_eco/final.gds"
 
-# The change rewires release 1.3's spare cells in Metal1 to Metal4 and Via1 to Via3 alone
+# The change keeps release 1.3's routed layout: its ports and pins, its outline and every placed cell
 [frozen]
 start = "build/percale_enc_fast/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-reason = "release 1.4 is a metal-only change on release 1.3's routed layout: its base masks, clock tree and the masks above Metal4 are those of release 1.3"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 1.4 is an engineering change on the routed layout of release 1.3, whose blocks around it are placed"
 
 [[goal]]
-figure = "cells_added"
+figure = "cells_moved"
 max = 0
 
 [[goal]]
@@ -26,12 +25,8 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+figure = "cells_added"
+max = 150
 
 [[goal]]
 figure = "nets_rerouted"
@@ -47,6 +42,12 @@ model = ["fast/sim/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 top = "percale_enc_abort_tb"
 files = ["fast/tb/percale_enc_abort_tb.sv"]
 plusargs = ["+test=discard +seed=1", "+test=clear +seed=2"]
+
+# Sequencer events at the end of frame 123 and of the closing cycle, and DISCARD swept across a commit
+[[extra_bench]]
+top = "percale_enc_event_tb"
+files = ["tb/percale_enc_event_tb.sv"]
+plusargs = ["+test=discard_sweep +seed=1", "+test=discard_sweep_older +seed=2", "+test=event_stop +seed=3", "+test=event_underrun +seed=4", "+test=event_pair +seed=5", "+test=reset_frame +seed=6", "+test=reset_closing +seed=7"]
 
 # Corners, with the installed kit's cell Liberty that the flow and the hand-off views read
 [[corner]]
@@ -67,7 +68,7 @@ lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32
 # Modes
 [[mode]]
 name = "func"
-sdc = ["fast/constraints/func.sdc"]
+sdc = ["eco_fast/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -104,6 +105,12 @@ scheme = "other"
 from = ["ch_rst_n"]
 modes = ["shift"]
 reason = "test_mode passes the reset pin straight through, so scan controls every reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_event_reset_sync.stage1_q", "u_event_reset_sync.stage2_q"]
+reason = "the fabric reset clears the recording event toggles' own reset synchronizer at once, which releases them on the second ch_clk edge after it ends"
 
 [[crossing]]
 scheme = "synchroniser"

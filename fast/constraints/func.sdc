@@ -79,9 +79,8 @@ set_output_delay {*}$outside -min 0.0 $chan_out
 # the synchronizer's clear pins, whose recovery check it replaces, under one ch_clk cycle (7.246 ns). The timer
 # follows no clear arc, so a fall ends at those pins, and its way on through the synchronizer's clear and OR gate,
 # the reset tree, the east repeater's clear and the output registers' clears to chan_* is not bounded here. Timed
-# with the clear arcs (make fast-reset-latency), chan_* are 0 at most 7.39 ns (release 1.3) and 7.44 ns (release
-# 1.4) after the fall at the slow corner, more than one cycle. Hold is dropped, since it has no meaning for an
-# asynchronous pin.
+# with the clear arcs (make fast-reset-latency), chan_* are 0 at most 7.39 ns after the fall at the slow corner,
+# more than one cycle. Hold is dropped, since it has no meaning for an asynchronous pin.
 set_max_delay -ignore_clock_latency 6.0 -from [get_ports ch_rst_n]
 set_false_path -hold -from [get_ports ch_rst_n]
 
