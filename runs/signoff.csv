@@ -67,20 +67,20 @@ percale_enc_fast,wire_length_um,3.80928e+06
 percale_enc_fast_eco,bench_cycles,75504
 percale_enc_fast_eco,bench_fill_cycles,7228
 percale_enc_fast_eco,bench_frame_cycles,137
-percale_enc_fast_eco,cell_area_um2,756169
+percale_enc_fast_eco,cell_area_um2,758022
 percale_enc_fast_eco,core_area_um2,3.52133e+06
 percale_enc_fast_eco,die_area_um2,3.76751e+06
-percale_enc_fast_eco,excepted_endpoints,2415
-percale_enc_fast_eco,exceptions,17
-percale_enc_fast_eco,hold_slack_ns,0.021608
-percale_enc_fast_eco,max_delays_ns,33
+percale_enc_fast_eco,excepted_endpoints,2433
+percale_enc_fast_eco,exceptions,18
+percale_enc_fast_eco,hold_slack_ns,0.021249
+percale_enc_fast_eco,max_delays_ns,43
 percale_enc_fast_eco,multicycles,3
 percale_enc_fast_eco,period_ns,7.246
-percale_enc_fast_eco,power_mw,50.9693
-percale_enc_fast_eco,setup_slack_ns,0.402734
-percale_enc_fast_eco,synth_cells,29625
-percale_enc_fast_eco,timed_endpoints,45937
-percale_enc_fast_eco,wire_length_um,3.81447e+06
+percale_enc_fast_eco,power_mw,51.0295
+percale_enc_fast_eco,setup_slack_ns,0.293809
+percale_enc_fast_eco,synth_cells,30043
+percale_enc_fast_eco,timed_endpoints,45973
+percale_enc_fast_eco,wire_length_um,3.82632e+06
 percale_enc_fast_lp,bench_cycles,75504
 percale_enc_fast_lp,bench_fill_cycles,7228
 percale_enc_fast_lp,bench_frame_cycles,137
