@@ -637,6 +637,8 @@ endef
 
 # The run without the clear arcs must find no path past the synchronizer, missing or empty parasitics must stop
 # it, and the figures must refuse a missing corner and a corner given twice
+comma := ,
+
 reset-latency-bad: $(CLOCK_DB)
 	mkdir -p $(RESET_CASES)
 	$(call extract_clock_parasitics,$(CLOCK_DB),slow,$(RESET_CASES)/reset_slow.spef)

@@ -52,6 +52,8 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 39   ``r39_sequencer_mend``      sign-off      +0.108 sgn    0         +0.062 sgn  n/a       0      741,848
 39   ``r39_sequencer_mend``      sign-off      +0.465 sgn    0         +0.059 sgn  2 adj     0      673,723
 39   ``r39_sequencer_mend``      sign-off      +0.134 sgn    0         +0.034 sgn  1043 adj  0      743,282
+40   ``r40_release_1_4_mend``    sign-off      +0.294 sgn    0         +0.021 sgn  n/a       0      758,022
+40   ``r40_release_1_4_mend``    sign-off      +0.134 sgn    0         +0.034 sgn  1043 adj  0      743,282
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
 ``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and
@@ -128,3 +130,8 @@ documents and the constraints' comments.
 Run 39 mends the cluster sequencer and signs off the new layouts of
 releases 1.2, 2.0 and 1.5, one row each in that order. Release 1.4 could
 not take the mend on its spare cells and is unchanged.
+
+Run 40 makes release 1.4 an engineering change with new cells on release
+1.3's routed layout, with the sequencer mend, and signs it off (first row).
+The second row is release 1.5's sign-off on its run 39 layout with the
+corrected locked testbench.
