@@ -392,20 +392,28 @@ minimum period), power or sign-off time.
 Release 1.4 change review
 -------------------------
 
-The metal-only change that brings release 1.2's register fields to the
-grade was reviewed from the requirements, the specification with its
-release 1.2 and grade sections, the interface, the grade's spare cells and
-spare list, release 1.2's change mapped onto them, run 27's figures, the
-grade's functional constraints, release 1.2's RTL patch and sign-off's
-rules for a frozen comparison, before the work started. The cases worked
-through were a write of ``MARK_POLARITY`` with ``RECORD``, a fabric and a
-channel reset in mid-recording, scan shift, the polarity path at 7.246 ns,
-slew and antennas on the longest span, the spare counts by kind and clock
-for REVISION 0x14, and the goals. No serious fault was found. The minor
-findings below changed the specification before the work started. The
-review did not foresee that the sequencer's ``rec_start`` crosses the die
-on Metal5, nor that a held wire would cover a spare's pin, which the work
-met in run 28.
+Release 1.4 is an engineering change on release 1.3's routed layout, made
+as release 1.2 is (section *Release 1.2 change review*), with release
+1.2's register fields and the sequencer mend (section *Faults found at the
+ports*). Its first layout was a metal-only change on release 1.3's spare
+cells, and the review below covered that change. Items MC-1 to MC-4 apply
+to that layout alone, which ``make fast-change`` at commit 2717681 still
+builds. Item MC-5 applies to the engineering change too, since
+``flow/change.tcl`` makes releases 1.2 and 1.4.
+
+The metal-only change was reviewed from the requirements, the
+specification with its release 1.2 and grade sections, the interface, the
+grade's spare cells and spare list, release 1.2's change mapped onto them,
+run 27's figures, the grade's functional constraints, release 1.2's RTL
+patch and sign-off's rules for a frozen comparison, before the work
+started. The cases worked through were a write of ``MARK_POLARITY`` with
+``RECORD``, a fabric and a channel reset in mid-recording, scan shift, the
+polarity path at 7.246 ns, slew and antennas on the longest span, the
+spare counts by kind and clock for REVISION 0x14, and the goals. No
+serious fault was found. The minor findings below changed the
+specification before the work started. The review did not foresee that the
+sequencer's ``rec_start`` crosses the die on Metal5, nor that a held wire
+would cover a spare's pin, which the work met in run 28.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +473,8 @@ met in run 28.
        all three match.
      - ``make signoff`` on all four configurations (run 29), and release
        1.2's change rebuilt to the same DEF after the derivation's new
-       options (run 28)
+       options (run 28) and after the change stage's new setting
+       ``change_start_sdc`` (run 40)
 
 Release 2.0 review
 ------------------
@@ -645,8 +654,8 @@ Faults found at the ports
 -------------------------
 
 Three faults of releases 1.1 to 1.5 and 2.0 were found by tests at the
-block's ports after release. They are mended in releases 1.2, 1.5 and 2.0
-and stay in releases 1.1, 1.3 and 1.4 (release notes, section *Sequencer
+block's ports after release. They are mended in releases 1.2, 1.4, 1.5 and
+2.0 and stay in releases 1.1 and 1.3 (release notes, section *Sequencer
 mend*).
 
 .. list-table::
@@ -671,7 +680,8 @@ mend*).
      - ``make event-tests``, cases ``discard_sweep`` and
        ``discard_sweep_older`` (the discard swept across the commit in 48
        ``fab_clk`` steps at changing ``ch_clk`` phases), failing on
-       releases 1.1, 1.3 and 1.4 (``make event-tests-bad``); run 39
+       releases 1.1 and 1.3 (``make event-tests-bad``); run 39, and run 40
+       for release 1.4
    * - SQ-2
      - ``RECORDED`` and its count, ``STOPPED`` and ``UNDERRUN`` are raised
        at the deciding edge, 136 and 137 cycles before the output that the
@@ -686,7 +696,8 @@ mend*).
        ``ch_rst_n`` still arrives.
      - ``make event-tests``, cases ``event_stop``, ``event_underrun``,
        ``event_pair``, ``reset_frame`` and ``reset_closing``, each timing
-       ``irq`` against the output edges; run 39
+       ``irq`` against the output edges; run 39, and run 40 for release
+       1.4
    * - SQ-3
      - The documents promise ``chan_*`` at 0 in the cycle in which
        ``ch_rst_n`` falls. No constraint times that way, and for a fall
@@ -697,5 +708,6 @@ mend*).
        captured before it may hold, and the ``fab_clk`` edge at which
        ``s_axis_tready`` falls.
      - ``make reset-latency`` on every routed layout in ``make signoff``,
-       ``make reset-latency-bad`` (runs 38 and 39)
+       ``make reset-latency-bad`` (runs 38 and 39), and ``make
+       reset-latency`` on release 1.4 (run 40)
 

@@ -5,11 +5,11 @@ percale_enc is delivered as one flat hard block in IHP SG13G2, with 29,793
 synthesized standard cells (runs 15, 16 and 20 in ``runs/``) and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs.
 Release 1.2 is release 1.1's layout with 139 cells added (run 39),
 release 1.3 a 138 MHz grade of release 1.1 in the same outline and pins
-(run 27), and release 1.4 release 1.3's layout with release 1.2's register
-fields in metal alone (run 28), release 2.0 a smaller derivative of
-release 1.2 with four 1024x64 SRAMs (runs 32 and 39), and release 1.5 release
-1.4's function at 138 MHz in a new low-power layout on release 1.3's
-outline (runs 37 and 39).
+(run 27), release 1.4 release 1.3's layout with 134 cells added for
+release 1.2's function (run 40), release 2.0 a smaller derivative of
+release 1.2 with four 1024x64 SRAMs (runs 32 and 39), and release 1.5
+release 1.4's function at 138 MHz in a new low-power layout on release
+1.3's outline (runs 37, 39 and 40).
 It runs on two asynchronous clocks, takes clusters from the buffer manager
 on AXI4-Stream, is controlled over AHB-Lite and drives the write-strategy
 unit on its east edge. The ports and registers are described in
@@ -20,10 +20,10 @@ time the block in the chip.
 Sequencer mend
 --------------
 
-Releases 1.2, 1.5 and 2.0 carry the sequencer mend of run 39, in the
-layouts whose DEF checksums the release notes give. ``REVISION`` keeps its
-value, so a chip team that holds an earlier layout of one of these
-releases tells them apart by the checksum. What changes for software:
+Releases 1.2, 1.4, 1.5 and 2.0 carry the sequencer mend, in the layouts
+whose DEF checksums the release notes give. ``REVISION`` keeps its value,
+so a chip team that holds an earlier layout of one of these releases
+tells them apart by the checksum. What changes for software:
 
 * ``RECORDED`` and ``CLUSTERS_RECORDED`` follow the end of frame 123, and
   ``STOPPED`` or ``UNDERRUN`` the end of the closing cycle, so you can
@@ -37,9 +37,10 @@ releases tells them apart by the checksum. What changes for software:
 
 The ports, pins, abstract and register map do not change. Release 2.0's
 and release 1.5's layouts are new, with the same outline and pins as
-before, and release 1.2 stays an engineering change on release 1.1's layout,
-now with 139 cells added. Releases 1.1, 1.3 and 1.4 keep the earlier
-behaviour.
+before. Release 1.2 stays an engineering change on release 1.1's layout,
+now with 139 cells added, and release 1.4 is an engineering change on
+release 1.3's layout with 134 cells added. Releases 1.1 and 1.3 keep the
+earlier behaviour.
 
 Release 1.2
 -----------
@@ -190,16 +191,18 @@ same: the testbench runs unchanged on both.
 The spare cells serve a later metal-only change, such as release 1.2's
 register fields, which map onto 53 of them (``make fast-spare-map``).
 Their inputs are tied, their outputs open, and their flops clocked, off
-the scan chains.
+the scan chains. Release 1.4 leaves them unused.
 
 Release 1.4, the register fields on the 138 MHz grade
 ------------------------------------------------------
 
-Release 1.4 is release 1.3's routed layout with release 1.2's register
-fields added in metal alone, from 49 of its spare cells. No cell was
-added, removed, moved or resized, and only Metal1 to Metal4 and Via1 to
-Via3 changed, so a chip built around release 1.3 takes release 1.4 with
-the same base masks, floorplan, abstract and grid. What changed for you:
+Release 1.4 is an engineering change on release 1.3's routed layout with
+134 cells added, which brings release 1.2's register fields and the
+sequencer mend (section *Sequencer mend*) to the grade. It keeps every
+placed cell of release 1.3, and its die, pins, pin order, supply pins,
+grid and LEF pins are release 1.3's, so a chip placed around release 1.3
+takes release 1.4 without a change of floorplan. The added cells and their
+wiring make a new set of base masks. What changed for you:
 
 * ``CTRL`` bit 1, ``MARK_POLARITY`` (RW, reset 0), as in release 1.2. The
   recording takes the bit three ``ch_clk`` cycles after its start, one
@@ -207,74 +210,37 @@ the same base masks, floorplan, abstract and grid. What changed for you:
   before a start can go either way moves by one edge (see *percale-enc
   ports and registers*, section *Concurrent requests*).
 * ``REVISION`` at 0x028 (RO): 0x14. It reads 0x12 in release 1.2 and 0 in
-  releases 1.0, 1.1 and 1.3. Each bit comes from a spare tie, with a spare
-  tie of the other value kept free beside it for a later revision.
+  releases 1.0, 1.1 and 1.3. Each bit comes from its own tie cell, with a
+  tie of the other value placed beside it for a later revision.
+* The event timing of the sequencer mend, as listed in section *Sequencer
+  mend*.
 * No port, pin, clock pin load or reset length changed. With
   ``MARK_POLARITY`` clear the channel output is bit for bit release 1.3's.
-* The clock tree is release 1.3's, cell for cell. The four new registers
-  are spare flops that were already clocked: ``u_regs.mark_polarity`` on
-  ``fab_clk``, the polarity synchronizer's two stages on the free
-  ``ch_clk`` leaf near the sequencer, and ``u_modulator.polarity_held``
-  behind the modulator's gate.
-* The four new registers are off the scan chains, since the spare flops
-  have no scan input: ``u_regs.mark_polarity``,
-  ``u_sequencer.u_polarity_sync.stage1_q``,
-  ``u_sequencer.u_polarity_sync.q`` and ``u_modulator.polarity_held``.
-  The ten chains are release 1.3's.
+* The trunk, the regional gates and their arrivals are release 1.3's: the
+  trunk plan that ``make own-checks-fast-eco`` writes to
+  ``build/percale_enc_fast_eco/trunk_plan.rst`` equals
+  ``doc/trunk_plan_fast.rst`` (run 40). The ``fab_clk`` pin carries 67.8 fF,
+  as in release 1.3.
+* The nine new registers are on the scan chains, so chains 3, 4, 5 and 9
+  hold 823, 824, 821 and 351 registers (820, 820, 820 and 350 in release
+  1.3).
+* The fabric reset's bound on the new event reset synchronizer's clear
+  pins is 10.0 ns, one ``fab_clk`` period, where its other paths keep
+  release 1.3's 7.0 ns. The release's views carry it.
+* Release 1.3's 301 spare cells stay in place and unused, with their
+  inputs tied (``fast/spare_cells.txt``).
 
 The views are the changed layout's, in ``build/handoff_fast_eco/``
-(``make handoff-fast-eco``). The LEF is release 1.3's: the same pins,
-shapes, order and obstructions (``make check-handoff-fast-eco`` checks the
-pins against release 1.1's LEF). The output slacks below are timed on
-sign-off's extraction with the hand-off budgets, by ``make
-fast-port-slacks`` (run 27) and ``make metal-port-slacks`` (run 28).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - Path, corner
-     - Release 1.3 (ns)
-     - Release 1.4 (ns)
-     - Change (ps)
-   * - ``chan_bits`` output, setup, slow
-     - +2.840
-     - +2.834
-     - -6
-   * - ``chan_bits`` output, hold, fast
-     - +0.184
-     - +0.181
-     - -3
-   * - ``ahb_hrdata`` output, setup, slow
-     - +3.964
-     - +3.945
-     - -19
-   * - ``ahb_hrdata`` output, hold, fast
-     - +0.166
-     - +0.167
-     - +1
-   * - into ``chan_bits`` registers, setup, slow
-     - +3.056
-     - +2.822
-     - -234
-   * - into ``ahb_hrdata`` registers, setup, slow
-     - +6.700
-     - +6.464
-     - -236
-
-The paths into the output registers take one patch gate more, as in
-release 1.2. The output slacks move by a few ps with the new wires' coupling
-on sign-off's extraction.
-
-Spares left
-~~~~~~~~~~~
-
-Of the 301 spares, the change used 49 (8 A21O, 2 AND2, 6 buffers, 4
-flops, 2 MUX2, 4 NAND2, 2 NOR2, 1 O21AI, 8 ties, 12 XOR2), and 8 ties stay
-beside the revision bits. ``eco_fast/spares_left.txt`` lists the 244 left,
-by group and kind, for sizing the next change. The output group has one
-XOR2, one AND2, one MUX2 and one flop left, and the register group three
-A21O, one MUX2 and one flop.
+(``make handoff-fast-eco``). ``make check-handoff-fast-eco`` checks the
+LEF's outline and pins against release 1.1's LEF and the views' timing
+against sign-off, and passed in run 40. Take the release's own views for
+timing: its Liberty, SPEF, SDC and netlist carry the constraints of
+``eco_fast/constraints/func.sdc``. The thinnest setup path is the fabric
+reset's synchronized output into the LDC read pipeline, +0.294 ns at the
+slow corner, and the thinnest hold the shift-mode removal of ``ch_rst_n``
+into its synchronizer, +0.021 ns at the fast corner (run 40). The output
+slacks with the hand-off budgets (``make fast-eco-port-slacks``) have not
+been timed on this layout.
 
 Release 1.5, the low-power 138 MHz grade
 ----------------------------------------
@@ -282,9 +248,9 @@ Release 1.5, the low-power 138 MHz grade
 Release 1.5 has release 1.4's function and register map at 138 MHz in a
 new layout on release 1.3's outline, with its rarely loaded register
 groups behind load gates, so that its power to budget is 39.81 mW against
-the grade's 51.9 mW aim, where releases 1.3 and 1.4 spend 60.5 mW. It is
-a new set of base masks, so a chip that already holds release 1.3's masks
-takes release 1.4 instead. Its die, pins, pin layers, places and order,
+the grade's 51.9 mW aim, where release 1.3 spends 60.51 mW and release 1.4
+60.58 mW (run 40). Like release 1.4, it is a new set of base masks. Its
+die, pins, pin layers, places and order,
 supply pins and grid are release 1.3's, and ``make check-handoff-lp``
 checks that its LEF's outline, pin names, order, layers and shapes equal
 release 1.1's, as release 1.3's do, so the chip's floorplan does not
@@ -303,7 +269,7 @@ change. What changes for you against release 1.4:
 * The thinnest setup path is ``fab_rst_n`` into its channel synchronizer,
   +0.134 ns against its 7.0 ns bound at the slow corner, and the thinnest
   hold the shift-mode removal of ``ch_rst_n`` into its synchronizer,
-  +0.034 ns at the fast corner (run 39).
+  +0.034 ns at the fast corner (runs 39 and 40).
 * 37 load gates stand below the regional gates and on ``fab_clk``, each
   open in scan shift through ``scan_en``. The ten chains are stitched anew
   and the spare cells (301, ``fast_lp/spare_cells.txt``) are release
@@ -914,13 +880,13 @@ Release  ch_clk   Sign-off's power   Its SRAMs' share  Counted SRAMs   Power to 
 1.1      115 MHz  42.36 mW           1.84 mW           9.89 mW         50.41 mW
 1.2      115 MHz  42.39 mW           1.84 mW           9.89 mW         50.44 mW
 1.3      138 MHz  50.96 mW           2.22 mW           11.74 mW        60.51 mW
-1.4      138 MHz  50.97 mW           2.22 mW           11.74 mW        60.52 mW
+1.4      138 MHz  51.03 mW           2.22 mW           11.75 mW        60.58 mW
 2.0      115 MHz  38.26 mW           1.62 mW           9.01 mW         45.65 mW
 =======  =======  =================  ================  ==============  ===============
 
 Sign-off's figures are those of runs 27, 29 and 32 (the layouts are the
 same byte for byte), and the counted ones are run 33's, which runs 34
-and 35 repeated. At the power to budget, with each SRAM's missing share added to it, the block's static
+and 35 repeated. Release 1.4's are run 40's. At the power to budget, with each SRAM's missing share added to it, the block's static
 drop stays where it was, because the worst drops are on standard cells
 far from the SRAMs' straps:
 

@@ -587,7 +587,7 @@ them. A ``ch_rst_n`` that falls in frame 123 therefore leaves no
 events still reach ``IRQ_STATUS`` when ``ch_rst_n`` falls after they are
 raised. A ``COMMITTED``, ``EARLY_TLAST`` or ``MISSING_TLAST`` raised less
 than about two ``fab_clk`` cycles before ``ch_rst_n`` falls can be lost.
-Releases 1.1, 1.3 and 1.4 differ here (see `Releases`_).
+Releases 1.1 and 1.3 differ here (see `Releases`_).
 
 Resets
 ------
@@ -670,13 +670,14 @@ Release  Every ``chan_*`` is 0   No ``chan_*`` moves     Words are 0 from
 1.1      7.15 ns                 2.13 ns                 3
 1.2      7.08 ns                 2.11 ns                 2
 1.3      7.39 ns                 2.29 ns                 3
-1.4      7.44 ns                 2.29 ns                 3
+1.4      7.36 ns                 2.27 ns                 3
 1.5      7.49 ns                 2.33 ns                 3
 2.0      6.66 ns                 1.78 ns                 2
 =======  ======================  ======================  ==================
 
-Releases 1.2, 1.5 and 2.0 are timed on sign-off's extraction of their
-layouts, and releases 1.1, 1.3 and 1.4 on the router's (runs 38 and 39).
+Releases 1.2, 1.4, 1.5 and 2.0 are timed on sign-off's extraction of
+their layouts, and releases 1.1 and 1.3 on the router's (runs 38 and 39,
+and run 40 for release 1.4).
 The word captured at the last edge at or before the fall is whole. At most
 one of the words captured between it and the first edge of the last
 column can hold a mix of cleared and old bits, with ``chan_valid`` high or
@@ -797,9 +798,10 @@ their stated bounds. The testbench runs unchanged on either, and a chip
 can take either in the same place. The register map of
 release 1.3 is release 1.1's. ``CTRL.MARK_POLARITY`` and ``REVISION`` of
 release 1.2 are not in it, so ``CTRL`` bit 1 and address 0x028 read 0, as
-in release 1.1. Release 1.4 is release 1.3's layout with both fields added
-in metal, ``REVISION`` reading 0x14, and ``MARK_POLARITY`` taken one cycle
-later than in release 1.2 (see `Concurrent requests`_). Release 1.5 is
+in release 1.1. Release 1.4 is an engineering change on release 1.3's
+layout that adds both fields and the sequencer mend of release 1.2, with
+``REVISION`` reading 0x14 and ``MARK_POLARITY`` taken one cycle later than
+in release 1.2 (see `Concurrent requests`_). Release 1.5 is
 release 1.4's function and register map in a new low-power layout of the
 grade, with the same outline and pins, ``REVISION`` reading 0x15 and
 ``MARK_POLARITY`` taken as in release 1.4.
@@ -812,23 +814,21 @@ pins stand at new places, on the same sides and in the same order, so its
 abstract is new and a chip places it anew. The locked testbench runs on it
 with release 1.2's bench patch and the new ``REVISION`` value.
 
-Releases 1.1, 1.3 and 1.4 raise ``RECORDED``, ``STOPPED`` and
+Releases 1.1 and 1.3 raise ``RECORDED``, ``STOPPED`` and
 ``UNDERRUN``, and count ``CLUSTERS_RECORDED``, at the edge that ends the
 first cycle of frame 123, 136 and 137 cycles before the output that
 `Interrupt`_ names. They lose an ending event raised in the last cycles
 before a ``ch_rst_n``, and they commit and record a cluster that the fill
 logic completes at the edge at which a ``COMMAND.DISCARD`` acts, which the
 row of `Concurrent requests`_ on that edge gives otherwise. Releases 1.2,
-1.5 and 2.0 behave as this document says, in the layouts that the release
-notes name. Release 1.4 is a metal-only change of release 1.3, and release
-1.3's spare cells cannot hold this behaviour, so for a new chip at 138 MHz
-take release 1.5.
+1.4, 1.5 and 2.0 behave as this document says, in the layouts that the
+release notes name.
 
 What differs at the ports is given below. Output slacks are timed on
 sign-off's extraction with the budgets above, at the slow corner for
-setup and the fast corner for hold (runs 23, 27 and 28, and run 39 for
+setup and the fast corner for hold (runs 23 and 27, and run 39 for
 releases 1.5 and 2.0). In run 39 release 1.2 stays within 2 ps of run
-23.
+23. Release 1.4's output slacks have not been timed on its layout.
 
 .. list-table::
    :header-rows: 1
@@ -889,25 +889,25 @@ releases 1.5 and 2.0). In run 39 release 1.2 stays within 2 ps of run
    * - ``chan_bits`` output slack, setup
      - +4.118 ns
      - +2.840 ns
-     - +2.834 ns
+     - not timed
      - +2.883 ns
      - +4.275 ns
    * - ``chan_bits`` output slack, hold
      - +0.208 ns
      - +0.184 ns
-     - +0.181 ns
+     - not timed
      - +0.203 ns
      - +0.190 ns
    * - ``ahb_hrdata`` output slack, setup
      - +3.887 ns
      - +3.964 ns
-     - +3.945 ns
+     - not timed
      - +3.924 ns
      - +3.771 ns
    * - ``ahb_hrdata`` output slack, hold
      - +0.171 ns
      - +0.166 ns
-     - +0.167 ns
+     - not timed
      - +0.151 ns
      - +0.170 ns
    * - Fill of a cluster at full stream rate (``P`` = 8, workload run)

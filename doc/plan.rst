@@ -785,8 +785,8 @@ are kept, so a chip can take either grade in the same place. The grade is
 a new layout on release 1.1's floorplan, signed off by
 ``signoff/percale_enc_fast.toml`` under the locked limits in
 ``signoff/percale_enc_fast.limits.toml``. ``CTRL.MARK_POLARITY`` and
-``REVISION`` of release 1.2 are not part of it. They can reach it later as
-a metal-only change on its spare cells.
+``REVISION`` of release 1.2 are not part of it. Release 1.4 adds them
+(section *Release 1.4 change*).
 
 Clock and period budgets
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1138,194 +1138,94 @@ change*).
 Release 1.4 change
 ------------------
 
-Release 1.4 brings release 1.2's register fields to the 138 MHz grade as
-a metal-only change on release 1.3's routed layout, so that a chip that
-takes the grade needs no new base masks. ``CTRL.MARK_POLARITY`` (bit 1,
-reset 0) complements ``chan_bits`` for a whole recording, and ``REVISION``
-(0x028) reads 0x14. The function at the ports is release 1.2's, and the
-cycle behaviour and latencies are otherwise release 1.3's.
+Release 1.4 brings release 1.2's register fields and the sequencer mend
+(section *Sequencer mend*) to the 138 MHz grade. It is an engineering
+change on release 1.3's routed layout, made exactly as release 1.2 is made
+on release 1.1's (section *Release 1.2 change*). Every placed cell of
+release 1.3 keeps its master, place and orientation, and the outline,
+pins, pin order and LEF pins stay, so a chip placed around release 1.3
+takes release 1.4 in the same place. The added cells and their wiring
+make a new set of base masks. Release 1.3's spare cells cannot hold the
+mend, so the change leaves them as they are, unused.
 
-The polarity crosses to ``ch_clk`` through its own two-stage synchronizer
+``CTRL.MARK_POLARITY`` (bit 1, reset 0) complements ``chan_bits`` for a
+whole recording, and ``REVISION`` (0x028) reads 0x14. The polarity crosses
+to ``ch_clk`` through its own two-stage synchronizer
 (``u_sequencer.u_polarity_sync``) on the free clock beside the record
 synchronizer. The modulator loads it into ``u_modulator.polarity_held`` at
-its registered start pulse ``u_modulator.start``, one cycle later than
-release 1.2, which loads at the sequencer's ``rec_start``. Both nets that
-carry ``rec_start`` across the die (``u_sequencer.rec_start`` and its
-repeated copy ``net1573``) have wiring on Metal5, so a new load on either
-would change Metal5. The registered pulse is local to the modulator and
-comes many cycles before the first ``chan_valid``, so a value written
-together with ``RECORD`` still applies to that recording, and nothing
-changes at the ports.
+its registered start pulse ``u_modulator.start``, three ``ch_clk`` cycles
+after the sequencer leaves idle and one cycle later than release 1.2. The
+release's register patch has loaded it there since its first layout, and
+it is kept so that the window for a write just before a start stays as
+released. The pulse comes many cycles before the first ``chan_valid``, so
+a value written together with ``RECORD`` still applies to that recording.
+The function at the ports is otherwise release 1.2's, and the latencies
+are release 1.3's.
 
-What metal-only means
+Sources and constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sources are a copy of release 1.3's (``rtl/`` and ``fast/``) with the
+patches in ``eco_fast/`` applied. ``bench.patch``, ``design.patch``,
+``model.patch`` and ``rtl.patch`` add the register fields, and
+``events.patch`` adds the mend, the same change as release 1.2's. Release
+1.3's sources stay as released.
+
+The release has its own functional constraints,
+``eco_fast/constraints/func.sdc``: release 1.3's, with a 10.0 ns bound from
+``fab_rst_n`` to the clear pins of ``u_event_reset_sync``
+(``u_event_reset_sync.*/RESET_B``), as in release 1.5. Release 1.3 bounds
+``fab_rst_n`` at 7.0 ns (section *Crossings and resets*), and that bound
+leaves no margin for the new synchronizer's clear pins. One ``fab_clk``
+period is enough, because the synchronizer's second stage holds its
+registers in reset for a ``ch_clk`` cycle after the first stage releases,
+whatever the first stage resolves to. The layout settings,
+``eco_fast/flow/config.tcl``, are release 1.3's with these constraints.
+The change stage reads release 1.3's constraints (``change_start_sdc``)
+until the new cells exist, because the added bound names cells that
+release 1.3's layout does not have.
+
+Derivation and layout
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every cell of release 1.3, fill and spares included, keeps its master,
-place and orientation, and the clock tree keeps its cells, places and
-sinks. The change only connects spare cells (``fast/spare_cells.txt``) in
-Metal1 to Metal4 and Via1 to Via3. Metal5, TopMetal1, TopMetal2 and their
-vias (Via4, TopVia1, TopVia2) stay as released, so the grid, the straps
-over the macros and the trunk's upper wiring are untouched, and the change
-costs at most seven masks.
+The copy is synthesized at 7.246 ns with the release's constraints, and
+``scripts/eco_derive.py`` compares the result with release 1.3's routed
+netlist, with release 1.2's options and two more:
 
-The router rips up and moves wires of neighbouring nets, and wires marked
-fixed do not stop it. The change is therefore routed in a scratch session
-read from the DEF, in which every net that the change does not touch is
-turned into special wiring, shape by shape, which the router must leave in
-place. The touched nets are routed there with Metal4 as the top layer, and
-their wiring is spliced into the reconnected DEF. A touched net must not
-reach Metal5 at all, and the reconnect stage stops on one that does.
+- ``--ignore 'spare_*'`` leaves release 1.3's 388 spare instances (the 301
+  spare cells and their input ties) out of the comparison.
+- ``--buffer-crowded`` passes a start net that the change would load
+  beyond the fanout limit of 8 to the change's repair, which buffers it.
+  ``u_regs.word_address[0]`` takes a ninth load.
 
-Where a touched net can reach a spare's pin only through a held wire, the
-route stage gives that neighbour back to the router, if it stays below
-Metal5, and routes again. A neighbour that reaches Metal5 stops the stage,
-and the spare is not used.
-
-Patch logic on the spare kinds
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The patches in ``eco_fast/`` apply to a copy of the grade's sources (its
-top is ``fast/rtl/percale_enc.sv``), which is synthesized at 7.246 ns with
-the grade's constraints. The derivation (``scripts/eco_derive.py``)
-compares that netlist with release 1.3's routed netlist, leaves the spare
-cells out of the comparison and builds the patch gates from the spare
-kinds alone: inverter, NAND2, NOR2, AND2, XOR2, A21OI, O21AI, A21O and
-MUX2. Inputs of one gate may share a signal, so that an A21O with A1 and
-A2 joined serves as an OR2. New registers keep a flop with reset and stay
-off the chains. The result is 43 cells: 4 registers, 2 MUX2 hold paths, 8
-A21O, 4 NAND2, 2 NOR2, 1 O21AI, 2 AND2, 12 XOR2 and 8 revision ties.
-
-The assignment (``scripts/spare_assign.py``) puts each cell on a free spare
-of its kind:
-
-- A register goes only to a spare flop whose clock pin traces, through the
-  tree's buffers and inverters, to the same gate or port as the register's
-  clock in the synthesized netlist.
-- A revision bit takes a spare tie of its value that has a free spare tie
-  of the other value within 20 um. That partner is kept free, so that a
-  later revision moves the bit's net to it in metal alone.
-- Every other cell takes the spare that is nearest, summed over its nets,
-  to each net's nearest fixed pin, where its new branch would join the net.
-- A new net may reach no load more than 820 um from its driver, and a
-  start net no new load more than 820 um from its nearest start pin. A
-  longer net gets repeaters from named groups, in order.
-- A net that the change would load beyond the fanout limit of 8 gets a
-  spare buffer, and the new loads and the start loads nearest to it move
-  behind the buffer.
-
-The assignment refuses a cell of a kind that no spare has, and a register
-on a spare flop of another clock (``make metal-assign-bad``). The generated
-report ``eco_fast/spare_change.txt`` lists each cell, its spare and the
-distance that chose it.
-
-======================================  ==========================  =========================
-Register                                Spare                       Clock
-======================================  ==========================  =========================
-``u_regs.mark_polarity``                ``spare_regs_flop_1``       ``fab_clk``
-``u_sequencer.u_polarity_sync.stage1``  ``spare_sequencer_flop_1``  free ``ch_clk``
-``u_sequencer.u_polarity_sync.q``       ``spare_sequencer_flop_3``  free ``ch_clk``
-``u_modulator.polarity_held``           ``spare_output_flop_1``     ``u_cg_mod`` (modulator)
-======================================  ==========================  =========================
-
-The spare flops have no enable, so ``mark_polarity`` and
-``polarity_held`` each hold their value through a spare MUX2 in front of
-the D pin (``spare_regs_mux2_0`` and ``spare_output_mux2_0``). The spares
-keep their instance names, since a renamed cell counts as one removed and
-one added. The new registers' output nets carry the RTL's register names
-(``u_regs.mark_polarity``, ``u_sequencer.u_polarity_sync.stage1_q``,
-``u_sequencer.u_polarity_sync.q``, ``u_modulator.polarity_held``), and the
-sign-off configuration's crossing entry names ``u_regs.mark_polarity``.
-
-New logic reads an input port after its port buffer, never the port net
-(``MARK_POLARITY``'s data bit is ``net5573``, the output of
-``ahb_hwdata[1]``'s buffer). ``u_regs.word_address[0]`` would have 9
-loads, so ``spare_regs_buf_0`` drives the new load and the start load
-nearest to it.
-
-Polarity route
-~~~~~~~~~~~~~~
-
-The synchronized polarity runs from the sequencer on the west edge to the
-output group on the east edge. Bank 0's lower macro row (y 706.7 to 898.1
-um) blocks Metal1 to Metal4 on the straight line and the corridor holds no
-spares, so the net runs through bank 0's pin channel, about 3.3 mm, over
-five spare ``sg13g2_buf_2`` repeaters (spans between the spare list's
-cell origins):
-
-==========================  =============  =========================
-From                        To             Span (um, Manhattan)
-==========================  =============  =========================
-``spare_sequencer_flop_3``  sequencer buf  19
-sequencer buf               west_8 buf     578
-west_8 buf                  bank0_1 buf    690
-bank0_1 buf                 bank0_2 buf    805
-bank0_2 buf                 east_3 buf     551
-east_3 buf                  output MUX2    637
-==========================  =============  =========================
-
-West_6's buffer, which the first plan used, has its output pin under a
-Metal2 wire of the scan enable net ``net459``, and that net reaches Metal5,
-so the west_8 group's buffer, above bank 0's upper row, serves instead.
-The net has one ``ch_clk`` cycle from the synchronizer to the held flop.
-
-Hold without delay cells
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-The spare groups hold no delay cell, and a spare buffer adds only 40 to 70
-ps at the fast corner. New paths are therefore built to need no hold repair.
-The synchronizer's two stages are spare flops 4 um apart, the polarity route has five repeaters, and the read-back and the
-complement start from registers or port buffers whose existing paths
-already met hold. A miss would be mended by spare buffers only.
-
-Antennas
-~~~~~~~~
-
-The kit's diodes would be new cells, so an antenna on a changed net is
-mended by the route (a jump to a higher layer within Metal4) or by a spare
-buffer near the gate. The longest span, 805 um between the bank 0
-repeaters, drives a single ``buf_2`` input.
-
-Scan
-~~~~
-
-The spare flops have no scan input, so the four new registers are off the
-chains. The chains themselves are release 1.3's, unchanged.
-
-Layout stages
-~~~~~~~~~~~~~
-
-=================================  ===========================================
-Stage                              Does
-=================================  ===========================================
-``flow/metal_reconnect.tcl``       moves spare inputs from their ties to the
-                                   change's nets, rewires the changed
-                                   endpoints, takes the wires off the touched
-                                   nets, and checks that no cell changed
-``flow/metal_route.tcl``           holds every other net as special wiring,
-                                   routes the touched nets on Metal1 to
-                                   Metal4, releases a blocking neighbour below
-                                   Metal5 and routes again
-``flow/metal_splice.py``           puts the routed nets into the reconnected
-                                   DEF
-``flow/metal_final.tcl``           the router's DRC check, antennas, wiring,
-                                   timing on sign-off's extraction, netlist,
-                                   DEF and GDS
-=================================  ===========================================
+``flow/change.tcl`` applies the list. It places the new cells in release
+1.3's free rows next to their drivers and loads, routes the new and
+changed nets alone, and repairs only the change's own nets on the
+extracted wires. The nine new registers are scan flops, stitched into
+chains 3, 4, 5 and 9 beside their neighbours: ``frame_last``,
+``recorded_pending``, ``ended_on_underrun``, the two stages of
+``u_event_reset_sync``, ``mark_polarity``, ``polarity_held`` and the two
+stages of ``u_polarity_sync``. Each ``REVISION`` bit comes from its own
+tie cell, with a tie of the other value placed beside it, so that a later
+release can change the value in metal.
 
 ``make fast-change`` builds release 1.4 into ``build/percale_enc_fast_eco/``
-after checking release 1.3's DEF against ``eco/release_1_3.sha256``.
+after checking release 1.3's DEF against ``eco/release_1_3.sha256``, and
+its DEF's checksum is in ``eco/release_1_4.sha256``.
 ``signoff/percale_enc_fast_eco.toml`` signs it off under the locked limits
 in ``signoff/percale_enc_fast_eco.limits.toml``, which are release 1.3's,
-with a ``[frozen]`` table against release 1.3's DEF (ports, pins, pin
-order, outline, base layers, clock tree, and the layers above Metal4) and
-goals of no cell added, removed, moved or resized and at most 500 nets
+with a ``[frozen]`` table against release 1.3's DEF that keeps its ports,
+pins, pin order, outline and placement, and with the goals of release 1.2:
+no cell moved or removed, at most 150 cells added and at most 500 nets
 rerouted. Its testbench is release 1.2's bench patch with REVISION 0x14,
-and its gate-level runs use the grade's SRAM model and extra testbench.
-``make signoff`` runs all four configurations and checks the DEFs of
-releases 1.1, 1.2 and 1.3 against their committed checksums
-(``eco/release_1_1.sha256``, ``eco/release_1_2.sha256``,
-``eco/release_1_3.sha256``). A shared script may take a new setting only
-while all three still match.
+run beside the grade's extra testbench and the event testbench with the
+grade's SRAM model. ``flow/change.tcl`` also makes release 1.2, so a new
+setting in it must leave release 1.2's DEF at the checksum in
+``eco/release_1_2.sha256``. The scripts of the release's earlier
+metal-only layout (``flow/metal_*.tcl``, ``flow/metal_wires.py``,
+``scripts/spare_assign.py``, ``scripts/spare_usage.py`` and
+``scripts/metal_picture.py``) stay in the tree outside the build, and
+``make fast-change`` at commit 2717681 runs them.
 
 Release 2.0 compact derivative
 ------------------------------
@@ -1803,10 +1703,9 @@ sit on the chains like the others.
 Sources and build
 ~~~~~~~~~~~~~~~~~
 
-Releases 1.1 to 1.4 stay buildable and byte for byte as released.
-``rtl/``, ``constraints/``, ``fast/``, ``eco/`` and ``eco_fast/`` are not
-edited, and ``make signoff`` checks the four DEF checksums. A shared
-script takes a new setting only while every earlier DEF still matches.
+Releases 1.1 to 1.4 stay buildable to the DEF checksums in ``eco/``, and
+``make signoff`` checks the four checksums. A shared script takes a new
+setting only while every earlier DEF still matches.
 
 The derivative's sources are release 1.1's with release 1.2's patches
 applied to a copy (``make compact-source``), and ``compact/bench.patch``
@@ -2115,11 +2014,10 @@ of the sources that its design file names.
 Sequencer mend
 --------------
 
-Releases 1.2, 1.5 and 2.0 raise the ending events at the output and let a
-discard win over a commit that the fill logic completes at the same edge,
-as sections *Start, continue and end* and *Registers* state. Releases 1.1
-and 1.3 are frozen without it, and release 1.4, a metal-only change of
-release 1.3, cannot hold it (see below).
+Releases 1.2, 1.4, 1.5 and 2.0 raise the ending events at the output and
+let a discard win over a commit that the fill logic completes at the same
+edge, as sections *Start, continue and end* and *Registers* state.
+Releases 1.1 and 1.3 are frozen without it.
 
 The mend touches the sequencer, the modulator's output stage, the register
 file and the top level:
@@ -2145,24 +2043,16 @@ Release        Made as                                  Sources
 =============  =======================================  ============================================
 1.2            engineering change on release 1.1's      ``eco/rtl.patch``, derived and applied by
                routed layout                            ``make change``
-2.0            new layout                               ``eco/rtl.patch`` and ``compact/rtl``
+1.4            engineering change on release 1.3's      ``eco_fast/rtl.patch`` and
+               routed layout                            ``eco_fast/events.patch``, derived and
+                                                        applied by ``make fast-change``
 1.5            new layout                               ``fast_lp/rtl`` and ``fast_lp/events.patch``
-1.4            not mended                               ``eco_fast/rtl.patch`` as released
+2.0            new layout                               ``eco/rtl.patch`` and ``compact/rtl``
 =============  =======================================  ============================================
 
-In release 1.5 the fabric reset's 7.0 ns bound would also cover the
-event synchronizer's clear pins. Its second stage holds the toggles in
-reset for a ``ch_clk`` cycle after the first stage releases, whatever that
-stage resolves to, so the clear pins are bounded at one ``fab_clk`` period
-instead. Releases 1.2 and 2.0 keep release 1.1's 8.0 ns on every crossing.
-
-Release 1.4 would need the mend on release 1.3's spare cells. With the
-register file's part, the copy of the 16-bit ``CLUSTERS_RECORDED``
-counter, whose count condition changes, needs 36 XOR2 where 31 spares
-exist, or 41 NOR2 where 20 exist when it is synthesized without XOR2.
-Without that part, the 97 cells fit the spare kinds, but the spares near
-the sequencer and the register file are taken, so the release's own
-polarity and revision patches move to spares up to 1,640 um from their
-nets, where the assignment allows 820 um. Release 1.4 therefore stays as
-released, and the release notes name release 1.5 for the 138 MHz grade.
-
+In releases 1.4 and 1.5 the fabric reset's 7.0 ns bound would also cover
+the event synchronizer's clear pins and leave them no margin. Its second
+stage holds the toggles in reset for a ``ch_clk`` cycle after the first
+stage releases, whatever that stage resolves to, so the clear pins are
+bounded at one ``fab_clk`` period (10.0 ns) instead. Releases 1.2 and 2.0
+keep release 1.1's 8.0 ns on every crossing.

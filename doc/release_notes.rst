@@ -20,20 +20,20 @@ release, as do the checks of every release's hand-off views. ``make
 signoff`` also counts each release's SRAM accesses on the workload and
 gives its power to budget (*percale-enc specification*, section *Power*).
 
-Run 39 mends the cluster sequencer in releases 1.2, 1.5 and 2.0 (section
-*Sequencer mend* below) and signs their new layouts off. Releases 1.1, 1.3
-and 1.4 are unchanged: their DEFs rebuild to the checksums of run 35, which
-ran ``make -j4 signoff`` of the first five configurations as one command
-in a clean clone of commit 23e1837 and exited with code 0 after 2 h 45 min
-(``runs/r35_release_run.rst``), and their figures are those of runs 27 to
-35.
+Run 39 mends the cluster sequencer in releases 1.2, 1.5 and 2.0, and run
+40 in release 1.4 (section *Sequencer mend* below), and each signs the new
+layouts off. Releases 1.1 and 1.3 are unchanged: their DEFs rebuild to the
+checksums of run 35, which ran ``make -j4 signoff`` of the first five
+configurations as one command in a clean clone of commit 23e1837 and
+exited with code 0 after 2 h 45 min (``runs/r35_release_run.rst``), and
+their figures are those of runs 27 to 35.
 
 Sequencer mend
 --------------
 
 Three faults that tests at the ports found in every release are mended in
-releases 1.2, 1.5 and 2.0 (*percale-enc specification*, section *Sequencer
-mend*; design review, section *Faults found at the ports*):
+releases 1.2, 1.4, 1.5 and 2.0 (*percale-enc specification*, section
+*Sequencer mend*; design review, section *Faults found at the ports*):
 
 * A ``COMMAND.DISCARD`` that acted at the edge at which the fill logic
   completed a cluster dropped the banks but let the commit through, so the
@@ -48,41 +48,29 @@ mend*; design review, section *Faults found at the ports*):
 * The documents promised ``chan_*`` at 0 in the cycle in which ``ch_rst_n``
   falls, which nothing timed. The ports document now gives, for each
   release, the ``ch_clk`` edge from which they are 0 and the delays behind
-  it (``make reset-latency``, run 38).
+  it (``make reset-latency``, runs 38 to 40).
 
-``make event-tests`` runs the seven event cases on releases 1.2, 1.5 and
-2.0, where every case passes, and ``make event-tests-bad`` on releases 1.1,
-1.3 and 1.4, where every case fails with its fault. Both are in ``make
+``make event-tests`` runs the seven event cases on releases 1.2, 1.4, 1.5
+and 2.0, where every case passes, and ``make event-tests-bad`` on releases
+1.1 and 1.3, where every case fails with its fault. Both are in ``make
 ci``. ``REVISION`` keeps its value in each release, so read the DEF
 checksum below, not the register, to tell a mended layout.
 
-=======  ==========================  =================  ====================================================
-Release  Layout                      DEF checksum       Sign-off (run 39)
-=======  ==========================  =================  ====================================================
-1.2      change on release 1.1,      cf4a1fdf           ``SIGNOFF OPEN``: 29 passed; open: mutants
-         139 cells added
-1.5      new layout                  ceda7818           ``SIGNOFF OPEN``: 25 passed; open: bench, coverage,
-                                                        mutants, gatesim (below)
-2.0      new layout                  f9525cfb           ``SIGNOFF OPEN``: 28 passed; open: mutants
-=======  ==========================  =================  ====================================================
+=======  ==========================  =================  =============================================
+Release  Layout                      DEF checksum       Sign-off
+=======  ==========================  =================  =============================================
+1.2      change on release 1.1,      cf4a1fdf           run 39, ``SIGNOFF OPEN``: 29 passed; open:
+         139 cells added                                mutants
+1.4      change on release 1.3,      6fc1296a           run 40, ``SIGNOFF OPEN``: 29 passed; open:
+         134 cells added                                mutants
+1.5      new layout                  ceda7818           run 40, ``SIGNOFF OPEN``: 28 passed; open:
+                                                        mutants
+2.0      new layout                  f9525cfb           run 39, ``SIGNOFF OPEN``: 28 passed; open:
+                                                        mutants
+=======  ==========================  =================  =============================================
 
-Release 1.4 is not mended. It is a metal-only change of release 1.3, and
-release 1.3's spare cells cannot hold the mend: with the register file's
-part, the copied ``CLUSTERS_RECORDED`` counter needs more XOR2 or NOR2
-spares than exist, and without it the spares near the sequencer run out,
-so the release's own patches would move up to 1,640 um from their nets.
-Take release 1.5 for the 138 MHz grade. Releases 1.1 and 1.3 are frozen
-with the faults, so for new chips take releases 1.2, 1.5 or 2.0.
-
-On release 1.5 the locked bench's decision test (seed 8) and the
-coverage run that needs it stay open. The test writes ``IRQ_STATUS`` clear
-as soon as a stopped recording's output has ended, and when an underrun
-follows it expects ``UNDERRUN`` alone, but ``STOPPED`` is specified to
-reach ``IRQ_STATUS`` three to four ``fab_clk`` cycles after the closing
-cycle, so the clear lands first and the bit stays set. At 138 MHz seed 8
-meets that order. At 115 MHz no seed does, so releases 1.2 and 2.0 pass,
-and release 1.4 keeps the old timing.
-The rows stand in ``signoff/pending``.
+Releases 1.1 and 1.3 are frozen with the faults, so for new chips take
+releases 1.2, 1.4, 1.5 or 2.0.
 
 Release 1.5
 -----------
@@ -104,8 +92,9 @@ layout that ``make lp-final`` writes into ``build/percale_enc_fast_lp/``
 (``build/handoff_fast_lp/``). Its sources that differ from release 1.4's
 stand in ``fast_lp/``. The figures and power by unit below are run 37's,
 of its layout before the mend (DEF checksum c849cf23, commit 41bbc72).
-Run 39's figures of the mended layout are in the README: setup +0.134 ns,
-hold +0.034 ns, 743,282 um2 and 39.65 mW to budget.
+The mended layout keeps setup +0.134 ns, hold +0.034 ns, 743,282 um2 of
+routed cells and 30.10 mW on the workload (sign-off, runs 39 and 40), and
+its power to budget is 39.65 mW (run 39).
 
 Changes
 ~~~~~~~
@@ -196,11 +185,15 @@ left as it is, is now the largest unit. The counted SRAM power fell by
 Verdict and open items
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off passes every check but ``mutants`` (``SIGNOFF OPEN``, 28 passed),
-with 23 of 30 mutants caught where 26 are needed. No survivor changes an
-output. Two are in the release's own load gates: a capture gate's clock
-pin inverted, which a simulation without delays cannot tell, and the test
-enable of ``u_cg_bank0`` held at 1, which changes clock power only. The
+Sign-off of the mended layout passes every check but ``mutants``
+(``SIGNOFF OPEN``, 28 passed, run 40). The twelve bench runs and the
+gate-level runs pass, coverage reaches 99.5% of lines and 98.7% of
+branches with the locked bench alone, and 23 of 30 mutants are caught
+where 26 are needed (control logic 17 of 20), as before the mend (run 37).
+No survivor changes an output. Two are in the release's own load gates: a
+capture gate's clock pin inverted, which a simulation without delays
+cannot tell, and the test enable of ``u_cg_bank0`` held at 1, which
+changes clock power only. The other five are of release 1.3's kinds. The
 row stands in ``signoff/pending``. The release is therefore not signed
 off, like every other release. ``make -j4 signoff`` of all six
 configurations as one command in one clean clone has not yet been run.
@@ -216,13 +209,14 @@ third of three changes of the fabric tree passed (run 37).
 Which 138 MHz release to take
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Take release 1.5 for a new chip at 138 MHz: it has release 1.4's function
-and register map, the same outline, pins and LEF pins, and it meets the
-grade's power aim with 12 mW to spare, where releases 1.3 and 1.4 are
-8.6 mW over it. Take release 1.4 only where release 1.3's base masks are
-already made, since release 1.5 is a new set of base masks. The chip's
-floorplan and grid need no change between them (see the integration
-notes, section *Release 1.5*).
+Releases 1.4 and 1.5 carry the same function and register map, and each
+is a new set of base masks on release 1.3's outline, pins and LEF pins, so
+the chip's floorplan and grid need no change between them (integration
+notes, section *Release 1.5, the low-power 138 MHz grade*). Release 1.4 is
+the grade's own layout with release 1.2's function, at 60.58 mW to budget
+(run 40), 8.7 mW over the grade's 51.9 mW aim as release 1.3 is. Release
+1.5 is the low-power layout, at 39.65 mW to budget (run 39), 12 mW under
+the aim, so take it for a new chip at 138 MHz.
 
 Building and checking
 ~~~~~~~~~~~~~~~~~~~~~
@@ -362,101 +356,170 @@ netlist, ``signoff run --early`` and the floorplan check with its bad case
 Release 1.4
 -----------
 
+.. image:: images/percale_enc_fast_eco_layout.png
+   :width: 600
+   :alt: routed percale_enc_fast_eco, release 1.4
+
 .. image:: images/percale_enc_fast_eco_change.png
    :width: 600
-   :alt: release 1.4, used spares and the polarity route in red
+   :alt: cells of the release 1.4 change
 
-The picture shows release 1.4 in grey, with the 49 spares that the change
-uses and the route of the synchronized polarity in red. The polarity
-leaves the sequencer at the west edge, climbs to the west_8 group above
-bank 0's upper row, runs east through bank 0's pin channel over the
-bank0_1, bank0_2 and east_3 repeaters and drops to the output group at the
-east edge.
+The pictures show release 1.4's routed block and, in red on the block in
+grey, the 134 cells that the change adds to release 1.3's layout. They
+stand at the register file and sequencer on the west edge, a few beside
+the channel reset and the fabric reset synchronizer, and at the modulator
+and channel output on the east edge.
 
-Release 1.4 is release 1.2's register fields on the 138 MHz grade, made in
-metal alone on release 1.3's routed layout. It is the layout that ``make
-fast-change`` writes into ``build/percale_enc_fast_eco/``, built in run 28
-and from a clean checkout in run 29, with its hand-off views from ``make
-handoff-fast-eco`` (``build/handoff_fast_eco/``). The grade's sources in
-``fast/`` stay as released. The patches in ``eco_fast/`` apply to a copy
-of them, and ``signoff/percale_enc_fast_eco.toml`` signs the change off
-under release 1.3's limits with a ``[frozen]`` table against release 1.3's
-DEF (*percale-enc specification*, section *Release 1.4 change*). ``make
-ci`` runs ``signoff run --only lock,design,bench`` on the patched copy,
-with its twelfth bench run (the mark polarity).
+Release 1.4 is release 1.2's register fields and sequencer mend on the 138
+MHz grade, made as an engineering change on release 1.3's routed layout
+exactly as release 1.2 is made on release 1.1's. It is the layout that
+``make fast-change`` writes into ``build/percale_enc_fast_eco/`` (DEF
+checksum 6fc1296a, ``eco/release_1_4.sha256``), built and signed off in
+run 40, with its hand-off views from ``make handoff-fast-eco``
+(``build/handoff_fast_eco/``). Every placed cell of release 1.3, the
+outline, the pins, the pin order and the LEF pins are kept, but the added
+cells and their wiring make a new set of base masks. Release 1.3's spare
+cells could not hold the mend, so the change leaves them in place and
+unused. The grade's sources in ``fast/`` stay as released. The patches in
+``eco_fast/`` apply to a copy of them, and
+``signoff/percale_enc_fast_eco.toml`` signs the change off under release
+1.3's limits with a ``[frozen]`` table against release 1.3's DEF
+(*percale-enc specification*, section *Release 1.4 change*).
 
 Changes
 ~~~~~~~
 
 * ``CTRL.MARK_POLARITY`` and ``REVISION`` (0x14), as in release 1.2, except
   that the modulator takes the polarity at its registered start pulse, one
-  cycle later, because the sequencer's start net crosses the die on
-  Metal5.
-* 49 spare cells reconnected: 4 flops, 2 MUX2, 8 A21O, 4 NAND2, 2 NOR2, 1
-  O21AI, 2 AND2, 12 XOR2, 8 ties and 6 buffers (5 repeaters of the
-  polarity route and one fanout buffer). The list of each cell, its spare
-  and its distance is ``eco_fast/spare_change.txt``, and the spares left
-  are in ``eco_fast/spares_left.txt``, both generated.
-* 114 nets rerouted on Metal1 to Metal4 and Via1 to Via3: 49 new nets, 59
-  start nets whose pins changed and 6 neighbours released where a spare's
-  pin lay under their Metal2 wires.
+  cycle later (*percale-enc ports and registers*, section *Concurrent
+  requests*).
+* The sequencer mend of release 1.2 (section *Sequencer mend*), in
+  ``eco_fast/events.patch``.
+* The release's own functional constraints, ``eco_fast/constraints/func.sdc``:
+  release 1.3's, with the event reset synchronizer's clear pins bounded at
+  10.0 ns from ``fab_rst_n``, one ``fab_clk`` period, as in release 1.5.
+  Release 1.3's 7.0 ns bound on ``fab_rst_n`` would leave those pins no
+  margin.
+* 134 cells added, none removed, moved or resized: 122 that the derivation
+  takes from the patched netlist, 8 free ties of the other value beside the
+  ``REVISION`` ties, and 4 repair buffers (one for the ninth load of
+  ``u_regs.word_address[0]``, three for slew). The derivation runs with
+  release 1.2's options, leaves release 1.3's spare cells out
+  (``--ignore 'spare_*'``) and hands the crowded net to the repair
+  (``--buffer-crowded``).
+* The nine new registers are scan flops (``frame_last``,
+  ``recorded_pending``, ``ended_on_underrun``, the two stages of
+  ``u_event_reset_sync``, ``mark_polarity``, ``polarity_held`` and the two
+  stages of ``u_polarity_sync``), so chains 3, 4, 5 and 9 hold 823, 824, 821
+  and 351 registers.
 
 Figures of the change
 ~~~~~~~~~~~~~~~~~~~~~
 
-========================================  ==================================
-Figure (sign-off, run 28)                 Release 1.4
-========================================  ==================================
-Cells added, removed, moved, resized      8 (open, see below), 0, 0, 0
-Nets rerouted                             114 (at most 500)
-Spares used                               49 of 301 (8 ties kept beside
-                                          the revision bits)
-Layers changed                            Metal1 to Metal4, Via1 to Via3
-Layers kept (``frozen``)                  Metal5, Via4, TopMetal1, TopVia1,
-                                          TopMetal2, TopVia2, 0 changes
-Base layers, clock tree, pins, outline    0 changes
-========================================  ==================================
+===============================  ==========  ======================================
+Figure of the change             Goal        Run 40
+===============================  ==========  ======================================
+Cells moved                      0           0
+Cells removed                    0           0
+Cells added (sign-off's count)   <= 150      126 (the 8 free ties drive nothing and
+                                             are not counted)
+Nets rerouted (sign-off's)       <= 500      327
+Cells resized                    reported    0
+Router violations                none        0
+===============================  ==========  ======================================
 
-Against release 1.3 on sign-off's extraction, the change leaves setup at
-the slow corner within 1 ps (+0.403 ns against +0.404 ns) and hold
-unchanged (+0.022 ns, shift mode, fast corner; +0.060 ns in functional
-mode), the routed cell area at 756,169 um2, and the power on the workload
-at 50.97 mW (50.96 mW). The paths into the output registers lose about
-0.23 ns to one patch gate, as in release 1.2 (integration notes, section
-*Release 1.4*).
+The change stage routed 267 nets in its first round and 8 in its second,
+and timed the result at +0.295 ns of setup at the slow corner and +0.061
+ns of hold at the fast corner, which sign-off confirms within 1 ps in the
+functional mode. The table below gives the grade's targets
+against release 1.3. Release 1.4's figures are run 40's: sign-off's, the
+clock report's on sign-off's extraction at the slow corner, and the SRAM
+count's. Release 1.3's are those of section *Release 1.3*.
+
+.. csv-table::
+   :header: Target, Required, Release 1.3, Release 1.4 (run 40)
+   :widths: 30 22 24 24
+
+   "Setup, every mode, slow corner, 5% OCV", >= 0, +0.404 ns, +0.294 ns
+   "Hold, slow and fast corners", >= 0, "+0.022 ns (fast, shift)", "+0.021 ns (fast, shift)"
+   "ch_clk insertion delay, flops and SRAMs", <= 2.7 ns, 2.546 ns, 2.547 ns
+   "ch_clk skew, SRAMs included", <= 0.6 ns, 0.544 ns, 0.544 ns
+   Regional gate clock pins, within 150 ps, 44 ps, 44 ps
+   ch_clk flops behind a regional gate, >= 90%, "98.7% (6,492 of 6,580)", "98.6% (6,494 of 6,588)"
+   "Gate enables, setup with OCV", "met, no exception", +4.01 ns (``u_cg_frame``), +4.01 ns (``u_cg_frame``)
+   "Routed standard-cell area, spares included", "<= 771,159 um2", "756,169 um2", "758,022 um2"
+   "Power, workload, sign-off's figure", <= 51.9 mW, 50.96 mW, 51.03 mW
+   "Power to budget, SRAM accesses counted (estimate)", aim <= 51.9 mW, 60.51 mW (over), 60.58 mW (over)
+   "Static IR drop, worst rail", <= 3%, 0.069%, 0.069%
+   Output rate, 137 cycles a frame, 137, "137, polarity run too"
+   "Die area, outline fixed at RTL freeze", "<= 3,767,600 um2", "3,767,512.5 um2", "3,767,512.5 um2"
+   "LEF pins (names, layers, places, order)", release 1.1's, equal (hand-off check), equal (hand-off check)
+   Size, "about 32,000", "30,029 cells", "30,043 cells (patched synthesis)"
+   "DRC and LVS, IHP decks", clean, "0 markers, 0 faults", "0 markers, 0 faults"
+   "Testbench, coverage", "pass, 90%", "11 runs, 99.5% lines", "12 runs, 99.5% lines"
+   Mutants over all modules, 26 of 30, 24 of 30 (open), 24 of 30 (open)
+
+Setup loses 0.110 ns against release 1.3, on a path from the fabric
+reset's channel synchronizer into the LDC read pipeline. The trunk, the
+regional gates and their arrivals are release 1.3's: the trunk plan that
+the own checks write for release 1.4 equals release 1.3's. The
+``fab_clk`` pin carries 67.8 fF, as in release 1.3.
 
 Verdicts
 ~~~~~~~~
 
-``make -j4 signoff SIGNOFF_OPTIONS=--record`` in a clean checkout of
-commit 5f1e2d1 (run 29) gave ``SIGNOFF OPEN`` on release 1.4 (28 passed,
-open: ``mutants`` and ``goals``). Every other check passed, the frozen
-comparison of the layers above Metal4 among them, as did every own check
-and its bad case. The run rebuilt releases 1.1, 1.2 and 1.3 byte for byte
-with the same verdicts as in run 27. The release run of release 1.4, which
-allows no open item, gave::
+``make signoff-fast-eco SIGNOFF_OPTIONS=--record`` gave (run 40)::
 
-   SIGNOFF FAIL percale_enc_fast_eco (not signed off): 29 passed;
-         failed: mutants, goals; not applicable: rebuilt, levels, faults
+   SIGNOFF OPEN percale_enc_fast_eco (not signed off): 29 passed; open: mutants;
+         not applicable: rebuilt, levels, faults, record
+
+Every other check passed, the frozen comparison with release 1.3 and the
+goals of the change among them, and so did the own checks that followed:
+scan shift through all 10 chains, the four-state check, the clock report
+in both modes at every corner, the TopMetal2 spacing, the reset latency,
+the routed floorplan and corridor check and the change's floorplan check.
+``make check-handoff-fast-eco`` passed, with the LEF's pins equal to
+release 1.1's by name, order, layer and shape, and caught its planted
+faults (run 40). ``make event-tests`` passes on the release (run 40).
 
 Open
 ~~~~
 
-* ``mutants``: 24 of 30 caught over all modules (26 needed), as on
-  release 1.3, and the one mutant drawn in the changed logic is caught.
-* ``goals`` on ``cells_added``: sign-off counts 8 cells added, which are
-  the 8 spare ties that now drive the REVISION bits. They were placed in
-  release 1.3 with their only pin open, and sign-off's own frozen item on
-  the base layers (the same cells in the same places) passes. The row in
-  ``signoff/pending`` starts with ``tool:``, and the reconnect stage's
-  count (no cell added, moved or changed) stands in.
-* One seed and one set of repeater groups. The bench does not write
-  ``MARK_POLARITY`` within two ``ch_clk`` cycles of a start, where either
-  value is allowed.
-* Power misses the grade's aim of 51.9 mW on the power to budget, as on
-  release 1.3: 60.52 mW against sign-off's 50.97 mW (run 33, an estimate
-  from the typical corner). The row stands in ``signoff/pending`` as
-  ``power_budget_release_1_4``.
+* ``mutants``: 24 of 30 caught over all modules (26 needed), and control
+  logic passes with 16 of 20 (run 40). The one mutant drawn in the changed
+  logic (the write enable of ``MARK_POLARITY`` stuck at 1) is caught. The
+  six survivors over all modules are of release 1.3's kinds.
+* Power misses the grade's aim of 51.9 mW on the power to budget, as in
+  release 1.3: 60.58 mW against sign-off's 51.03 mW (run 40, an estimate
+  from the typical corner, with 11.745 mW of counted SRAM power where
+  sign-off gives the SRAMs 2.223 mW).
+* ``make own-checks-fast-eco-bad`` stopped at the reset latency's bad case
+  ``reset_slow_twice`` (run 40). The check failed on that case as it must,
+  but with a message that the target does not match, so the cases after it
+  did not run. Its earlier cases were caught.
+* Output slacks at the ports with the hand-off budgets (``make
+  fast-eco-port-slacks``) were not timed on this layout.
+* The bench does not write ``MARK_POLARITY`` within two ``ch_clk`` cycles
+  of a start, where either value is allowed.
+
+Building and checking
+~~~~~~~~~~~~~~~~~~~~~
+
+``make fast-change`` checks release 1.3's layout against
+``eco/release_1_3.sha256``, builds the patched copy under
+``build/fast_eco/``, synthesizes it, derives the change list and applies
+it to the layout in ``build/percale_enc_fast_eco/``. ``make
+signoff-fast-eco`` signs it off and runs the own checks, the record
+figures and the SRAM count (``make own-checks-fast-eco``, ``make
+fast-eco-record-figures``, ``make sram-power-fast-eco``). ``make
+own-checks-fast-eco-bad`` shows the own checks failing on their bad cases,
+and ``make check-floorplan-fast-eco-bad`` the floorplan check on a changed
+cell moved into the clock corridor and on a spare flop given scan. ``make
+reset-latency-fast-eco`` times the outputs' clear, ``make handoff-fast-eco``
+and ``make check-handoff-fast-eco`` write and check the hand-off views,
+and ``make fast-eco-port-slacks`` gives the output slacks. ``make ci``
+runs ``signoff run --only lock,design,bench`` on the patched copy, with
+its twelfth bench run (the mark polarity), and the event tests.
 
 Release 1.3
 -----------
@@ -522,37 +585,35 @@ Each change against release 1.1 answers a path class of run 24 or 25:
 Figures
 ~~~~~~~
 
-The targets against the measured results of releases 1.3 and 1.4 are
-below. Timing, IR drop, power, area and the decks are sign-off's figures
-from runs 27 and 29 (confirmed by run 35), and the power to budget comes
-from runs 33 to 35.
+The targets against the measured results of release 1.3 are below, and
+release 1.4's stand beside them in section *Release 1.4*.
 
 .. csv-table::
-   :header: Target, Required, Release 1.3, "Release 1.4 (metal-only change)"
-   :widths: 30 22 24 24
+   :header: Target, Required, Release 1.3
+   :widths: 36 32 32
 
-   "Setup, every mode, slow corner, 5% OCV", >= 0, +0.404 ns, +0.403 ns
-   "Hold, slow and fast corners", >= 0, "+0.022 ns (fast, shift)", "+0.022 ns (fast, shift)"
-   "ch_clk insertion delay, flops and SRAMs", <= 2.7 ns, 2.546 ns, 2.547 ns
-   "ch_clk skew, SRAMs included", <= 0.6 ns, 0.544 ns, 0.544 ns
-   Regional gate clock pins, within 150 ps, 44 ps, 44 ps
-   ch_clk flops behind a regional gate, >= 90%, "98.7% (6,492 of 6,580)", "98.7% (6,492 of 6,580)"
-   "Gate enables, setup with OCV", "met, no exception", +4.01 ns (``u_cg_frame``), +4.01 ns (``u_cg_frame``)
-   "Routed standard-cell area, spares included", "<= 771,159 um2 (2.0: 756,169)", "756,169 um2", "756,169 um2 (unchanged)"
-   "Power, workload, sign-off's figure (runs 27, 29, 32, 35)", "<= 51.9 mW (1.3), 42.39 mW (2.0)", 50.96 mW, 50.97 mW
-   "Power to budget, SRAM accesses counted (runs 33 to 35, estimate)", "<= 51.9 mW (1.3), 50.44 mW (2.0)", 60.51 mW (over), 60.52 mW (over)
-   "Static IR drop, worst rail", <= 3%, 0.069%, 0.069%
-   Output rate, 137 cycles a frame, 137, "137, polarity run too"
-   "Die area, outline fixed at RTL freeze", "<= 3,767,600 um2 (2.0: 3,470,000)", "3,767,512.5 um2", "3,767,512.5 um2"
-   "LEF pins (names, layers, places, order)", release 1.1's, equal (hand-off check), "equal (hand-off check), release 1.3's LEF byte for byte"
-   Size, "about 32,000", "30,029 cells", "29,625 cells (patched synthesis)"
-   "DRC and LVS, IHP decks", clean, "0 markers, 0 faults", "0 markers, 0 faults"
-   "Testbench, coverage", "pass, 90%", "11 runs, 99.5% lines", "12 runs, 99.5% lines"
-   Mutants over all modules, 26 of 30, 24 of 30 (open), 24 of 30 (open)
+   "Setup, every mode, slow corner, 5% OCV", >= 0, +0.404 ns
+   "Hold, slow and fast corners", >= 0, "+0.022 ns (fast, shift)"
+   "ch_clk insertion delay, flops and SRAMs", <= 2.7 ns, 2.546 ns
+   "ch_clk skew, SRAMs included", <= 0.6 ns, 0.544 ns
+   Regional gate clock pins, within 150 ps, 44 ps
+   ch_clk flops behind a regional gate, >= 90%, "98.7% (6,492 of 6,580)"
+   "Gate enables, setup with OCV", "met, no exception", +4.01 ns (``u_cg_frame``)
+   "Routed standard-cell area, spares included", "<= 771,159 um2 (2.0: 756,169)", "756,169 um2"
+   "Power, workload, sign-off's figure (runs 27, 29, 32, 35)", "<= 51.9 mW (1.3), 42.39 mW (2.0)", 50.96 mW
+   "Power to budget, SRAM accesses counted (runs 33 to 35, estimate)", "<= 51.9 mW (1.3), 50.44 mW (2.0)", 60.51 mW (over)
+   "Static IR drop, worst rail", <= 3%, 0.069%
+   Output rate, 137 cycles a frame, 137
+   "Die area, outline fixed at RTL freeze", "<= 3,767,600 um2 (2.0: 3,470,000)", "3,767,512.5 um2"
+   "LEF pins (names, layers, places, order)", release 1.1's, equal (hand-off check)
+   Size, "about 32,000", "30,029 cells"
+   "DRC and LVS, IHP decks", clean, "0 markers, 0 faults"
+   "Testbench, coverage", "pass, 90%", "11 runs, 99.5% lines"
+   Mutants over all modules, 26 of 30, 24 of 30 (open)
 
 Timing, IR drop, power, area and the decks are sign-off's figures from
-run 27. The five clock targets come from the
-clock report (``make own-checks``, ``make own-checks-fast``), which times
+run 27, confirmed by run 35, and the power to budget comes from runs 33 to
+35. The five clock targets come from the clock report (``make own-checks``, ``make own-checks-fast``), which times
 both modes at every corner on sign-off's own extraction of the routed
 layout, and the README gives the slow corner. The area limit of release
 1.3 is the outline's 56% less the macros, and its power limit is release
