@@ -197,7 +197,7 @@ Release 1.4, the register fields on the 138 MHz grade
 ------------------------------------------------------
 
 Release 1.4 is an engineering change on release 1.3's routed layout with
-134 cells added, which brings release 1.2's register fields and the
+126 cells added (sign-off's count, with 8 free ties beside them), which brings release 1.2's register fields and the
 sequencer mend (section *Sequencer mend*) to the grade. It keeps every
 placed cell of release 1.3, and its die, pins, pin order, supply pins,
 grid and LEF pins are release 1.3's, so a chip placed around release 1.3
@@ -238,9 +238,10 @@ timing: its Liberty, SPEF, SDC and netlist carry the constraints of
 ``eco_fast/constraints/func.sdc``. The thinnest setup path is the fabric
 reset's synchronized output into the LDC read pipeline, +0.294 ns at the
 slow corner, and the thinnest hold the shift-mode removal of ``ch_rst_n``
-into its synchronizer, +0.021 ns at the fast corner (run 40). The output
-slacks with the hand-off budgets (``make fast-eco-port-slacks``) have not
-been timed on this layout.
+into its synchronizer, +0.021 ns at the fast corner (run 40). With the
+hand-off budgets, ``make fast-eco-port-slacks`` times ``chan_bits`` at
++2.832 ns of setup (slow) and +0.190 ns of hold (fast), and ``ahb_hrdata``
+at +3.961 ns and +0.167 ns, on sign-off's run 40 extraction.
 
 Release 1.5, the low-power 138 MHz grade
 ----------------------------------------

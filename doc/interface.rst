@@ -826,9 +826,9 @@ release notes name.
 
 What differs at the ports is given below. Output slacks are timed on
 sign-off's extraction with the budgets above, at the slow corner for
-setup and the fast corner for hold (runs 23 and 27, and run 39 for
-releases 1.5 and 2.0). In run 39 release 1.2 stays within 2 ps of run
-23. Release 1.4's output slacks have not been timed on its layout.
+setup and the fast corner for hold (runs 23 and 27, run 39 for releases
+1.5 and 2.0, and run 40 for release 1.4). In run 39 release 1.2 stays
+within 2 ps of run 23.
 
 .. list-table::
    :header-rows: 1
@@ -889,25 +889,25 @@ releases 1.5 and 2.0). In run 39 release 1.2 stays within 2 ps of run
    * - ``chan_bits`` output slack, setup
      - +4.118 ns
      - +2.840 ns
-     - not timed
+     - +2.832 ns
      - +2.883 ns
      - +4.275 ns
    * - ``chan_bits`` output slack, hold
      - +0.208 ns
      - +0.184 ns
-     - not timed
+     - +0.190 ns
      - +0.203 ns
      - +0.190 ns
    * - ``ahb_hrdata`` output slack, setup
      - +3.887 ns
      - +3.964 ns
-     - not timed
+     - +3.961 ns
      - +3.924 ns
      - +3.771 ns
    * - ``ahb_hrdata`` output slack, hold
      - +0.171 ns
      - +0.166 ns
-     - not timed
+     - +0.167 ns
      - +0.151 ns
      - +0.170 ns
    * - Fill of a cluster at full stream rate (``P`` = 8, workload run)
