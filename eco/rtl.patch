@@ -344,7 +344,7 @@ diff -ruN a/rtl/percale_sequencer.sv b/rtl/percale_sequencer.sv
    input  logic       rec_end,
    input  logic       mod_recording,
    output logic       rec_start,
-@@ -85,10 +90,14 @@
+@@ -85,10 +90,15 @@
    logic       start;
    logic       decide;
    logic       continue_now;
@@ -353,14 +353,15 @@ diff -ruN a/rtl/percale_sequencer.sv b/rtl/percale_sequencer.sv
    logic       launch;
    logic       launch_bank;
 +  logic       recorded_pending;
-+  logic       ended_on_underrun;
++  logic       stop_pending;
++  logic       underrun_pending;
 +  logic       recorded_now;
 +  logic       stopped_now;
 +  logic       underrun_closed;
  
    logic       ldc_condition;
    logic       bis_condition;
-@@ -116,6 +125,15 @@
+@@ -116,6 +126,15 @@
  
    percale_sync #(
      .WIDTH (1)
@@ -376,7 +377,7 @@ diff -ruN a/rtl/percale_sequencer.sv b/rtl/percale_sequencer.sv
    ) u_discard_sync (
      .clk   (clk),
      .rst_n (rst_n),
-@@ -140,16 +158,17 @@
+@@ -140,16 +159,17 @@
    assign discard_taken = discard_request & (record_state == IDLE);
  
    // Ignore fill reports while the fill logic is cleared
@@ -398,30 +399,39 @@ diff -ruN a/rtl/percale_sequencer.sv b/rtl/percale_sequencer.sv
    assign underrun_now = decide & record_sync & ~(|committed);
    assign launch = (record_state == STARTING) | continue_now;
    assign launch_bank = (&committed) ? oldest_bank : committed[1];
-@@ -281,29 +300,54 @@
+@@ -281,29 +301,63 @@
      end
    end
  
 -  // Toggle events for the register file
 -  // Clear them while the fabric side is in reset, so that it restarts from zero without a false event.
 +  // Hold the ending events from the decision to the end of frame 123 and of the closing cycle
++  // Each event has a flag of its own that a channel reset clears, so that a reset which clears this strip
++  // before the edge and the modulator after it drops the event instead of raising another one.
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
 +      recorded_pending <= 1'b0;
-+      ended_on_underrun <= 1'b0;
++      stop_pending <= 1'b0;
++      underrun_pending <= 1'b0;
 +    end else begin
 +      if (decide) begin
 +        recorded_pending <= 1'b1;
-+        ended_on_underrun <= underrun_now;
 +      end else if (mod_frame_last) begin
 +        recorded_pending <= 1'b0;
++      end
++      if (decide) begin
++        stop_pending <= ~record_sync;
++        underrun_pending <= underrun_now;
++      end else if (mod_closing) begin
++        stop_pending <= 1'b0;
++        underrun_pending <= 1'b0;
 +      end
 +    end
 +  end
 +
 +  assign recorded_now = recorded_pending & mod_frame_last;
-+  assign stopped_now = mod_closing & ~ended_on_underrun;
-+  assign underrun_closed = mod_closing & ended_on_underrun;
++  assign stopped_now = mod_closing & stop_pending;
++  assign underrun_closed = mod_closing & underrun_pending;
 +
 +  // Toggle the recording events
 +  // Reset them with the fabric side alone, so that an event raised just before a channel reset

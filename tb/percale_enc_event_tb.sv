@@ -859,8 +859,9 @@ module percale_enc_event_tb;
   endtask
 
   // Cut a recording with ch_rst_n in cycle 1 to 136 of frame 123, or in the closing cycle (cycle 137 from the
-  // decision cycle)
-  task automatic reset_trial(input int cycle, input bit stop);
+  // decision cycle). With skewed set, the modulator's closing flag is held through the edge that ends the closing
+  // cycle while the reset clears the sequencer, as when the clear reaches the east strip after that edge.
+  task automatic reset_trial(input int cycle, input bit stop, input bit skewed);
     logic [31:0] recorded_count;
     logic [31:0] committed_before;
     logic [31:0] committed_after;
@@ -870,7 +871,9 @@ module percale_enc_event_tb;
     string       label;
 
     closing = cycle == FRAME_CYCLES;
-    if (closing)
+    if (closing && skewed)
+      label = "ch_rst_n in the closing cycle, modulator cleared after its edge";
+    else if (closing)
       label = "ch_rst_n in the closing cycle";
     else
       label = $sformatf("ch_rst_n in cycle %0d of frame 123", cycle);
@@ -891,7 +894,23 @@ module percale_enc_event_tb;
     reset_cycle = 0;
     delay = 0.3 + (period_ns - 0.6) * random_fraction();
     #(delay);
-    channel_reset_pulse();
+    if (skewed) begin
+      force dut.u_modulator.u_final.close_q = 1'b1;
+      fork
+        channel_reset_pulse();
+        begin
+          @(posedge ch_clk);
+          #1;
+          force dut.u_modulator.u_final.close_q = 1'b0;
+          @(posedge ch_clk);
+          @(posedge ch_clk);
+          #1;
+          release dut.u_modulator.u_final.close_q;
+        end
+      join
+    end else begin
+      channel_reset_pulse();
+    end
     wait_fab(40);
 
     if (!ending_cut || ending_length != decision_position + cycle)
@@ -919,15 +938,21 @@ module percale_enc_event_tb;
 
   task automatic run_reset_frame();
     power_on_reset();
-    reset_trial(1, 1'b0);
-    reset_trial(random_range(2, FRAME_CYCLES - 2), 1'b1);
-    reset_trial(FRAME_CYCLES - 1, 1'b0);
+    reset_trial(1, 1'b0, 1'b0);
+    reset_trial(random_range(2, FRAME_CYCLES - 2), 1'b1, 1'b0);
+    reset_trial(FRAME_CYCLES - 1, 1'b0, 1'b0);
   endtask
 
   task automatic run_reset_closing();
     power_on_reset();
-    reset_trial(FRAME_CYCLES, 1'b0);
-    reset_trial(FRAME_CYCLES, 1'b1);
+    reset_trial(FRAME_CYCLES, 1'b0, 1'b0);
+    reset_trial(FRAME_CYCLES, 1'b1, 1'b0);
+  endtask
+
+  task automatic run_reset_skew();
+    power_on_reset();
+    reset_trial(FRAME_CYCLES, 1'b0, 1'b1);
+    reset_trial(FRAME_CYCLES, 1'b1, 1'b1);
   endtask
 
   // Main sequence
@@ -975,6 +1000,7 @@ module percale_enc_event_tb;
       "event_pair":          run_event_pair();
       "reset_frame":         run_reset_frame();
       "reset_closing":       run_reset_closing();
+      "reset_skew":          run_reset_skew();
       default:               fatal($sformatf("unknown test %s", test_name));
     endcase
 

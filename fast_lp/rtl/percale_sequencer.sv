@@ -113,7 +113,8 @@ module percale_sequencer #(
   logic       launch;
   logic       launch_bank;
   logic       recorded_pending;
-  logic       ended_on_underrun;
+  logic       stop_pending;
+  logic       underrun_pending;
   logic       recorded_now;
   logic       stopped_now;
   logic       underrun_closed;
@@ -320,23 +321,32 @@ module percale_sequencer #(
   end
 
   // Hold the ending events from the decision to the end of frame 123 and of the closing cycle
+  // Each event has a flag of its own that a channel reset clears, so that a reset which clears this strip
+  // before the edge and the modulator after it drops the event instead of raising another one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       recorded_pending <= 1'b0;
-      ended_on_underrun <= 1'b0;
+      stop_pending <= 1'b0;
+      underrun_pending <= 1'b0;
     end else begin
       if (decide) begin
         recorded_pending <= 1'b1;
-        ended_on_underrun <= underrun_now;
       end else if (mod_frame_last) begin
         recorded_pending <= 1'b0;
+      end
+      if (decide) begin
+        stop_pending <= ~record_sync;
+        underrun_pending <= underrun_now;
+      end else if (mod_closing) begin
+        stop_pending <= 1'b0;
+        underrun_pending <= 1'b0;
       end
     end
   end
 
   assign recorded_now = recorded_pending & mod_frame_last;
-  assign stopped_now = mod_closing & ~ended_on_underrun;
-  assign underrun_closed = mod_closing & ended_on_underrun;
+  assign stopped_now = mod_closing & stop_pending;
+  assign underrun_closed = mod_closing & underrun_pending;
 
   // Toggle the recording events
   // Reset them with the fabric side alone, so that an event raised just before a channel reset
