@@ -1,1 +1,1 @@
-cf4a1fdfd79d9828890bdc2a4777273b2471319cf6a99fec8e0573a73134832a  build/percale_enc_eco/final.def
+a7207463ef3f9ac7a421e22f58cd130b650a01dd6f4d1ebd993997c8799dadec  build/percale_enc_eco/final.def

@@ -1,1 +1,1 @@
-6fc1296a4d2df17a34e32abb185547660d518584db3504d9e1e8c9902d555f5d  build/percale_enc_fast_eco/final.def
+9520433afbadd4cb626b8e0d21c9339d84cd2dda559687bd00b2619cb182a502  build/percale_enc_fast_eco/final.def
