@@ -620,6 +620,21 @@ reset-latency-fast-eco: fast-change
 
 RESET_CASES = $(abspath $(CHECK_DIR)/cases)
 
+# Delays from the fall of ch_rst_n to the sequencer's event flags and the modulator's frame and closing marks, with
+# the clear arcs timed, at the slow and fast corners on sign-off's extraction
+.PHONY: event-clear-delays event-clear-delays-fast-eco
+event-clear-delays: $(CLOCK_DB)
+	for corner in slow fast; do \
+	    name=; for pair in $(CLOCK_CORNER_NAMES); do if [ $${pair%%=*} = $$corner ]; then name=$${pair#*=}; fi; done; \
+	    log=$(CHECK_DIR)/event_clear_delays.$$corner.log; mkdir -p $(CHECK_DIR); \
+	    RESET_DB=$(abspath $(CLOCK_DB)) RESET_SPEF=$(abspath $(CLOCK_SIGNOFF_RUN))/parasitics/$$name.spef RESET_CORNER=$$corner \
+	        BUILD_DIR=$(abspath $(BUILD_DIR)) PDK_ROOT=$(PDK_ROOT) FLOW_CONFIG=$(abspath $(FLOW_CONFIG)) \
+	        $(PNR) $(PNR_OPTIONS) scripts/event_clear_delays.tcl > $$log 2>&1 || { grep -E "^(FAIL|Error)" $$log; exit 1; }; \
+	    grep "^events:" $$log; grep -q "^events: $$corner corner done" $$log; done
+
+event-clear-delays-fast-eco: fast-change
+	$(MAKE) event-clear-delays $(FAST_ECO_CHECKS)
+
 # expect_reset_miss CASE SPEF TEXT [VARIABLES]: the slow corner's run must fail on TEXT and leave no figures
 define expect_reset_miss
 	if $(4) RESET_DB=$(abspath $(CLOCK_DB)) RESET_SPEF=$(2) RESET_CORNER=slow RESET_FIGURES=$(RESET_CASES)/$(1).txt \

@@ -711,3 +711,69 @@ mend*).
        ``make reset-latency-bad`` (runs 38 and 39), and ``make
        reset-latency`` on release 1.4 (run 40)
 
+
+Sequencer mend review
+---------------------
+
+The release 1.4 change and the sequencer mend were reviewed from the
+requirements and the specification alone, in run 40, after release 1.4's
+first changed layout had been signed off. The cases worked through were
+the budgets of the 138 MHz grade and the event reset synchronizer's 10.0
+ns bound, its release against both clocks, the discard against a commit,
+the ending events against a ``ch_rst_n`` in frame 123 and in the closing
+cycle, scan and test mode on the new registers, hold on the new short
+paths, the frozen comparison and the goals. The serious finding changed
+the RTL of releases 1.2, 1.4, 1.5 and 2.0 before their final layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SM-1
+     - A ``ch_rst_n`` that falls late in the closing cycle clears the
+       sequencer's underrun flag in the west strip before the edge and the
+       modulator's ``close_q`` in the east strip after it (4.3 to 4.9 ns
+       against 6.0 to 6.9 ns after the fall on release 1.4 at the slow
+       corner). ``STOPPED`` was raised wherever the flag read 0, so such a
+       fall raised ``STOPPED`` after an underrun, and ``STOPPED`` after a
+       stop where the sequencer was already cleared.
+     - serious
+     - Each ending event has a flag of its own (``stop_pending``,
+       ``underrun_pending``, ``recorded_pending``) that ``ch_rst_n``
+       clears, and is raised only with its flag and the modulator's mark,
+       so a partial clear can only drop an event. The ports document
+       states that a fall within the clear delay before the edge can leave
+       the decided event, never another one.
+     - ``make event-tests``, case ``reset_skew``, which holds ``close_q``
+       through the closing edge while the reset clears the sequencer; it
+       failed on the first run 40 RTL of all four releases (``IRQ_STATUS``
+       0x22 where 0x20 is expected) and passes on their final RTL. ``make
+       event-clear-delays-fast-eco`` gives the delays (run 40)
+   * - SM-2
+     - The event reset synchronizer holds the toggles in reset for two
+       to three ``ch_clk`` cycles after ``fab_rst_n`` rises, so an ending
+       event raised then is lost, which the ports document did not say.
+     - minor
+     - The ports document states that events raised in the first four
+       ``ch_clk`` cycles after ``fab_rst_n`` rises can be lost.
+     - not tested: no bench case releases ``fab_rst_n`` at an ending
+   * - SM-3
+     - The specification's sequencer mend cited its own sections for the
+       discard rule, which only the ports document states.
+     - minor
+     - The specification cites *percale-enc ports and registers*,
+       sections *Interrupt* and *Concurrent requests*.
+     - document change only
+   * - SM-4
+     - The specification gave release 1.4's latencies as release 1.3's,
+       the ending events included, cited its own section for the start
+       latency bound that only the ports document gives, and release 1.5's
+       constraint table left out the event synchronizer's 10.0 ns bound.
+     - minor
+     - All three are corrected in the specification.
+     - document change only

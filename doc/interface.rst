@@ -573,8 +573,10 @@ Interrupt
 ``IRQ_STATUS & IRQ_ENABLE``, so it follows a change of either register by
 one cycle. To remove it, write 1 to the pending ``IRQ_STATUS`` bits or
 clear their enables. A recording cut short by ``ch_rst_n`` raises neither
-``STOPPED`` nor ``UNDERRUN``, and events that occur while ``fab_rst_n`` is
-asserted are lost.
+``STOPPED`` nor ``UNDERRUN``. Events that occur while ``fab_rst_n`` is
+asserted are lost, and so can be those raised in the first four ``ch_clk``
+cycles after it rises, while the channel domain's synchronizers still hold
+the fabric reset.
 
 Each event reaches ``IRQ_STATUS`` and its counter three to four
 ``fab_clk`` cycles after the rising edge of ``ch_clk`` that raises it.
@@ -583,9 +585,14 @@ whether the recording continues or ends, and ``STOPPED`` and ``UNDERRUN``
 at the edge that ends the closing cycle, after the decision that chose
 them. A ``ch_rst_n`` that falls in frame 123 therefore leaves no
 ``RECORDED`` and no count, and one that falls in the closing cycle leaves
-``RECORDED`` and its count but no ``STOPPED`` or ``UNDERRUN``. These three
-events still reach ``IRQ_STATUS`` when ``ch_rst_n`` falls after they are
-raised. A ``COMMITTED``, ``EARLY_TLAST`` or ``MISSING_TLAST`` raised less
+``RECORDED`` and its count but no ``STOPPED`` or ``UNDERRUN``. The fall
+takes effect through the asynchronous clears of section `Resets`_, which
+reach the registers of the channel domain at different times, up to the
+delay that the table there gives for ``chan_*``. A fall within that delay
+before the edge that ends frame 123 or the closing cycle can therefore
+leave the event that the decision chose, and never another one. These
+three events still reach ``IRQ_STATUS`` when ``ch_rst_n`` falls after they
+are raised. A ``COMMITTED``, ``EARLY_TLAST`` or ``MISSING_TLAST`` raised less
 than about two ``fab_clk`` cycles before ``ch_rst_n`` falls can be lost.
 Releases 1.1 and 1.3 differ here (see `Releases`_).
 

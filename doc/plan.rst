@@ -911,9 +911,9 @@ lie in consecutive macros, so the encode phase still reads one row a
 cycle while each macro is read at most every fourth cycle, and a frame
 makes its five drain reads in 137 cycles. The read pipelines of the LDC
 encoder and of the frame builder are each one stage longer. Latency
-therefore moves, but stays inside the bounds in section *Start, continue
-and end* (``chan_valid`` within 64 cycles of a start, the decision in the
-first cycle of frame 123).
+therefore moves, but stays inside the bounds that *percale-enc ports and
+registers* gives (``chan_valid`` within 64 cycles of a start, the decision
+in the first cycle of frame 123).
 
 The grade's functional constraints set a multicycle path of 2 for setup
 and 1 for hold from the macros' clock pins to their capture registers,
@@ -1086,8 +1086,9 @@ scan chains. Every spare flop is clocked, so that the timer sees no
 unclocked register, and the flops near the sequencer hang on the free
 ``ch_clk``, so that a synchronizer can be built from them. The corridor
 takes no spare. ``fast/spare_cells.txt`` lists every spare with its kind,
-name and location. Release 1.2's change maps onto the spares nearest to
-where each of its cells went in release 1.2. Its 49 cells (4 flops, 28
+name and location. Release 1.2's register field change of run 27 maps
+onto the spares nearest to where each of its cells went in release 1.2.
+Its 49 cells (4 flops, 28
 gates, 16 ties and the repeater) take 53 of the 301 spares, since a
 three-input gate takes two, at 46.0 um on average and 162.6 um at most
 from their places in release 1.2 (``make fast-spare-map``, run 27). The
@@ -1160,7 +1161,8 @@ it is kept so that the window for a write just before a start stays as
 released. The pulse comes many cycles before the first ``chan_valid``, so
 a value written together with ``RECORD`` still applies to that recording.
 The function at the ports is otherwise release 1.2's, and the latencies
-are release 1.3's.
+are release 1.3's, except those of the ending events, which follow the
+output (section *Sequencer mend*).
 
 Sources and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1201,9 +1203,9 @@ netlist, with release 1.2's options and two more:
 ``flow/change.tcl`` applies the list. It places the new cells in release
 1.3's free rows next to their drivers and loads, routes the new and
 changed nets alone, and repairs only the change's own nets on the
-extracted wires. The nine new registers are scan flops, stitched into
-chains 3, 4, 5 and 9 beside their neighbours: ``frame_last``,
-``recorded_pending``, ``ended_on_underrun``, the two stages of
+extracted wires. The ten new registers are scan flops, stitched into the
+chains beside their neighbours: ``frame_last``, ``recorded_pending``,
+``stop_pending``, ``underrun_pending``, the two stages of
 ``u_event_reset_sync``, ``mark_polarity``, ``polarity_held`` and the two
 stages of ``u_polarity_sync``. Each ``REVISION`` bit comes from its own
 tie cell, with a tie of the other value placed beside it, so that a later
@@ -1998,7 +2000,8 @@ File                                        Content
 ``fast_lp/revision.patch``                  REVISION 0x15 in the register file, the bench patch
                                             and the model, after the events patch
 ``fast_lp/constraints/func.sdc``            release 1.3's functional constraints with the capture
-                                            registers named in their groups
+                                            registers named in their groups, and the event
+                                            reset synchronizer's clear pins bounded at 10.0 ns
 ``fast_lp/flow/``                           settings (read after release 1.3's), and the
                                             placement and clock tree stages of the release
 ``fast_lp/spare_cells.txt``                 spare cells
@@ -2016,8 +2019,9 @@ Sequencer mend
 
 Releases 1.2, 1.4, 1.5 and 2.0 raise the ending events at the output and
 let a discard win over a commit that the fill logic completes at the same
-edge, as sections *Start, continue and end* and *Registers* state.
-Releases 1.1 and 1.3 are frozen without it.
+edge, as *percale-enc ports and registers* states in its sections
+*Interrupt* and *Concurrent requests*. Releases 1.1 and 1.3 are frozen
+without it.
 
 The mend touches the sequencer, the modulator's output stage, the register
 file and the top level:
@@ -2026,16 +2030,22 @@ file and the top level:
   discard acted is refused. The fill logic raised it at the edge at which
   the discard acted, before it saw ``fill_discard``, so it belongs to the
   dropped cluster.
-- ``recorded_pending`` and ``ended_on_underrun`` take the decision and
-  hold it to the end of frame 123 and of the closing cycle, which the
-  modulator reports with ``frame_last`` (a register beside ``kind_q`` that
-  marks the last output cycle of each frame) and ``close_q``. Both are
-  cleared by ``ch_rst_n``.
+- ``recorded_pending``, ``stop_pending`` and ``underrun_pending`` take
+  the decision and hold it to the end of frame 123 and of the closing
+  cycle, which the modulator reports with ``frame_last`` (a register
+  beside ``kind_q`` that marks the last output cycle of each frame) and
+  ``close_q``. All three are cleared by ``ch_rst_n``, and each event needs
+  its own flag as well as the modulator's mark. A channel reset reaches
+  the sequencer in the west strip about 2 ns before the modulator in the
+  east strip (release 1.4 at the slow corner, run 40), so one that falls
+  late in the closing cycle can clear the flags before the edge and
+  ``close_q`` after it, and then drops the event instead of raising
+  another one.
 - The toggles of ``STOPPED``, ``UNDERRUN`` and ``RECORDED`` are reset by
   ``u_event_reset_sync``, a reset synchronizer on ``ch_clk`` that
   ``fab_rst_n`` clears, and the register file no longer masks them.
 
-The mend costs one register in the modulator, two in the sequencer, the
+The mend costs one register in the modulator, three in the sequencer, the
 event reset synchronizer's two and the control logic around them.
 
 =============  =======================================  ============================================
