@@ -71,3 +71,5 @@ SIMULATE_ACTIVITY := --activity @FILE@ --activity-scope @SCOPE@
 # simulate_rtl_folder TOP DIR LIBRARIES: a testbench TOP on the design's modules as found in DIR by their file names,
 # with LIBRARIES read as model files whose modules are never tops; the caller adds the bench's files and plusargs
 simulate_rtl_folder = $(SIMULATE) $(1) --timescale 1ns/1ps -y $(2) +libext+.sv $(addprefix -v ,$(3))
+# simulation_define NAME: the option that defines the macro NAME for a simulation
+simulation_define = +define+$(1)
