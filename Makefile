@@ -185,7 +185,8 @@ define event_release
 	test "$$(grep -c -v '^#' $(EVENT_CASES) || true)" -gt 0 || { echo "$@: no cases in $(EVENT_CASES)"; exit 1; }; \
 	grep -v '^#' $(EVENT_CASES) | while read -r test seed message; do \
 	    log=$(EVENT_DIR)/$(1)/$$test.log; start=$$SECONDS; status=0; \
-	    $(call simulate_rtl_folder,percale_enc_event_tb,$(2),$(4) $(EVENT_CELLS)) $(EVENT_BENCH) \
+	    $(call simulate_rtl_folder,percale_enc_event_tb,$(2),$(4) $(EVENT_CELLS)) $(call simulation_define,EVENT_RTL_HIERARCHY) \
+	        $(EVENT_BENCH) \
 	        +test=$$test +seed=$$seed +period_ns=$$period < /dev/null > $$log 2>&1 || status=$$?; \
 	    errors=$$(grep -c "ERROR" $$log || true); first=$$(grep -m1 "ERROR" $$log | sed 's/^\[[^]]*\] //' || true); \
 	    if [ $(5) = pass ] && [ $$status = 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then result="passed"; \

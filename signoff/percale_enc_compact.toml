@@ -14,12 +14,12 @@ gds = "build/percale_enc_compact/final.gds"
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
-# Sequencer events at the end of frame 123 and of the closing cycle, a channel reset in the closing cycle
-# that clears the modulator last, and DISCARD swept across a commit
+# Sequencer events at the end of frame 123 and of the closing cycle, and DISCARD swept across a commit
+# (reset_skew forces an RTL register and runs in make event-tests alone)
 [[extra_bench]]
 top = "percale_enc_event_tb"
 files = ["tb/percale_enc_event_tb.sv"]
-plusargs = ["+test=discard_sweep +seed=1", "+test=discard_sweep_older +seed=2", "+test=event_stop +seed=3", "+test=event_underrun +seed=4", "+test=event_pair +seed=5", "+test=reset_frame +seed=6", "+test=reset_closing +seed=7", "+test=reset_skew +seed=8"]
+plusargs = ["+test=discard_sweep +seed=1", "+test=discard_sweep_older +seed=2", "+test=event_stop +seed=3", "+test=event_underrun +seed=4", "+test=event_pair +seed=5", "+test=reset_frame +seed=6", "+test=reset_closing +seed=7"]
 
 # Corners, with the installed kit's cell Liberty that the flow and the hand-off views read
 [[corner]]

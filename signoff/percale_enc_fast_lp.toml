@@ -22,12 +22,12 @@ top = "percale_enc_abort_tb"
 files = ["fast/tb/percale_enc_abort_tb.sv"]
 plusargs = ["+test=discard +seed=1", "+test=clear +seed=2"]
 
-# Sequencer events at the end of frame 123 and of the closing cycle, a channel reset in the closing cycle
-# that clears the modulator last, and DISCARD swept across a commit
+# Sequencer events at the end of frame 123 and of the closing cycle, and DISCARD swept across a commit
+# (reset_skew forces an RTL register and runs in make event-tests alone)
 [[extra_bench]]
 top = "percale_enc_event_tb"
 files = ["tb/percale_enc_event_tb.sv"]
-plusargs = ["+test=discard_sweep +seed=1", "+test=discard_sweep_older +seed=2", "+test=event_stop +seed=3", "+test=event_underrun +seed=4", "+test=event_pair +seed=5", "+test=reset_frame +seed=6", "+test=reset_closing +seed=7", "+test=reset_skew +seed=8"]
+plusargs = ["+test=discard_sweep +seed=1", "+test=discard_sweep_older +seed=2", "+test=event_stop +seed=3", "+test=event_underrun +seed=4", "+test=event_pair +seed=5", "+test=reset_frame +seed=6", "+test=reset_closing +seed=7"]
 
 # Corners, with the installed kit's cell Liberty that the flow and the hand-off views read
 [[corner]]

@@ -894,7 +894,10 @@ module percale_enc_event_tb;
     reset_cycle = 0;
     delay = 0.3 + (period_ns - 0.6) * random_fraction();
     #(delay);
+    // The forced register exists by name in the RTL alone, so the skewed trial is built only where
+    // EVENT_RTL_HIERARCHY is defined, and a netlist bench leaves it out.
     if (skewed) begin
+`ifdef EVENT_RTL_HIERARCHY
       force dut.u_modulator.u_final.close_q = 1'b1;
       fork
         channel_reset_pulse();
@@ -908,6 +911,9 @@ module percale_enc_event_tb;
           release dut.u_modulator.u_final.close_q;
         end
       join
+`else
+      fatal("reset_skew needs the RTL hierarchy, built with EVENT_RTL_HIERARCHY defined");
+`endif
     end else begin
       channel_reset_pulse();
     end
