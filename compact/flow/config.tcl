@@ -68,6 +68,10 @@ set corridor_closed_after_tree 1
 # Clock tree
 # Each bank clocks two SRAMs, whose clock pins face the channel beside the corridor.
 set macros_per_bank 2
+# The SRAM clocks lead the bank flops by 0.45 ns, not release 1.1's 0.5 ns. With 0.5 ns and the bank flops' spread,
+# a layout read 0.623 ns of skew at sign-off against the 0.6 ns limit, while hold into the SRAMs kept +0.107 ns at
+# the fast corner and +0.173 ns at the slow one, and the hold repair covers the rest with its delay cells.
+set macro_clock_lead 0.45
 
 # Scan ports
 # The chains can end far from their scan ports, so each chain drives its port through a buffer beside its last
