@@ -146,6 +146,48 @@ foreach gate $load_gates {
 }
 puts "cts: load gates taken off their regional trees, $spare_moves spare flops moved to the regional clocks"
 
+# Block each row's free stretch in the corridor and return the blockages
+proc close_corridor_sites {} {
+    global block dbu block_x0 block_x1 corridor_y0 corridor_y1
+    set blockages {}
+    set corridor [list [expr {round($block_x0 * $dbu)}] [expr {round($corridor_y0 * $dbu)}] \
+        [expr {round($block_x1 * $dbu)}] [expr {round($corridor_y1 * $dbu)}]]
+    lassign $corridor box_x0 box_y0 box_x1 box_y1
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set row_y0 [expr {max([$row_box yMin], $box_y0)}]
+        set row_y1 [expr {min([$row_box yMax], $box_y1)}]
+        if {$row_y0 >= $row_y1 || [$row_box xMax] <= $box_x0 || [$row_box xMin] >= $box_x1} {
+            continue
+        }
+        set taken {}
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {![$blockage isSoft] && [$box yMin] < $row_y1 && [$box yMax] > $row_y0} {
+                lappend taken [list [$box xMin] [$box xMax]]
+            }
+        }
+        foreach inst [$block getInsts] {
+            set box [$inst getBBox]
+            if {[$box yMin] < $row_y1 && [$box yMax] > $row_y0 && [$box xMax] > $box_x0 && [$box xMin] < $box_x1} {
+                lappend taken [list [$box xMin] [$box xMax]]
+            }
+        }
+        set left $box_x0
+        foreach span [concat [lsort -integer -index 0 $taken] [list [list $box_x1 $box_x1]]] {
+            lassign $span x0 x1
+            if {$x0 > $left} {
+                lappend blockages [odb::dbBlockage_create $block $left $row_y0 [expr {min($x0, $box_x1)}] $row_y1]
+            }
+            set left [expr {max($left, $x1)}]
+            if {$left >= $box_x1} {
+                break
+            }
+        }
+    }
+    return $blockages
+}
+
 # Lay out the trunk
 # The trunk runs from the pin to the column slot and splits there into a west and an east arm of equal length,
 # whose ends sit at the mouths of the corridor. The bank gates sit at the split behind padding buffers,
@@ -471,6 +513,11 @@ dict for {region nets} $arm_nets {
         }
     }
 }
+# Keep the leaf trees' buffers out of the corridor
+# The tree builder legalizes its buffers into the holes that the corridor blockage leaves at the trunk cells, and the
+# free tap's tree, whose enable registers stand at the slot, put two there. The holes' free sites are blocked while
+# the leaf trees are built and opened again for the padding buffers.
+set leaf_blockages [close_corridor_sites]
 clock_tree_synthesis -clk_nets fab_clk -buf_list $fabric_buffers -sink_clustering_size $leaf_fanout \
     -sink_clustering_max_diameter $leaf_cluster_diameter -max_slew $leaf_max_slew -no_tree_balance
 clock_tree_synthesis -clk_nets $entry_nets -buf_list $fabric_buffers -sink_clustering_size $leaf_fanout \
@@ -479,6 +526,9 @@ clock_tree_synthesis -clk_nets $leaf_nets -buf_list $leaf_buffers -sink_clusteri
     -sink_clustering_max_diameter $leaf_cluster_diameter -max_slew $leaf_max_slew -no_tree_balance
 clock_tree_synthesis -clk_nets $wide_nets -buf_list $leaf_buffers -sink_clustering_size $leaf_fanout \
     -sink_clustering_max_diameter $load_cluster_diameter -max_slew $leaf_max_slew -no_tree_balance
+foreach blockage $leaf_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 set_propagated_clock [all_clocks]
 puts "cts: leaf trees built on [expr {[llength $leaf_nets] + [llength $wide_nets]}] channel clock nets and\
     [expr {[llength $entry_nets] + 1}] fabric clock nets"
@@ -844,45 +894,9 @@ set_dont_touch [lmap inst $trunk_cells {$inst getName}]
 
 # Close the corridor's free sites where a grade asks for it
 # The holes cut around the trunk cells stay open after the tree is built, and the repairs that follow would
-# legalize their buffers into them. Each row's free stretch in the corridor gets a blockage of its own.
+# legalize their buffers into them.
 if {[info exists corridor_closed_after_tree] && $corridor_closed_after_tree} {
-    set corridor [list [expr {round($block_x0 * $dbu)}] [expr {round($corridor_y0 * $dbu)}] \
-        [expr {round($block_x1 * $dbu)}] [expr {round($corridor_y1 * $dbu)}]]
-    lassign $corridor box_x0 box_y0 box_x1 box_y1
-    set closed 0
-    foreach row [$block getRows] {
-        set row_box [$row getBBox]
-        set row_y0 [expr {max([$row_box yMin], $box_y0)}]
-        set row_y1 [expr {min([$row_box yMax], $box_y1)}]
-        if {$row_y0 >= $row_y1 || [$row_box xMax] <= $box_x0 || [$row_box xMin] >= $box_x1} {
-            continue
-        }
-        set taken {}
-        foreach blockage [$block getBlockages] {
-            set box [$blockage getBBox]
-            if {![$blockage isSoft] && [$box yMin] < $row_y1 && [$box yMax] > $row_y0} {
-                lappend taken [list [$box xMin] [$box xMax]]
-            }
-        }
-        foreach inst [$block getInsts] {
-            set box [$inst getBBox]
-            if {[$box yMin] < $row_y1 && [$box yMax] > $row_y0 && [$box xMax] > $box_x0 && [$box xMin] < $box_x1} {
-                lappend taken [list [$box xMin] [$box xMax]]
-            }
-        }
-        set left $box_x0
-        foreach span [concat [lsort -integer -index 0 $taken] [list [list $box_x1 $box_x1]]] {
-            lassign $span x0 x1
-            if {$x0 > $left} {
-                odb::dbBlockage_create $block $left $row_y0 [expr {min($x0, $box_x1)}] $row_y1
-                incr closed
-            }
-            set left [expr {max($left, $x1)}]
-            if {$left >= $box_x1} {
-                break
-            }
-        }
-    }
+    set closed [llength [close_corridor_sites]]
     puts "cts: corridor closed to later cells by $closed blockages"
 }
 
