@@ -263,3 +263,7 @@ proc report_clock_tree {stage} {
 # flops by the full lead through their delay buffers, and the lag sets the release's latest sinks, since the load
 # gate trees are the slowest as first built.
 set bank_clock_lag 0.1
+
+# Channel reset synchronizer
+# A delay cell in front of its clear pins holds the shift mode's removal check there (see the clock tree stage).
+set reset_sync_delay_cell sg13g2_dlygate4sd3_1

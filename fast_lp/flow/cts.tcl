@@ -945,6 +945,28 @@ detailed_placement
 estimate_parasitics -placement
 puts "cts: [llength $delay_cells] delay cells on SRAM inputs"
 
+# Delay the channel reset into its synchronizer
+# In scan shift ch_rst_n reaches the synchronizer's clear pins from its port buffer, and no stage repairs hold in
+# that mode, so the removal check there read -0.039 ns at the fast corner at sign-off on one layout of the release.
+# One delay cell in front of both clear pins, kept from the repairs, gives it margin. The functional bound on the
+# pin (6.0 ns) keeps over 5 ns of slack with it.
+set reset_pins [get_pins {u_ch_reset_sync.*/RESET_B}]
+if {[llength $reset_pins] != 2} {
+    error "cts: [llength $reset_pins] clear pins on u_ch_reset_sync, two expected"
+}
+set box [[sta::sta_to_db_pin [lindex $reset_pins 0]] getBBox]
+insert_buffer -buffer_cell $reset_sync_delay_cell -load_pins $reset_pins \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+    -buffer_name reset_sync_delay -net_name reset_sync_delay
+set reset_delays [lmap inst [$block getInsts] {expr {[string match reset_sync_delay* [$inst getName]] ? [$inst getName] : [continue]}}]
+if {[llength $reset_delays] != 1} {
+    error "cts: [llength $reset_delays] reset delay cells made, one expected"
+}
+set_dont_touch $reset_delays
+detailed_placement
+estimate_parasitics -placement
+puts "cts: ch_rst_n reaches u_ch_reset_sync through $reset_delays ($reset_sync_delay_cell)"
+
 # Repair setup
 # Hold waits for the routed design, where it is repaired once on extracted wires.
 repair_timing -setup -setup_margin $setup_margin
