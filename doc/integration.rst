@@ -3,9 +3,9 @@ percale-enc integration notes
 
 percale_enc is delivered as one flat hard block in IHP SG13G2, with 29,793
 synthesized standard cells (runs 15, 16 and 20 in ``runs/``) and eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` SRAMs.
-Release 1.2 is release 1.1's layout with 139 cells added (run 39),
+Release 1.2 is release 1.1's layout with 145 cells added (run 40),
 release 1.3 a 138 MHz grade of release 1.1 in the same outline and pins
-(run 27), release 1.4 release 1.3's layout with 134 cells added for
+(run 27), release 1.4 release 1.3's layout with 131 cells added for
 release 1.2's function (run 40), release 2.0 a smaller derivative of
 release 1.2 with four 1024x64 SRAMs (runs 32 and 39), and release 1.5
 release 1.4's function at 138 MHz in a new low-power layout on release
@@ -38,8 +38,8 @@ tells them apart by the checksum. What changes for software:
 The ports, pins, abstract and register map do not change. Release 2.0's
 and release 1.5's layouts are new, with the same outline and pins as
 before. Release 1.2 stays an engineering change on release 1.1's layout,
-now with 139 cells added, and release 1.4 is an engineering change on
-release 1.3's layout with 134 cells added. Releases 1.1 and 1.3 keep the
+now with 145 cells added, and release 1.4 is an engineering change on
+release 1.3's layout with 131 cells added. Releases 1.1 and 1.3 keep the
 earlier behaviour.
 
 Release 1.2
@@ -197,7 +197,7 @@ Release 1.4, the register fields on the 138 MHz grade
 ------------------------------------------------------
 
 Release 1.4 is an engineering change on release 1.3's routed layout with
-126 cells added (sign-off's count, with 8 free ties beside them), which brings release 1.2's register fields and the
+131 cells added (sign-off's count, with 8 free ties beside them), which brings release 1.2's register fields and the
 sequencer mend (section *Sequencer mend*) to the grade. It keeps every
 placed cell of release 1.3, and its die, pins, pin order, supply pins,
 grid and LEF pins are release 1.3's, so a chip placed around release 1.3
@@ -221,8 +221,8 @@ wiring make a new set of base masks. What changed for you:
   ``build/percale_enc_fast_eco/trunk_plan.rst`` equals
   ``doc/trunk_plan_fast.rst`` (run 40). The ``fab_clk`` pin carries 67.8 fF,
   as in release 1.3.
-* The nine new registers are on the scan chains, so chains 3, 4, 5 and 9
-  hold 823, 824, 821 and 351 registers (820, 820, 820 and 350 in release
+* The ten new registers are on the scan chains, so chains 3, 4, 5 and 9
+  hold 823, 825, 821 and 351 registers (820, 820, 820 and 350 in release
   1.3).
 * The fabric reset's bound on the new event reset synchronizer's clear
   pins is 10.0 ns, one ``fab_clk`` period, where its other paths keep
@@ -236,12 +236,12 @@ LEF's outline and pins against release 1.1's LEF and the views' timing
 against sign-off, and passed in run 40. Take the release's own views for
 timing: its Liberty, SPEF, SDC and netlist carry the constraints of
 ``eco_fast/constraints/func.sdc``. The thinnest setup path is the fabric
-reset's synchronized output into the LDC read pipeline, +0.294 ns at the
+reset's synchronized output into the LDC read pipeline, +0.338 ns at the
 slow corner, and the thinnest hold the shift-mode removal of ``ch_rst_n``
 into its synchronizer, +0.021 ns at the fast corner (run 40). With the
 hand-off budgets, ``make fast-eco-port-slacks`` times ``chan_bits`` at
-+2.832 ns of setup (slow) and +0.190 ns of hold (fast), and ``ahb_hrdata``
-at +3.961 ns and +0.167 ns, on sign-off's run 40 extraction.
++2.829 ns of setup (slow) and +0.189 ns of hold (fast), and ``ahb_hrdata``
+at +3.961 ns and +0.166 ns, on sign-off's run 40 extraction.
 
 Release 1.5, the low-power 138 MHz grade
 ----------------------------------------
@@ -250,7 +250,7 @@ Release 1.5 has release 1.4's function and register map at 138 MHz in a
 new layout on release 1.3's outline, with its rarely loaded register
 groups behind load gates, so that its power to budget is 39.81 mW against
 the grade's 51.9 mW aim, where release 1.3 spends 60.51 mW and release 1.4
-60.58 mW (run 40). Like release 1.4, it is a new set of base masks. Its
+60.59 mW (run 40). Like release 1.4, it is a new set of base masks. Its
 die, pins, pin layers, places and order,
 supply pins and grid are release 1.3's, and ``make check-handoff-lp``
 checks that its LEF's outline, pin names, order, layers and shapes equal
@@ -879,15 +879,16 @@ is an estimate, because the SRAMs' energies are typical figures alone.
 Release  ch_clk   Sign-off's power   Its SRAMs' share  Counted SRAMs   Power to budget
 =======  =======  =================  ================  ==============  ===============
 1.1      115 MHz  42.36 mW           1.84 mW           9.89 mW         50.41 mW
-1.2      115 MHz  42.39 mW           1.84 mW           9.89 mW         50.44 mW
+1.2      115 MHz  42.43 mW           1.84 mW           9.89 mW         50.49 mW
 1.3      138 MHz  50.96 mW           2.22 mW           11.74 mW        60.51 mW
-1.4      138 MHz  51.03 mW           2.22 mW           11.75 mW        60.58 mW
-2.0      115 MHz  38.26 mW           1.62 mW           9.01 mW         45.65 mW
+1.4      138 MHz  51.04 mW           2.22 mW           11.75 mW        60.59 mW
+2.0      115 MHz  38.04 mW           1.62 mW           9.01 mW         45.43 mW
 =======  =======  =================  ================  ==============  ===============
 
 Sign-off's figures are those of runs 27, 29 and 32 (the layouts are the
 same byte for byte), and the counted ones are run 33's, which runs 34
-and 35 repeated. Release 1.4's are run 40's. At the power to budget, with each SRAM's missing share added to it, the block's static
+and 35 repeated. Those of releases 1.2, 1.4 and 2.0 are run 40's, on
+their layouts with the sequencer mend. At the power to budget, with each SRAM's missing share added to it, the block's static
 drop stays where it was, because the worst drops are on standard cells
 far from the SRAMs' straps:
 

@@ -679,12 +679,11 @@ Release  Every ``chan_*`` is 0   No ``chan_*`` moves     Words are 0 from
 1.3      7.39 ns                 2.29 ns                 3
 1.4      7.36 ns                 2.27 ns                 3
 1.5      7.49 ns                 2.33 ns                 3
-2.0      6.66 ns                 1.78 ns                 2
+2.0      5.60 ns                 1.63 ns                 2
 =======  ======================  ======================  ==================
 
 Releases 1.2, 1.4, 1.5 and 2.0 are timed on sign-off's extraction of
-their layouts, and releases 1.1 and 1.3 on the router's (runs 38 and 39,
-and run 40 for release 1.4).
+their run 40 layouts, and releases 1.1 and 1.3 on the router's (run 38).
 The word captured at the last edge at or before the fall is whole. At most
 one of the words captured between it and the first edge of the last
 column can hold a mix of cleared and old bits, with ``chan_valid`` high or
@@ -833,9 +832,9 @@ release notes name.
 
 What differs at the ports is given below. Output slacks are timed on
 sign-off's extraction with the budgets above, at the slow corner for
-setup and the fast corner for hold (runs 23 and 27, run 39 for releases
-1.5 and 2.0, and run 40 for release 1.4). In run 39 release 1.2 stays
-within 2 ps of run 23.
+setup and the fast corner for hold (runs 23 and 27, and run 40 for
+releases 1.4, 1.5 and 2.0). In run 40 release 1.2 reads +4.130 ns and
++0.208 ns at ``chan_bits`` and +3.888 ns and +0.171 ns at ``ahb_hrdata``.
 
 .. list-table::
    :header-rows: 1
@@ -896,27 +895,27 @@ within 2 ps of run 23.
    * - ``chan_bits`` output slack, setup
      - +4.118 ns
      - +2.840 ns
-     - +2.832 ns
+     - +2.829 ns
      - +2.883 ns
-     - +4.275 ns
+     - +4.402 ns
    * - ``chan_bits`` output slack, hold
      - +0.208 ns
      - +0.184 ns
-     - +0.190 ns
+     - +0.189 ns
      - +0.203 ns
-     - +0.190 ns
+     - +0.127 ns
    * - ``ahb_hrdata`` output slack, setup
      - +3.887 ns
      - +3.964 ns
      - +3.961 ns
      - +3.924 ns
-     - +3.771 ns
+     - +3.853 ns
    * - ``ahb_hrdata`` output slack, hold
      - +0.171 ns
      - +0.166 ns
-     - +0.167 ns
+     - +0.166 ns
      - +0.151 ns
-     - +0.170 ns
+     - +0.179 ns
    * - Fill of a cluster at full stream rate (``P`` = 8, workload run)
      - 6,426 cycles
      - 7,228 cycles
