@@ -10,6 +10,7 @@ from collections import Counter
 KINDS = [
     ("clock tree", re.compile(r"^(clkbuf_|clock_)")),
     ("SRAM input delays", re.compile(r"^macro_delay\d")),
+    ("reset delays", re.compile(r"^reset_sync_delay\d")),
     ("hold repair", re.compile(r"^hold\d")),
     ("setup repair", re.compile(r"^(rebuffer|split|gate_clone|clone|remap)\d")),
     ("slew repair", re.compile(r"^load_slew\d")),
