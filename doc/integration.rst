@@ -248,7 +248,7 @@ Release 1.5, the low-power 138 MHz grade
 
 Release 1.5 has release 1.4's function and register map at 138 MHz in a
 new layout on release 1.3's outline, with its rarely loaded register
-groups behind load gates, so that its power to budget is 39.81 mW against
+groups behind load gates, so that its power to budget is 39.86 mW against
 the grade's 51.9 mW aim, where release 1.3 spends 60.51 mW and release 1.4
 60.59 mW (run 40). Like release 1.4, it is a new set of base masks. Its
 die, pins, pin layers, places and order,
@@ -259,18 +259,19 @@ change. What changes for you against release 1.4:
 
 * ``REVISION`` reads 0x15. Every other register, port and cycle at the
   ports is release 1.4's.
-* The fabric clock's mean arrival inside the block is 0.84 ns at the
-  slow corner, 0.26 ns later than in release 1.3, because 528 of its 705
+* The fabric clock's mean arrival inside the block was 0.84 ns at the
+  slow corner in run 37, 0.26 ns later than in release 1.3, because 528 of its 705
   registers stand behind the stream FIFO's entry gates. The fabric budgets
   count from that arrival, and the hand-off views carry it.
-* The ``fab_clk`` pin carries 101.1 fF (67.8 fF in release 1.3), since
+* The ``fab_clk`` pin carries 108.1 fF (run 40; 67.8 fF in release 1.3), since
   the stream FIFO's two entry root buffers stand beside it on the port
   net. Size the chip's fabric clock driver for it: the block's Liberty
   view leaves your driver out of its clock arcs, as every release's does.
 * The thinnest setup path is ``fab_rst_n`` into its channel synchronizer,
-  +0.134 ns against its 7.0 ns bound at the slow corner, and the thinnest
-  hold the shift-mode removal of ``ch_rst_n`` into its synchronizer,
-  +0.034 ns at the fast corner (runs 39 and 40).
+  +0.013 ns against its 7.0 ns bound at the slow corner, and the thinnest
+  hold a functional path at the fast corner, +0.077 ns (run 40). A delay
+  cell in front of the channel reset synchronizer's clear pins holds the
+  shift mode's removal check there.
 * 37 load gates stand below the regional gates and on ``fab_clk``, each
   open in scan shift through ``scan_en``. The ten chains are stitched anew
   and the spare cells (301, ``fast_lp/spare_cells.txt``) are release
@@ -286,28 +287,28 @@ change. What changes for you against release 1.4:
      - Change
    * - ``chan_bits`` output, setup, slow
      - +2.840 ns
-     - +2.988 ns
-     - +148 ps
+     - +2.943 ns
+     - +103 ps
    * - ``chan_bits`` output, hold, fast
      - +0.184 ns
-     - +0.179 ns
-     - -5 ps
+     - +0.182 ns
+     - -2 ps
    * - ``ahb_hrdata`` output, setup, slow
      - +3.964 ns
-     - +3.825 ns
-     - -139 ps
+     - +3.859 ns
+     - -105 ps
    * - ``ahb_hrdata`` output, hold, fast
      - +0.166 ns
-     - +0.147 ns
-     - -19 ps
+     - +0.181 ns
+     - +15 ps
    * - Power to budget (counted SRAM energy, estimate)
      - 60.51 mW
-     - 39.81 mW
-     - -20.70 mW
+     - 39.86 mW
+     - -20.65 mW
 
 The output slacks are timed on sign-off's extraction with the hand-off
 budgets by ``make fast-port-slacks`` (run 27) and ``make lp-port-slacks``
-(run 37). Take the release's own views for timing (``make handoff-lp``,
+(run 40). Take the release's own views for timing (``make handoff-lp``,
 ``build/handoff_fast_lp/``), and its arrivals from
 ``doc/trunk_plan_fast_lp.rst``, which lists every gate, regional and load,
 with its place and measured arrival. Release 1.5 is not signed off: its

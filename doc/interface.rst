@@ -678,7 +678,7 @@ Release  Every ``chan_*`` is 0   No ``chan_*`` moves     Words are 0 from
 1.2      7.08 ns                 2.11 ns                 2
 1.3      7.39 ns                 2.29 ns                 3
 1.4      7.36 ns                 2.27 ns                 3
-1.5      7.49 ns                 2.33 ns                 3
+1.5      6.21 ns                 1.96 ns                 3
 2.0      5.60 ns                 1.63 ns                 2
 =======  ======================  ======================  ==================
 
@@ -896,25 +896,25 @@ releases 1.4, 1.5 and 2.0). In run 40 release 1.2 reads +4.130 ns and
      - +4.118 ns
      - +2.840 ns
      - +2.829 ns
-     - +2.883 ns
+     - +2.943 ns
      - +4.402 ns
    * - ``chan_bits`` output slack, hold
      - +0.208 ns
      - +0.184 ns
      - +0.189 ns
-     - +0.203 ns
+     - +0.182 ns
      - +0.127 ns
    * - ``ahb_hrdata`` output slack, setup
      - +3.887 ns
      - +3.964 ns
      - +3.961 ns
-     - +3.924 ns
+     - +3.859 ns
      - +3.853 ns
    * - ``ahb_hrdata`` output slack, hold
      - +0.171 ns
      - +0.166 ns
      - +0.166 ns
-     - +0.151 ns
+     - +0.181 ns
      - +0.179 ns
    * - Fill of a cluster at full stream rate (``P`` = 8, workload run)
      - 6,426 cycles

@@ -21,8 +21,9 @@ signoff`` also counts each release's SRAM accesses on the workload and
 gives its power to budget (*percale-enc specification*, section *Power*).
 
 Run 39 mends the cluster sequencer in releases 1.2, 1.5 and 2.0, and run
-40 in release 1.4 (section *Sequencer mend* below), and each signs the new
-layouts off. Releases 1.1 and 1.3 are unchanged: their DEFs rebuild to the
+40 in release 1.4 (section *Sequencer mend* below). Run 40 also gives each
+ending event a flag of its own in all four and signs their new layouts
+off. Releases 1.1 and 1.3 are unchanged: their DEFs rebuild to the
 checksums of run 35, which ran ``make -j4 signoff`` of the first five
 configurations as one command in a clean clone of commit 23e1837 and
 exited with code 0 after 2 h 45 min (``runs/r35_release_run.rst``), and
@@ -49,8 +50,12 @@ releases 1.2, 1.4, 1.5 and 2.0 (*percale-enc specification*, section
   falls, which nothing timed. The ports document now gives, for each
   release, the ``ch_clk`` edge from which they are 0 and the delays behind
   it (``make reset-latency``, runs 38 to 40).
+* A ``ch_rst_n`` that cleared the sequencer before the edge that ends the
+  closing cycle and the modulator after it raised ``STOPPED``, after an
+  underrun too (design review, item SM-1). Each ending event now has a flag
+  of its own, so such a reset can drop an event and raises no other.
 
-``make event-tests`` runs the seven event cases on releases 1.2, 1.4, 1.5
+``make event-tests`` runs the eight event cases on releases 1.2, 1.4, 1.5
 and 2.0, where every case passes, and ``make event-tests-bad`` on releases
 1.1 and 1.3, where every case fails with its fault. Both are in ``make
 ci``. ``REVISION`` keeps its value in each release, so read the DEF
@@ -59,13 +64,13 @@ checksum below, not the register, to tell a mended layout.
 =======  ==========================  =================  =============================================
 Release  Layout                      DEF checksum       Sign-off
 =======  ==========================  =================  =============================================
-1.2      change on release 1.1,      cf4a1fdf           run 39, ``SIGNOFF OPEN``: 29 passed; open:
-         139 cells added                                mutants
-1.4      change on release 1.3,      6fc1296a           run 40, ``SIGNOFF OPEN``: 29 passed; open:
-         126 cells added                                mutants
-1.5      new layout                  ceda7818           run 40, ``SIGNOFF OPEN``: 28 passed; open:
+1.2      change on release 1.1,      a7207463           run 40, ``SIGNOFF OPEN``: 29 passed; open:
+         145 cells added                                mutants
+1.4      change on release 1.3,      9520433a           run 40, ``SIGNOFF OPEN``: 29 passed; open:
+         131 cells added                                mutants
+1.5      new layout                  f0ed3182           run 40, ``SIGNOFF OPEN``: 28 passed; open:
                                                         mutants
-2.0      new layout                  f9525cfb           run 39, ``SIGNOFF OPEN``: 28 passed; open:
+2.0      new layout                  01a1539f           run 40, ``SIGNOFF OPEN``: 28 passed; open:
                                                         mutants
 =======  ==========================  =================  =============================================
 
@@ -87,14 +92,17 @@ section *Release 1.5 low-power grade*). ``REVISION`` reads 0x15. Its
 level is ``percale_enc_fast_lp``, signed off by
 ``signoff/percale_enc_fast_lp.toml`` under release 1.3's limits. It is the
 layout that ``make lp-final`` writes into ``build/percale_enc_fast_lp/``
-(DEF checksum ceda7818), with the sequencer mend since run 39 (section
-*Sequencer mend*), with its hand-off views from ``make handoff-lp``
-(``build/handoff_fast_lp/``). Its sources that differ from release 1.4's
-stand in ``fast_lp/``. The figures and power by unit below are run 37's,
-of its layout before the mend (DEF checksum c849cf23, commit 41bbc72).
-The mended layout keeps setup +0.134 ns, hold +0.034 ns, 743,282 um2 of
-routed cells and 30.10 mW on the workload (sign-off, runs 39 and 40), and
-its power to budget is 39.65 mW (run 39).
+(DEF checksum f0ed3182), with the sequencer mend since run 39 and its
+per-event flags since run 40 (section *Sequencer mend*), with its hand-off
+views from ``make handoff-lp`` (``build/handoff_fast_lp/``). Its sources
+that differ from release 1.4's stand in ``fast_lp/``. The figures and
+power by unit below are run 37's, of its layout before the mend (DEF
+checksum c849cf23, commit 41bbc72). The final layout of run 40 has setup
++0.013 ns, hold +0.077 ns, 740,742 um2 of routed cells and 30.31 mW on the
+workload (sign-off), and its power to budget is 39.86 mW (run 40). Its clock tree
+stage blocks the corridor's free sites while the leaf trees are built, and
+puts one delay cell in front of the channel reset synchronizer's clear
+pins, since no stage repairs the shift mode's removal check there.
 
 Changes
 ~~~~~~~
@@ -198,7 +206,7 @@ row stands in ``signoff/pending``. The release is therefore not signed
 off, like every other release. ``make -j4 signoff`` of all six
 configurations as one command in one clean clone has not yet been run.
 
-The hand-off views pass their check (``make check-handoff-lp``, run 37),
+The hand-off views pass their check (``make check-handoff-lp``, run 40),
 with the LEF's pins equal to release 1.1's and so to release 1.3's. The
 first signed-off layout missed it: with the entry root buffers among their
 gates, the ``fab_clk`` pin carried 130.4 fF, and the Liberty view's early
@@ -213,9 +221,9 @@ Releases 1.4 and 1.5 carry the same function and register map, and each
 is a new set of base masks on release 1.3's outline, pins and LEF pins, so
 the chip's floorplan and grid need no change between them (integration
 notes, section *Release 1.5, the low-power 138 MHz grade*). Release 1.4 is
-the grade's own layout with release 1.2's function, at 60.58 mW to budget
+the grade's own layout with release 1.2's function, at 60.59 mW to budget
 (run 40), 8.7 mW over the grade's 51.9 mW aim as release 1.3 is. Release
-1.5 is the low-power layout, at 39.65 mW to budget (run 39), 12 mW under
+1.5 is the low-power layout, at 39.86 mW to budget (run 40), 12 mW under
 the aim, so take it for a new chip at 138 MHz.
 
 Building and checking
@@ -246,10 +254,12 @@ of eight 512x64, laid out anew on an outline frozen at its own RTL freeze
 ``REVISION`` reads 0x20, and the ports, registers and cycle behaviour are
 release 1.2's (*percale-enc specification*, section *Release 2.0 compact
 derivative*). It is the layout that ``make compact-final`` writes (DEF
-checksum f9525cfb), with the sequencer mend since run 39. The figures
-below are run 32's, of its layout before the mend. Run 39's are in the
-README: setup +0.465 ns, hold +0.059 ns, 673,723 um2 and 45.43 mW to
-budget. The picture shows bank 0's two macros at the north edge and
+checksum 01a1539f), with the sequencer mend and its per-event flags since
+run 40, and with an SRAM clock lead of 0.45 ns since run 40, which keeps
+the skew under its limit (0.568 ns). The figures below are run 32's, of
+its layout before the mend. Run 40's are in the README: setup +0.471 ns,
+hold +0.010 ns (the shift mode's removal of ``ch_rst_n`` into its
+synchronizer, fast corner), 674,060 um2 and 45.43 mW to budget. The picture shows bank 0's two macros at the north edge and
 bank 1's at the south edge, their pins facing the middle band, the
 corridor with the trunk on the centre line, the input and encoders in the
 west strip and the frame builder and modulator in the east strip.
@@ -365,7 +375,7 @@ Release 1.4
    :alt: cells of the release 1.4 change
 
 The pictures show release 1.4's routed block and, in red on the block in
-grey, the 134 cells that the change adds to release 1.3's layout (126 that
+grey, the 139 cells that the change adds to release 1.3's layout (131 that
 sign-off counts and the 8 free ties beside the ``REVISION`` ties). They
 stand at the register file and sequencer on the west edge, a few beside
 the channel reset and the fabric reset synchronizer, and at the modulator
@@ -375,7 +385,7 @@ Release 1.4 is release 1.2's register fields and sequencer mend on the 138
 MHz grade, made as an engineering change on release 1.3's routed layout
 exactly as release 1.2 is made on release 1.1's. It is the layout that
 ``make fast-change`` writes into ``build/percale_enc_fast_eco/`` (DEF
-checksum 6fc1296a, ``eco/release_1_4.sha256``), built and signed off in
+checksum 9520433a, ``eco/release_1_4.sha256``), built and signed off in
 run 40, with its hand-off views from ``make handoff-fast-eco``
 (``build/handoff_fast_eco/``). Every placed cell of release 1.3, the
 outline, the pins, the pin order and the LEF pins are kept, but the added
@@ -401,18 +411,19 @@ Changes
   10.0 ns from ``fab_rst_n``, one ``fab_clk`` period, as in release 1.5.
   Release 1.3's 7.0 ns bound on ``fab_rst_n`` would leave those pins no
   margin.
-* 134 cells added, none removed, moved or resized: 122 that the derivation
+* 139 cells added, none removed, moved or resized: 126 that the derivation
   takes from the patched netlist, 8 free ties of the other value beside the
-  ``REVISION`` ties, and 4 repair buffers (one for the ninth load of
-  ``u_regs.word_address[0]``, three for slew). The derivation runs with
+  ``REVISION`` ties, and 5 repair buffers (two for fanout, one of them for
+  the ninth load of ``u_regs.word_address[0]``, and three for slew). The
+  derivation runs with
   release 1.2's options, leaves release 1.3's spare cells out
   (``--ignore 'spare_*'``) and hands the crowded net to the repair
   (``--buffer-crowded``).
-* The nine new registers are scan flops (``frame_last``,
-  ``recorded_pending``, ``ended_on_underrun``, the two stages of
-  ``u_event_reset_sync``, ``mark_polarity``, ``polarity_held`` and the two
-  stages of ``u_polarity_sync``), so chains 3, 4, 5 and 9 hold 823, 824, 821
-  and 351 registers.
+* The ten new registers are scan flops (``frame_last``,
+  ``recorded_pending``, ``stop_pending``, ``underrun_pending``, the two
+  stages of ``u_event_reset_sync``, ``mark_polarity``, ``polarity_held``
+  and the two stages of ``u_polarity_sync``), so chains 3, 4, 5 and 9 hold
+  823, 825, 821 and 351 registers.
 
 Figures of the change
 ~~~~~~~~~~~~~~~~~~~~~
@@ -422,15 +433,15 @@ Figure of the change             Goal        Run 40
 ===============================  ==========  ======================================
 Cells moved                      0           0
 Cells removed                    0           0
-Cells added (sign-off's count)   <= 150      126 (the 8 free ties drive nothing and
+Cells added (sign-off's count)   <= 150      131 (the 8 free ties drive nothing and
                                              are not counted)
-Nets rerouted (sign-off's)       <= 500      327
+Nets rerouted (sign-off's)       <= 500      345
 Cells resized                    reported    0
 Router violations                none        0
 ===============================  ==========  ======================================
 
-The change stage routed 267 nets in its first round and 8 in its second,
-and timed the result at +0.295 ns of setup at the slow corner and +0.061
+The change stage routed 275 nets in its first round and 10 in its second,
+and timed the result at +0.339 ns of setup at the slow corner and +0.061
 ns of hold at the fast corner, which sign-off confirms within 1 ps in the
 functional mode. The table below gives the grade's targets
 against release 1.3. Release 1.4's figures are run 40's: sign-off's, the
@@ -441,26 +452,26 @@ count's. Release 1.3's are those of section *Release 1.3*.
    :header: Target, Required, Release 1.3, Release 1.4 (run 40)
    :widths: 30 22 24 24
 
-   "Setup, every mode, slow corner, 5% OCV", >= 0, +0.404 ns, +0.294 ns
+   "Setup, every mode, slow corner, 5% OCV", >= 0, +0.404 ns, +0.338 ns
    "Hold, slow and fast corners", >= 0, "+0.022 ns (fast, shift)", "+0.021 ns (fast, shift)"
    "ch_clk insertion delay, flops and SRAMs", <= 2.7 ns, 2.546 ns, 2.547 ns
    "ch_clk skew, SRAMs included", <= 0.6 ns, 0.544 ns, 0.544 ns
    Regional gate clock pins, within 150 ps, 44 ps, 44 ps
-   ch_clk flops behind a regional gate, >= 90%, "98.7% (6,492 of 6,580)", "98.6% (6,494 of 6,588)"
+   ch_clk flops behind a regional gate, >= 90%, "98.7% (6,492 of 6,580)", "98.6% (6,494 of 6,589)"
    "Gate enables, setup with OCV", "met, no exception", +4.01 ns (``u_cg_frame``), +4.01 ns (``u_cg_frame``)
-   "Routed standard-cell area, spares included", "<= 771,159 um2", "756,169 um2", "758,022 um2"
-   "Power, workload, sign-off's figure", <= 51.9 mW, 50.96 mW, 51.03 mW
-   "Power to budget, SRAM accesses counted (estimate)", aim <= 51.9 mW, 60.51 mW (over), 60.58 mW (over)
+   "Routed standard-cell area, spares included", "<= 771,159 um2", "756,169 um2", "758,120 um2"
+   "Power, workload, sign-off's figure", <= 51.9 mW, 50.96 mW, 51.04 mW
+   "Power to budget, SRAM accesses counted (estimate)", aim <= 51.9 mW, 60.51 mW (over), 60.59 mW (over)
    "Static IR drop, worst rail", <= 3%, 0.069%, 0.069%
    Output rate, 137 cycles a frame, 137, "137, polarity run too"
    "Die area, outline fixed at RTL freeze", "<= 3,767,600 um2", "3,767,512.5 um2", "3,767,512.5 um2"
    "LEF pins (names, layers, places, order)", release 1.1's, equal (hand-off check), equal (hand-off check)
-   Size, "about 32,000", "30,029 cells", "30,043 cells (patched synthesis)"
+   Size, "about 32,000", "30,029 cells", "29,601 cells (patched synthesis)"
    "DRC and LVS, IHP decks", clean, "0 markers, 0 faults", "0 markers, 0 faults"
    "Testbench, coverage", "pass, 90%", "11 runs, 99.5% lines", "12 runs, 99.5% lines"
    Mutants over all modules, 26 of 30, 24 of 30 (open), 24 of 30 (open)
 
-Setup loses 0.110 ns against release 1.3, on a path from the fabric
+Setup loses 0.066 ns against release 1.3, on a path from the fabric
 reset's channel synchronizer into the LDC read pipeline. The trunk, the
 regional gates and their arrivals are release 1.3's: the trunk plan that
 the own checks write for release 1.4 equals release 1.3's. The
@@ -483,18 +494,22 @@ the routed floorplan and corridor check and the change's floorplan check.
 change cell moved into the corridor and a spare flop given scan.
 ``make check-handoff-fast-eco`` passed, with the LEF's pins equal to
 release 1.1's by name, order, layer and shape, and caught its planted
-faults (run 40). ``make event-tests`` passes on the release (run 40).
+faults (run 40). ``make event-tests`` passes on the release (run 40), ``make
+event-clear-delays-fast-eco`` times the channel reset's clear to the event
+flags, and the output slacks are +2.829 ns (``chan_bits``, setup, slow),
++0.189 ns (hold, fast), +3.961 ns and +0.166 ns (``ahb_hrdata``).
 
 Open
 ~~~~
 
 * ``mutants``: 24 of 30 caught over all modules (26 needed), and control
-  logic passes with 16 of 20 (run 40). The mutant drawn in the register
-  file's ``CTRL`` write enable (stuck at 1) is caught, and none was drawn
-  in the mend's own logic. The six survivors over all modules are of
-  release 1.3's kinds.
+  logic passes with 15 of 20 (run 40). The six survivors over all modules
+  are of release 1.3's kinds. One control survivor is in the mend's logic:
+  the closing cycle's clear of ``stop_pending`` and ``underrun_pending``
+  stuck off, which changes nothing at the ports, because every closing
+  cycle follows a decision that sets both flags anew.
 * Power misses the grade's aim of 51.9 mW on the power to budget, as in
-  release 1.3: 60.58 mW against sign-off's 51.03 mW (run 40, an estimate
+  release 1.3: 60.59 mW against sign-off's 51.04 mW (run 40, an estimate
   from the typical corner, with 11.745 mW of counted SRAM power where
   sign-off gives the SRAMs 2.223 mW).
 * The bench does not write ``MARK_POLARITY`` within two ``ch_clk`` cycles
@@ -837,15 +852,16 @@ Release 1.2
    :width: 600
    :alt: cells of the release 1.2 change
 
-The pictures show release 1.2's routed block and, in red, the 147 cells
-that it adds to release 1.1's layout (139 that sign-off counts and the 8
+The pictures show release 1.2's routed block and, in red, the 153 cells
+that it adds to release 1.1's layout (145 that sign-off counts and the 8
 free ties beside the ``REVISION`` ties). They stand at the register file
 and sequencer on the west edge, and at the modulator and channel output
 on the east edge.
 
 Release 1.2 is the layout that ``make change`` writes into
-``build/percale_enc_eco/`` (DEF checksum cf4a1fdf), with the sequencer
-mend since run 39 (section *Sequencer mend*), and first built and checked
+``build/percale_enc_eco/`` (DEF checksum a7207463), with the sequencer
+mend since run 39 and its per-event flags since run 40 (section *Sequencer
+mend*), and first built and checked
 in run 23 at commit 2a7a944, with its
 hand-off views from ``make handoff-eco`` (``build/handoff_eco/``). It adds
 ``CTRL.MARK_POLARITY``, which complements ``chan_bits`` for a whole
@@ -863,15 +879,15 @@ Figures
 ~~~~~~~
 
 =============================  ==========  =====================  ======================================
-Figure of the change           Goal        Run 23                 Run 39, with the sequencer mend
+Figure of the change           Goal        Run 23                 Run 40, with the sequencer mend
 =============================  ==========  =====================  ======================================
 Cells moved                    0           0                      0
 Cells removed                  0           0                      0
-Cells added                    <= 150      41 (1 repair buffer)   139 (5 repair buffers)
-Nets routed again              <= 500      103                    345
+Cells added                    <= 150      41 (1 repair buffer)   145 (6 repair buffers)
+Nets routed again              <= 500      103                    369
 Cells resized                  reported    0                      0
 Router violations, overflow    none        0, none                0, none
-Setup, slow                    >= 0        +0.705 ns              +0.108 ns (``fab_rst_n`` into
+Setup, slow                    >= 0        +0.705 ns              +0.114 ns (``fab_rst_n`` into
                                                                   ``u_event_reset_sync``, 8.0 ns bound)
 =============================  ==========  =====================  ======================================
 
@@ -883,10 +899,10 @@ synchronized polarity. Eight spare ties of the other value stand beside
 the ``REVISION`` ties (1.9 to 26.8 um away) and drive nothing, so sign-off
 does not count them. Against release 1.1, setup and hold stayed unchanged
 to the ps, power on the workload rose from 42.36 mW to 42.39 mW, and the
-routed cell area from 739,843 um2 to 740,595 um2. With the mend (run 39)
-the power is 42.42 mW, the routed cell area 741,848 um2 and the power to
-budget 50.47 mW, and the thinnest setup path is the fabric reset into the
-event reset synchronizer.
+routed cell area from 739,843 um2 to 740,595 um2. With the mend and its
+flags (run 40) the power is 42.43 mW, the routed cell area 741,941 um2 and
+the power to budget 50.49 mW, and the thinnest setup path is the fabric
+reset into the event reset synchronizer.
 
 Release run
 ~~~~~~~~~~~

@@ -54,6 +54,10 @@ Run  Record                      Stage         Setup WNS     TNS       Hold WNS 
 39   ``r39_sequencer_mend``      sign-off      +0.134 sgn    0         +0.034 sgn  1043 adj  0      743,282
 40   ``r40_release_1_4_mend``    sign-off      +0.294 sgn    0         +0.021 sgn  n/a       0      758,022
 40   ``r40_release_1_4_mend``    sign-off      +0.134 sgn    0         +0.034 sgn  1043 adj  0      743,282
+40   ``r40_release_1_4_mend``    sign-off      +0.114 sgn    0         +0.062 sgn  n/a       0      741,941
+40   ``r40_release_1_4_mend``    sign-off      +0.338 sgn    0         +0.021 sgn  n/a       0      758,120
+40   ``r40_release_1_4_mend``    sign-off      +0.471 sgn    0         +0.010 sgn  not read  0      674,060
+40   ``r40_release_1_4_mend``    sign-off      +0.013 sgn    0         +0.077 sgn  not read  0      740,742
 ===  ==========================  ============  ============  ========  ==========  ========  =====  ===============
 
 ``est`` marks the flow's own estimate, ``ext`` the flow's own extraction and
@@ -134,4 +138,7 @@ not take the mend on its spare cells and is unchanged.
 Run 40 makes release 1.4 an engineering change with new cells on release
 1.3's routed layout, with the sequencer mend, and signs it off (first row).
 The second row is release 1.5's sign-off on its run 39 layout with the
-corrected locked testbench.
+corrected locked testbench. A flag for each ending event then changed the
+RTL of every mended release, and the last four rows are the final layouts
+of releases 1.2, 1.4, 2.0 and 1.5. The global-route overflow of the new
+layouts of releases 2.0 and 1.5 was not read.

@@ -84,17 +84,17 @@ percale_enc_fast_eco,wire_length_um,3.82637e+06
 percale_enc_fast_lp,bench_cycles,75504
 percale_enc_fast_lp,bench_fill_cycles,7228
 percale_enc_fast_lp,bench_frame_cycles,137
-percale_enc_fast_lp,cell_area_um2,743282
+percale_enc_fast_lp,cell_area_um2,740742
 percale_enc_fast_lp,core_area_um2,3.52133e+06
 percale_enc_fast_lp,die_area_um2,3.76751e+06
 percale_enc_fast_lp,excepted_endpoints,2401
 percale_enc_fast_lp,exceptions,18
-percale_enc_fast_lp,hold_slack_ns,0.033733
+percale_enc_fast_lp,hold_slack_ns,0.077053
 percale_enc_fast_lp,max_delays_ns,43
 percale_enc_fast_lp,multicycles,3
 percale_enc_fast_lp,period_ns,7.246
-percale_enc_fast_lp,power_mw,30.1021
-percale_enc_fast_lp,setup_slack_ns,0.134363
-percale_enc_fast_lp,synth_cells,25670
-percale_enc_fast_lp,timed_endpoints,46179
-percale_enc_fast_lp,wire_length_um,3.78002e+06
+percale_enc_fast_lp,power_mw,30.3099
+percale_enc_fast_lp,setup_slack_ns,0.013272
+percale_enc_fast_lp,synth_cells,25567
+percale_enc_fast_lp,timed_endpoints,46185
+percale_enc_fast_lp,wire_length_um,3.78904e+06
